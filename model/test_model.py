@@ -1,0 +1,279 @@
+# ---------------------------------------------------------------
+# test_model.py                 Unit tests of the reference model
+# ---------------------------------------------------------------
+
+import math
+import random
+
+import gen_cases
+import rsmp_model as model
+
+
+def bytes_from(table):
+    return lambda column, row: table[(column, row)]
+
+
+def pixel_position(column, row):
+    """14.6 coordinate of a whole column and row plus a fraction in 1/64."""
+    return column * 64, row * 64
+
+
+# ---------------------------------------------------------------
+# Interpolation
+# ---------------------------------------------------------------
+
+def test_interpolate_hand_computed():
+    assert model.interpolate(10, 20, 30, 40, 16, 32) == 90
+    assert model.interpolate(100, 101, 102, 103, 1, 63) == 408
+    assert model.interpolate(255, 255, 255, 255, 63, 63) == 1020
+    assert model.interpolate(255, 0, 0, 0, 0, 0) == 1020
+    assert model.interpolate(0, 255, 0, 0, 0, 0) == 0
+
+
+def test_gather_pixel_hand_computed():
+    first, last = 100, 140
+    table = {(102, 10): 10, (103, 10): 20, (102, 11): 30, (103, 11): 40}
+
+    # x 101.25 + 1 column, y 11.5 - 1 line
+    x = 101 * 64 + 16
+    y = 11 * 64 + 32
+    pixels, flags = model.gather_group([(x, y)] * 4, 64, -64, first, last, bytes_from(table))
+    assert pixels == [90] * 4
+    assert flags == [False] * 4
+
+
+# ---------------------------------------------------------------
+# Clamps
+# ---------------------------------------------------------------
+
+def test_row_clamp_at_top_is_not_counted():
+    table = {(5, 0): 10, (6, 0): 20}
+
+    # y 0.25 - 1 line gives row -1 and fy 16
+    x, _ = pixel_position(5, 0)
+    pixels, flags = model.gather_group([(x + 16, 16)] * 4, 0, -64, 0, 40, bytes_from(table))
+    assert model.source_rows(16 - 64) == (0, 0, 16)
+    assert pixels == [50] * 4
+    assert flags == [False] * 4
+
+
+def test_row_clamp_at_bottom():
+    assert model.source_rows(127 * 64 + 32) == (127, 127, 32)
+    assert model.source_rows(126 * 64 + 32) == (126, 127, 32)
+    table = {(5, 127): 200, (6, 127): 100}
+    pixels, flags = model.gather_group([(5 * 64, 126 * 64 + 32)] * 4, 0, 64, 0, 40, bytes_from(table))
+    assert pixels == [800] * 4
+    assert flags == [False] * 4
+
+
+def test_column_clamp_at_band_edges():
+    assert model.source_columns(99 * 64 + 32, 100, 120) == (0, 0, 32)
+    assert model.source_columns(100 * 64 + 32, 100, 120) == (0, 1, 32)
+    assert model.source_columns(120 * 64 + 8, 100, 120) == (20, 20, 8)
+    assert model.source_columns(119 * 64 + 8, 100, 120) == (19, 20, 8)
+
+    # A band across the 14-bit column wrap
+    assert model.source_columns(2 * 64 + 32, 16380, 5) == (6, 7, 32)
+    assert model.source_columns(16379 * 64, 16380, 5) == (0, 0, 0)
+
+
+def test_offset_wraps_below_column_zero():
+    xs, ys = model.offset_coordinate(64, 5 * 64, -256, 0)
+    assert xs == (1 << 20) - 192
+    assert model.source_columns(xs, 0, 30) == (0, 0, 0)
+
+
+def test_window_column_limit():
+    first, last = 200, 240
+    table = {(column, row): (column * 7 + row) & 0xFF for column in range(first, last + 1) for row in range(128)}
+    coordinates = [(200 * 64 + 32, 640), (201 * 64, 640), (202 * 64, 640), (202 * 64 + 32, 640)]
+    pixels, flags = model.gather_group(coordinates, 0, 0, first, last, bytes_from(table))
+    assert flags == [False, False, True, True]
+
+    # Pixel 3 reads column 202 in place of 203
+    a = table[(202, 10)]
+    assert pixels[3] == model.interpolate(a, a, a, a, 32, 0)
+
+
+def test_window_row_limit():
+    first, last = 0, 40
+    table = {(column, row): (column * 5 + row * 3) & 0xFF for column in range(first, last + 1) for row in range(128)}
+    coordinates = [(640, 7 * 64 + 8), (640, 10 * 64), (640, 14 * 64), (640, 15 * 64 + 8)]
+    pixels, flags = model.gather_group(coordinates, 0, 0, first, last, bytes_from(table))
+    assert flags == [False, False, False, True]
+
+    # Pixel 3 reads row 15 in place of 16
+    a = table[(10, 15)]
+    assert pixels[3] == model.interpolate(a, a, a, a, 0, 8)
+
+
+def test_clamp_count_saturates():
+    assert model.add_clamp_count(0xFFFE, 1) == 0xFFFF
+    assert model.add_clamp_count(0xFFFE, 3) == 0xFFFF
+    assert model.add_clamp_count(0xFFFF, 4) == 0xFFFF
+    assert model.add_clamp_count(10, 4) == 14
+
+
+# ---------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------
+
+def test_offset_saturation():
+    assert model.saturate_offset_x(0x0400) == 256
+    assert model.saturate_offset_x(0x0100) == 256
+    assert model.saturate_offset_x(0x0101) == 256
+    assert model.saturate_offset_x(0x7FFF) == 256
+    assert model.saturate_offset_x(0x8000) == -256
+    assert model.saturate_offset_x(0xFF00) == -256
+    assert model.saturate_offset_x(0xFEFF) == -256
+    assert model.saturate_offset_x(0xFFFD) == -3
+    assert model.saturate_offset_y(0x0041) == 64
+    assert model.saturate_offset_y(0x0040) == 64
+    assert model.saturate_offset_y(0xFFBF) == -64
+    assert model.saturate_offset_y(0xFFC0) == -64
+    assert model.saturate_offset_y(0x0200) == 64
+    assert model.saturate_offset_y(0x0011) == 17
+
+
+# ---------------------------------------------------------------
+# Warp
+# ---------------------------------------------------------------
+
+def test_coefficient_word_fields():
+    word = model.pack_coefficient_word(0xFFFFF, -(1 << 17), (1 << 13) - 1, -1)
+    assert word == 0xFFF7FFE0000FFFFF
+    assert model.unpack_coefficient_word(word) == (0xFFFFF, -(1 << 17), (1 << 13) - 1, -1)
+
+
+def test_warp_hand_computed():
+    # x 100 + 0.5 r, y 4 + r + r(r - 1)/2 / 256 in segment 0
+    x_word = model.pack_coefficient_word(100 * 64, 2048, 0, 0)
+    y_word = model.pack_coefficient_word(4 * 64, 4096, 256, 0)
+    words = [x_word, y_word] * 4
+    coordinates = model.warp_coordinates(words)
+    assert coordinates[0] == (6400, 256)
+    assert coordinates[3] == (6496, 448)
+    assert coordinates[31] == (6400 + 31 * 32, (4 + 31) * 64 + (465 * 64) // 256)
+
+    # The segment 1 word reloads the state at row 32
+    assert coordinates[32] == (6400, 256)
+
+
+def test_warp_wraps_below_zero():
+    x_word = model.pack_coefficient_word(0, -1, 0, 0)
+    coordinates = model.warp_coordinates([x_word, x_word] * 4)
+    assert coordinates[0] == (0, 0)
+    assert coordinates[1] == ((1 << 20) - 1, (1 << 20) - 1)
+
+
+def direct_state(word, t):
+    value, first, second, third = model.unpack_coefficient_word(word)
+    total = (value << 14) + (first << 8) * t + (second << 4) * math.comb(t, 2) + third * math.comb(t, 3)
+    return total % (1 << 34)
+
+
+def test_warp_matches_direct_polynomial():
+    draw = random.Random(7)
+    for _ in range(50):
+        words = [draw.getrandbits(64) for _ in range(model.WORDS_PER_COLUMN)]
+        x_states, y_states = model.warp_states(words)
+        row = 0
+        for segment, groups in enumerate(model.SEGMENT_GROUPS):
+            for t in range(4 * groups):
+                assert x_states[row] == direct_state(words[2 * segment], t)
+                assert y_states[row] == direct_state(words[2 * segment + 1], t)
+                row += 1
+        assert row == model.OUTPUT_ROWS
+
+
+# ---------------------------------------------------------------
+# Formats and streams
+# ---------------------------------------------------------------
+
+def test_swath_beat_layout():
+    column_bytes = [[(ink * 128 + row) & 0xFF for row in range(128)] for ink in range(4)]
+    data = model.pack_swath_beat(column_bytes, 3)
+    assert (data >> (64 * 2 + 8 * 5)) & 0xFF == column_bytes[2][29]
+    restored = [[0] * 128 for _ in range(4)]
+    model.unpack_swath_beat(data, 3, restored)
+    assert restored[1][24:32] == column_bytes[1][24:32]
+
+
+def test_source_bytes_differ_across_slot_reuse():
+    for ink in range(4):
+        for column in range(0, 512, 7):
+            for row in range(0, 128, 3):
+                byte = model.source_byte(ink, column, row)
+                assert byte != model.source_byte(ink, column + 32, row)
+                assert byte != model.source_byte(ink, column + 64, row)
+
+
+def straight_column(x_row0):
+    x_word = model.pack_coefficient_word(x_row0 * 64, 0, 0, 0)
+    return [x_word if index % 2 == 0 else model.pack_coefficient_word((32 * (index // 2) + 4) * 64, 4096, 0, 0)
+            for index in range(8)]
+
+
+def column_beats(columns, last_flags):
+    beats = []
+    for column in columns:
+        column_bytes = [[model.source_byte(ink, column, row) for row in range(128)] for ink in range(4)]
+        for word in range(16):
+            beats.append((model.pack_swath_beat(column_bytes, word), word in last_flags.get(column, ())))
+    return beats
+
+
+def test_beat_order_and_sidebands():
+    swath = column_beats(range(12), {3: (6,), 11: (15,)})
+    words = straight_column(2) + straight_column(3)
+    coefficients = [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    result = model.run(swath, coefficients, [[0] * 8])
+    assert result.band_columns == [(0, 11)]
+    assert len(result.beats) == 60
+    assert [index for index, beat in enumerate(result.beats) if beat.first] == [0, 30]
+    assert [index for index, beat in enumerate(result.beats) if beat.last] == [59]
+    assert result.band_count == 1
+
+    # Beat 31 is rows 4 to 7 of output column 1 at x 3
+    beat = result.beats[31]
+    for ink in range(4):
+        for p in range(4):
+            expected = 4 * model.source_byte(ink, 3, 8 + p)
+            assert (beat.data >> (40 * ink + 10 * p)) & 0x3FF == expected
+
+
+def test_bands_follow_swath_last():
+    swath = column_beats(range(20), {9: (15,), 19: (15,)})
+    words = straight_column(4)
+    coefficients = [(word, index == len(words) - 1) for index, word in enumerate(words)] * 2
+    result = model.run(swath, coefficients, [[0] * 8, [0xFFC0] * 8])
+    assert result.band_columns == [(0, 9), (10, 19)]
+    assert result.band_first_beats == [0, 30]
+    assert result.band_count == 2
+
+    # Band 1 clamps x 4 - 1 to its first column 10
+    beat = result.beats[30]
+    assert beat.data & 0x3FF == 4 * model.source_byte(0, 10, 3)
+
+
+def test_unclamped_pixels_match_direct_interpolation():
+    swath, coefficients, setups, _ = gen_cases.build_streams(gen_cases.short_case())
+    result = model.run(swath, coefficients, setups)
+    offsets_x, offsets_y = model.setup_offsets(setups[0])
+    words = [word for word, _ in coefficients]
+    for column in range(len(words) // 8):
+        coordinates = model.warp_coordinates(words[8 * column:8 * column + 8])
+        for row, (x, y) in enumerate(coordinates):
+            beat = result.beats[30 * column + row // 4]
+            for ink in range(4):
+                xs = x + offsets_x[ink]
+                ys = y + offsets_y[ink]
+                cx, fx = xs >> 6, xs & 63
+                ry, fy = ys >> 6, ys & 63
+                corners = [model.source_byte(ink, cx + dx, ry + dy) for dy in (0, 1) for dx in (0, 1)]
+                expected = model.interpolate(*corners, fx, fy)
+                assert (beat.data >> (40 * ink + 10 * (row % 4))) & 0x3FF == expected
+
+
+def test_committed_cases_match_generator():
+    assert gen_cases.main(["--check"]) == 0
