@@ -324,6 +324,12 @@ resource in one cycle.
 +----------------------------------------+---------------------------------------------+
 | Setup load and a band's first group    | The group waits until the load is done      |
 +----------------------------------------+---------------------------------------------+
+| COMMIT in the cycle in which a pending | The shadows go straight to the staging      |
+| commit finishes, nothing held          | copy, so STATUS bit 1 is not seen           |
++----------------------------------------+---------------------------------------------+
+| COMMIT while the ring side sees the    | Dropped, as the rest of the handshake       |
+| core in reset                          |                                             |
++----------------------------------------+---------------------------------------------+
 
 5 Ring
 ======
@@ -366,7 +372,7 @@ writes. Writes to read-only registers are ignored.
 +---------+-----------------+--------+------------------------------------------------+
 | 0x01    | STATUS          | R      | Bit 0 commit pending, bit 1 commit held        |
 +---------+-----------------+--------+------------------------------------------------+
-| 0x02    | COMMIT          | W      | Any write commits the shadows (6.2)            |
+| 0x02    | COMMIT          | W      | Any write commits the shadows (6.2), reads 0   |
 +---------+-----------------+--------+------------------------------------------------+
 | 0x10+i  | OFFSET_X[i]     | RW     | Ink i column offset, signed, 1/64 column,      |
 |         |                 |        | from -256 to 256                               |
@@ -443,9 +449,10 @@ its shadows and goes on forwarding words.
 ring_rst_n is sampled by a two-stage synchronizer on ring_clk, so the
 station enters reset at the second ring_clk edge after ring_rst_n falls and
 leaves it at the second edge after ring_rst_n rises. While the station is in
-reset it drops arriving words, sends idle words and clears its shadows, its staging and held copies
-and STATUS. The core keeps its setup registers and goes on processing. A
-handshake in progress is abandoned on both sides.
+reset it drops arriving words, sends idle words and clears its shadows, its
+staging and held copies, its status mirror and STATUS. The core keeps its
+setup registers and goes on processing. A handshake in progress is abandoned
+on both sides.
 
 7.3 Minimum length
 ------------------

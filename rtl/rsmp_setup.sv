@@ -1,0 +1,154 @@
+// ---------------------------------------------------------------
+// rsmp_setup.sv                 Setup registers and status counters
+// ---------------------------------------------------------------
+
+module rsmp_setup (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             ring_rst_n_core,
+  input  logic             scan_en,
+
+  input  logic             setup_load,
+  output logic             commit_waiting,
+
+  input  logic             commit_req,
+  output logic             commit_ack,
+  input  logic [3:0][9:0]  staging_offset_x,
+  input  logic [3:0][7:0]  staging_offset_y,
+
+  input  logic             snapshot_req,
+  output logic             snapshot_ack,
+  output logic [3:0][15:0] snapshot_clamp_count,
+  output logic [15:0]      snapshot_band_count,
+
+  input  logic [3:0][2:0]  clamp_add,
+  input  logic             band_done,
+
+  output logic [3:0][9:0]  cfg_offset_x,
+  output logic [3:0][7:0]  cfg_offset_y
+);
+
+  logic                    handshake_rst_n;
+
+  logic                    commit_req_sync;
+  logic                    commit_ack_q;
+  logic                    setup_take;
+  logic                    setup_clk;
+
+  logic [3:0][15:0]        clamp_count_q;
+  logic [15:0]             band_count_q;
+  logic [3:0][16:0]        clamp_sum;
+  logic [3:0][15:0]        clamp_next;
+  logic                    status_event;
+  logic                    status_clk;
+
+  logic                    snapshot_req_sync;
+  logic                    snapshot_ack_q;
+  logic                    snapshot_copy;
+  logic                    snapshot_clk;
+
+  // Either reset clears this side of both handshakes
+  assign handshake_rst_n = rst_n & ring_rst_n_core;
+
+  // Commit handshake
+  rsmp_sync #(
+    .WIDTH (1)
+  ) u_sync_commit_req (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (commit_req),
+    .q     (commit_req_sync)
+  );
+
+  assign commit_waiting = commit_req_sync ^ commit_ack_q;
+  assign setup_take = setup_load & commit_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n)
+      commit_ack_q <= 1'b0;
+    else if (setup_take)
+      commit_ack_q <= !commit_ack_q;
+  end
+
+  assign commit_ack = commit_ack_q;
+
+  // Setup registers
+  // The staging copy belongs to ring_clk. It is read only while the
+  // synchronized request differs from the acknowledge, when the ring
+  // side leaves it alone.
+  rsmp_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (setup_take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (!rst_n) begin
+      cfg_offset_x <= '0;
+      cfg_offset_y <= '0;
+    end else begin
+      cfg_offset_x <= staging_offset_x;
+      cfg_offset_y <= staging_offset_y;
+    end
+  end
+
+  // Status counters
+  for (genvar ink = 0; ink < 4; ink++) begin : g_clamp
+    assign clamp_sum[ink] = {1'b0, clamp_count_q[ink]} + {14'd0, clamp_add[ink]};
+    assign clamp_next[ink] = clamp_sum[ink][16] ? 16'hFFFF : clamp_sum[ink][15:0];
+  end
+
+  assign status_event = (|clamp_add) | band_done;
+
+  rsmp_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_event | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      clamp_count_q <= '0;
+      band_count_q <= 16'h0000;
+    end else begin
+      clamp_count_q <= clamp_next;
+      band_count_q <= band_count_q + {15'd0, band_done};
+    end
+  end
+
+  // Status snapshot handshake
+  rsmp_sync #(
+    .WIDTH (1)
+  ) u_sync_snapshot_req (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (snapshot_req),
+    .q     (snapshot_req_sync)
+  );
+
+  assign snapshot_copy = handshake_rst_n & (snapshot_req_sync ^ snapshot_ack_q);
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n)
+      snapshot_ack_q <= 1'b0;
+    else if (snapshot_copy)
+      snapshot_ack_q <= !snapshot_ack_q;
+  end
+
+  assign snapshot_ack = snapshot_ack_q;
+
+  rsmp_clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (snapshot_copy),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_clamp_count <= clamp_count_q;
+    snapshot_band_count <= band_count_q;
+  end
+
+endmodule

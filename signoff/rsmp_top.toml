@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------
+# rsmp_top.toml                Top-level sign-off configuration
+# ---------------------------------------------------------------
+
+include = "signoff/rsmp_top.limits.toml"
+design = "designs/rsmp_top.json"
+
+[files]
+synth = "build/rsmp_top/1_synth.v"
+odb = "build/rsmp_top/6_final.odb"
+gds = "build/rsmp_top/6_final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsmp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsmp_top.shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros and the hardened partition
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "rsmp_plane"
+lef = "build/rsmp_plane/views/rsmp_plane.lef"
+gds = "build/rsmp_plane/6_final.gds"
+lib = { SS = "build/rsmp_plane/views/rsmp_plane_ss.lib", TT = "build/rsmp_plane/views/rsmp_plane_tt.lib", FF = "build/rsmp_plane/views/rsmp_plane_ff.lib" }
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+# Mode shift holds every flop on its chain input, and each chain keeps to
+# one clock, so the functional crossings below are judged in mode func.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n", "u_ring.commit_req_q*", "u_ring.snapshot_req_q*", "u_setup.commit_ack_q*", "u_setup.snapshot_ack_q*", "u_ring.staging_x_q*", "u_ring.staging_y_q*", "u_setup.snapshot_clamp_count*", "u_setup.snapshot_band_count*"]
+reason = "scan_en is 1 in mode shift, so every flop takes its scan input and no functional path crosses between clk and ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, each brought into clk and ring_clk by its own rsmp_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_ring.commit_req_q*", "u_ring.snapshot_req_q*"]
+gated_by = ["u_reset_core.second_stage*", "u_reset_ring_core.second_stage*"]
+reason = "ring_clk request toggles, brought into clk by rsmp_sync, whose clear is either synchronized reset"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_setup.commit_ack_q*", "u_setup.snapshot_ack_q*"]
+gated_by = ["u_reset_ring.second_stage*", "u_reset_core_ring.second_stage*"]
+reason = "clk acknowledge toggles, brought into ring_clk by rsmp_sync, whose clear is either synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_ring.staging_x_q*", "u_ring.staging_y_q*"]
+reason = "staging copy, loaded into the setup registers only while the synchronized commit request differs from its acknowledge, when the ring side leaves it alone"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_setup.snapshot_clamp_count*", "u_setup.snapshot_band_count*"]
+reason = "status snapshot, copied into the ring side's mirror only after the synchronized acknowledge, when the core side leaves it alone"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after placement"
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+
+# Flip-chip bumps on M9 at a 40 um pitch for each rail. The top's grid is
+# assumed to carry M9 straps north to south, VDD centred at x = 20 + 40i um
+# and VSS at x = 40 + 40i um from the die's west edge, with VDD bumps at
+# y = 20 + 40j um and VSS bumps at y = 40 + 40j um. Only bumps at least
+# 10 um inside the smallest outline so far (251.4 x 282.4 um, notch from
+# x = 163.3 um and y = 169.3 um) are listed, so a larger die keeps them all.
+[power]
+workload = "test=workload"
+mode = "func"
+sources.VDD = [
+    ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0], ["M9", 220.0, 20.0],
+    ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0],
+    ["M9", 20.0, 100.0], ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
+    ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0],
+    ["M9", 20.0, 180.0], ["M9", 60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0],
+    ["M9", 20.0, 220.0], ["M9", 60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0],
+    ["M9", 20.0, 260.0], ["M9", 60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0],
+]
+sources.VSS = [
+    ["M9", 40.0, 40.0], ["M9", 80.0, 40.0], ["M9", 120.0, 40.0], ["M9", 160.0, 40.0], ["M9", 200.0, 40.0], ["M9", 240.0, 40.0],
+    ["M9", 40.0, 80.0], ["M9", 80.0, 80.0], ["M9", 120.0, 80.0], ["M9", 160.0, 80.0], ["M9", 200.0, 80.0], ["M9", 240.0, 80.0],
+    ["M9", 40.0, 120.0], ["M9", 80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
+    ["M9", 40.0, 160.0], ["M9", 80.0, 160.0], ["M9", 120.0, 160.0],
+    ["M9", 40.0, 200.0], ["M9", 80.0, 200.0], ["M9", 120.0, 200.0],
+    ["M9", 40.0, 240.0], ["M9", 80.0, 240.0], ["M9", 120.0, 240.0],
+]
