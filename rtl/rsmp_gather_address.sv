@@ -46,8 +46,8 @@ module rsmp_gather_address #(
 
   assign offset_x_wide = {{10{offset_x[9]}}, offset_x};
 
-  // 2^19 - 64 F - 1 + 2^20, so that the sum below carries the signed
-  // distance with its sign bit inverted
+  // 2^20 + 2^19 - 64 F - 1, so that the sum below holds the signed
+  // column distance with its sign bit inverted
   assign first_biased = {~first_column[13], first_column[13], ~first_column[12:0], 6'h3f};
 
   // 64 (-L - 1) in 23 bits
@@ -135,8 +135,9 @@ module rsmp_gather_address #(
       .greater_equal (offset_not_below)
     );
 
+    // before_first is needed only where the distance is not negative
     assign offset_carry[p] = ~offset_not_below;
-    assign before_first[p] = offset_carry[p] ? (~biased[p][21] | (biased[p][21:19] == 3'b100)) : (~biased[p][21] & ~(biased[p][20] & biased[p][19]));
+    assign before_first[p] = ~biased[p][21] & (offset_carry[p] | ~biased[p][20]);
 
     // x + OFFSET_X - 64 (L - n + 1) for n = 0 to G
     assign limit_sum = {3'b000, x} ^ {3'b000, offset_x_wide} ^ last_scaled;
@@ -145,7 +146,6 @@ module rsmp_gather_address #(
     for (genvar n = 0; n <= REACH; n++) begin : g_headroom
       logic [22:0] limit;
       logic [2:0]  limit_top;
-      logic [19:0] limit_unused;
       logic        below_zero;
       logic        below_range;
       logic        in_band_before;
@@ -181,7 +181,7 @@ module rsmp_gather_address #(
       end
 
       // d <= e - n from cx <= L - n and the two band wraps
-      assign {limit_top, limit_unused} = limit;
+      assign limit_top = 3'(limit >> 20);
       assign below_zero = limit_top[2];
       assign below_range = limit_top[2] | ~(limit_top[1] | limit_top[0]);
       assign in_band_before = band_wraps & (offset_carry[p] ? below_range : below_zero);
@@ -311,27 +311,28 @@ module rsmp_gather_address #(
         assign word_before[j][i] = later_above;
         assign word_before[i][j] = ~later_above;
 
-        // (x_i - x_j)[19:6] == k tested without carry propagation, as
-        // x_i + ~x_j + 1 - k == 0 modulo 2^14
+        // difference_is[k]: (x_i - x_j)[19:6] == k - G, tested without
+        // carry propagation as x_i + ~x_j + 1 - (k - G) == 0 modulo 2^14.
+        // gap_is[k]: the column difference is k - G + 1.
         assign pair_sum = coord[40*i+6 +: 14] ^ ~coord[40*j+6 +: 14];
         assign pair_carry = coord[40*i+6 +: 14] & ~coord[40*j+6 +: 14];
-        for (genvar k = -REACH; k <= REACH; k++) begin : g_difference
+        for (genvar k = 0; k <= 2 * REACH; k++) begin : g_difference
           logic [13:0] constant;
           logic [13:0] test_sum;
           logic [13:0] test_carry;
 
-          assign constant = 14'(1 - k);
+          assign constant = 14'(1 + REACH - k);
           assign test_sum = pair_sum ^ constant;
           assign test_carry = (pair_carry | (pair_sum & constant)) << 1;
-          assign difference_is[k+REACH] = (test_sum ^ test_carry) == ((test_sum | test_carry) << 1);
+          assign difference_is[k] = (test_sum ^ test_carry) == ((test_sum | test_carry) << 1);
         end
 
         // the fraction carries move the column difference by one
         assign same_carry = fraction_carry[i] == fraction_carry[j];
         assign carry_up = fraction_carry[i] & ~fraction_carry[j];
         assign carry_down = ~fraction_carry[i] & fraction_carry[j];
-        for (genvar k = 1 - REACH; k <= REACH - 1; k++) begin : g_gap
-          assign gap_is[k+REACH-1] = (same_carry & difference_is[k+REACH]) | (carry_up & difference_is[k+REACH-1]) | (carry_down & difference_is[k+REACH+1]);
+        for (genvar k = 0; k <= 2 * REACH - 2; k++) begin : g_gap
+          assign gap_is[k] = (same_carry & difference_is[k+1]) | (carry_up & difference_is[k]) | (carry_down & difference_is[k+2]);
         end
         for (genvar n = 1; n <= REACH; n++) begin : g_reach
           assign column_ahead[i][j][n] = column_before[j][i] & ~(|gap_is[REACH-1 +: n]);

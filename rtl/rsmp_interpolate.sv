@@ -21,7 +21,7 @@ module rsmp_interpolate (
   // ---------------------------------------------------------------
 
   // h0 = 64 a + (b - a) fx and h1 - h0 = 64 (c - a) + (d - c - b + a) fx,
-  // each seven rows in a carry-save tree and one adder
+  // seven rows each, through 4:2 compressors into one adder
   logic [3:0][13:0]  upper_next;
   logic [3:0][14:0]  difference_next;
   logic [3:0][13:0]  upper;
@@ -79,7 +79,6 @@ module rsmp_interpolate (
     logic [7:0][19:0] vertical_row;
     logic [19:0]      difference_wide;
     logic [19:0]      vertical;
-    logic [9:0]       fraction_unused;
 
     assign difference_wide = {{5{difference[p][14]}}, difference[p]};
     assign vertical_row[6] = {upper[p], 6'd0};
@@ -95,7 +94,7 @@ module rsmp_interpolate (
       .total (vertical)
     );
 
-    assign {pixel_next[10*p +: 10], fraction_unused} = vertical;
+    assign pixel_next[10*p +: 10] = 10'(vertical >> 10);
   end
 
   always_ff @(posedge output_clk) begin

@@ -22,7 +22,7 @@ module rsmp_interpolate_compress #(
   assign partial = first ^ second ^ third;
   assign across = (first & second) | (first & third) | (second & third);
   assign across_in = across << 1;
-  assign sum = partial ^ fourth ^ across_in;
+  assign sum = partial ^ (fourth ^ across_in);
   assign carry = ((partial & fourth) | (partial & across_in) | (fourth & across_in)) << 1;
 
 endmodule

@@ -26,7 +26,10 @@ module rsmp_plane #(
   output logic [1:0]   scan_out
 );
 
-  // Scan chains are stitched after placement.
+  // Scan chains are stitched after placement
+  logic [1:0] scan_in_unused;
+
+  assign scan_in_unused = scan_in;
   assign scan_out = 2'b00;
 
   // ---------------------------------------------------------------
@@ -147,14 +150,12 @@ module rsmp_plane #(
   logic [9:0]   cfg_offset_x_q;
   logic [7:0]   cfg_offset_y_q;
 
+  // The offsets are taken with each group, beside its coordinates.
   always_ff @(posedge coord_clk) begin
     coord_data_q <= coord_data;
     coord_tag_q <= coord_tag;
     coord_first_col_q <= coord_first_col;
     coord_last_col_q <= coord_last_col;
-  end
-
-  always_ff @(posedge clk) begin
     cfg_offset_x_q <= cfg_offset_x;
     cfg_offset_y_q <= cfg_offset_y;
   end

@@ -22,8 +22,7 @@ module rsmp_prefix_adder #(
   logic [WIDTH-1:0] propagate_3;
   logic [WIDTH-1:0] generate_4;
   logic [WIDTH-1:0] propagate_4;
-  logic [WIDTH-1:0] carry;
-  logic             carry_unused;
+  logic [WIDTH-2:0] carry;
 
   // bit terms, carry in folded into bit 0
   assign half_sum = first ^ second;
@@ -39,9 +38,8 @@ module rsmp_prefix_adder #(
   assign propagate_3 = propagate_2 & (propagate_2 << 4);
   assign generate_4 = generate_3 | (propagate_3 & (generate_3 << 8));
   assign propagate_4 = propagate_3 & (propagate_3 << 8);
-  assign carry = generate_4 | (propagate_4 & (generate_4 << 16));
+  assign carry = (WIDTH-1)'(generate_4 | (propagate_4 & (generate_4 << 16)));
 
-  assign sum = half_sum ^ {carry[WIDTH-2:0], carry_in};
-  assign carry_unused = carry[WIDTH-1];
+  assign sum = half_sum ^ {carry, carry_in};
 
 endmodule

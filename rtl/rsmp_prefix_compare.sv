@@ -21,7 +21,6 @@ module rsmp_prefix_compare #(
   logic [WIDTH-1:0] generate_4;
   logic [WIDTH-1:0] propagate_4;
   logic [WIDTH-1:0] carry;
-  logic [WIDTH-2:0] carry_unused;
 
   // first - second as first + ~second + 1, the carry in folded into bit 0
   assign generate_0 = (first & ~second) | {{(WIDTH-1){1'b0}}, first[0] | ~second[0]};
@@ -37,6 +36,6 @@ module rsmp_prefix_compare #(
   assign propagate_4 = propagate_3 & (propagate_3 << 8);
   assign carry = generate_4 | (propagate_4 & (generate_4 << 16));
 
-  assign {greater_equal, carry_unused} = carry;
+  assign greater_equal = 1'(carry >> (WIDTH-1));
 
 endmodule

@@ -11,9 +11,8 @@ module rsmp_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Plain flops without asynchronous reset, because the scan cells have
-  // none. Assertion therefore also waits two edges, which the minimum
-  // reset length covers.
+  // Plain flops, because the scan cells have no asynchronous reset, so
+  // assertion is also delayed by two edges.
   always_ff @(posedge clk) begin
     first_stage <= async_rst_n;
     second_stage <= first_stage;

@@ -14,8 +14,7 @@ module rsmp_sync #(
   logic [WIDTH-1:0] first_stage;
   logic [WIDTH-1:0] second_stage;
 
-  // The first stage feeds only the second, so each bit is resolved
-  // for a full cycle before any logic sees it.
+  // two stages per bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_stage <= '0;
