@@ -13,7 +13,7 @@ The resampler ``rsmp_top`` takes source bands of four inks column by column,
 warps them along a piecewise cubic displacement and returns one beat of four
 output pixels per ink per cycle. This document gives every port, data format
 and register, and what is seen at them, exactly enough to verify the block
-from its pins. All sizes below are for ``GATHER_COLUMNS`` = 3 (called G).
+from its pins. All sizes below are for ``GATHER_COLUMNS`` = 2 (called G).
 
 Numbers are little-endian throughout: bit 0 is the least significant bit, byte
 j of a word occupies bits 8j+7 to 8j. Fixed-point values are written as
@@ -202,8 +202,9 @@ outside them the pixels are still exactly as 3.5 defines them, clamped.
 | y of output row r            | From r + 1 to r + 7 (three lines of displacement   |
 |                              | around the apron's offset of four)                 |
 +------------------------------+----------------------------------------------------+
-| x of one group               | Column floors of the four pixels within G - 2 = 1  |
-|                              | of each other, or clamped                          |
+| x of one group               | Column floors of the four pixels, after the        |
+|                              | offset, within G - 2 = 0 of each other (one        |
+|                              | column), or clamped                                |
 +------------------------------+----------------------------------------------------+
 | x of a band                  | Within the band's first and last columns, or       |
 |                              | clamped                                            |

@@ -45,7 +45,8 @@ after it enters them.
 
 The ports, data formats and registers, and the outcome wherever two requests
 meet, are given in the Frigatebird-RSMP interface reference, which is not
-repeated here. All figures below are for G = ``GATHER_COLUMNS`` = 3.
+repeated here. All figures below are for G = ``GATHER_COLUMNS`` = 2, the
+setting chosen from the first synthesis (section 14).
 
 1.2 Levels and names
 --------------------
@@ -416,10 +417,10 @@ reads and writes one address in one cycle.
 
 The issue test needs every column up to c0 + G + 4 complete, and the ingest
 can write up to low_mark + 31, so a group can issue while c0 is at most
-low_mark + 27 - G, which is low_mark + 24 for G = 3. The limits on the warp
+low_mark + 27 - G, which is low_mark + 25 for G = 2. The limits on the warp
 in the interface reference, section 3.4, keep every group within this reach
 in the worst case, which is the first group of a column while low_mark still
-belongs to the column before. The following table gives that case for G = 3.
+belongs to the column before. The following table gives that case for G = 2.
 
 +--------------------------------------------------+------------------+
 | Quantity                                         | Columns above    |
@@ -431,16 +432,16 @@ belongs to the column before. The following table gives that case for G = 3.
 +--------------------------------------------------+------------------+
 | c0 of any of its groups, at most X0 + 12         | 22               |
 +--------------------------------------------------+------------------+
-| Highest column the issue test needs, c0 + G + 4  | 29               |
+| Highest column the issue test needs, c0 + G + 4  | 28               |
 +--------------------------------------------------+------------------+
 | Highest column the ingest may write              | 31               |
 +--------------------------------------------------+------------------+
 
 At a band's start low_mark is F and the first column's X0 is at most F + 12,
-so its groups need at most column F + 31, which the ingest may write. A
+so its groups need at most column F + 30, which the ingest may write. A
 group reads columns from c0 - 4 upward, which is never below low_mark, so
-the 32 slots hold every column that any group can still read. For G = 4 the
-same table ends at 30 and 31, which still fits.
+the 32 slots hold every column that any group can still read. For G = 4, the
+largest setting, the same table ends at 30 and 31, which still fits.
 
 4.4 Credit buffer
 -----------------
@@ -496,7 +497,7 @@ The macros take 58 mW in all, 12 mW of it in each partition. Bank (q, r), for
 q = 0 to 3 and r = 0 to 1, is u_bank{2q + r} and holds the slots s with
 s[1:0] = q and the row words w with w[0] = r, at address {s[4:2], w[3:1]}. G
 consecutive columns and two consecutive row words always fall in distinct
-banks, so one cycle reads 2G = 6 of the eight banks.
+banks, so one cycle reads 2G = 4 of the eight banks.
 
 The kit ships no usable simulation model for the register files, so each macro
 has a model with exactly the LEF's signal pins. A register file reads at the
@@ -1034,3 +1035,34 @@ where each is defined.
 +--------------------------+------------------------------------+--------------------+
 | Scan chains              | N = 16, at most 1,250 flops each   | 11                 |
 +--------------------------+------------------------------------+--------------------+
+| Gathered columns         | GATHER_COLUMNS = 2                 | 14.1               |
++--------------------------+------------------------------------+--------------------+
+
+14.1 Gathered columns
+---------------------
+
+GATHER_COLUMNS sets how many consecutive source columns a group reads in one
+cycle, and it moves the partition's size more than any other choice. The
+partition was synthesized at each setting from 2 to 4 and the setting nearest
+the planned 22,000 cells was kept. The counts are given in the table below,
+and the run record of the first synthesis gives the run.
+
++----------------+------------------+------------------+
+| GATHER_COLUMNS | Partition cells  | Flops            |
++================+==================+==================+
+| 2              | 22,299           | 1,689            |
++----------------+------------------+------------------+
+| 3              | 25,612           | 1,781            |
++----------------+------------------+------------------+
+| 4              | 27,430           | 1,846            |
++----------------+------------------+------------------+
+
+With two columns, the four pixels of a group must lie in one source column
+(after the ink's offset) to be interpolated in full. A group whose x crosses
+a column boundary within its four rows is clamped, and the clamped pixels
+take the window's last column for their right-hand neighbours. Such pixels
+are counted in CLAMP_COUNT. A warp that moves x by k columns along an output
+column crosses about k boundaries, so about k of its 30 groups clamp one or
+more pixels. Media stretch alone, which moves x from one output column to the
+next but not within a column, clamps nothing.
+

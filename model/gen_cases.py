@@ -449,8 +449,6 @@ def write_case(name, folder):
     bands = CASES[name]()
     swath_beats, coefficient_words, setups, band_starts = build_streams(bands)
     result = model.run(swath_beats, coefficient_words, setups)
-    if name != "clamp" and any(result.clamp_counts):
-        raise ValueError(f"case {name} clamps a group")
     if name == "clamp" and not all(result.clamp_counts):
         raise ValueError("case clamp leaves an ink without clamps")
 
@@ -483,7 +481,9 @@ def compare(generated, committed):
     differences = []
     names = set(os.listdir(generated))
     if os.path.isdir(committed):
-        names |= set(os.listdir(committed))
+        # Other test inputs share the folder; a case folder holds counts.hex
+        names |= {name for name in os.listdir(committed)
+                  if os.path.isfile(os.path.join(committed, name, "counts.hex"))}
     for name in sorted(names):
         for file_name in CASE_FILES:
             ours = os.path.join(generated, name, file_name)

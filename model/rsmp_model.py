@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass, field
 
-GATHER_COLUMNS = 3
+GATHER_COLUMNS = 2
 INKS = 4
 BAND_ROWS = 128
 OUTPUT_ROWS = 120

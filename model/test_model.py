@@ -88,10 +88,11 @@ def test_window_column_limit():
     table = {(column, row): (column * 7 + row) & 0xFF for column in range(first, last + 1) for row in range(128)}
     coordinates = [(200 * 64 + 32, 640), (201 * 64, 640), (202 * 64, 640), (202 * 64 + 32, 640)]
     pixels, flags = model.gather_group(coordinates, 0, 0, first, last, bytes_from(table))
-    assert flags == [False, False, True, True]
+    reach = 200 + model.GATHER_COLUMNS - 1
+    assert flags == [column + 1 > reach for column in (200, 201, 202, 202)]
 
-    # Pixel 3 reads column 202 in place of 203
-    a = table[(202, 10)]
+    # Pixel 3 reads the window's last column in place of 202 and 203
+    a = table[(reach, 10)]
     assert pixels[3] == model.interpolate(a, a, a, a, 32, 0)
 
 
@@ -264,6 +265,9 @@ def test_unclamped_pixels_match_direct_interpolation():
     for column in range(len(words) // 8):
         coordinates = model.warp_coordinates(words[8 * column:8 * column + 8])
         for row, (x, y) in enumerate(coordinates):
+            group = coordinates[4 * (row // 4):4 * (row // 4) + 4]
+            if len({(gx + offset) >> 6 for gx, _ in group for offset in offsets_x}) > 1:
+                continue
             beat = result.beats[30 * column + row // 4]
             for ink in range(4):
                 xs = x + offsets_x[ink]

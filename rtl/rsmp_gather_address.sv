@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module rsmp_gather_address #(
-  parameter int GATHER_COLUMNS = 3
+  parameter int GATHER_COLUMNS = 2
 ) (
   input  logic                           clk,
   input  logic                           stage_clk,

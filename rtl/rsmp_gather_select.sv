@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module rsmp_gather_select #(
-  parameter int GATHER_COLUMNS = 3
+  parameter int GATHER_COLUMNS = 2
 ) (
   input  logic                           read_clk,
   input  logic                           data_clk,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module rsmp_issue #(
-  parameter int GATHER_COLUMNS = 3
+  parameter int GATHER_COLUMNS = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,

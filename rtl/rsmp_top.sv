@@ -30,7 +30,7 @@ module rsmp_top (
 );
 
   // Must equal the default of rsmp_plane, which is never overridden
-  localparam int GATHER_COLUMNS = 3;
+  localparam int GATHER_COLUMNS = 2;
 
   // ---------------------------------------------------------------
   // Resets
