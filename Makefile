@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------
+# Makefile                     Implementation flow by stage
+# ---------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL    ?= rsmp_plane
+THREADS  := 8
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+
+FLOW_DIR  := flow
+BUILD_DIR := build/$(LEVEL)
+STAMPS    := $(BUILD_DIR)/stamps
+LOGS      := $(BUILD_DIR)/logs
+REPORTS   := $(BUILD_DIR)/reports
+
+include $(FLOW_DIR)/$(LEVEL)/files.mk
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files found for $(LEVEL))
+endif
+
+SDC_FILE     ?= constraints/$(LEVEL).sdc
+LONGLIFE_TCL ?= constraints/longlife.tcl
+
+export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE LONGLIFE_TCL FLOW_HOME PYTHON
+
+# ---------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------
+
+# A stage runs again when the content of one of its inputs changes.
+COMMON_INPUTS    := $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/$(LEVEL)/settings.tcl
+OPENROAD_INPUTS  := $(COMMON_INPUTS) $(FLOW_DIR)/common/open.tcl
+TIMING_INPUTS    := $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/settings_place.tcl \
+                    $(SDC_FILE) $(LONGLIFE_TCL)
+
+SYNTH_INPUTS     := $(COMMON_INPUTS) $(FLOW_DIR)/common/synth.tcl \
+                    $(FLOW_DIR)/common/settings_synth.tcl $(RTL_FILES) scripts/synth_counts.py \
+                    $(FLOW_DIR)/$(LEVEL)/files.mk
+FLOORPLAN_INPUTS := $(OPENROAD_INPUTS) $(FLOW_DIR)/common/floorplan.tcl \
+                    $(FLOW_DIR)/common/settings_floorplan.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+                    $(FLOW_DIR)/$(LEVEL)/floorplan.tcl $(BUILD_DIR)/1_synth.v
+PDN_INPUTS       := $(OPENROAD_INPUTS) $(FLOW_DIR)/common/pdn.tcl \
+                    $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
+GPL_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/global_place.tcl \
+                    $(BUILD_DIR)/2_pdn.odb
+PLACE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/detail_place.tcl \
+                    scripts/render_placement.py $(BUILD_DIR)/3_gpl.odb
+
+TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
+STAMP = $(PYTHON) scripts/stamp.py --var "tools=$(TOOL_VERSIONS)" --var "flow_home=$(FLOW_HOME)" \
+        --var "threads=$(THREADS)"
+
+# Run one stage with its log, and keep its time
+define run_stage
+	@test -d "$(FLOW_HOME)/platforms/asap7" || \
+	    { echo "FLOW_HOME must point at the flow scripts whose ASAP7 platform the flow reads"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(LEVEL): $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then \
+	    tail -n 30 $(LOGS)/$(1).log; \
+	    echo "== $(LEVEL): $(1) failed, see $(LOGS)/$(1).log"; \
+	    exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(REPORTS)/time_$(1).txt; \
+	echo "== $(LEVEL): $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# ---------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------
+
+.PHONY: synth floorplan pdn gpl place ci-flow clean FORCE
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn:       $(BUILD_DIR)/2_pdn.odb
+gpl:       $(BUILD_DIR)/3_gpl.odb
+place:     $(BUILD_DIR)/3_place.odb
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.sha: FORCE | $(BUILD_DIR)/1_synth.v
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/pdn.sha: FORCE | $(BUILD_DIR)/2_floorplan.odb
+	@$(STAMP) $@ $(PDN_INPUTS)
+
+$(STAMPS)/gpl.sha: FORCE | $(BUILD_DIR)/2_pdn.odb
+	@$(STAMP) $@ $(GPL_INPUTS)
+
+$(STAMPS)/place.sha: FORCE | $(BUILD_DIR)/3_gpl.odb
+	@$(STAMP) $@ $(PLACE_INPUTS)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/common/synth.tcl)
+	@$(PYTHON) scripts/synth_counts.py $(REPORTS)/synth_stat.json $(REPORTS)/synth_cells.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,2_floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/common/floorplan.tcl)
+
+$(BUILD_DIR)/2_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_stage,2_pdn,$(OPENROAD_RUN) $(FLOW_DIR)/common/pdn.tcl)
+
+$(BUILD_DIR)/3_gpl.odb: $(STAMPS)/gpl.sha
+	$(call run_stage,3_gpl,$(OPENROAD_RUN) $(FLOW_DIR)/common/global_place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
+	$(call run_stage,3_place,$(OPENROAD_RUN) $(FLOW_DIR)/common/detail_place.tcl)
+
+FORCE:
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+
+# The partition through global placement, held to its floorplan, grid and
+# constraint checks
+ci-flow:
+	$(MAKE) LEVEL=rsmp_plane gpl
+	$(PYTHON) scripts/flow_checks.py build/rsmp_plane
+
+clean:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports \
+	    $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_pdn.odb \
+	    $(BUILD_DIR)/3_gpl.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def \
+	    $(BUILD_DIR)/synth_abc.constr

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------
+# open.tcl                     OpenROAD session set-up for a stage
+# ---------------------------------------------------------------
+
+set flow_dir  $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set level     $::env(LEVEL)
+
+source $flow_dir/common/platform.tcl
+
+set_thread_count $::env(THREADS)
+file mkdir $build_dir/reports
+
+# The kit's Liberty repeats timing groups on output pins
+suppress_message STA 1212
+
+# Liberty of every corner, macros by their typical view
+proc read_views {} {
+    global corners macro_names
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [cell_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macro_names {
+            read_liberty -corner $corner [macro_lib $macro]
+        }
+    }
+}
+
+proc read_physical_views {} {
+    global tech_lef macro_names
+    read_lef $tech_lef
+    foreach lef [cell_lefs] {
+        read_lef $lef
+    }
+    foreach macro $macro_names {
+        read_lef [macro_lef $macro]
+    }
+}
+
+proc block_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc write_stage_db {path} {
+    write_db $path.tmp
+    file rename -force $path.tmp $path
+}
