@@ -115,9 +115,15 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |            | the swath offered throughout, then a starved        |            |
 |                          |            | ingest. Every pixel, and the ingest window check    |            |
 +--------------------------+------------+-----------------------------------------------------+------------+
-| +test=clamp              | clamp      | Groups wider than the window, rows and columns at   | clamp      |
-|                          |            | the band edges. Every beat and non-zero clamp       | rules      |
-|                          |            | counts                                              |            |
+| +test=clamp              | clamp,     | Groups wider than the window, rows and columns at   | clamp      |
+|                          | scatter    | the band edges. Every beat and non-zero clamp       | rules,     |
+|                          |            | counts. Then, after a core reset, six bands of      | gather     |
+|                          |            | random cubic segments on both axes with random      |            |
+|                          |            | offsets per band, some at the bit boundaries of the |            |
+|                          |            | sums and some beyond the range. Groups cross the    |            |
+|                          |            | band's first column at every slope, some over bands |            |
+|                          |            | of three columns, and turn inside a group on either |            |
+|                          |            | axis. Every beat and the clamp counts               |            |
 +--------------------------+------------+-----------------------------------------------------+------------+
 | +test=commit             | commit,    | Band 0 held by an output stall while its successor's| DR-4       |
 |                          | short      | set is committed (STATUS 1), a shadow is changed    |            |
@@ -134,12 +140,15 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |            | then the short case under ring traffic              |            |
 +--------------------------+------------+-----------------------------------------------------+------------+
 | +test=reset_core         | clamp,     | Counters and STATUS cleared after an idle core      | resets     |
-|                          | workload,  | reset, shadows kept. Core reset in mid-traffic,     |            |
-|                          | short      | from a random start and at 15 points of a commit    |            |
-|                          |            | handshake (0 to 70 clk cycles). A swath beat        |            |
-|                          |            | offered through each reset is taken within 16       |            |
-|                          |            | cycles of the release, and the short case runs      |            |
-|                          |            | clean after each reset                              |            |
+|                          | band_end,  | reset, shadows kept. Two COMMITs written while the  |            |
+|                          | workload,  | ring side sees the core in reset are dropped, so    |            |
+|                          | short      | STATUS reads 0 in the reset and after it, and the   |            |
+|                          |            | band_end case runs on the cleared setup with no     |            |
+|                          |            | commit. Core reset in mid-traffic, from a random    |            |
+|                          |            | start and at 15 points of a commit handshake (0 to  |            |
+|                          |            | 70 clk cycles). A swath beat offered through each   |            |
+|                          |            | reset is taken within 16 cycles of the release, and |            |
+|                          |            | the short case runs clean after each reset          |            |
 +--------------------------+------------+-----------------------------------------------------+------------+
 | +test=reset_ring         | workload,  | Ring reset in mid-traffic while the core goes on.   | resets,    |
 |                          | short      | Words in reset dropped, the first two after the     | DR-6       |
@@ -156,10 +165,12 @@ review findings are those of the Frigatebird-RSMP design review.
 +--------------------------+------------+-----------------------------------------------------+------------+
 
 Every reset in the reset runs is held for exactly its minimum length of
-80 ns, which is 85 clk cycles at 0.943 ns and 8 ring_clk cycles. The short
-case has a non-zero setup, so after a core reset its coefficients (or, in
-reset_both, its swath) wait for the commit of that setup, and the other
-stream is offered from inside the reset.
+80 ns, which is 85 clk cycles at 0.943 ns and 8 ring_clk cycles, except the
+core reset that takes the two COMMITs. That one lasts about 0.36 us, for the
+ring writes and STATUS reads made inside it. The short case has a non-zero
+setup, so after a core reset its coefficients (or, in reset_both, its swath)
+wait for the commit of that setup, and the other stream is offered from
+inside the reset.
 
 3 Bounds
 ========
@@ -208,37 +219,37 @@ assertion in the RTL.
 ===========
 
 The runs take the times below on the RTL in Verilator, after a build of about
-12 seconds with four jobs. The bench check of sign-off gives 1.1 seconds for
+15 seconds with four jobs. The bench check of sign-off gives 1.1 seconds for
 all runs together.
 
 +--------------------------+----------+------------+
 | Run                      | Time (s) | clk cycles |
 +==========================+==========+============+
-| +test=workload           | 0.04     | 2,421      |
+| +test=workload           | 0.03     | 2,411      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=1     | 0.05     | 4,882      |
+| +test=stalls +seed=1     | 0.04     | 4,860      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=2     | 0.06     | 5,636      |
+| +test=stalls +seed=2     | 0.03     | 5,615      |
 +--------------------------+----------+------------+
-| +test=band_end           | 0.03     | 2,570      |
+| +test=band_end           | 0.02     | 2,570      |
 +--------------------------+----------+------------+
-| +test=seam               | 0.02     | 1,690      |
+| +test=seam               | 0.01     | 1,679      |
 +--------------------------+----------+------------+
-| +test=window             | 0.29     | 26,006     |
+| +test=window             | 0.17     | 25,932     |
 +--------------------------+----------+------------+
-| +test=clamp              | 0.03     | 2,337      |
+| +test=clamp              | 0.04     | 6,939      |
 +--------------------------+----------+------------+
-| +test=commit             | 0.09     | 15,454     |
+| +test=commit             | 0.06     | 15,391     |
 +--------------------------+----------+------------+
-| +test=ring               | 0.08     | 15,550     |
+| +test=ring               | 0.06     | 15,550     |
 +--------------------------+----------+------------+
-| +test=reset_core         | 0.37     | 28,455     |
+| +test=reset_core         | 0.24     | 30,120     |
 +--------------------------+----------+------------+
-| +test=reset_ring         | 0.33     | 32,824     |
+| +test=reset_ring         | 0.18     | 32,814     |
 +--------------------------+----------+------------+
-| +test=reset_both +seed=3 | 0.22     | 31,503     |
+| +test=reset_both +seed=3 | 0.23     | 31,354     |
 +--------------------------+----------+------------+
-| Total                    | 1.61     | 169,328    |
+| Total                    | 1.11     | 175,235    |
 +--------------------------+----------+------------+
 
 5 Checks not made
@@ -255,6 +266,12 @@ script covers are named.
   two-state.
 * The issue-to-beat latency inside the block, which an RTL assertion holds.
   The bench bounds it from the last coefficient word.
+* A core reset of fewer than ten clk cycles, which the minimum of 80 ns
+  allows only with clk slower than 8 ns. Only such a reset can show a
+  partition that misses the reset, because a longer one drains the gather
+  pipeline while the output merge is still in reset. The latency assertion
+  in the output merge fires on the groups that such a reset discards, so
+  the run cannot pass on the RTL as it stands.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.

@@ -261,17 +261,127 @@ def columns_needed(band_columns, offsets_x):
 
 
 # ---------------------------------------------------------------
+# Random warps
+# ---------------------------------------------------------------
+
+# Random cubics through four points, drawn per segment and axis, so that
+# pixel order, group spread, band edges and row words take every form.
+def cubic_through(points):
+    def evaluate(row):
+        total = 0.0
+        for i, (row_i, value_i) in enumerate(points):
+            term = value_i
+            for j, (row_j, _) in enumerate(points):
+                if j != i:
+                    term *= (row - row_j) / (row_i - row_j)
+            total += term
+        return total
+    return evaluate
+
+
+def segment_coordinates(word, groups):
+    state = model.load_word(word)
+    values = []
+    for _ in range(groups):
+        values.extend(model.coordinate(row_state) for row_state in model.group_row_states(state))
+        state = model.step_group(state)
+    return values
+
+
+def random_segment_word(draw, start, rows, low, high, first_value=None, focus=()):
+    """Word of one axis whose rows all lie within low to high (whole units).
+
+    Most segments given a focus value (where a band edge lies after an
+    ink's offset) bow away from it and back, so that groups cross it at
+    every slope.
+    """
+    for _ in range(2000):
+        if focus and draw.generator.random() < 0.6:
+            # A bow whose ends cross the focus at up to two columns a row
+            edge = draw.generator.choice(focus)
+            top = draw.uniform(edge + 0.6 * (high - edge), high)
+            values = [clamp_value(edge + draw.uniform(-1.0, 0.5), low, high),
+                      top, top, clamp_value(edge + draw.uniform(-1.0, 0.5), low, high)]
+        else:
+            spread = draw.generator.choice((0.3, 1.5, 4.0, high - low))
+            centre = draw.uniform(low, high)
+            values = [clamp_value(centre + draw.uniform(-spread, spread), low, high) for _ in range(4)]
+        if first_value is not None:
+            values[0] = first_value
+        rows_at = (start, start + rows / 3, start + 2 * rows / 3, start + rows - 1)
+        function = cubic_through(list(zip(rows_at, values)))
+        try:
+            fields = quantize_segment(forward_differences(function, start), rows)
+        except ValueError:
+            continue
+        word = model.pack_coefficient_word(*fields)
+        coordinates = segment_coordinates(word, rows // 4)
+        if first_value is not None and coordinates[0] >> 6 != math.floor(first_value):
+            continue
+        if all(low * 64 <= value <= high * 64 for value in coordinates):
+            return word
+    raise ValueError("no segment fits the range")
+
+
+def clamp_value(value, low, high):
+    return max(low, min(high, value))
+
+
+def scatter_column(draw, x0, focus):
+    words = []
+    for start, rows in zip(SEGMENT_STARTS, SEGMENT_ROWS):
+        first_value = x0 + draw.uniform(0.0, 0.98) if start == 0 else None
+        words.append(random_segment_word(draw, start, rows, x0 - 2, x0 + 12, first_value, focus))
+        words.append(random_segment_word(draw, start, rows, 0.0, 134.0))
+    return words
+
+
+def scatter_band(draw, count, x_start, setup, near_columns=4):
+    """Columns of which the first few stay near the band's first column."""
+    offsets_x, _ = model.setup_offsets(setup)
+
+    def build(first):
+        focus = [first - offset / 64 for offset in offsets_x] + [first]
+        columns = []
+        x0 = first + x_start
+        for n in range(count):
+            near = [value for value in focus if x0 - 2 <= value <= x0 + 12]
+            columns.append(scatter_column(draw, x0, near if n < near_columns else ()))
+            x0 += draw.generator.randint(0, 1 if n < near_columns else 2)
+        return columns
+    return build
+
+
+# Offsets at the bit boundaries of the offset sums, and beyond the range
+EDGE_OFFSETS_X = (-0x8000, -400, -256, -255, -193, -129, -128, -65, -64, -63, -33, -1,
+                  1, 31, 63, 64, 65, 127, 128, 191, 255, 256, 257, 0x7FFF)
+EDGE_OFFSETS_Y = (-0x8000, -65, -64, -63, -33, -32, -1, 1, 31, 32, 63, 64, 65, 0x7FFF)
+
+
+def scatter_setup(draw, negative_x):
+    offsets_x = [draw.generator.choice(EDGE_OFFSETS_X) if draw.generator.random() < 0.5
+                 else draw.generator.randint(-256, 256) for _ in range(model.INKS)]
+    offsets_y = [draw.generator.choice(EDGE_OFFSETS_Y) if draw.generator.random() < 0.5
+                 else draw.generator.randint(-64, 64) for _ in range(model.INKS)]
+    if negative_x:
+        offsets_x = [-abs(offset) for offset in offsets_x]
+    return setup_values(offsets_x, offsets_y)
+
+
+# ---------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------
 
 class Band:
     def __init__(self, setup, build_columns, source_columns=None, spread_clamps=False,
-                 ignored_last_beats=()):
+                 ignored_last_beats=(), encoded=False, trim=0):
         self.setup = setup
         self.build_columns = build_columns
         self.source_columns = source_columns
         self.spread_clamps = spread_clamps
         self.ignored_last_beats = ignored_last_beats
+        self.encoded = encoded
+        self.trim = trim
 
 
 def raw(value):
@@ -390,6 +500,25 @@ def commit_case():
     return [Band(setup, segment_band(draw, 4, 7.5)) for setup in setups]
 
 
+def scatter_case():
+    # This draw gives every ink and pixel a group that crosses both edges
+    # of a three-column band, which few draws do.
+    draw = Draw(1838)
+    bands = []
+    for count, x_start, trim in ((7, 2, 0), (7, -2, 0), (6, -1, 3), (6, 0, 0)):
+        # Band 0 starts at column 0, where negative offsets wrap the sum
+        setup = scatter_setup(draw, not bands)
+        bands.append(Band(setup, scatter_band(draw, count, x_start, setup), spread_clamps=True,
+                          encoded=True, trim=trim))
+
+    # Three source columns, so that one group can cross both band edges
+    for _ in range(2):
+        setup = scatter_setup(draw, False)
+        bands.append(Band(setup, scatter_band(draw, 6, -2, setup, 6), source_columns=3,
+                          spread_clamps=True, encoded=True))
+    return bands
+
+
 CASES = {
     "workload": workload_case,
     "short": short_case,
@@ -398,6 +527,7 @@ CASES = {
     "window": window_case,
     "clamp": clamp_case,
     "commit": commit_case,
+    "scatter": scatter_case,
 }
 
 
@@ -415,10 +545,13 @@ def build_streams(bands):
     previous_x0 = None
     for band in bands:
         offsets = model.setup_offsets(band.setup)
-        column_functions = band.build_columns(first)
-        words = [encode_column(x_functions, y_functions) for x_functions, y_functions in column_functions]
+        if band.encoded:
+            words = band.build_columns(first)
+        else:
+            words = [encode_column(x_functions, y_functions)
+                     for x_functions, y_functions in band.build_columns(first)]
         coordinates = [model.warp_coordinates(column_words) for column_words in words]
-        count = band.source_columns or columns_needed(coordinates, offsets[0]) - first + 1
+        count = band.source_columns or columns_needed(coordinates, offsets[0]) - first + 1 - band.trim
         last = first + count - 1
         previous_x0 = check_limits(coordinates, first, last, offsets, previous_x0, band.spread_clamps)
         check_last_column_freedom(coordinates, first, last, offsets)

@@ -244,9 +244,21 @@ module rsmp_merge (
       a_pix_valid_aligned: assert (pix_valid == 4'b0000 || pix_valid == 4'b1111);
       a_queue_bound: assert (queue_count_q <= 3'd4);
       a_unread_bound: assert (unread_count_q <= 6'd32);
-      a_gather_latency: assert (!$past(issue_fire, GATHER_CYCLES) || pix_valid == 4'b1111);
+      // A reset shorter than the pipeline discards groups that these two
+      // checks would otherwise expect, so they skip groups that met one.
+      a_gather_latency: assert (!($past(issue_fire, GATHER_CYCLES)
+                                  && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+                                  && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
+                                  && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9)
+                                  && $past(rst_n, 10))
+                                || pix_valid == 4'b1111);
       a_issue_to_half: assert (!($past($past(issue_fire, GATHER_CYCLES), OUTPUT_CYCLES)
-                                 && $past(write_into_idle, OUTPUT_CYCLES)
+                                 && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+                                 && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
+                                 && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9)
+                                 && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12)
+                                 && $past(rst_n, 13))
+                               || !($past(write_into_idle, OUTPUT_CYCLES)
                                  && $past(half_ready, 3)
                                  && $past(half_ready, 2)
                                  && $past(half_ready, 1))

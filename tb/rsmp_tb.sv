@@ -1286,6 +1286,13 @@ module rsmp_tb;
         clamped += int'(status_mem[i]);
       if (clamped == 0)
         fail("clamp: the case clamps no pixel, so CLAMP_COUNT is not exercised");
+
+      // random coordinates and offsets, each band with its own setup
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      load_case("scatter");
+      o.coef_gaps = 1;
+      stream_case(o, "clamp: scatter");
     endtask
 
     static task automatic run_window();
@@ -1776,6 +1783,50 @@ module rsmp_tb;
       read_offsets();
     endtask
 
+    // Two COMMITs written while the ring side sees the core in reset.
+    // Both are dropped, STATUS reads 0 in the reset and after it, the
+    // shadows are kept and the cleared setup registers serve a case of
+    // zero setup with no further commit.
+    static task automatic commit_in_core_reset(input string what);
+      logic [15:0] junk [8];
+      logic [16:0] words [$];
+      logic [16:0] outs [$];
+      logic [15:0] status;
+      stream_opts_t o;
+      junk = '{16'h0080, 16'hFF80, 16'h0040, 16'hFFC0, 16'h0020, 16'hFFE0, 16'h0010, 16'hFFF0};
+      @(posedge clk);
+      core_rst_req = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      setup_words(junk, 1'b1, words);
+      ring_words(words, outs);
+      for (int n = 1; n <= 2; n++) begin
+        if (n == 2)
+          ring_write(A_COMMIT, 16'h0001);
+        read_status(status);
+        if (status == 16'h0000)
+          pass($sformatf("%s: STATUS 0 after COMMIT %0d in the core reset", what, n));
+        else
+          fail($sformatf("%s: STATUS 0x%h after COMMIT %0d in the core reset, which must be dropped", what, status, n));
+      end
+      @(posedge clk);
+      core_rst_req = 1'b1;
+      while (core_level == 1'b0)
+        @(posedge clk);
+      repeat (4) @(posedge ring_clk);
+      expect_status(16'h0000, $sformatf("%s: after the release", what));
+      read_offsets();
+
+      load_case("band_end");
+      if (!setup_is_zero(0))
+        fatal("reset_core: case band_end needs a setup of zero");
+      arm_streams();
+      sw_limit = n_swath;
+      cf_limit = n_coef;
+      o = plain_opts();
+      o.started = 1'b1;
+      stream_case(o, $sformatf("%s: band_end case with no commit", what));
+    endtask
+
     static task automatic run_reset_core();
       logic [15:0] status;
       int target;
@@ -1793,6 +1844,9 @@ module rsmp_tb;
       after_core_reset_checks("reset_core: idle core reset");
       expect_zero_counters("reset_core: counters after an idle core reset");
       read_offsets();
+      commit_in_core_reset("reset_core: COMMIT in reset");
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
 
       // core reset in mid traffic, with the short case offered through it
       load_case("workload");

@@ -1,0 +1,36 @@
+.. ---------------------------------------------------------------
+.. index.rst                   Table of implementation runs
+.. ---------------------------------------------------------------
+
+=====================
+Implementation runs
+=====================
+
+Every run that decided something is listed in the table below, newest last.
+Slacks are at the SS corner with the long-life derates (setup) and at FF
+(hold), in ps, with ideal clocks before the clock tree. Overflow is the
+global router's total, DRC the detailed router's count, and area the
+standard-cell area in um2 without macros. A dash marks a figure that the
+stage does not produce yet.
+
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| Run | Commit     | Level and setting   | Stage reached | WNS    | TNS  | Hold   | Overflow | DRC | Area   |
++=====+============+=====================+===============+========+======+========+==========+=====+========+
+| R1  | afec617    | rsmp_plane, G = 2,  | Synthesis     | --     | --   | --     | --       | --  | --     |
+|     |            | 3 and 4             |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R2  | afec617    | rsmp_plane, G = 3   | Detailed      | +75.3  | 0    | --     | 0        | --  | --     |
+|     |            |                     | placement     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R3  | dbf70fa    | rsmp_plane, G = 2   | Detailed      | +27.9  | 0    | -12.3  | 0        | --  | 3177   |
+|     |            |                     | placement     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R4  | dbf70fa    | rsmp_top, G = 2     | Synthesis     | --     | --   | --     | --       | --  | --     |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+
+The records below give the cause and the decision of each run.
+
+.. toctree::
+
+   r1_gather_columns
+   r3_plane_placement
