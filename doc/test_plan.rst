@@ -11,11 +11,12 @@ Frigatebird-RSMP test plan
 
 The self-checking testbench ``rsmp_tb`` (tb/rsmp_tb.sv) instantiates
 ``rsmp_top`` once as ``dut`` and works only at its ports. It is written from
-the Frigatebird-RSMP interface reference and the specification, not from
-the RTL. clk runs at the period given by ``+period_ns`` (0.943 ns by
-default) and ring_clk at 10 ns, started at a phase that depends on
-``+seed``. Since 10 ns is not a multiple of the clk period, the phase
-between the clocks drifts through every value during a run.
+the Frigatebird-RSMP interface reference and the specification, not from the
+RTL. clk runs at the period given by ``+period_ns`` (0.943 ns by default),
+except for one phase of the reset_core run at 20 ns, and ring_clk at 10 ns,
+started at a phase that depends on ``+seed``. Since 10 ns is not a multiple
+of the clk period, the phase between the clocks drifts through every value
+during a run.
 
 Every input is driven and every output sampled on the falling edge of its
 clock. A transfer is recorded when valid and ready are both 1 at the falling
@@ -148,7 +149,12 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |            | start and at 15 points of a commit handshake (0 to  |            |
 |                          |            | 70 clk cycles). A swath beat offered through each   |            |
 |                          |            | reset is taken within 16 cycles of the release, and |            |
-|                          |            | the short case runs clean after each reset          |            |
+|                          |            | the short case runs clean after each reset. With    |            |
+|                          |            | clk at 20 ns, a core reset of four cycles, shorter  |            |
+|                          |            | than the gather pipeline, in full-rate traffic. No  |            |
+|                          |            | beat leaves from the reset until new traffic is     |            |
+|                          |            | fed, and the short case then runs clean at the      |            |
+|                          |            | normal clk                                          |            |
 +--------------------------+------------+-----------------------------------------------------+------------+
 | +test=reset_ring         | workload,  | Ring reset in mid-traffic while the core goes on.   | resets,    |
 |                          | short      | Words in reset dropped, the first two after the     | DR-6       |
@@ -165,12 +171,16 @@ review findings are those of the Frigatebird-RSMP design review.
 +--------------------------+------------+-----------------------------------------------------+------------+
 
 Every reset in the reset runs is held for exactly its minimum length of
-80 ns, which is 85 clk cycles at 0.943 ns and 8 ring_clk cycles, except the
-core reset that takes the two COMMITs. That one lasts about 0.36 us, for the
-ring writes and STATUS reads made inside it. The short case has a non-zero
-setup, so after a core reset its coefficients (or, in reset_both, its swath)
-wait for the commit of that setup, and the other stream is offered from
-inside the reset.
+80 ns, which is 85 clk cycles at 0.943 ns, four at 20 ns and 8 ring_clk
+cycles, except the core reset that takes the two COMMITs. That one lasts
+about 0.36 us, for the ring writes and STATUS reads made inside it. The
+four-cycle resets are the only ones shorter than the gather pipeline, which
+the minimum of 80 ns allows only with clk slower than 8 ns. Only such a
+reset shows a partition that misses the reset, because a longer one drains
+the pipeline while the output merge is still in reset. The short case has a
+non-zero setup, so after a core reset its coefficients (or, in reset_both,
+its swath) wait for the commit of that setup, and the other stream is
+offered from inside the reset.
 
 3 Bounds
 ========
@@ -219,37 +229,37 @@ assertion in the RTL.
 ===========
 
 The runs take the times below on the RTL in Verilator, after a build of about
-15 seconds with four jobs. The bench check of sign-off gives 1.1 seconds for
+15 seconds with four jobs. The bench check of sign-off gives 0.8 seconds for
 all runs together.
 
 +--------------------------+----------+------------+
 | Run                      | Time (s) | clk cycles |
 +==========================+==========+============+
-| +test=workload           | 0.03     | 2,411      |
+| +test=workload           | 0.017    | 2,411      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=1     | 0.04     | 4,860      |
+| +test=stalls +seed=1     | 0.034    | 4,860      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=2     | 0.03     | 5,615      |
+| +test=stalls +seed=2     | 0.030    | 5,615      |
 +--------------------------+----------+------------+
-| +test=band_end           | 0.02     | 2,570      |
+| +test=band_end           | 0.019    | 2,570      |
 +--------------------------+----------+------------+
-| +test=seam               | 0.01     | 1,679      |
+| +test=seam               | 0.014    | 1,679      |
 +--------------------------+----------+------------+
-| +test=window             | 0.17     | 25,932     |
+| +test=window             | 0.131    | 25,932     |
 +--------------------------+----------+------------+
-| +test=clamp              | 0.04     | 6,939      |
+| +test=clamp              | 0.054    | 6,939      |
 +--------------------------+----------+------------+
-| +test=commit             | 0.06     | 15,391     |
+| +test=commit             | 0.055    | 15,391     |
 +--------------------------+----------+------------+
-| +test=ring               | 0.06     | 15,550     |
+| +test=ring               | 0.042    | 15,550     |
 +--------------------------+----------+------------+
-| +test=reset_core         | 0.24     | 30,120     |
+| +test=reset_core         | 0.167    | 30,294     |
 +--------------------------+----------+------------+
-| +test=reset_ring         | 0.18     | 32,814     |
+| +test=reset_ring         | 0.114    | 32,814     |
 +--------------------------+----------+------------+
-| +test=reset_both +seed=3 | 0.23     | 31,354     |
+| +test=reset_both +seed=3 | 0.128    | 31,354     |
 +--------------------------+----------+------------+
-| Total                    | 1.11     | 175,235    |
+| Total                    | 0.805    | 175,409    |
 +--------------------------+----------+------------+
 
 5 Checks not made
@@ -266,12 +276,6 @@ script covers are named.
   two-state.
 * The issue-to-beat latency inside the block, which an RTL assertion holds.
   The bench bounds it from the last coefficient word.
-* A core reset of fewer than ten clk cycles, which the minimum of 80 ns
-  allows only with clk slower than 8 ns. Only such a reset can show a
-  partition that misses the reset, because a longer one drains the gather
-  pipeline while the output merge is still in reset. The latency assertion
-  in the output merge fires on the groups that such a reset discards, so
-  the run cannot pass on the RTL as it stands.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.
@@ -285,6 +289,6 @@ script covers are named.
   which the synchronizer may still pass.
 * Metastability. The simulation resolves every crossing at once, and only
   the drift of the clock phase varies the order of events.
-* GATHER_COLUMNS other than 3, which is never overridden.
+* GATHER_COLUMNS other than 2, which is never overridden.
 * The budget findings DR-7 to DR-10, which the floorplan check, sign-off and
   the project's layout scripts cover.

@@ -48,6 +48,12 @@ module rsmp_tb;
   // oldest group still before its bank read.
   localparam int LEAD_GROUPS = 48;
 
+  // At 20 ns the minimum core reset of 80 ns lasts four cycles, fewer
+  // than the gather pipeline holds, so each partition must clear its own
+  // groups. Any group left behind reaches the port well within 32 cycles.
+  localparam real SLOW_PERIOD_NS = 20.0;
+  localparam int DRAIN_CYCLES = 32;
+
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int MIRROR_NS = 3000;
 
@@ -347,6 +353,8 @@ module rsmp_tb;
   int worst_latency = 0;
   int hold_checks = 0;
   int lead_checks = 0;
+  bit stale_watch = 1'b0;
+  int stale_beats = 0;
 
   function automatic void clear_band_state();
     for (int b = 0; b < BAND_MAX; b++) begin
@@ -534,6 +542,9 @@ module rsmp_tb;
       else if (now != hold_beat)
         fail($sformatf("halftone: beat %0d changed while half_ready was 0", exp_next));
     end
+
+    if (stale_watch && half_valid)
+      stale_beats++;
 
     ready = pick_ready();
     half_ready = ready;
@@ -1075,6 +1086,13 @@ module rsmp_tb;
       core_rst_req = 1'b0;
       repeat (length) @(posedge clk);
       core_rst_req = 1'b1;
+    endtask
+
+    // The new period takes effect from the low phase after a rising edge.
+    static task automatic set_clk_period(input real period);
+      @(posedge clk);
+      clk_high_ps = int'(period * 1000.0) / 2;
+      clk_low_ps = int'(period * 1000.0) - clk_high_ps;
     endtask
 
     static task automatic ring_reset_pulse(input int length);
@@ -1827,6 +1845,58 @@ module rsmp_tb;
       stream_case(o, $sformatf("%s: band_end case with no commit", what));
     endtask
 
+    // Minimum core reset in mid-traffic on a slow clk. Groups flow at full
+    // rate into the reset, and none may reach the port after the release
+    // until new traffic is fed. Then the short case runs at the normal clk.
+    static task automatic slow_clock_reset(input string what);
+      int beats_seen;
+      int reset_cycles;
+      set_clk_period(SLOW_PERIOD_NS);
+      reset_cycles = int'($ceil(80.0 / SLOW_PERIOD_NS));
+      core_reset_pulse(reset_cycles);
+      wait_clk(10);
+      load_case("workload");
+      arm_streams();
+      commit_and_wait(0, $sformatf("%s: workload setup", what));
+      sw_gap_mode = 0;
+      cf_gap_mode = 0;
+      half_mode = 0;
+      sw_limit = n_swath;
+      cf_limit = coef_end_of(0);
+      wait_beats(GROUPS + host_rand(0, GROUPS), $sformatf("%s: workload traffic", what));
+
+      // traffic at full rate up to the reset
+      beats_seen = exp_next;
+      wait_clk(8);
+      if (exp_next - beats_seen < 8)
+        fail($sformatf("%s: only %0d beats in the 8 cycles before the reset, so the pipeline is not full",
+                       what, exp_next - beats_seen));
+
+      fork
+        core_reset_pulse(reset_cycles);
+        begin
+          stop_streams();
+          while (core_edge != EDGE_RESET)
+            @(posedge clk);
+          stale_beats = 0;
+          stale_watch = 1'b1;
+        end
+      join
+      wait_clk(DRAIN_CYCLES);
+      set_clk_period(period_ns);
+      after_core_reset_checks(what);
+      stale_watch = 1'b0;
+      if (stale_beats == 0)
+        pass($sformatf("%s: %0d-cycle reset at %0.0f ns, no beat from the reset until new traffic",
+                       what, reset_cycles, SLOW_PERIOD_NS));
+      else
+        fail($sformatf("%s: half_valid 1 in %0d cycles after a %0d-cycle reset at %0.0f ns, with no new traffic",
+                       what, stale_beats, reset_cycles, SLOW_PERIOD_NS));
+
+      load_case("short");
+      stream_case(plain_opts(), $sformatf("%s: short case", what));
+    endtask
+
     static task automatic run_reset_core();
       logic [15:0] status;
       int target;
@@ -1871,6 +1941,8 @@ module rsmp_tb;
       if (!short_zero)
         note($sformatf("reset_core: short case needs a commit, so its coefficients wait for it"));
       finish_short_after_reset(1'b1, short_zero, !short_zero, "reset_core: short case after the reset");
+
+      slow_clock_reset("reset_core: slow clk");
 
       // core reset alone from a random start state
       random_start(host_rand(300, 2500));
