@@ -133,3 +133,32 @@ clean:
 	    $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_pdn.odb \
 	    $(BUILD_DIR)/3_gpl.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def \
 	    $(BUILD_DIR)/synth_abc.constr
+
+# ---------------------------------------------------------------
+# Own checks beside sign-off
+# ---------------------------------------------------------------
+
+STA            ?= sta
+OWN_CHECKS_LOG := build/own_checks/logs
+OWN_CHECKS     := clock_slew trunk_layers scan_shift xprop flat_timing targets
+
+own_check_clock_slew   = $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_slew.tcl
+own_check_trunk_layers = $(OPENROAD) -python -no_init -no_splash scripts/check_trunk_layers.py
+own_check_scan_shift   = $(PYTHON) scripts/check_scan_shift.py
+own_check_xprop        = $(PYTHON) scripts/check_xprop.py
+own_check_flat_timing  = $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl
+own_check_targets      = $(OPENROAD) -python -no_init -no_splash scripts/check_targets.py
+
+# Each check runs on what the flow and sign-off have written so far, and
+# one whose inputs are missing fails.
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_CHECKS_LOG)
+	@failed=0; \
+	$(foreach check,$(OWN_CHECKS), \
+	    if $(own_check_$(check)) > $(OWN_CHECKS_LOG)/$(check).log 2>&1; then status=ok; \
+	    else status=FAIL; failed=$$((failed + 1)); fi; \
+	    verdict=$$(grep '^CHECK' $(OWN_CHECKS_LOG)/$(check).log | tail -n 1); \
+	    printf '%-5s %-13s %s\n' $$status $(check) "$${verdict:-no verdict, see $(OWN_CHECKS_LOG)/$(check).log}";) \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed, logs in $(OWN_CHECKS_LOG)"; \
+	test $$failed -eq 0
