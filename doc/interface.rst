@@ -477,9 +477,12 @@ with the chain lengths in the specification.
 9 Partition ports
 =================
 
-The partition ``rsmp_plane`` has the ports listed below. All of them are
-registered inside the partition next to the pin, and all signal pins lie on
-the south edge in R0.
+The partition ``rsmp_plane`` has the ports listed below, and all its signal
+pins lie on the south edge in R0. Every data input is registered next to its
+pin, with at most two gates before the register where a bank write enable is
+decoded, and every output comes from a register. rst_n, which the top
+already drives from a register, and scan_en go straight to the logic they
+control, and coord_valid also enables the input stage's clock gate.
 
 +-------------------+-----+-------+-------------------------------------------------+
 | Port              | Dir | Width | Function                                        |

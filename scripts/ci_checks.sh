@@ -40,7 +40,8 @@ flow_checks() {
     check early_plane signoff run signoff/rsmp_plane.toml --early build/rsmp_plane/3_gpl.odb --out build/ci/early_plane
     check floorplan_plane env LEVEL=rsmp_plane ODB=build/rsmp_plane/2_floorplan.odb STAGE=floorplan \
         openroad -exit -no_splash scripts/check_floorplan.tcl
-    check placement_plane env LEVEL=rsmp_plane ODB=build/rsmp_plane/3_gpl.odb \
+    check place_plane make place LEVEL=rsmp_plane
+    check placement_plane env LEVEL=rsmp_plane ODB=build/rsmp_plane/3_place.odb \
         openroad -exit -no_splash scripts/check_floorplan.tcl
     check floorplan_check_fails bash tests/check_floorplan_fails.sh
     check synth_top make synth LEVEL=rsmp_top
