@@ -35,6 +35,8 @@ module rsmp_setup (
   logic                    setup_take;
   logic                    setup_clk;
 
+  logic [3:0][2:0]         clamp_add_q;
+  logic                    band_done_q;
   logic [3:0][15:0]        clamp_count_q;
   logic [15:0]             band_count_q;
   logic [3:0][16:0]        clamp_sum;
@@ -93,13 +95,26 @@ module rsmp_setup (
     end
   end
 
+  // Status events
+  // The merge sits at the south edge and this unit beside the ring station
+  // in the north strip, so its events cross the die in a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_add_q <= '0;
+      band_done_q <= 1'b0;
+    end else begin
+      clamp_add_q <= clamp_add;
+      band_done_q <= band_done;
+    end
+  end
+
   // Status counters
   for (genvar ink = 0; ink < 4; ink++) begin : g_clamp
-    assign clamp_sum[ink] = {1'b0, clamp_count_q[ink]} + {14'd0, clamp_add[ink]};
+    assign clamp_sum[ink] = {1'b0, clamp_count_q[ink]} + {14'd0, clamp_add_q[ink]};
     assign clamp_next[ink] = clamp_sum[ink][16] ? 16'hFFFF : clamp_sum[ink][15:0];
   end
 
-  assign status_event = (|clamp_add) | band_done;
+  assign status_event = (|clamp_add_q) | band_done_q;
 
   rsmp_clock_gate u_gate_status (
     .clk         (clk),
@@ -114,7 +129,7 @@ module rsmp_setup (
       band_count_q <= 16'h0000;
     end else begin
       clamp_count_q <= clamp_next;
-      band_count_q <= band_count_q + {15'd0, band_done};
+      band_count_q <= band_count_q + {15'd0, band_done_q};
     end
   end
 

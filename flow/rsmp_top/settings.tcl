@@ -14,3 +14,91 @@ set blackbox_modules     {rsmp_plane}
 # The front end elaborates the partition's body before it drops it, so the
 # partition's macros must be known as well
 set blackbox_macro_names {fakeregfile_64x64}
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+
+# Outline: an L whose northeast notch takes these shares of the die
+set notch_width_share    0.35
+set notch_height_share   0.40
+set core_margin          2.16
+
+# Partition slots: row, column from the west and orientation. The lower
+# row's first column is the top-logic slot.
+set plane_master         rsmp_plane
+set plane_slots {
+    u_plane0 {upper 0 R0}
+    u_plane1 {upper 1 R0}
+    u_plane2 {lower 1 MX}
+    u_plane3 {lower 2 MX}
+}
+
+# Plain channels between slots, and the strip of top rows along the north edge
+set plain_channel_width  10.0
+set plain_channel_limit  12.0
+set north_strip_height   8.0
+
+# Bus channel: about 620 nets at its west end on M4 and M6 at 55% use
+set bus_channel_nets     620
+set bus_channel_use      0.55
+set bus_channel_layers   {M4 M6}
+
+# Macros
+set macro_halo_x         1.08
+set macro_halo_y         1.08
+set coef_ram_master      fakeram_256x64
+set credit_ram_master    fakeregfile_32x46
+set coef_ram_gap         8.64
+set credit_ram_lift      8.64
+
+# Pins
+set west_pin_layers      {M4 M6}
+set edge_pin_layers      {M5}
+set pin_min_tracks       2
+set pin_depth            0.192
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+
+# Rails and straps over the top's own cells
+set rail_width           0.018
+set rail_pitch           0.54
+set m5_strap_width       0.12
+set m5_strap_pitch       2.7
+set m6_strap_width       0.544
+
+# Mesh: M8 over the partitions' M6 straps, M7 columns and M9 straps under
+# the bumps. The grid generator drops M8 straps wider than 1.0 um at the
+# 2.7 um spacing of the partitions' straps.
+set plane_pin_layer      M6
+set m7_column_width      0.544
+set m8_strap_width       1.0
+set m8_wide_spacing      1.0
+set m9_strap_width       1.6
+set m9_straps_per_bump   4
+set v6_cut_pitch         0.078
+set v8_cut_pitch         0.114
+
+# Halo of the partitions' and memories' own grids, inside the rows' halo
+set macro_grid_halo      0.54
+
+# Straps over the memories, joining their M4 supply bars
+set memory_strap_width   0.12
+set memory_strap_pitch   1.08
+
+# Flip-chip bumps on M9, VDD and VSS alternating on a square lattice
+set bump_pitch           40.0
+set bump_pad             16.0
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+
+# Registers fixed in the north strip before global placement
+set north_strip_units    {u_ring.* u_reset_*}
+
+set place_density        0.45
+set signal_layers        M2-M7
+set clock_layers         M4-M7

@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------
+# global_place.tcl             North-strip registers before placement
+# ---------------------------------------------------------------
+
+# The ring station's registers and the reset synchronizers are spread
+# over the north strip and fixed there before global placement, which
+# then draws their logic after them. A fence would be the usual means,
+# but the global placer counts the notch and the plain channels into a
+# region's blocked area and diverges (GPL-0304).
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# The strip: above the upper row of partitions, west of the notch
+set strip_west [$core xMin]
+set strip_east [$core xMin]
+set strip_south [$core yMin]
+dict for {name slot} $plane_slots {
+    if {[lindex $slot 0] eq "upper"} {
+        set bounds [[$block findInst $name] getBBox]
+        set strip_east [expr {max($strip_east, [$bounds xMax])}]
+        set strip_south [expr {max($strip_south, [$bounds yMax])}]
+    }
+}
+set strip_north [$core yMax]
+
+set members {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach pattern $north_strip_units {
+        if {[string match $pattern [$inst getName]]} {
+            lappend members $inst
+            break
+        }
+    }
+}
+set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+
+# Full rows of the strip, without the short pieces that the macro halo
+# leaves over the trunk channel, and the spans that taps and end caps hold
+set rows {}
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= $strip_south && [$bounds yMax] <= $strip_north &&
+        2 * [$bounds dx] > $strip_east - $strip_west} {
+        lappend rows [list [$bounds yMin] [expr {max([$bounds xMin], $strip_west)}] \
+            [expr {min([$bounds xMax], $strip_east)}] [$row getOrient]]
+    }
+}
+set rows [lsort -integer -index 0 $rows]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+    }
+    set bounds [$inst getBBox]
+    foreach row $rows {
+        if {[$bounds yMin] == [lindex $row 0]} {
+            dict lappend taken [lindex $row 0] [list [$bounds xMin] [$bounds xMax]]
+        }
+    }
+}
+
+# A cell keeps the placement padding clear on both sides
+proc free_at {row_y x width} {
+    global taken padding
+    if {![dict exists $taken $row_y]} {
+        return 1
+    }
+    foreach span [dict get $taken $row_y] {
+        if {$x - $padding < [lindex $span 1] + $padding && $x + $width + $padding > [lindex $span 0] - $padding} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Members in name order, evenly over the rows and along each row
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set padding [expr {$place_pad_sites * $site_width}]
+set per_row [expr {int(ceil(double([llength $members]) / [llength $rows]))}]
+set index 0
+foreach member $members {
+    lassign [lindex $rows [expr {$index / $per_row}]] row_y row_west row_east orient
+    set width [[$member getMaster] getWidth]
+    set step [expr {($row_east - $row_west) / $per_row}]
+    set x [expr {$row_west + ($index % $per_row) * $step + $step / 2 - $width / 2}]
+    set x [expr {$row_west + (($x - $row_west) / $site_width) * $site_width}]
+    while {![free_at $row_y $x $width] && $x + $width < $row_east} {
+        incr x $site_width
+    }
+    if {$x + $width > $row_east} {
+        utl::error FLW 70 "no room in the north strip for [$member getName]"
+    }
+    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+    $member setOrient $orient
+    $member setLocation $x $row_y
+    $member setPlacementStatus FIRM
+    incr index
+}
+utl::info FLW 71 "[llength $members] north-strip registers fixed in [llength $rows] rows"
