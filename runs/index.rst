@@ -27,6 +27,9 @@ stage does not produce yet.
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 | R4  | dbf70fa    | rsmp_top, G = 2     | Synthesis     | --     | --   | --     | --       | --  | --     |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R5  | a97752c    | rsmp_top, scratch   | Detailed      | -30.5  | -180 | --     | 434      | --  | 4187   |
+|     |            | stages, mode func   | placement     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -34,3 +37,4 @@ The records below give the cause and the decision of each run.
 
    r1_gather_columns
    r3_plane_placement
+   r5_top_floorplan
