@@ -58,11 +58,11 @@ named as in the Frigatebird-RSMP test plan.
 |         | the ingest overwrite a slot that is  |          |                                  |                        |
 |         | being read.                          |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| DR-6    | With the bank addresses formed in    | Serious  | The addresses are formed beside  | workload run with the  |
-|         | stage 4 and registered there, the    |          | the offset add in stage 3 and    | latency assertion,     |
-|         | SRAM samples them a cycle later and  |          | registered at the SRAM pins, so  | placed timing of stage |
-|         | the output register loads in cycle   |          | stage 4 is the SRAM access alone | 3 in the partition's   |
-|         | 13, which leaves no reserve.         |          | (2.1).                           | run record             |
+| DR-6    | With the bank addresses formed in    | Serious  | The addresses are formed beside  | band_end and reset     |
+|         | stage 4 and registered there, the    |          | the offset add in stage 3 and    | runs with the bench's  |
+|         | SRAM samples them a cycle later and  |          | registered at the SRAM pins, so  | first-beat bound,      |
+|         | the output register loads in cycle   |          | stage 4 is the SRAM access alone | placed timing of stage |
+|         | 13, which leaves no reserve.         |          | (2.1).                           | 3 (run record R3)      |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | DR-7    | With the north ports on the top edge | Serious  | An 8 um strip of top rows along  | Floorplan check in CI, |
 |         | of u_plane0 and u_plane1, the clock  |          | the north edge holds the north   | sign-off's electrical  |

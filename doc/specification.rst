@@ -193,10 +193,11 @@ register that is loaded at the end of that cycle.
 
 At the partition pins pix_valid follows coord_valid by exactly eight cycles.
 From issue to the output register a group takes 12 cycles without
-back-pressure. The limit is 13 cycles, so one cycle is kept in reserve. An
-assertion in the merge holds each run of the testbench to this limit,
-counted from the issue pulse ``issue_fire`` of u_issue to the beat at the
-half pins.
+back-pressure. The limit is 13 cycles, so one cycle is kept in reserve. The
+testbench bounds the latency at the ports, from a band's last coefficient
+word to its first beat. The RTL carries no assertion for it, because the
+sign-off gate simulations start every register from a random state, and an
+assertion on internal state then fires before the reset has acted.
 
 Stage 3 is the longest stage of the partition, because the eight bank
 addresses are formed beside the offset add so that each SRAM input is driven

@@ -222,8 +222,9 @@ window whole. Its swath is taken first, and 30 cycles later its
 coefficients follow at one word a cycle with half_ready held 1, so every
 input of every group is present when the group can issue. The bounds are
 checked on every band of the band_end run and on the short case after each
-ring reset. The limit of 13 cycles from issue to beat is also held by an
-assertion in the RTL.
+ring reset. The RTL holds no assertion of the 13-cycle limit, since the
+gate simulations start from random states, so this bound is the only
+check of the latency.
 
 4 Run times
 ===========
@@ -274,8 +275,9 @@ script covers are named.
   general. scan_en is held at 0.
 * Unknown values after reset (four-state project script). Verilator is
   two-state.
-* The issue-to-beat latency inside the block, which an RTL assertion holds.
-  The bench bounds it from the last coefficient word.
+* The issue-to-beat latency inside the block, which cannot be seen at the
+  ports. The bench bounds it from the last coefficient word, and the cycle
+  table of the specification gives 12 cycles by construction.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.

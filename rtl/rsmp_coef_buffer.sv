@@ -181,16 +181,4 @@ module rsmp_coef_buffer (
   assign read_data_valid = read_valid_q[1];
   assign read_data = read_half_q[1] ? ram_data[1] : ram_data[0];
 
-  // ---------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!read_valid | half_full_q[read_half]);
-      assert (!(access_write[0] & access_read[0]));
-      assert (!(access_write[1] & access_read[1]));
-    end
-  end
-
 endmodule

@@ -21,7 +21,6 @@ module rsmp_issue #(
   input  logic              credit_return,
   input  logic              commit_waiting,
   output logic              setup_load,
-  output logic              issue_fire,
   output logic [3:0]        coord_valid,
   output logic [3:0][159:0] coord_data,
   output logic [3:0][1:0]   coord_tag,
@@ -217,7 +216,6 @@ module rsmp_issue #(
     issue_last_q <= band_end_valid ? band_end_col : complete_count - 14'd1;
   end
 
-  assign issue_fire = issue_valid_q;
 
   // ---------------------------------------------------------------
   // Broadcast registers, one copy beside each partition

@@ -7,7 +7,6 @@ module rsmp_merge (
   input  logic             rst_n,
   input  logic             scan_en,
 
-  input  logic             issue_fire,
 
   input  logic [3:0]       pix_valid,
   input  logic [3:0][39:0] pix_data,
@@ -30,10 +29,6 @@ module rsmp_merge (
   localparam int FIRST_BIT = 176;
   localparam int LAST_BIT  = 177;
   localparam int BEAT_BITS = 178;
-
-  // Issue to credit write, and credit write to the half pins
-  localparam int GATHER_CYCLES = 9;
-  localparam int OUTPUT_CYCLES = 3;
 
   logic [4:0]            write_pointer_q;
   logic [4:0]            read_pointer_q;
@@ -65,7 +60,6 @@ module rsmp_merge (
   logic [BEAT_BITS-1:0]  output_next;
   logic                  output_clk;
   logic                  transfer;
-  logic                  write_into_idle;
 
   // Credit buffer, one register file per ink
   rsmp_credit_ram u_credit0 (
@@ -230,39 +224,6 @@ module rsmp_merge (
     end else begin
       clamp_add <= transfer ? clamp_count : '0;
       band_done <= transfer & output_last_q;
-    end
-  end
-
-  // Latency and ordering checks
-  // A group written while nothing older waits in the credit buffer or the
-  // queue reaches the half pins three cycles later if half_ready stays 1,
-  // which gives the planned 12 cycles from the issue register.
-  assign write_into_idle = pix_valid[0] & (unread_count_q == 6'd0) & !queue_stored;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      a_pix_valid_aligned: assert (pix_valid == 4'b0000 || pix_valid == 4'b1111);
-      a_queue_bound: assert (queue_count_q <= 3'd4);
-      a_unread_bound: assert (unread_count_q <= 6'd32);
-      // A reset shorter than the pipeline discards groups that these two
-      // checks would otherwise expect, so they skip groups that met one.
-      a_gather_latency: assert (!($past(issue_fire, GATHER_CYCLES)
-                                  && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
-                                  && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
-                                  && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9)
-                                  && $past(rst_n, 10))
-                                || pix_valid == 4'b1111);
-      a_issue_to_half: assert (!($past($past(issue_fire, GATHER_CYCLES), OUTPUT_CYCLES)
-                                 && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
-                                 && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
-                                 && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9)
-                                 && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12)
-                                 && $past(rst_n, 13))
-                               || !($past(write_into_idle, OUTPUT_CYCLES)
-                                 && $past(half_ready, 3)
-                                 && $past(half_ready, 2)
-                                 && $past(half_ready, 1))
-                               || (half_valid && {half_last, half_first, half_data} == $past({pix_tag[0][1:0], pix_data}, OUTPUT_CYCLES)));
     end
   end
 

@@ -175,7 +175,6 @@ module rsmp_top (
   logic              credit_return;
   logic              commit_waiting;
   logic              setup_load;
-  logic              issue_fire;
   logic [3:0]        coord_valid;
   logic [3:0][159:0] coord_data;
   logic [3:0][1:0]   coord_tag;
@@ -201,7 +200,6 @@ module rsmp_top (
     .credit_return   (credit_return),
     .commit_waiting  (commit_waiting),
     .setup_load      (setup_load),
-    .issue_fire      (issue_fire),
     .coord_valid     (coord_valid),
     .coord_data      (coord_data),
     .coord_tag       (coord_tag),
@@ -324,7 +322,6 @@ module rsmp_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .issue_fire    (issue_fire),
     .pix_valid     (pix_valid),
     .pix_data      (pix_data),
     .pix_tag       (pix_tag),
