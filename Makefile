@@ -23,8 +23,9 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files found for $(LEVEL))
 endif
 
-SDC_FILE     ?= constraints/$(LEVEL).sdc
-LONGLIFE_TCL ?= constraints/longlife.tcl
+SDC_FILE       ?= constraints/$(LEVEL).sdc
+PLACE_SDC_FILE ?= $(SDC_FILE)
+LONGLIFE_TCL   ?= constraints/longlife.tcl
 
 export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE LONGLIFE_TCL FLOW_HOME PYTHON
 
@@ -34,7 +35,7 @@ export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE LONGLIFE_TCL FLOW_HOM
 
 # A stage runs again when the content of one of its inputs changes.
 COMMON_INPUTS    := $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/$(LEVEL)/settings.tcl
-OPENROAD_INPUTS  := $(COMMON_INPUTS) $(FLOW_DIR)/common/open.tcl
+OPENROAD_INPUTS  := $(COMMON_INPUTS) $(FLOW_DIR)/common/open.tcl $(BLOCK_VIEWS)
 TIMING_INPUTS    := $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/settings_place.tcl \
                     $(SDC_FILE) $(LONGLIFE_TCL)
 
@@ -47,9 +48,23 @@ FLOORPLAN_INPUTS := $(OPENROAD_INPUTS) $(FLOW_DIR)/common/floorplan.tcl \
 PDN_INPUTS       := $(OPENROAD_INPUTS) $(FLOW_DIR)/common/pdn.tcl \
                     $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 GPL_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/global_place.tcl \
+                    $(PLACE_SDC_FILE) $(wildcard $(FLOW_DIR)/$(LEVEL)/global_place.tcl) \
                     $(BUILD_DIR)/2_pdn.odb
 PLACE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/detail_place.tcl \
-                    scripts/render_placement.py $(BUILD_DIR)/3_gpl.odb
+                    $(PLACE_SDC_FILE) scripts/render_placement.py $(BUILD_DIR)/3_gpl.odb
+SCAN_INPUTS      := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/scan_stitch.tcl \
+                    $(FLOW_DIR)/$(LEVEL)/scan.tcl $(BUILD_DIR)/3_place.odb
+CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.tcl \
+                    $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/clock_nets.tcl \
+                    $(FLOW_DIR)/$(LEVEL)/cts.tcl $(BUILD_DIR)/3_scan.odb
+ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
+                    $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/clock_nets.tcl \
+                    $(BUILD_DIR)/4_cts.odb
+FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
+                    $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
+                    $(FLOW_DIR)/common/render_layout.py $(BUILD_DIR)/5_route.odb
+VIEWS_INPUTS     := $(OPENROAD_INPUTS) $(SDC_FILE) $(LONGLIFE_TCL) $(FLOW_DIR)/common/write_views.tcl \
+                    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 
 TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 STAMP = $(PYTHON) scripts/stamp.py --var "tools=$(TOOL_VERSIONS)" --var "flow_home=$(FLOW_HOME)" \
@@ -77,13 +92,22 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # Stages
 # ---------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gpl place ci-flow clean FORCE
+.PHONY: synth floorplan pdn gpl place scan cts route final views ci-flow clean FORCE
+
+VIEW_DIR   := $(BUILD_DIR)/views
+VIEW_FILES := $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib \
+              $(VIEW_DIR)/$(LEVEL)_tt.lib $(VIEW_DIR)/$(LEVEL)_ff.lib
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/2_pdn.odb
 gpl:       $(BUILD_DIR)/3_gpl.odb
 place:     $(BUILD_DIR)/3_place.odb
+scan:      $(BUILD_DIR)/3_scan.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_route.odb
+final:     $(BUILD_DIR)/6_final.odb
+views:     $(VIEW_FILES)
 
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS)
@@ -100,6 +124,21 @@ $(STAMPS)/gpl.sha: FORCE | $(BUILD_DIR)/2_pdn.odb
 $(STAMPS)/place.sha: FORCE | $(BUILD_DIR)/3_gpl.odb
 	@$(STAMP) $@ $(PLACE_INPUTS)
 
+$(STAMPS)/scan.sha: FORCE | $(BUILD_DIR)/3_place.odb
+	@$(STAMP) $@ $(SCAN_INPUTS)
+
+$(STAMPS)/cts.sha: FORCE | $(BUILD_DIR)/3_scan.odb
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(STAMPS)/route.sha: FORCE | $(BUILD_DIR)/4_cts.odb
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(STAMPS)/final.sha: FORCE | $(BUILD_DIR)/5_route.odb
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(STAMPS)/views.sha: FORCE | $(BUILD_DIR)/6_final.odb
+	@$(STAMP) $@ $(VIEWS_INPUTS)
+
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/common/synth.tcl)
 	@$(PYTHON) scripts/synth_counts.py $(REPORTS)/synth_stat.json $(REPORTS)/synth_cells.txt
@@ -111,10 +150,67 @@ $(BUILD_DIR)/2_pdn.odb: $(STAMPS)/pdn.sha
 	$(call run_stage,2_pdn,$(OPENROAD_RUN) $(FLOW_DIR)/common/pdn.tcl)
 
 $(BUILD_DIR)/3_gpl.odb: $(STAMPS)/gpl.sha
-	$(call run_stage,3_gpl,$(OPENROAD_RUN) $(FLOW_DIR)/common/global_place.tcl)
+	$(call run_stage,3_gpl,SDC_FILE=$(PLACE_SDC_FILE) $(OPENROAD_RUN) $(FLOW_DIR)/common/global_place.tcl)
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
-	$(call run_stage,3_place,$(OPENROAD_RUN) $(FLOW_DIR)/common/detail_place.tcl)
+	$(call run_stage,3_place,SDC_FILE=$(PLACE_SDC_FILE) $(OPENROAD_RUN) $(FLOW_DIR)/common/detail_place.tcl)
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sha
+	$(call run_stage,3_scan,$(OPENROAD_RUN) $(FLOW_DIR)/common/scan_stitch.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,4_cts,$(OPENROAD_RUN) $(FLOW_DIR)/common/cts.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+	$(call run_stage,5_route,$(OPENROAD_RUN) $(FLOW_DIR)/common/route.tcl)
+
+# The final stage also writes the GDS, DEF, netlist and parasitics
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call run_stage,6_final,$(OPENROAD_RUN) $(FLOW_DIR)/common/final.tcl)
+
+$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.def \
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+
+# Each view in a session of its own
+VIEW_RUN = VIEW_SOURCE=$(BUILD_DIR)/6_final.odb $(OPENROAD_RUN) $(FLOW_DIR)/common/write_views.tcl
+
+$(VIEW_DIR)/$(LEVEL).lef: $(STAMPS)/views.sha
+	$(call run_stage,views_lef,VIEW=lef $(VIEW_RUN))
+
+$(VIEW_DIR)/$(LEVEL)_%.lib: $(STAMPS)/views.sha
+	$(call run_stage,views_$*,VIEW=$* $(VIEW_RUN))
+
+# ---------------------------------------------------------------
+# Bump feeds and pictures of a level that has the scripts
+# ---------------------------------------------------------------
+
+SOURCES_INPUTS := $(OPENROAD_INPUTS) $(FLOW_DIR)/$(LEVEL)/power_sources.tcl $(BUILD_DIR)/2_pdn.odb
+PICTURE_INPUTS := $(OPENROAD_INPUTS) $(FLOW_DIR)/$(LEVEL)/picture.tcl \
+                  $(FLOW_DIR)/$(LEVEL)/picture.py $(BUILD_DIR)/3_place.odb
+
+ifneq ($(wildcard $(FLOW_DIR)/$(LEVEL)/power_sources.tcl),)
+pdn place: $(BUILD_DIR)/bumps.toml
+
+$(STAMPS)/sources.sha: FORCE | $(BUILD_DIR)/2_pdn.odb
+	@$(STAMP) $@ $(SOURCES_INPUTS)
+
+$(BUILD_DIR)/bumps.toml: $(STAMPS)/sources.sha
+	$(call run_stage,2_power_sources,SOURCES_DB=$(BUILD_DIR)/2_pdn.odb $(OPENROAD_RUN) $(FLOW_DIR)/$(LEVEL)/power_sources.tcl)
+
+$(BUILD_DIR)/plane_stacks.txt $(BUILD_DIR)/plane_sources.toml: $(BUILD_DIR)/bumps.toml
+endif
+
+ifneq ($(wildcard $(FLOW_DIR)/$(LEVEL)/picture.tcl),)
+place: $(REPORTS)/3_place.png
+
+$(STAMPS)/picture.sha: FORCE | $(BUILD_DIR)/3_place.odb
+	@$(STAMP) $@ $(PICTURE_INPUTS)
+
+$(REPORTS)/3_place.png: $(STAMPS)/picture.sha
+	$(call run_stage,3_picture,PICTURE_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD_RUN) $(FLOW_DIR)/$(LEVEL)/picture.tcl)
+
+$(REPORTS)/3_place_grid.png: $(REPORTS)/3_place.png
+endif
 
 FORCE:
 
@@ -128,10 +224,21 @@ ci-flow:
 	$(MAKE) LEVEL=rsmp_plane gpl
 	$(PYTHON) scripts/flow_checks.py build/rsmp_plane
 
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+
+.PHONY: signoff-plane
+signoff-plane:
+	signoff run signoff/rsmp_plane.toml -j $(THREADS) --out build/signoff/rsmp_plane
+
 clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports \
 	    $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_pdn.odb \
 	    $(BUILD_DIR)/3_gpl.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def \
+	    $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_route.odb \
+	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
+	    $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(VIEW_DIR) \
 	    $(BUILD_DIR)/synth_abc.constr
 
 # ---------------------------------------------------------------

@@ -10,6 +10,7 @@ and each instance is drawn as its outline, coloured by the kind of cell.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -46,20 +47,38 @@ def main():
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
+    with open(args.def_file) as stream:
+        text = stream.read()
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+
+    # A hardened block's abstract lies in the views of its own build folder,
+    # beside the one that holds the DEF
+    build_root = os.path.dirname(os.path.dirname(os.path.abspath(args.def_file)))
+    lefs = list(args.lefs)
+    for master in sorted(set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.M))):
+        abstract = os.path.join(build_root, master, "views", master + ".lef")
+        if os.path.isfile(abstract) and abstract not in lefs:
+            lefs.append(abstract)
+
     sizes = {}
-    for path in args.lefs:
+    for path in lefs:
         with open(path) as stream:
             lef = stream.read()
         for name, width, height in re.findall(
                 r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef, re.M | re.S):
             sizes[name] = (float(width), float(height))
 
-    with open(args.def_file) as stream:
-        text = stream.read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    corners = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    die = db.DBox(*(float(value) / units for value in corners.groups()))
-    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+
+    # DIEAREA gives two corners of a rectangle or every corner of a polygon
+    die_area = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text).group(1)
+    points = [db.DPoint(float(x) / units, float(y) / units)
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die_area)]
+    if len(points) == 2:
+        outline = db.DPolygon(db.DBox(points[0], points[1]))
+    else:
+        outline = db.DPolygon(points)
+    die = outline.bbox()
 
     picture = db.Layout()
     picture.dbu = 1.0 / units
@@ -68,7 +87,7 @@ def main():
     for number, (kind, _, _) in enumerate(KINDS):
         layers[kind] = picture.layer(number + 1, 0, kind)
     die_layer = picture.layer(100, 0, "die")
-    picture_top.shapes(die_layer).insert(die)
+    picture_top.shapes(die_layer).insert(outline)
 
     counts = {kind: 0 for kind, _, _ in KINDS}
     placement = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")

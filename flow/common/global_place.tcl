@@ -16,10 +16,40 @@ source $flow_dir/common/timing.tcl
 # Every switching port gets a buffer of its own
 buffer_ports
 
+# Steps of the level's own ahead of placement
+if {[file exists $flow_dir/$level/global_place.tcl]} {
+    source $flow_dir/$level/global_place.tcl
+}
+
+# Nets of the ports that the level names, past the port buffer, are
+# held while the placer resizes and buffers virtually
+if {![info exists place_held_ports]} {
+    set place_held_ports {}
+}
+set held_nets {}
+foreach port $place_held_ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 1} {
+        set buffer [[lindex $sinks 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm Y] getNet]
+        }
+    }
+    lappend held_nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+if {[llength $held_nets]} {
+    set_dont_touch $held_nets
+}
+
 global_placement -timing_driven \
     -density $place_density \
     -pad_left $place_pad_sites \
     -pad_right $place_pad_sites
+
+if {[llength $held_nets]} {
+    unset_dont_touch $held_nets
+}
 
 estimate_parasitics -placement
 repair_design
@@ -43,6 +73,41 @@ report_checks -path_delay max -group_path_count $path_report_count \
 sta::redirect_string_begin
 check_setup -verbose
 set setup_log [sta::redirect_string_end]
+
+# Scan inputs have no driver until the chains are stitched, as sign-off's
+# early run allows, so they are taken out of the unconstrained endpoints
+set open_scan_inputs [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+        dict set open_scan_inputs [string map {\\ {}} [$inst getName]]/SI 1
+    }
+}
+set kept {}
+set endpoints {}
+set in_endpoints 0
+foreach line [split $setup_log \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?} $line]} {
+        set in_endpoints 1
+        continue
+    }
+    if {$in_endpoints && [regexp {^\s+(\S+)$} $line -> pin]} {
+        if {![dict exists $open_scan_inputs $pin]} {
+            lappend endpoints $line
+        }
+        continue
+    }
+    if {$in_endpoints && [llength $endpoints]} {
+        lappend kept "Warning: There are [llength $endpoints] unconstrained endpoints." {*}$endpoints
+    }
+    set in_endpoints 0
+    lappend kept $line
+}
+if {$in_endpoints && [llength $endpoints]} {
+    lappend kept "Warning: There are [llength $endpoints] unconstrained endpoints." {*}$endpoints
+}
+set setup_log [join $kept \n]
+
 set stream [open $prefix.check_setup.txt w]
 puts $stream $setup_log
 close $stream

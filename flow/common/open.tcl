@@ -14,7 +14,19 @@ file mkdir $build_dir/reports
 # The kit's Liberty repeats timing groups on output pins
 suppress_message STA 1212
 
-# Liberty of every corner, macros by their typical view
+# Hardened blocks of the level, by the views that their own flow writes
+proc block_view_dir {block} {
+    global build_dir
+    return [file join [file dirname $build_dir] $block views]
+}
+
+proc hardened_blocks {} {
+    global blackbox_modules
+    return [expr {[info exists blackbox_modules] ? $blackbox_modules : {}}]
+}
+
+# Liberty of every corner, macros by their typical view, hardened blocks
+# by their view of that corner
 proc read_views {} {
     global corners macro_names
     define_corners {*}$corners
@@ -24,6 +36,9 @@ proc read_views {} {
         }
         foreach macro $macro_names {
             read_liberty -corner $corner [macro_lib $macro]
+        }
+        foreach block [hardened_blocks] {
+            read_liberty -corner $corner [block_view_dir $block]/${block}_$corner.lib
         }
     }
 }
@@ -36,6 +51,9 @@ proc read_physical_views {} {
     }
     foreach macro $macro_names {
         read_lef [macro_lef $macro]
+    }
+    foreach block [hardened_blocks] {
+        read_lef [block_view_dir $block]/$block.lef
     }
 }
 

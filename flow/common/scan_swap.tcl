@@ -10,11 +10,9 @@ if {$scan_enable eq "NULL"} {
     utl::error FLW 10 "no net on port $scan_enable_port"
 }
 
-# Scan inputs stay at 0 until the chains are stitched after placement
-set tie_master [$db findMaster $tie_lo_cell]
-set tie [odb::dbInst_create $block $tie_master scan_in_tie]
-set scan_in_low [odb::dbNet_create $block scan_in_low]
-[$tie findITerm L] connect $scan_in_low
+# Scan inputs stay open until the chains are stitched after placement.
+# Tied low, each would get a tie cell of its own when the tie fanout is
+# repaired (4,700 at the top).
 
 # The kit's SDFH has the same QN polarity as DFFHQN, so only SE and SI are new.
 # swapMaster refuses masters with other pins, so each flop is made anew
@@ -33,6 +31,8 @@ foreach inst [$block getInsts] {
     }
 
     set name [$inst getName]
+    set group [$inst getGroup]
+    set placement [list [$inst getPlacementStatus] [$inst getOrient] [$inst getLocation]]
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -47,7 +47,17 @@ foreach inst [$block getInsts] {
         [$flop findITerm $pin] connect $net
     }
     [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm SI] connect $scan_in_low
+
+    # The new flop takes the old one's group and place
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
+    lassign $placement status orient location
+    if {$status ni {NONE UNPLACED}} {
+        $flop setOrient $orient
+        $flop setLocation {*}$location
+        $flop setPlacementStatus $status
+    }
     incr swapped
 }
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# files.mk                     Top-level RTL for synthesis
+# files.mk                     Top-level sources, views and constraints
 # ---------------------------------------------------------------
 
 # Every module sits in rtl/ in a file of its own name, so the list
@@ -7,3 +7,15 @@
 # read too, although it stays a black box, because the front end
 # elaborates every module below the top.
 RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py rtl rsmp_top)
+
+# Partition views, written by the partition's own flow (make views
+# LEVEL=rsmp_plane). Every stage from the floorplan on reads them.
+BLOCK_VIEWS := build/rsmp_plane/views/rsmp_plane.lef \
+               $(foreach corner,ss tt ff,build/rsmp_plane/views/rsmp_plane_$(corner).lib)
+
+# Placement and its setup repair run in mode func. With scan_en free,
+# the flow times it as a data input whose 4,700 loads must settle within
+# the 943 ps period, which steered one placement to -382 ps against -30 ps
+# in mode func. Shift runs at 10 ns and is timed by sign-off, and its hold
+# repair comes after the clock tree, with the flow constraints again.
+PLACE_SDC_FILE := constraints/rsmp_top.func.sdc

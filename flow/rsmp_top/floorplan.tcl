@@ -302,7 +302,7 @@ spread_pins [ports {ring_clk ring_rst_n ring_in_frame ring_in_data* ring_out_fra
     $core_margin [expr {$trunk_west - $macro_halo_x}] $edge_pin_layers
 spread_pins [ports {rst_n clk}] north \
     [expr {($trunk_west + $trunk_east) / 2 - 1.0}] [expr {($trunk_west + $trunk_east) / 2 + 1.0}] $edge_pin_layers
-spread_pins [ports {scan_en scan_in* scan_out*}] north \
+spread_pins $north_scan_pins north \
     [expr {$trunk_east + $macro_halo_x}] [expr {$notch_x - $core_margin}] $edge_pin_layers
 
 foreach bterm [$block getBTerms] {

@@ -78,4 +78,4 @@ foreach net {VDD VSS} {
 }
 close $stream
 
-exec $::env(PYTHON_EXE) $flow_dir/rsmp_top/picture.py $shapes_file $build_dir/reports/$stage
+exec $::env(PYTHON) $flow_dir/rsmp_top/picture.py $shapes_file $build_dir/reports/$stage

@@ -58,6 +58,19 @@ set edge_pin_layers      {M5}
 set pin_min_tracks       2
 set pin_depth            0.192
 
+# Scan pins west to east. Each partition's chain pins stand as close as
+# the north edge allows to the partition's own pins, because its chain
+# output already spends most of the port budget inside the partition.
+set north_scan_pins {
+    scan_en
+    scan_out[0] scan_out[1] scan_in[0] scan_in[1]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+    scan_in[2] scan_in[3] scan_out[2] scan_out[3]
+    scan_in[4] scan_in[5] scan_out[4] scan_out[5]
+    scan_in[6] scan_in[7] scan_out[6] scan_out[7]
+}
+
 # ---------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------
@@ -98,6 +111,10 @@ set bump_pad             16.0
 
 # Registers fixed in the north strip before global placement
 set north_strip_units    {u_ring.* u_reset_*}
+
+# Timing-driven placement has stopped with RSZ-2008 while buffering the
+# scan enable's 4,700 loads, so that net is held while the placer runs
+set place_held_ports     {scan_en}
 
 set place_density        0.45
 set signal_layers        M2-M7

@@ -1,0 +1,534 @@
+# ---------------------------------------------------------------
+# cts.tcl                      Clock tree and repair after it
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $flow_dir/common/settings_place.tcl
+source $flow_dir/common/settings_cts.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/common/clock_nets.tcl
+
+read_db $build_dir/3_scan.odb
+source $flow_dir/common/timing.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The platform estimates clock wires at 51 ohm/um, the trunk's layer has
+# a third of that
+set trunk_layers $::rsmp_trunk_layers($level)
+set_wire_rc -clock -layer [lindex $trunk_layers 0]
+
+proc new_cell {master name x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Register and macro clock pins below a clock net
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set output [clock_output [$iterm getInst]]
+            if {$output eq "NULL"} {
+                lappend sinks $iterm
+            } elseif {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# ---------------------------------------------------------------
+# Macro clock pins off the tree
+# ---------------------------------------------------------------
+
+set macro_pins {}
+foreach macro [block_macros] {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend macro_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# ---------------------------------------------------------------
+# Root, trunk and branches
+# ---------------------------------------------------------------
+
+source $flow_dir/$level/cts.tcl
+
+set port_net [[$block findBTerm $clock_port] getNet]
+set port_sinks [$port_net getITerms]
+foreach iterm $port_sinks {
+    $iterm disconnect
+}
+
+# A buffer at each end of the trunk, so that the branches see a sharp edge
+set root [new_cell $clock_root_cell clk_root $root_x $root_y]
+set hub [new_cell $clock_root_cell clk_hub $hub_x [expr {$hub_y - [ord::microns_to_dbu 0.27]}]]
+set trunk [odb::dbNet_create $block clk_trunk]
+set hub_net [odb::dbNet_create $block clk_hub_net]
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $trunk
+[$hub findITerm A] connect $trunk
+[$hub findITerm Y] connect $hub_net
+
+# Each clock gate gets a branch of its own, the ungated registers one and
+# the macros one, each driven by a buffer at the hub
+set branch_buffer [dict create]
+set branch_chain  [dict create]
+proc add_branch {name} {
+    global block hub_net clock_branch_cell hub_x hub_y branch_buffer branch_chain
+    set index [dict size $branch_buffer]
+    set x [expr {$hub_x + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
+    set y [expr {$hub_y + ($index / 4) * [ord::microns_to_dbu 0.27]}]
+    set buffer [new_cell $clock_branch_cell clk_branch_$name $x $y]
+    set net [odb::dbNet_create $block clk_$name]
+    [$buffer findITerm A] connect $hub_net
+    [$buffer findITerm Y] connect $net
+    dict set branch_buffer $name $buffer
+    dict set branch_chain $name {}
+    return $net
+}
+
+set subtree_nets {}
+set free_sinks {}
+foreach iterm $port_sinks {
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL"} {
+        lappend free_sinks $iterm
+        continue
+    }
+    set name [regsub -all {\W} [regsub {\.u_gate$} [$inst getName] {}] _]
+    $iterm connect [add_branch $name]
+    lappend subtree_nets [[$gated getNet] getName]
+}
+
+if {[llength $free_sinks]} {
+    set free_net [add_branch free]
+    foreach iterm $free_sinks {
+        $iterm connect $free_net
+    }
+    lappend subtree_nets [$free_net getName]
+}
+
+# A buffer beside each macro clock pin, toward the core
+if {[llength $macro_pins]} {
+    set macro_net [add_branch macros]
+    set core [$block getCoreArea]
+    set offset [ord::microns_to_dbu 3.0]
+    foreach iterm $macro_pins {
+        set macro [$iterm getInst]
+        lassign [centre_of [$iterm getBBox]] x y
+        set inward [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $offset : -$offset}]
+        set name clk_[regsub -all {\W} [$macro getName] _]_[[$iterm getMTerm] getName]
+        set buffer [new_cell $clock_macro_cell $name [expr {$x + $inward}] $y]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $macro_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+    }
+    lappend subtree_nets [$macro_net getName]
+}
+
+# ---------------------------------------------------------------
+# Subtrees
+# ---------------------------------------------------------------
+
+clock_tree_synthesis -clk_nets $subtree_nets \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -dont_use_dummy_load
+
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [load_iterms $net] {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+# The tree builder sizes its nets by capacitance alone, and long nets
+# break the clock transition limit. The driver of such a net is upsized
+# first. A net whose driver is already the largest is split by position
+# into two halves, the second driven by a copy of the driver on the same
+# input, so that the depth of the tree stays, or gets a repeater when it
+# has one load. A clock gate is moved beside the buffer that it drives.
+# The target stays below the limit because leaf nets are routed on the
+# lower layers, which are more resistive than the trunk layer that the
+# estimate assumes.
+proc split_net {net} {
+    global block clock_splits
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [load_iterms $net] {
+        lassign [centre_of [$iterm getBBox]] x y
+        lappend sinks [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set part [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+    set x 0
+    set y 0
+    foreach sink $part {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+    }
+    set name clk_split_$clock_splits
+    incr clock_splits
+    set copy [new_cell [[$driver getMaster] getName] $name \
+        [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+    set part_net [odb::dbNet_create $block ${name}_net]
+    foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+    }
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $part_net
+}
+
+# A repeater halfway along a net with a single load
+proc add_repeater {net} {
+    global block clock_splits clock_branch_cell
+    set driver [[$net getFirstOutput] getInst]
+    set load [lindex [load_iterms $net] 0]
+    lassign [centre_of [$driver getBBox]] x0 y0
+    lassign [centre_of [$load getBBox]] x1 y1
+    set name clk_repeat_$clock_splits
+    incr clock_splits
+    set repeater [new_cell $clock_branch_cell $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $load disconnect
+    $load connect $far_net
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+}
+
+proc repair_clock_slew {} {
+    global db clock_port clock_slew_target_ps clock_upsize_cells
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set repairs 0
+        foreach net [clock_nets $clock_port] {
+            set output [$net getFirstOutput]
+            if {$output eq "NULL" || [worst_load_slew $net] <= $clock_slew_target_ps} {
+                continue
+            }
+            set driver [$output getInst]
+
+            # A clock gate moves beside the buffer that it drives
+            if {[$driver findITerm A] eq "NULL"} {
+                set loads [load_iterms $net]
+                if {[llength $loads] == 1} {
+                    lassign [[[lindex $loads 0] getInst] getLocation] x y
+                    $driver setLocation $x $y
+                    incr repairs
+                } else {
+                    utl::warn FLW 41 "clock net [$net getName] stays over the slew target"
+                }
+                continue
+            }
+
+            set size [lsearch $clock_upsize_cells [[$driver getMaster] getName]]
+            if {$size >= 0 && $size < [llength $clock_upsize_cells] - 1} {
+                $driver swapMaster [$db findMaster [lindex $clock_upsize_cells [expr {$size + 1}]]]
+            } elseif {[llength [load_iterms $net]] > 1} {
+                split_net $net
+            } else {
+                add_repeater $net
+            }
+            incr repairs
+        }
+        if {!$repairs} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+set clock_splits 0
+repair_clock_slew
+
+# ---------------------------------------------------------------
+# Branch balancing
+# ---------------------------------------------------------------
+
+proc branch_latency {name} {
+    global branch_buffer
+    set buffer [dict get $branch_buffer $name]
+    set sum 0.0
+    set count 0
+    foreach iterm [clock_sinks [[$buffer findITerm Y] getNet]] {
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delay cells in series between the hub and a branch buffer
+proc set_branch_delay {name count} {
+    global block hub_net clock_delay_cell branch_buffer branch_chain
+    set buffer [dict get $branch_buffer $name]
+    set chain [dict get $branch_chain $name]
+    if {[llength $chain] == $count} {
+        return
+    }
+    [$buffer findITerm A] disconnect
+    foreach cell $chain {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    lassign [$buffer getLocation] x y
+    set chain {}
+    set previous $hub_net
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [new_cell $clock_delay_cell clk_delay_${name}_$index $x $y]
+        set net [odb::dbNet_create $block clk_delay_${name}_${index}_net]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $net
+        lappend chain $cell
+        set previous $net
+    }
+    [$buffer findITerm A] connect $previous
+    dict set branch_chain $name $chain
+    estimate_parasitics -placement
+}
+
+# Each branch is brought to the mean latency of the latest branch that has
+# no delay cells: the number of delay cells gives the coarse step and the
+# branch buffer's size the fine one. Every candidate is timed, and none
+# may break the slew target.
+proc current_latencies {} {
+    global branch_buffer
+    return [dict map {name buffer} $branch_buffer {branch_latency $name}]
+}
+
+proc balance_branches {pass} {
+    global db branch_buffer branch_chain balance_log balance_rounds balance_tolerance_ps
+    global clock_delay_step_ps clock_branch_cells clock_slew_target_ps
+    set latencies [current_latencies]
+    set natural {}
+    dict for {name latency} $latencies {
+        if {[llength [dict get $branch_chain $name]] == 0} {
+            lappend natural $latency
+        }
+    }
+    set target [tcl::mathfunc::max {*}$natural]
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set changed 0
+        dict for {name latency} $latencies {
+            set buffer [dict get $branch_buffer $name]
+            set count [llength [dict get $branch_chain $name]]
+            lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f %9.1f" $pass.$round $name \
+                $count [[$buffer getMaster] getName] $latency [expr {$latency - $target}]]
+            if {abs($target - $latency) <= $balance_tolerance_ps} {
+                continue
+            }
+            set guess [expr {$count + round(($target - $latency) / $clock_delay_step_ps)}]
+            set best {}
+            set best_error inf
+            set branch_net [[$buffer findITerm Y] getNet]
+            for {set candidate [expr {max(0, $guess - 1)}]} {$candidate <= $guess + 1} {incr candidate} {
+                set_branch_delay $name $candidate
+                foreach cell $clock_branch_cells {
+                    $buffer swapMaster [$db findMaster $cell]
+                    if {[worst_load_slew $branch_net] > $clock_slew_target_ps} {
+                        continue
+                    }
+                    set error [expr {abs([branch_latency $name] - $target)}]
+                    if {$error < $best_error} {
+                        set best [list $candidate $cell]
+                        set best_error $error
+                    }
+                }
+            }
+            if {$best eq {}} {
+                set best [list $count [lindex $clock_branch_cells end]]
+            }
+            set_branch_delay $name [lindex $best 0]
+            $buffer swapMaster [$db findMaster [lindex $best 1]]
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set latencies [current_latencies]
+    }
+}
+
+set balance_log {}
+balance_branches 1
+repair_clock_slew
+balance_branches 2
+repair_clock_slew
+
+dict for {name latency} [current_latencies] {
+    lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f" final $name \
+        [llength [dict get $branch_chain $name]] [[[dict get $branch_buffer $name] getMaster] getName] \
+        $latency]
+}
+
+# ---------------------------------------------------------------
+# Repair with the tree
+# ---------------------------------------------------------------
+
+# The constraints again, so that the port delays follow the balanced
+# tree's mean arrival
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Slew on the nets that the tree builder lengthened, clock gate enables
+# among them
+repair_design
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+set prefix $build_dir/reports/4_cts
+check_placement -verbose -report_file_name $prefix.check_placement.rpt
+
+write_stage_db $build_dir/4_cts.odb
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+
+# Latency of every register and macro clock pin at SS, late
+set arrivals {}
+foreach net [clock_nets $clock_port] {
+    if {![is_leaf $net]} {
+        continue
+    }
+    foreach iterm [load_iterms $net] {
+        if {[clock_output [$iterm getInst]] eq "NULL"} {
+            lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+        }
+    }
+}
+set latency_min  [tcl::mathfunc::min {*}$arrivals]
+set latency_max  [tcl::mathfunc::max {*}$arrivals]
+set latency_sum 0.0
+foreach arrival $arrivals {
+    set latency_sum [expr {$latency_sum + $arrival}]
+}
+set latency_mean [expr {$latency_sum / [llength $arrivals]}]
+
+set clock_slew 0.0
+set clock_cells 0
+foreach net [clock_nets $clock_port] {
+    foreach iterm [$net getITerms] {
+        set clock_slew [expr {max($clock_slew, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {[$net getFirstOutput] ne "NULL" && [[$net getFirstOutput] getInst] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match ICG* [[$driver getMaster] getName]]} {
+            incr clock_cells
+        }
+    }
+}
+set clock_slew [expr {max($clock_slew, [get_property [get_ports $clock_port] slew_max])}]
+
+set stream [open $prefix.clock_tree.txt w]
+puts $stream "Branch balancing at SS, mean latency of each branch's sinks in ps"
+puts $stream [format "%-5s %-24s %5s %-20s %9s %9s" round branch delays buffer latency offset]
+puts $stream [join $balance_log \n]
+puts $stream ""
+puts $stream [format "%-24s %10d" sinks [llength $arrivals]]
+puts $stream [format "%-24s %10.1f" latency_min_ss_ps $latency_min]
+puts $stream [format "%-24s %10.1f" latency_mean_ss_ps $latency_mean]
+puts $stream [format "%-24s %10.1f" latency_max_ss_ps $latency_max]
+puts $stream ""
+close $stream
+foreach scene {ss tt ff} {
+    report_clock_latency -scenes $scene -digits 1 >> $prefix.clock_tree.txt
+}
+report_clock_skew -setup -scenes ss -digits 1 >> $prefix.clock_tree.txt
+report_clock_skew -hold -scenes ff -digits 1 >> $prefix.clock_tree.txt
+
+report_checks -path_delay max -group_path_count $path_report_count \
+    -fields {slew capacitance fanout} -digits 1 > $prefix.setup_ss.txt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold_ss [sta::worst_slack -min -scene ss]
+
+set ::rsmp_corner FF
+source $::env(LONGLIFE_TCL)
+report_checks -path_delay min -scenes ff -group_path_count $path_report_count \
+    -fields {slew capacitance fanout} -digits 1 > $prefix.hold_ff.txt
+set hold [sta::worst_slack -min -scene ff]
+set hold_tns [sta::total_negative_slack -min -scene ff]
+
+utl::teeStringBegin
+report_design_area
+set area_line [string trim [utl::teeStringEnd]]
+set utilization -1
+regexp {(\d+)% utilization} $area_line -> utilization
+
+set stream [open $prefix.summary.txt w]
+puts $stream [format "%-24s %10.1f" setup_wns_ss_ps $wns]
+puts $stream [format "%-24s %10.1f" setup_tns_ss_ps $tns]
+puts $stream [format "%-24s %10.1f" hold_wns_ss_ps $hold_ss]
+puts $stream [format "%-24s %10.1f" hold_wns_ff_ps $hold]
+puts $stream [format "%-24s %10.1f" hold_tns_ff_ps $hold_tns]
+puts $stream [format "%-24s %10.1f" clock_latency_min_ps $latency_min]
+puts $stream [format "%-24s %10.1f" clock_latency_mean_ps $latency_mean]
+puts $stream [format "%-24s %10.1f" clock_latency_max_ps $latency_max]
+puts $stream [format "%-24s %10.1f" clock_skew_ps [expr {$latency_max - $latency_min}]]
+puts $stream [format "%-24s %10.1f" clock_slew_max_ps $clock_slew]
+puts $stream [format "%-24s %10d" clock_cells $clock_cells]
+puts $stream [format "%-24s %10d" clock_splits $clock_splits]
+puts $stream [format "%-24s %10s" utilization_pct $utilization]
+puts $stream [format "%-24s %10d" instances [llength [$block getInsts]]]
+close $stream

@@ -1,0 +1,194 @@
+# ---------------------------------------------------------------
+# route.tcl                    Global and detailed routing
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $flow_dir/common/settings_place.tcl
+source $flow_dir/common/settings_route.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/common/clock_nets.tcl
+
+read_db $build_dir/4_cts.odb
+source $flow_dir/common/timing.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block  [ord::get_db_block]
+set prefix $build_dir/reports/5_route
+
+# ---------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------
+
+# The router gives the clock layers to clock nets that drive no register,
+# which are the trunk. Leaf nets route as signals.
+set trunk_layers $::rsmp_trunk_layers($level)
+set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+proc routed_overflow {log} {
+    set overflow -1
+    set usage -1
+    regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> usage overflow
+    return [list $usage $overflow]
+}
+
+utl::teeStringBegin
+global_route -congestion_report_file $prefix.congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+lassign [routed_overflow $route_log] first_usage first_overflow
+
+estimate_parasitics -global_routing
+set grt_wns [sta::worst_slack -max]
+set grt_hold [sta::worst_slack -min]
+
+# ---------------------------------------------------------------
+# Repair with global-route parasitics
+# ---------------------------------------------------------------
+
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin_pct
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin_ps
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose
+set route_log [utl::teeStringEnd]
+lassign [routed_overflow $route_log] usage overflow
+estimate_parasitics -global_routing
+
+# Nets that timing repair touched are routed only now, and some come out
+# longer than their estimate: their slew is repaired again on the new
+# routes, twice, since each repair moves cells and routes again.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin_pct
+    detailed_placement
+    utl::teeStringBegin
+    global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose
+    set route_log [utl::teeStringEnd]
+    lassign [routed_overflow $route_log] usage overflow
+    estimate_parasitics -global_routing
+}
+set slew_violations [sta::max_slew_violation_count]
+report_checks -path_delay max -group_path_count $path_report_count \
+    -fields {slew capacitance fanout} -digits 1 > $prefix.grt_setup_ss.txt
+set repaired_wns [sta::worst_slack -max]
+set repaired_tns [sta::total_negative_slack -max]
+set repaired_hold [sta::worst_slack -min]
+
+# ---------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------
+
+# The kit's technology LEF has no antenna rules and no diode cell, so
+# this finds nothing to repair unless that changes.
+set antenna_violations [check_antennas -report_file $prefix.antenna.rpt]
+
+# ---------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------
+
+detailed_route \
+    -output_drc $prefix.drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+
+set drc_count 0
+if {[file exists $prefix.drc.rpt]} {
+    set stream [open $prefix.drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+
+write_stage_db $build_dir/5_route.odb
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+
+# Routed length on each layer, of every signal net and of the clock trunk
+proc layer_lengths {nets} {
+    set lengths [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set layer ""
+        set previous {}
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                 $::odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+                set previous {}
+            } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous]} {
+                    dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $previous 0]) +
+                                                    abs([lindex $point 1] - [lindex $previous 1])}]
+                }
+                set previous $point
+            }
+        }
+    }
+    return $lengths
+}
+
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend signal_nets $net
+    }
+}
+set signal_lengths [layer_lengths $signal_nets]
+set trunk [trunk_nets clk]
+set trunk_lengths [layer_lengths $trunk]
+
+set wire_length 0
+set stream [open $prefix.wire_length.txt w]
+puts $stream [format "%-8s %12s %12s" layer signal_um trunk_um]
+foreach layer [lsort [dict keys $signal_lengths]] {
+    set length [dict get $signal_lengths $layer]
+    set trunk_length [expr {[dict exists $trunk_lengths $layer] ? [dict get $trunk_lengths $layer] : 0}]
+    puts $stream [format "%-8s %12.1f %12.1f" $layer [ord::dbu_to_microns $length] [ord::dbu_to_microns $trunk_length]]
+    incr wire_length $length
+}
+close $stream
+
+set trunk_total 0
+set trunk_off 0
+dict for {layer length} $trunk_lengths {
+    incr trunk_total $length
+    if {$layer ni $trunk_layers} {
+        incr trunk_off $length
+    }
+}
+
+set stream [open $prefix.summary.txt w]
+puts $stream [format "%-24s %10.1f" grt_wns_ss_ps $grt_wns]
+puts $stream [format "%-24s %10.1f" grt_hold_ps $grt_hold]
+puts $stream [format "%-24s %10d" grt_overflow_first $first_overflow]
+puts $stream [format "%-24s %10.1f" repaired_wns_ss_ps $repaired_wns]
+puts $stream [format "%-24s %10.1f" repaired_tns_ss_ps $repaired_tns]
+puts $stream [format "%-24s %10.1f" repaired_hold_ps $repaired_hold]
+puts $stream [format "%-24s %10d" slew_violations $slew_violations]
+puts $stream [format "%-24s %10.1f" route_usage_pct $usage]
+puts $stream [format "%-24s %10d" route_overflow $overflow]
+puts $stream [format "%-24s %10d" antenna_violations $antenna_violations]
+puts $stream [format "%-24s %10d" drc_violations $drc_count]
+puts $stream [format "%-24s %10.1f" wire_length_um [ord::dbu_to_microns $wire_length]]
+puts $stream [format "%-24s %10d" trunk_nets [llength $trunk]]
+puts $stream [format "%-24s %10.1f" trunk_length_um [ord::dbu_to_microns $trunk_total]]
+puts $stream [format "%-24s %10.1f" trunk_off_layer_um [ord::dbu_to_microns $trunk_off]]
+close $stream

@@ -1,0 +1,40 @@
+# ---------------------------------------------------------------
+# settings_cts.tcl             Clock tree defaults for every level
+# ---------------------------------------------------------------
+
+# Trunk, branches and macro drivers, LVT like the flops
+set clock_root_cell      BUFx12_ASAP7_75t_L
+set clock_branch_cell    BUFx8_ASAP7_75t_L
+set clock_delay_cell     BUFx2_ASAP7_75t_L
+set clock_delay_step_ps  22.0
+set clock_macro_cell     BUFx12_ASAP7_75t_L
+
+# Clock pins of the kit's memories. The tree builder would give them a
+# tree of their own, clocked well apart from the registers, so they are
+# taken off before it runs and driven from a branch that is balanced
+# with the others.
+set macro_clock_pins     {clk rclk wclk}
+
+# Subtrees below the branches
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_cluster_size     30
+set cts_cluster_diameter 50
+
+# Clock nets over this transition at SS get a larger driver, or are split
+# when theirs is the largest
+set clock_slew_target_ps 38.0
+set clock_upsize_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                          BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Branch balancing at SS: delay cells at the hub, then the size of the
+# branch buffer
+set clock_branch_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                          BUFx16f_ASAP7_75t_L}
+set balance_tolerance_ps 3.0
+set balance_rounds       4
+
+# Repair after the tree. The hold margin covers the few picoseconds that
+# flat timing of the hierarchy loses against the block alone.
+set cts_setup_margin_ps  10
+set hold_margin_ps       10

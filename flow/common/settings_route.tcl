@@ -1,0 +1,17 @@
+# ---------------------------------------------------------------
+# settings_route.tcl           Routing defaults for every level
+# ---------------------------------------------------------------
+
+# Global routing: capacity kept back on every signal layer for the
+# detailed router, as the platform does
+set route_layer_adjustment 0.25
+
+# Repair with global-route parasitics, margins as after the tree. Routed
+# wires came out up to 18% slower in transition than the global route's
+# estimate, so slew is repaired to a fifth below the limit.
+set route_setup_margin_ps  5
+set route_hold_margin_ps   10
+set route_slew_margin_pct  20
+
+# Detailed routing
+set route_end_iteration    64
