@@ -30,6 +30,12 @@ stage does not produce yet.
 | R5  | a97752c    | rsmp_top, scratch   | Detailed      | -30.5  | -180 | --     | 434      | --  | 4187   |
 |     |            | stages, mode func   | placement     |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R6  | 429fb7c    | rsmp_plane, G = 2   | GDS, full     | +23.4  | 0    | +7.6   | 0        | 0   | 3154   |
+|     |            |                     | sign-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R7  | 429fb7c    | rsmp_top, make      | Detailed      | -20.7  | -20.7| -20.0  | 0        | --  | 3834   |
+|     |            | flow, mode func     | placement     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -38,3 +44,5 @@ The records below give the cause and the decision of each run.
    r1_gather_columns
    r3_plane_placement
    r5_top_floorplan
+   r6_plane_backend
+   r7_top_placement

@@ -1,0 +1,125 @@
+# Frigatebird-RSMP
+
+Frigatebird-RSMP (`rsmp_top`) is the media-stretch resampler of a web-press
+print-engine controller, implemented on ASAP7 for 1.06 GHz (943 ps) and a
+ten-year grade. It takes 128-line source bands of four inks column by
+column, steps a piecewise cubic warp down each output column four rows per
+cycle, gathers and bilinearly interpolates four output pixels per ink per
+cycle in four copies of a hardened partition (`rsmp_plane`, one per ink), and
+returns one 160-bit beat per cycle to the halftoner. A daisy-chained register
+ring on its own clock sets it up. The block has 38 SRAM macros: eight column
+banks in each partition, two coefficient buffers and four credit buffers in
+the top.
+
+![rsmp_top after placement (run R7): the L outline with the notch at the northeast, four partitions as blocks, the top's cells in the southwest slot, the bus channel and the north strip](runs/pictures/rsmp_top_place.png)
+
+The documents are in `doc/`: the specification, the interface reference,
+the test plan, the integration notes and the design review table. Run
+records are in `runs/`.
+
+## Status
+
+The figures below come from commit 429fb7c (flow and scripts; the
+partition's RTL is that of 788bc60), from the runs named in the last column,
+which `runs/index.rst` lists with their records. Timing is at the SS corner
+with 5% OCV and the 6% aging derate, 28 ps of setup and 8 ps of hold
+uncertainty. The memories have typical-only timing views, derated by 10%, so
+every slack through a macro is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, core | 943 ps at SS, derated | rsmp_plane routed: setup +23.4 ps, hold +7.6 ps at FF (sign-off); rsmp_top placed, ideal clock: setup -20.7 ps | R6, R7 |
+| Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
+| Latency, issue to beat | at most 13 cycles | 12 cycles by construction; bench bound of 23 cycles from the last coefficient word met at 22 | bench |
+| Partition size | about 22,000 cells | 22,299 with GATHER_COLUMNS = 2 | R1 |
+| Top size, own cells | about 17,000 cells | 19,005 | R1 |
+| Data transition at SS | 75 ps | rsmp_plane passes sign-off's electrical check; rsmp_top not routed | R6 |
+| Clock transition at SS | 45 ps | rsmp_plane 43.9 ps at every clock-tree pin (own check); rsmp_top no tree yet | R6 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | rsmp_plane alone: 20 ps skew, 243 ps mean arrival at SS; flat figure open | R6 |
+| SLVT share | at most 32% of cells | rsmp_plane 18.4% placed; rsmp_top 14.5% placed | R3, R7 |
+| Partition utilization | 48% at the start | 47.8% at the floorplan | R3 |
+| Plain channels | at most 12 um | 10.368 um | R5, R7 |
+| Static IR drop | 0.6% partition, 1.4% top | rsmp_plane 2.08% VDD, 2.78% VSS (fails); rsmp_top not run | R6 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 7 of 80 trunk nets have 0.1 to 1.7 um off their layers (fails) | R6 |
+| DRC and LVS | clean | rsmp_plane clean; rsmp_top not routed | R6 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench |
+
+What is closed:
+
+- The specification, the interface reference, the design review table and
+  the integration notes, and a bit-exact Python reference model with its
+  generated cases.
+- The full RTL at full size (38 macros), and a self-checking testbench of
+  twelve runs written from the specification, which passes at both levels
+  with mutants and coverage.
+- rsmp_plane from synthesis to GDS and hand-off views. Its whole sign-off
+  run passes every check but IR drop (26 passed).
+- rsmp_top through placement at 943 ps in the make flow, within 5% of the
+  period.
+
+What is open:
+
+- rsmp_top's scan stitching, clock tree, routing, GDS and sign-off.
+- rsmp_plane's IR drop: sign-off counts each bank at the kit Liberty's
+  placeholder power plus the specified 1.5 mW. With 1.5 mW alone the grid
+  passes.
+- Clock trunks off their layers on short hops in rsmp_plane.
+- Flat timing, skew and insertion across the hierarchy, the sum of the two
+  levels' IR drop, and the top's clock slew and scan shift, which need the
+  routed top.
+- RTL freeze is not declared yet.
+
+Every miss stands in `signoff/pending` with its figure.
+
+The block is not signed off: no level has a `SIGNOFF PASS` yet.
+
+## Building and testing
+
+The project needs the machine's EDA tools on the PATH: `signoff` (the
+project's sign-off command), OpenROAD, Yosys with `read_slang`, Verilator,
+Icarus Verilog and KLayout, with `FLOW_HOME` pointing at OpenROAD flow
+scripts, whose ASAP7 platform the flow reads in place. Python 3.11 with
+pytest runs the reference model's tests.
+
+The test command, which CI runs on every landing, is
+
+    bash scripts/ci_checks.sh
+
+It runs the model's tests, holds the generated cases and the long-life
+set-up to their generators, checks the locked limits, runs the bench and the
+mutants on both levels (`signoff run --only lock,design,bench,mutants`),
+takes `rsmp_plane` through global placement (`make ci-flow`) and detailed placement, runs
+`signoff run --early` on both levels and the floorplan and scan check, and
+ends with a count of passed and failed checks.
+
+The flow is driven by make, one stage at a time, each saving a database
+under `build/LEVEL/`:
+
+    make synth floorplan pdn gpl place LEVEL=rsmp_plane
+    make synth LEVEL=rsmp_top
+
+A stage runs again when the content of one of its inputs changes.
+`build/` may be a link to a cache folder. The partition goes on through
+`make scan cts route final views LEVEL=rsmp_plane`, and `make signoff-plane`
+runs its whole sign-off. `make own-checks` runs the project's own checks
+beside sign-off (clock slew, trunk layers, scan shift, unknowns after reset,
+flat timing, and the utilization, channel, SLVT and IR-sum targets) on
+whatever has been built. A `make signoff` that rebuilds both levels from a
+clean checkout does not exist yet, since the top stops at placement.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | Simulation models of the three SRAM macros with their LEF pins |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Bit-exact Python reference model, case generator, error budget |
+| `tests/cases/` | Generated test cases and the project's own test inputs |
+| `constraints/` | SDC by level and mode, and the generated long-life set-up |
+| `flow/` | Yosys and OpenROAD scripts by stage, settings by level |
+| `scripts/` | Set-up, flow helpers and the project's own checks |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `designs/` | Design descriptions for sign-off |
+| `doc/` | Specification, interface reference, test plan, integration notes |
+| `runs/` | Table of runs and their records |
