@@ -997,7 +997,7 @@ module rsmp_tb;
     endtask
 
     // ---------------------------------------------------------------
-    // Host helpers
+    // Host tasks
     // ---------------------------------------------------------------
 
     static task automatic wait_clk(input int count);

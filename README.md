@@ -118,7 +118,7 @@ clean checkout does not exist yet, since the top stops at placement.
 | `tests/cases/` | Generated test cases and the project's own test inputs |
 | `constraints/` | SDC by level and mode, and the generated long-life set-up |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings by level |
-| `scripts/` | Set-up, flow helpers and the project's own checks |
+| `scripts/` | Set-up, flow utilities and the project's own checks |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface reference, test plan, integration notes |
