@@ -7,7 +7,11 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 LEVEL    ?= rsmp_plane
-THREADS  := 8
+# Threads pinned by level, since a run repeats exactly only at a fixed
+# count. The top takes fewer, so that both levels can run side by side.
+THREADS_rsmp_plane := 8
+THREADS_rsmp_top   := 6
+THREADS  := $(or $(THREADS_$(LEVEL)),8)
 PYTHON   ?= $(or $(PYTHON_EXE),python3)
 YOSYS    ?= yosys
 OPENROAD ?= openroad
@@ -25,9 +29,11 @@ endif
 
 SDC_FILE       ?= constraints/$(LEVEL).sdc
 PLACE_SDC_FILE ?= $(SDC_FILE)
+SETUP_SDC_FILE ?= $(SDC_FILE)
 LONGLIFE_TCL   ?= constraints/longlife.tcl
 
-export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE LONGLIFE_TCL FLOW_HOME PYTHON
+export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE SETUP_SDC_FILE LONGLIFE_TCL FLOW_HOME PYTHON \
+       BLOCK_LATENCY BLOCK_GDS
 
 # ---------------------------------------------------------------
 # Stage inputs
@@ -37,7 +43,7 @@ export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE LONGLIFE_TCL FLOW_HOM
 COMMON_INPUTS    := $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/$(LEVEL)/settings.tcl
 OPENROAD_INPUTS  := $(COMMON_INPUTS) $(FLOW_DIR)/common/open.tcl $(BLOCK_VIEWS)
 TIMING_INPUTS    := $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/settings_place.tcl \
-                    $(SDC_FILE) $(LONGLIFE_TCL)
+                    $(SDC_FILE) $(SETUP_SDC_FILE) $(LONGLIFE_TCL)
 
 SYNTH_INPUTS     := $(COMMON_INPUTS) $(FLOW_DIR)/common/synth.tcl \
                     $(FLOW_DIR)/common/settings_synth.tcl $(RTL_FILES) scripts/synth_counts.py \
@@ -56,13 +62,14 @@ SCAN_INPUTS      := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/scan_
                     $(FLOW_DIR)/$(LEVEL)/scan.tcl $(BUILD_DIR)/3_place.odb
 CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/clock_nets.tcl \
-                    $(FLOW_DIR)/$(LEVEL)/cts.tcl $(BUILD_DIR)/3_scan.odb
+                    $(FLOW_DIR)/$(LEVEL)/cts.tcl $(BLOCK_LATENCY) $(BUILD_DIR)/3_scan.odb
 ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
-                    $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/clock_nets.tcl \
+                    $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/settings_cts.tcl \
+                    $(FLOW_DIR)/common/clock_nets.tcl \
                     $(BUILD_DIR)/4_cts.odb
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
-                    $(FLOW_DIR)/common/render_layout.py $(BUILD_DIR)/5_route.odb
+                    $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_route.odb
 VIEWS_INPUTS     := $(OPENROAD_INPUTS) $(SDC_FILE) $(LONGLIFE_TCL) $(FLOW_DIR)/common/write_views.tcl \
                     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 
@@ -95,8 +102,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 .PHONY: synth floorplan pdn gpl place scan cts route final views ci-flow clean FORCE
 
 VIEW_DIR   := $(BUILD_DIR)/views
-VIEW_FILES := $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib \
-              $(VIEW_DIR)/$(LEVEL)_tt.lib $(VIEW_DIR)/$(LEVEL)_ff.lib
+VIEW_FILES := $(VIEW_DIR)/$(LEVEL).lef \
+              $(foreach corner,ss tt ff,$(VIEW_DIR)/$(LEVEL)_$(corner).lib $(VIEW_DIR)/$(LEVEL)_$(corner).latency)
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -180,6 +187,9 @@ $(VIEW_DIR)/$(LEVEL).lef: $(STAMPS)/views.sha
 $(VIEW_DIR)/$(LEVEL)_%.lib: $(STAMPS)/views.sha
 	$(call run_stage,views_$*,VIEW=$* $(VIEW_RUN))
 
+# The block's mean register clock arrival comes from the same session
+$(VIEW_DIR)/$(LEVEL)_%.latency: $(VIEW_DIR)/$(LEVEL)_%.lib ;
+
 # ---------------------------------------------------------------
 # Bump feeds and pictures of a level that has the scripts
 # ---------------------------------------------------------------
@@ -228,9 +238,32 @@ ci-flow:
 # Sign-off
 # ---------------------------------------------------------------
 
-.PHONY: signoff-plane
+# Every level from its sources to GDS, then sign-off on the partition and
+# on the top, in every mode at every corner, then the project's own
+# checks. Each step runs even when one before it fails, and the target
+# fails when any did. It runs outside CI.
+SIGNOFF_LEVELS := rsmp_plane rsmp_top
+SIGNOFF_JOBS   := 8
+
+.PHONY: signoff signoff-build signoff-plane signoff-top
+signoff:
+	@failed=""; \
+	$(MAKE) signoff-build || failed="$$failed build"; \
+	$(MAKE) signoff-plane || failed="$$failed rsmp_plane"; \
+	$(MAKE) signoff-top || failed="$$failed rsmp_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level built, signed off and checked"
+
+signoff-build:
+	$(MAKE) LEVEL=rsmp_plane final views
+	$(MAKE) LEVEL=rsmp_top final
+
 signoff-plane:
-	signoff run signoff/rsmp_plane.toml -j $(THREADS) --out build/signoff/rsmp_plane
+	signoff run signoff/rsmp_plane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rsmp_plane
+
+signoff-top:
+	signoff run signoff/rsmp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rsmp_top
 
 clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports \

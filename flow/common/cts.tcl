@@ -60,14 +60,38 @@ proc sta_pin {iterm} {
 # Macro clock pins off the tree
 # ---------------------------------------------------------------
 
+# Memories' clock pins and hardened blocks' clock pins are kept apart:
+# a block's pin must be reached earlier by the block's own latency.
 set macro_pins {}
+set block_pins {}
 foreach macro [block_macros] {
+    set hardened [expr {[[$macro getMaster] getName] in [hardened_blocks]}]
     foreach iterm [$macro getITerms] {
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-            lappend macro_pins $iterm
+            if {$hardened} {
+                lappend block_pins $iterm
+            } else {
+                lappend macro_pins $iterm
+            }
             $iterm disconnect
         }
     }
+}
+
+# A hardened block's mean register clock arrival, as its views stage
+# measured it at SS
+set block_latency_ps 0.0
+if {[llength $block_pins]} {
+    if {![info exists ::env(BLOCK_LATENCY)] || ![file exists $::env(BLOCK_LATENCY)]} {
+        utl::error FLW 42 "hardened blocks have clock pins, but BLOCK_LATENCY names no latency file"
+    }
+    set stream [open $::env(BLOCK_LATENCY)]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^clock_latency_mean_ps\s+([\d.]+)\s*$} $text -> block_latency_ps]} {
+        utl::error FLW 43 "no clock_latency_mean_ps line in $::env(BLOCK_LATENCY)"
+    }
+    utl::info FLW 44 "hardened blocks' mean register clock arrival: $block_latency_ps ps"
 }
 
 # ---------------------------------------------------------------
@@ -94,20 +118,57 @@ set hub_net [odb::dbNet_create $block clk_hub_net]
 
 # Each clock gate gets a branch of its own, the ungated registers one and
 # the macros one, each driven by a buffer at the hub
+#
+# With hardened blocks, the own branches hang from an own hub buffer,
+# whose input later gets the shared delay that brings the own registers
+# level with the blocks' registers.
 set branch_buffer [dict create]
 set branch_chain  [dict create]
-proc add_branch {name} {
-    global block hub_net clock_branch_cell hub_x hub_y branch_buffer branch_chain
+set branch_source [dict create]
+set branch_offset [dict create]
+proc add_branch {name {source {}} {offset 0.0}} {
+    global block hub_net own_hub_net clock_branch_cell hub_x hub_y branch_buffer branch_chain
+    global branch_source branch_offset
+    if {$source eq {}} {
+        set source [own_hub_net_for [dict size $branch_buffer]]
+    }
     set index [dict size $branch_buffer]
     set x [expr {$hub_x + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
     set y [expr {$hub_y + ($index / 4) * [ord::microns_to_dbu 0.27]}]
     set buffer [new_cell $clock_branch_cell clk_branch_$name $x $y]
     set net [odb::dbNet_create $block clk_$name]
-    [$buffer findITerm A] connect $hub_net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     dict set branch_buffer $name $buffer
     dict set branch_chain $name {}
+    dict set branch_source $name $source
+    dict set branch_offset $name $offset
     return $net
+}
+
+#
+# The own hub is a row of buffers, each driving a few branches, so that
+# no hub net needs splitting: a split copy stands on its driver's input
+# net, which for the hub is the trunk.
+set own_hubs {}
+set shared_chain {}
+proc own_hub_net_for {index} {
+    global block hub_net own_hubs block_pins clock_root_cell own_hub_fanout hub_x hub_y
+    if {![llength $block_pins]} {
+        return $hub_net
+    }
+    set hub_index [expr {$index / $own_hub_fanout}]
+    while {[llength $own_hubs] <= $hub_index} {
+        set number [llength $own_hubs]
+        set x [expr {$hub_x + ($number % 4 - 2) * [ord::microns_to_dbu 1.5]}]
+        set y [expr {$hub_y - ($number / 4 + 1) * [ord::microns_to_dbu 0.27]}]
+        set own_hub [new_cell $clock_root_cell clk_own_hub_$number $x $y]
+        set net [odb::dbNet_create $block clk_own_hub_${number}_net]
+        [$own_hub findITerm A] connect $hub_net
+        [$own_hub findITerm Y] connect $net
+        lappend own_hubs $own_hub
+    }
+    return [[[lindex $own_hubs $hub_index] findITerm Y] getNet]
 }
 
 set subtree_nets {}
@@ -151,11 +212,48 @@ if {[llength $macro_pins]} {
     lappend subtree_nets [$macro_net getName]
 }
 
+# A buffer just outside each hardened block's clock pin, on a branch of
+# their own straight from the hub
+if {[llength $block_pins]} {
+    set blocks_net [add_branch blocks $hub_net $block_latency_ps]
+    set step [ord::microns_to_dbu 1.0]
+    foreach iterm $block_pins {
+        set box [[$iterm getInst] getBBox]
+        lassign [centre_of [$iterm getBBox]] x y
+        set gaps [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 4 * $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 2 * $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $gaps] 0] gap bx by
+        set name clk_[regsub -all {\W} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
+        set buffer [new_cell $clock_macro_cell $name $bx $by]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $blocks_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+    }
+}
+
+# Further clock ports of the level get a tree of the tree builder's own,
+# with every gated net below them
+foreach port $extra_clock_ports {
+    set port_net [[$block findBTerm $port] getNet]
+    lappend subtree_nets [$port_net getName]
+    foreach iterm [$port_net getITerms] {
+        set gated [[$iterm getInst] findITerm GCLK]
+        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+            lappend subtree_nets [[$gated getNet] getName]
+        }
+    }
+}
+
 # ---------------------------------------------------------------
 # Subtrees
 # ---------------------------------------------------------------
 
-clock_tree_synthesis -clk_nets $subtree_nets \
+utl::info FLW 46 "[llength $subtree_nets] subtree nets: $subtree_nets"
+clock_tree_synthesis -clk_nets [join $subtree_nets " "] \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
     -sink_clustering_enable \
@@ -226,6 +324,33 @@ proc split_net {net} {
     }
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm Y] connect $part_net
+    note_copy $driver $copy
+}
+
+# Copies that a split makes of a branch buffer, an own hub or a delay
+# cell stand beside their original: the balancing moves them with it and
+# counts their sinks with its own.
+set clock_copies [dict create]
+set copy_origin  [dict create]
+proc note_copy {driver copy} {
+    global clock_copies copy_origin
+    set original [$driver getName]
+    if {[dict exists $copy_origin $original]} {
+        set original [dict get $copy_origin $original]
+    }
+    dict lappend clock_copies $original $copy
+    dict set copy_origin [$copy getName] $original
+}
+
+proc with_copies {inst} {
+    global clock_copies
+    set name [$inst getName]
+    return [concat [list $inst] [expr {[dict exists $clock_copies $name] ? [dict get $clock_copies $name] : {}}]]
+}
+
+proc forget_copies {inst} {
+    global clock_copies
+    dict unset clock_copies [$inst getName]
 }
 
 # A repeater halfway along a net with a single load
@@ -246,12 +371,13 @@ proc add_repeater {net} {
 }
 
 proc repair_clock_slew {} {
-    global db clock_port clock_slew_target_ps clock_upsize_cells
+    global db clock_port clock_slew_target_ps clock_upsize_cells clock_wide_nets
     for {set pass 0} {$pass < 6} {incr pass} {
         set repairs 0
         foreach net [clock_nets $clock_port] {
             set output [$net getFirstOutput]
-            if {$output eq "NULL" || [worst_load_slew $net] <= $clock_slew_target_ps} {
+            if {$output eq "NULL" || [$net getName] in $clock_wide_nets ||
+                [worst_load_slew $net] <= $clock_slew_target_ps} {
                 continue
             }
             set driver [$output getInst]
@@ -272,6 +398,9 @@ proc repair_clock_slew {} {
             set size [lsearch $clock_upsize_cells [[$driver getMaster] getName]]
             if {$size >= 0 && $size < [llength $clock_upsize_cells] - 1} {
                 $driver swapMaster [$db findMaster [lindex $clock_upsize_cells [expr {$size + 1}]]]
+            } elseif {[[[$driver findITerm A] getNet] getName] in $clock_wide_nets} {
+                utl::warn FLW 47 "clock net [$net getName] stays over the slew target: its driver hangs on a wide trunk net"
+                continue
             } elseif {[llength [load_iterms $net]] > 1} {
                 split_net $net
             } else {
@@ -295,48 +424,63 @@ repair_clock_slew
 # ---------------------------------------------------------------
 
 proc branch_latency {name} {
-    global branch_buffer
+    global branch_buffer branch_offset
     set buffer [dict get $branch_buffer $name]
     set sum 0.0
     set count 0
-    foreach iterm [clock_sinks [[$buffer findITerm Y] getNet]] {
+    set sinks {}
+    foreach driver [with_copies $buffer] {
+        lappend sinks {*}[clock_sinks [[$driver findITerm Y] getNet]]
+    }
+    foreach iterm $sinks {
         set arrival [get_property [sta_pin $iterm] arrival_max_rise]
         if {[string is double -strict $arrival] && $arrival > -1e6} {
             set sum [expr {$sum + $arrival}]
             incr count
         }
     }
-    return [expr {$count ? $sum / $count : 0.0}]
+    return [expr {$count ? $sum / $count + [dict get $branch_offset $name] : 0.0}]
 }
 
 # Delay cells in series between the hub and a branch buffer
 proc set_branch_delay {name count} {
-    global block hub_net clock_delay_cell branch_buffer branch_chain
+    global block branch_source clock_delay_cell clock_root_cell branch_buffer branch_chain
+    set hub_net [dict get $branch_source $name]
     set buffer [dict get $branch_buffer $name]
     set chain [dict get $branch_chain $name]
     if {[llength $chain] == $count} {
         return
     }
-    [$buffer findITerm A] disconnect
+    foreach driver [with_copies $buffer] {
+        [$driver findITerm A] disconnect
+    }
     foreach cell $chain {
-        set net [[$cell findITerm Y] getNet]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
+        foreach part [with_copies $cell] {
+            set net [[$part findITerm Y] getNet]
+            odb::dbInst_destroy $part
+            odb::dbNet_destroy $net
+        }
+        forget_copies $cell
     }
     lassign [$buffer getLocation] x y
     set chain {}
     set previous $hub_net
+    # The last cell drives the branch buffer and its copies, which can
+    # stand far apart, so it is the hub's size when there are copies
+    set drivers [llength [with_copies $buffer]]
     for {set index 0} {$index < $count} {incr index} {
-        set cell [new_cell $clock_delay_cell clk_delay_${name}_$index $x $y]
+        set master [expr {$index == $count - 1 && $drivers > 1 ? $clock_root_cell : $clock_delay_cell}]
+        set cell [new_cell $master clk_delay_${name}_$index $x $y]
         set net [odb::dbNet_create $block clk_delay_${name}_${index}_net]
         [$cell findITerm A] connect $previous
         [$cell findITerm Y] connect $net
         lappend chain $cell
         set previous $net
     }
-    [$buffer findITerm A] connect $previous
+    foreach driver [with_copies $buffer] {
+        [$driver findITerm A] connect $previous
+    }
     dict set branch_chain $name $chain
-    estimate_parasitics -placement
 }
 
 # Each branch is brought to the mean latency of the latest branch that has
@@ -348,18 +492,26 @@ proc current_latencies {} {
     return [dict map {name buffer} $branch_buffer {branch_latency $name}]
 }
 
-proc balance_branches {pass} {
-    global db branch_buffer branch_chain balance_log balance_rounds balance_tolerance_ps
-    global clock_delay_step_ps clock_branch_cells clock_slew_target_ps
-    set latencies [current_latencies]
+proc balance_target {latencies} {
+    global branch_chain
     set natural {}
     dict for {name latency} $latencies {
         if {[llength [dict get $branch_chain $name]] == 0} {
             lappend natural $latency
         }
     }
-    set target [tcl::mathfunc::max {*}$natural]
+    return [tcl::mathfunc::max {*}$natural]
+}
+
+proc balance_branches {pass} {
+    global db branch_buffer branch_chain balance_log balance_rounds balance_tolerance_ps
+    global clock_delay_step_ps clock_branch_cells clock_slew_target_ps
+
+    # Coarse: every branch's delay count at once from its offset, then
+    # one new estimate and legalization for the round
     for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set latencies [current_latencies]
+        set target [balance_target $latencies]
         set changed 0
         dict for {name latency} $latencies {
             set buffer [dict get $branch_buffer $name]
@@ -369,38 +521,103 @@ proc balance_branches {pass} {
             if {abs($target - $latency) <= $balance_tolerance_ps} {
                 continue
             }
-            set guess [expr {$count + round(($target - $latency) / $clock_delay_step_ps)}]
-            set best {}
-            set best_error inf
-            set branch_net [[$buffer findITerm Y] getNet]
-            for {set candidate [expr {max(0, $guess - 1)}]} {$candidate <= $guess + 1} {incr candidate} {
-                set_branch_delay $name $candidate
-                foreach cell $clock_branch_cells {
-                    $buffer swapMaster [$db findMaster $cell]
-                    if {[worst_load_slew $branch_net] > $clock_slew_target_ps} {
-                        continue
-                    }
-                    set error [expr {abs([branch_latency $name] - $target)}]
-                    if {$error < $best_error} {
-                        set best [list $candidate $cell]
-                        set best_error $error
-                    }
-                }
+            set wanted [expr {max(0, $count + round(($target - $latency) / $clock_delay_step_ps))}]
+            if {$wanted != $count} {
+                set_branch_delay $name $wanted
+                incr changed
             }
-            if {$best eq {}} {
-                set best [list $count [lindex $clock_branch_cells end]]
-            }
-            set_branch_delay $name [lindex $best 0]
-            $buffer swapMaster [$db findMaster [lindex $best 1]]
-            incr changed
         }
         if {!$changed} {
             break
         }
         detailed_placement
         estimate_parasitics -placement
-        set latencies [current_latencies]
     }
+
+    # Fine: the branch buffer's size, timed for each candidate, with the
+    # delay cells left as they are
+    set latencies [current_latencies]
+    set target [balance_target $latencies]
+    dict for {name latency} $latencies {
+        if {abs($target - $latency) <= $balance_tolerance_ps} {
+            continue
+        }
+        set buffer [dict get $branch_buffer $name]
+        set branch_net [[$buffer findITerm Y] getNet]
+        set best [[$buffer getMaster] getName]
+        set best_error [expr {abs($latency - $target)}]
+        foreach cell $clock_branch_cells {
+            $buffer swapMaster [$db findMaster $cell]
+            if {[worst_load_slew $branch_net] > $clock_slew_target_ps} {
+                continue
+            }
+            set error [expr {abs([branch_latency $name] - $target)}]
+            if {$error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [$db findMaster $best]
+        lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f %9.1f" $pass.fine $name \
+            [llength [dict get $branch_chain $name]] $best [branch_latency $name] \
+            [expr {[branch_latency $name] - $target}]]
+    }
+}
+
+# Shared delay ahead of the own hub buffer: whole delay cells up to the
+# blocks' branch, so that the own branches stay below it and the
+# balancing adds only the rest to each.
+proc set_shared_delay {count} {
+    global block hub_net own_hubs shared_chain clock_delay_cell clock_root_cell hub_x hub_y
+    set hubs {}
+    foreach own_hub $own_hubs {
+        lappend hubs {*}[with_copies $own_hub]
+    }
+    foreach hub $hubs {
+        [$hub findITerm A] disconnect
+    }
+    foreach cell $shared_chain {
+        foreach part [with_copies $cell] {
+            set net [[$part findITerm Y] getNet]
+            odb::dbInst_destroy $part
+            odb::dbNet_destroy $net
+        }
+        forget_copies $cell
+    }
+    set shared_chain {}
+    set previous $hub_net
+    for {set index 0} {$index < $count} {incr index} {
+        set master [expr {$index == $count - 1 ? $clock_root_cell : $clock_delay_cell}]
+        set cell [new_cell $master clk_shared_delay_$index \
+            [expr {$hub_x - ($index + 1) * [ord::microns_to_dbu 1.0]}] $hub_y]
+        set net [odb::dbNet_create $block clk_shared_delay_${index}_net]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $net
+        lappend shared_chain $cell
+        set previous $net
+    }
+    foreach hub $hubs {
+        [$hub findITerm A] connect $previous
+    }
+    estimate_parasitics -placement
+}
+
+# A copy of the tree before balancing, for diagnosis, when asked for
+if {[info exists ::env(CTS_TREE_DB)]} {
+    write_db $::env(CTS_TREE_DB)
+}
+
+set shared_delays 0
+if {[llength $block_pins]} {
+    set latencies [current_latencies]
+    set blocks_latency [dict get $latencies blocks]
+    set own_latency [tcl::mathfunc::max {*}[dict values [dict remove $latencies blocks]]]
+    set shared_delays [expr {max(0, int(floor(($blocks_latency - $own_latency) / $clock_delay_step_ps)))}]
+    utl::info FLW 45 [format "blocks' branch %.1f ps, latest own branch %.1f ps: %d shared delay cells" \
+        $blocks_latency $own_latency $shared_delays]
+    set_shared_delay $shared_delays
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 set balance_log {}
@@ -420,8 +637,10 @@ dict for {name latency} [current_latencies] {
 # ---------------------------------------------------------------
 
 # The constraints again, so that the port delays follow the balanced
-# tree's mean arrival
-read_sdc $::env(SDC_FILE)
+# tree's mean arrival. Setup is repaired under the level's setup
+# constraints and hold under the flow's, which leave scan_en free so that
+# the shift paths get hold repair.
+read_sdc $::env(SETUP_SDC_FILE)
 estimate_parasitics -placement
 
 # Slew on the nets that the tree builder lengthened, clock gate enables
@@ -430,6 +649,8 @@ repair_design
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement
@@ -445,7 +666,8 @@ write_stage_db $build_dir/4_cts.odb
 # Reports
 # ---------------------------------------------------------------
 
-# Latency of every register and macro clock pin at SS, late
+# Latency of every register and macro clock pin at SS, late; a hardened
+# block's pin counts with the block's mean register arrival
 set arrivals {}
 foreach net [clock_nets $clock_port] {
     if {![is_leaf $net]} {
@@ -453,7 +675,11 @@ foreach net [clock_nets $clock_port] {
     }
     foreach iterm [load_iterms $net] {
         if {[clock_output [$iterm getInst]] eq "NULL"} {
-            lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+            set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+            if {$iterm in $block_pins} {
+                set arrival [expr {$arrival + $block_latency_ps}]
+            }
+            lappend arrivals $arrival
         }
     }
 }
@@ -497,10 +723,12 @@ foreach scene {ss tt ff} {
 report_clock_skew -setup -scenes ss -digits 1 >> $prefix.clock_tree.txt
 report_clock_skew -hold -scenes ff -digits 1 >> $prefix.clock_tree.txt
 
+read_sdc $::env(SETUP_SDC_FILE)
 report_checks -path_delay max -group_path_count $path_report_count \
     -fields {slew capacitance fanout} -digits 1 > $prefix.setup_ss.txt
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
+read_sdc $::env(SDC_FILE)
 set hold_ss [sta::worst_slack -min -scene ss]
 
 set ::rsmp_corner FF
@@ -529,6 +757,8 @@ puts $stream [format "%-24s %10.1f" clock_skew_ps [expr {$latency_max - $latency
 puts $stream [format "%-24s %10.1f" clock_slew_max_ps $clock_slew]
 puts $stream [format "%-24s %10d" clock_cells $clock_cells]
 puts $stream [format "%-24s %10d" clock_splits $clock_splits]
+puts $stream [format "%-24s %10d" shared_delays $shared_delays]
+puts $stream [format "%-24s %10.1f" block_latency_ps $block_latency_ps]
 puts $stream [format "%-24s %10s" utilization_pct $utilization]
 puts $stream [format "%-24s %10d" instances [llength [$block getInsts]]]
 close $stream

@@ -53,8 +53,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
-set lefs [concat [list $tech_lef] [cell_lefs] [lmap macro $macro_names {macro_lef $macro}]]
+# Hardened blocks come in by their abstract and their own final layout
+set lefs [concat [list $tech_lef] [cell_lefs] [lmap macro $macro_names {macro_lef $macro}] \
+    [lmap name [hardened_blocks] {file join [block_view_dir $name] $name.lef}]]
 set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+set block_gds [expr {[info exists ::env(BLOCK_GDS)] ? $::env(BLOCK_GDS) : {}}]
 exec $::env(PYTHON) $flow_dir/common/stream_gds.py \
     --def $build_dir/6_final.def \
     --tech $platform_dir/KLayout/asap7.lyt \
@@ -63,6 +66,7 @@ exec $::env(PYTHON) $flow_dir/common/stream_gds.py \
     --output $build_dir/6_final.gds \
     --lefs {*}$lefs \
     --gds {*}$gds_files \
+    --blocks {*}$block_gds \
     >@ stdout 2>@ stderr
 
 exec $::env(PYTHON) $flow_dir/common/render_layout.py \
@@ -93,18 +97,19 @@ set prefix $build_dir/reports/6_final
 proc corner_report {corner tag} {
     global prefix path_report_count
     set ::rsmp_corner $tag
-    source $::env(LONGLIFE_TCL)
+    read_sdc $::env(SETUP_SDC_FILE)
     report_checks -path_delay max -scenes $corner -group_path_count $path_report_count \
         -fields {slew capacitance fanout} -digits 1 > $prefix.setup_$corner.txt
+    set setup [list [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner]]
+    read_sdc $::env(SDC_FILE)
     report_checks -path_delay min -scenes $corner -group_path_count $path_report_count \
         -fields {slew capacitance fanout} -digits 1 > $prefix.hold_$corner.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner \
         -digits 1 > $prefix.electrical_$corner.txt
     report_clock_skew -setup -scenes $corner -digits 1 > $prefix.skew_$corner.txt
     report_clock_latency -scenes $corner -digits 1 >> $prefix.skew_$corner.txt
-    return [list \
-        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    return [concat $setup \
+        [list [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]]
 }
 
 set figures [dict create]

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $flow_dir/common/settings_place.tcl
 source $flow_dir/common/settings_route.tcl
+source $flow_dir/common/settings_cts.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/common/clock_nets.tcl
 
@@ -25,6 +26,15 @@ set prefix $build_dir/reports/5_route
 # which are the trunk. Leaf nets route as signals.
 set trunk_layers $::rsmp_trunk_layers($level)
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+
+# Trunk nets that cross a stretch without cells get double width and
+# spacing
+if {[llength $clock_wide_nets]} {
+    create_ndr -name clock_wide -width $clock_wide_rule -spacing $clock_wide_rule
+    foreach name $clock_wide_nets {
+        assign_ndr -ndr clock_wide -net $name
+    }
+}
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
 proc routed_overflow {log} {
@@ -40,7 +50,9 @@ set route_log [utl::teeStringEnd]
 lassign [routed_overflow $route_log] first_usage first_overflow
 
 estimate_parasitics -global_routing
+read_sdc $::env(SETUP_SDC_FILE)
 set grt_wns [sta::worst_slack -max]
+read_sdc $::env(SDC_FILE)
 set grt_hold [sta::worst_slack -min]
 
 # ---------------------------------------------------------------
@@ -50,7 +62,11 @@ set grt_hold [sta::worst_slack -min]
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin_pct
+read_sdc $::env(SETUP_SDC_FILE)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
 utl::teeStringBegin
@@ -73,10 +89,12 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -global_routing
 }
 set slew_violations [sta::max_slew_violation_count]
+read_sdc $::env(SETUP_SDC_FILE)
 report_checks -path_delay max -group_path_count $path_report_count \
     -fields {slew capacitance fanout} -digits 1 > $prefix.grt_setup_ss.txt
 set repaired_wns [sta::worst_slack -max]
 set repaired_tns [sta::total_negative_slack -max]
+read_sdc $::env(SDC_FILE)
 set repaired_hold [sta::worst_slack -min]
 
 # ---------------------------------------------------------------

@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $flow_dir/common/settings_place.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/scan.tcl
+if {![info exists scan_enable_port]} {
+    set scan_enable_port scan_en
+}
 
 read_db $build_dir/3_place.odb
 source $flow_dir/common/timing.tcl
@@ -19,6 +22,11 @@ set db    [ord::get_db]
 
 proc inst_centre {inst} {
     set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_of_iterm {iterm} {
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -61,6 +69,35 @@ proc clock_port {iterm} {
 proc input_iterms {net} {
     set inputs {}
     foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+# Register inputs that a net reaches through at most a few combinational
+# cells: the mapping puts an inverter behind a flop that has only QN, and
+# a synchronous clear puts a gate ahead of the second stage
+proc sequential_loads {net {depth 3}} {
+    set loads {}
+    foreach iterm [input_iterms $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$inst findITerm CLK] eq "NULL" && $depth > 0} {
+            if {[$output getNet] ne "NULL"} {
+                lappend loads {*}[sequential_loads [$output getNet] [expr {$depth - 1}]]
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc input_iterms_of {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
             lappend inputs $iterm
         }
@@ -114,7 +151,7 @@ foreach clock [dict keys $domains] {
         if {!$first} {
             continue
         }
-        set loads [input_iterms [[output_iterm $flop] getNet]]
+        set loads [sequential_loads [[output_iterm $flop] getNet]]
         if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
             utl::error FLW 32 "synchronizer first stage $name feeds more than one flop input"
         }
@@ -190,8 +227,26 @@ foreach clock $chain_clocks {
             incr count [llength $unit]
             incr position
         }
+        # The unit nearest the scan output closes the chain, so that the
+        # path from the last flop to the port stays short in mode func;
+        # the walk from the scan input takes the rest.
+        lassign [port_centre [lindex $scan_chains $index 1]] out_x out_y
+        set last 0
+        set last_distance inf
+        set member_index 0
+        foreach unit $members {
+            lassign [inst_centre [lindex $unit end]] x y
+            set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+            if {$distance < $last_distance} {
+                set last $member_index
+                set last_distance $distance
+            }
+            incr member_index
+        }
+        set closing [lindex $members $last]
+        set members [lreplace $members $last $last]
         set start [port_centre [lindex $scan_chains $index 0]]
-        dict set chain_orders $index [walk $members $start]
+        dict set chain_orders $index [concat [walk $members $start] $closing]
     }
 }
 
@@ -199,15 +254,21 @@ foreach clock $chain_clocks {
 # Stitching
 # ---------------------------------------------------------------
 
-# Scan ports get the buffer that buffer_ports gave the other ports
+# Scan ports get the buffer that buffer_ports gave the other ports, at
+# the core's edge nearest the pin
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set port_buffer [$db findMaster $port_buffer_cell]
-set core_bottom [[$block getCoreArea] yMin]
+set core_box [$block getCoreArea]
 
-proc port_buffer {name x} {
-    global block port_buffer core_bottom
+proc port_buffer {name port} {
+    global block port_buffer core_box
+    lassign [port_centre $port] x y
+    set top [expr {[$core_box yMax] - [$port_buffer getHeight]}]
+    set right [expr {[$core_box xMax] - [$port_buffer getWidth]}]
+    set x [expr {min(max($x, [$core_box xMin]), $right)}]
+    set y [expr {min(max($y, [$core_box yMin]), $top)}]
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    $buffer setLocation $x $core_bottom
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $buffer
 }
@@ -221,8 +282,7 @@ foreach index [lsort -integer [dict keys $chain_orders]] {
     set tag [regsub -all {\W} $scan_in {}]
 
     # Scan input through a buffer of its own into the first flop
-    lassign [port_centre $scan_in] in_x
-    set in_buffer [port_buffer ${tag}_buffer $in_x]
+    set in_buffer [port_buffer ${tag}_buffer $scan_in]
     [$in_buffer findITerm A] connect [[$block findBTerm $scan_in] getNet]
     set link [odb::dbNet_create $block ${tag}_chain]
     [$in_buffer findITerm Y] connect $link
@@ -269,8 +329,7 @@ foreach index [lsort -integer [dict keys $chain_orders]] {
             $iterm disconnect
         }
     }
-    lassign [port_centre $scan_out] out_x
-    set out_buffer [port_buffer [regsub -all {\W} $scan_out {}]_buffer $out_x]
+    set out_buffer [port_buffer [regsub -all {\W} $scan_out {}]_buffer $scan_out]
     [$out_buffer findITerm A] connect $link
     [$out_buffer findITerm Y] connect $out_net
     set length [expr {$length + abs([lindex [port_centre $scan_out] 0] - [lindex $here 0]) +
@@ -306,6 +365,75 @@ utl::info FLW 33 "$ties_removed tie cells removed"
 # ---------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------
+
+# The scan enable reaches every scan flop and clock gate. Left to
+# repair_design, its thousands of loads became one chain of a hundred
+# and fifty buffers, so it gets a tree by position first: the loads are
+# split in halves along the longer side until a group fits one leaf
+# buffer, and every level of the tree takes up to four groups.
+set scan_enable_leaf   20
+set scan_enable_cell   BUFx6f_ASAP7_75t_L
+set scan_enable_count  0
+
+proc split_by_position {loads parts} {
+    if {$parts <= 1 || [llength $loads] < 2} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set first_parts [expr {$parts / 2}]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $first_parts] \
+                   [split_by_position [lrange $sorted $half end] [expr {$parts - $first_parts}]]]
+}
+
+proc grow_fanout_tree {source loads} {
+    global block db scan_enable_leaf scan_enable_cell scan_enable_count
+    if {[llength $loads] <= $scan_enable_leaf} {
+        foreach load $loads {
+            [lindex $load 2] connect $source
+        }
+        return
+    }
+    set groups [expr {min(4, int(ceil(double([llength $loads]) / $scan_enable_leaf)))}]
+    foreach group [split_by_position $loads $groups] {
+        set x 0
+        set y 0
+        foreach load $group {
+            incr x [lindex $load 0]
+            incr y [lindex $load 1]
+        }
+        set name scan_enable_tree_$scan_enable_count
+        incr scan_enable_count
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_cell] $name]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        grow_fanout_tree $net $group
+    }
+}
+
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_loads [input_iterms $enable_net]
+if {[llength $enable_loads] == 1} {
+    set buffer [[lindex $enable_loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        set enable_net [[$buffer findITerm Y] getNet]
+    }
+}
+set loads {}
+foreach iterm [input_iterms $enable_net] {
+    lassign [centre_of_iterm $iterm] x y
+    lappend loads [list $x $y $iterm]
+    $iterm disconnect
+}
+grow_fanout_tree $enable_net $loads
+utl::info FLW 34 "scan enable: [llength $loads] loads, $scan_enable_count tree buffers"
 
 estimate_parasitics -placement
 repair_design

@@ -15,6 +15,19 @@ set clock_macro_cell     BUFx12_ASAP7_75t_L
 # with the others.
 set macro_clock_pins     {clk rclk wclk}
 
+# Trunk nets that the level routes at double width and spacing, which the
+# placement estimate cannot see: the slew repair leaves them alone, and
+# the routing stage gives them the wide rule
+set clock_wide_nets      {}
+set clock_wide_rule      {}
+
+# Clock ports beside the level's main one, each of which gets a tree of
+# the tree builder's own
+set extra_clock_ports    {}
+
+# Branches on each buffer of the own hub, with hardened blocks
+set own_hub_fanout       8
+
 # Subtrees below the branches
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L

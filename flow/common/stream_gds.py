@@ -18,6 +18,64 @@ import sys
 import klayout.db as db
 
 
+def merge_block(layout, path):
+    """Fill a hardened block's cell with the block's own final layout.
+
+    The block's standard cells are the kit's and stand in the layout
+    already, so they are mapped onto those. The block's other cells (its
+    vias, its top) are copied under the block's name as a prefix, so that
+    they cannot merge with the design's own cells of the same name.
+    """
+    block = db.Layout()
+    block.read(path)
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        print(f"stream_gds: {path} has a database unit of {block.dbu}, not {layout.dbu}", file=sys.stderr)
+        return 1
+    tops = list(block.each_top_cell())
+    if len(tops) != 1:
+        print(f"stream_gds: {path} has {len(tops)} top cells, expected one", file=sys.stderr)
+        return 1
+    block_top = block.cell(tops[0])
+    target_top = layout.cell(block_top.name)
+    if target_top is None:
+        print(f"stream_gds: {block_top.name} of {path} is placed nowhere", file=sys.stderr)
+        return 1
+
+    mapping = {}
+    copies = []
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index():
+            mapping[cell.cell_index()] = target_top.cell_index()
+            copies.append(cell)
+            continue
+        existing = layout.cell(cell.name)
+        if existing is not None and not existing.is_empty() and not cell.name.startswith("VIA_") \
+                and not cell.name.endswith("_DEF_FILL"):
+            mapping[cell.cell_index()] = existing.cell_index()
+            continue
+        if cell.is_empty():
+            # A macro without layout inside the block stays empty under
+            # its own name, where the check for empty cells finds it
+            if existing is None:
+                existing = layout.cell(layout.add_cell(cell.name))
+            mapping[cell.cell_index()] = existing.cell_index()
+            continue
+        mapping[cell.cell_index()] = layout.add_cell(f"{block_top.name}_{cell.name}")
+        copies.append(cell)
+
+    layers = {index: layout.layer(block.get_info(index)) for index in block.layer_indexes()}
+    for cell in copies:
+        target = layout.cell(mapping[cell.cell_index()])
+        for index, target_index in layers.items():
+            target.shapes(target_index).insert(cell.shapes(index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapping[array.cell_index]
+            target.insert(array)
+    print(f"stream_gds: {block_top.name} from {path}, {len(copies)} cells copied")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -27,6 +85,8 @@ def main():
     parser.add_argument("--allow-empty", default="", help="regular expression of cells without layout")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="final layouts of hardened blocks, each named by its top cell")
     args = parser.parse_args()
 
     # Absolute LEF paths, so that nothing depends on the DEF's folder
@@ -50,6 +110,10 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+    for path in args.blocks:
+        errors = merge_block(layout, path)
+        if errors:
+            return 1
 
     result = db.Layout()
     result.dbu = layout.dbu

@@ -85,3 +85,25 @@ if {[$block designIsRouted 0]} {
 
 write_through_temporary $view_dir/${design_name}_$view.lib \
     [list write_timing_model -library_name ${design_name}_$view -cell_name $design_name]
+
+# Mean clock arrival at the block's registers, which the top's tree adds
+# to the arrival at the block's clock pin when it balances the pin against
+# its own registers
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set arrival_sum [expr {$arrival_sum + $arrival}]
+        incr arrival_count
+    }
+}
+if {!$arrival_count} {
+    utl::error FLW 61 "no register clock pin has an arrival"
+}
+set stream [open $view_dir/${design_name}_$view.latency.tmp w]
+puts $stream "# Written by write_views.tcl from [file tail $source_db]: mean clock arrival"
+puts $stream "# at $arrival_count register clock pins, corner $view, in ps"
+puts $stream [format "clock_latency_mean_ps %.1f" [expr {$arrival_sum / $arrival_count}]]
+close $stream
+file rename -force $view_dir/${design_name}_$view.latency.tmp $view_dir/${design_name}_$view.latency

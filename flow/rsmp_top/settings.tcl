@@ -119,3 +119,12 @@ set place_held_ports     {scan_en}
 set place_density        0.45
 set signal_layers        M2-M7
 set clock_layers         M4-M7
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+# The trunk from the root in the north strip to the hub in the bus
+# channel crosses the plain channel, which holds no cells, in one wire
+set clock_wide_nets      {clk_trunk}
+set clock_wide_rule      {M6 *2 M7 *2}

@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------
+# cts.tcl                      Top clock trunk, pin to bus channel
+# ---------------------------------------------------------------
+
+# The root buffer stands in the north strip below the clk pin, which lies
+# over the plain channel between the two upper partitions. The trunk runs
+# south down that channel on M7 to the hub in the bus channel, where the
+# partitions' branch and the top's own branches start.
+set clock_port clk
+set extra_clock_ports {ring_clk}
+
+# The plain channel holds no cells, so the trunk from the root to the hub
+# is one wire of about 140 um, driven by the largest buffer and routed at
+# double width and spacing (clock_wide_nets in the level's settings)
+set clock_root_cell BUFx16f_ASAP7_75t_L
+
+set upper_west [[$block findInst [lindex [dict keys $plane_slots] 0]] getBBox]
+set upper_east [[$block findInst [lindex [dict keys $plane_slots] 1]] getBBox]
+set lower_west [[$block findInst [lindex [dict keys $plane_slots] 2]] getBBox]
+
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set core    [$block getCoreArea]
+set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y  [expr {[$core yMax] - [ord::microns_to_dbu 2.16]}]
+set hub_x   [expr {([$upper_west xMax] + [$upper_east xMin]) / 2}]
+set hub_y   [expr {([$lower_west yMax] + [$upper_west yMin]) / 2}]
