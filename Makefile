@@ -65,7 +65,7 @@ CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.t
                     $(FLOW_DIR)/$(LEVEL)/cts.tcl $(BLOCK_LATENCY) $(BUILD_DIR)/3_scan.odb
 ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
                     $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/settings_cts.tcl \
-                    $(FLOW_DIR)/common/clock_nets.tcl \
+                    $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \
                     $(BUILD_DIR)/4_cts.odb
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \

@@ -185,12 +185,44 @@ foreach iterm $port_sinks {
     lappend subtree_nets [[$gated getNet] getName]
 }
 
-if {[llength $free_sinks]} {
-    set free_net [add_branch free]
-    foreach iterm $free_sinks {
-        $iterm connect $free_net
+# The ungated registers form one branch, or, where they spread over the
+# die, one branch for each group of about free_branch_size of them by
+# position, so that no branch's own tree spans the die
+proc split_sinks {sinks parts} {
+    if {$parts <= 1 || [llength $sinks] < 2} {
+        return [list $sinks]
     }
-    lappend subtree_nets [$free_net getName]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {[llength $sorted] * $first_parts / $parts}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                   [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+if {[llength $free_sinks]} {
+    set groups 1
+    if {$free_branch_size > 0} {
+        set groups [expr {max(1, int(round(double([llength $free_sinks]) / $free_branch_size)))}]
+    }
+    set placed {}
+    foreach iterm $free_sinks {
+        lassign [centre_of [$iterm getBBox]] x y
+        lappend placed [list $x $y $iterm]
+    }
+    set index 0
+    foreach group [split_sinks $placed $groups] {
+        set name [expr {$groups == 1 ? "free" : "free_$index"}]
+        set free_net [add_branch $name]
+        foreach sink $group {
+            [lindex $sink 2] connect $free_net
+        }
+        lappend subtree_nets [$free_net getName]
+        incr index
+    }
 }
 
 # A buffer beside each macro clock pin, toward the core
@@ -651,7 +683,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ps
+if {[info exists ::env(CTS_HOLD_DB)]} {
+    write_db $::env(CTS_HOLD_DB)
+}
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 
 detailed_placement
 optimize_mirroring

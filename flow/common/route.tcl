@@ -44,8 +44,15 @@ proc routed_overflow {log} {
     return [list $usage $overflow]
 }
 
+# A level's own routing settings, when it has them
+set route_allow_congestion 0
+if {[file exists $flow_dir/$level/route.tcl]} {
+    source $flow_dir/$level/route.tcl
+}
+set congestion_flag [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+
 utl::teeStringBegin
-global_route -congestion_report_file $prefix.congestion.rpt -verbose
+global_route -congestion_report_file $prefix.congestion.rpt -verbose {*}$congestion_flag
 set route_log [utl::teeStringEnd]
 lassign [routed_overflow $route_log] first_usage first_overflow
 
@@ -60,17 +67,17 @@ set grt_hold [sta::worst_slack -min]
 # ---------------------------------------------------------------
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
-global_route -start_incremental
+global_route -start_incremental {*}$congestion_flag
 repair_design -slew_margin $route_slew_margin_pct
 read_sdc $::env(SETUP_SDC_FILE)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_pct
 detailed_placement
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose {*}$congestion_flag
 set route_log [utl::teeStringEnd]
 lassign [routed_overflow $route_log] usage overflow
 estimate_parasitics -global_routing
@@ -79,11 +86,11 @@ estimate_parasitics -global_routing
 # longer than their estimate: their slew is repaired again on the new
 # routes, twice, since each repair moves cells and routes again.
 for {set round 0} {$round < 2} {incr round} {
-    global_route -start_incremental
+    global_route -start_incremental {*}$congestion_flag
     repair_design -slew_margin $route_slew_margin_pct
     detailed_placement
     utl::teeStringBegin
-    global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose
+    global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose {*}$congestion_flag
     set route_log [utl::teeStringEnd]
     lassign [routed_overflow $route_log] usage overflow
     estimate_parasitics -global_routing

@@ -25,6 +25,10 @@ set clock_wide_rule      {}
 # the tree builder's own
 set extra_clock_ports    {}
 
+# Ungated registers in one branch (0) or in branches of about this many
+# registers by position
+set free_branch_size     0
+
 # Branches on each buffer of the own hub, with hardened blocks
 set own_hub_fanout       8
 
@@ -51,3 +55,10 @@ set balance_rounds       4
 # flat timing of the hierarchy loses against the block alone.
 set cts_setup_margin_ps  10
 set hold_margin_ps       10
+
+# Hold buffers allowed after the tree and after global routing, in
+# percent of the instances. The memories' inputs need about 50 ps of hold
+# at every corner, a few buffers each; at the top, hold repair after the
+# tree took more than 6,000 buffers in a trial and stopped at the default
+# share of a fifth.
+set hold_buffer_pct      40

@@ -136,7 +136,11 @@ def main():
     print(f"stream_gds: {result.cells()} cells, {vias} via cells")
     if errors:
         return 1
-    result.write(args.output)
+    # No time stamps, so that the same layout gives the same bytes and the
+    # stages that read it run again only when it changes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(args.output, save)
     return 0
 
 

@@ -14,6 +14,10 @@ set extra_clock_ports {ring_clk}
 # double width and spacing (clock_wide_nets in the level's settings)
 set clock_root_cell BUFx16f_ASAP7_75t_L
 
+# The 262 ungated registers lie from the north strip to the south edge:
+# a branch of their own for every 30 or so
+set free_branch_size 30
+
 set upper_west [[$block findInst [lindex [dict keys $plane_slots] 0]] getBBox]
 set upper_east [[$block findInst [lindex [dict keys $plane_slots] 1]] getBBox]
 set lower_west [[$block findInst [lindex [dict keys $plane_slots] 2]] getBBox]

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------
+# route.tcl                    Top routing settings
+# ---------------------------------------------------------------
+
+# The tree builder gives each subtree's root net double spacing. At the
+# top the global router then ran out of room in the bus channel and the
+# southwest slot, and gave the rules up one net at a time, fifty rounds
+# each, for over twenty minutes on two nets. Only the trunk keeps its
+# wide rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $clock_wide_nets} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 70 "double-spacing rule taken off $cleared clock nets"
+
+# The first pass is to reach GDS however dirty: global routing goes on
+# with overflow where it has to, and the stage's summary counts it
+set route_allow_congestion 1
+
+# Repair after global routing inserted some 1,000 buffers and rerouted
+# them incrementally, which stopped at the stock adjustment of a quarter
+# (GRT-0232, with the router's advice of 13%). The top keeps less back.
+set route_layer_adjustment 0.15
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

@@ -1,0 +1,48 @@
+.. ---------------------------------------------------------------
+.. r8_plane_rerun.rst          Run R8, partition again for the top
+.. ---------------------------------------------------------------
+
+=====================================================
+R8 Partition again, with chain ends at the scan pins
+=====================================================
+
+rsmp_plane was taken again from scan stitching to its views (``make views
+LEVEL=rsmp_plane``, eight threads) for the top's first full pass, with the
+flow scripts of commit d235906 and the RTL of commit 60d04d9. Three changes
+of the shared flow reach the partition:
+
+- Each chain now closes on the flop nearest its scan output. In run R7 the
+  partition's chains ended wherever the walk from the scan input left them,
+  and the top's worst placed path (scan_out[7] from u_plane3, -20.7 ps)
+  spent most of the period inside the partition.
+- The scan enable is built as a tree by position before repair. At the top,
+  repair_design had made its 4,750 loads into one chain of about 150
+  buffers.
+- The views stage writes the mean register clock arrival of each corner
+  beside each timing view (rsmp_plane_ss.latency: 259.1 ps at SS), which the
+  top's clock tree adds to the arrival at each partition's clock pin.
+
+The stage figures are given below, at SS with the long-life derates for
+setup and at FF for hold, in ps, from the stage summaries in
+build/rsmp_plane/reports.
+
++-------------------------------+-------------+-----------+----------------+
+| Stage                         | Time (s)    | Setup WNS | Hold WNS       |
++===============================+=============+===========+================+
+| Scan stitching                | 30          | +50.4     | -10.0, ideal   |
++-------------------------------+-------------+-----------+----------------+
+| Clock tree and repair         | 112         | +14.1     | +11.2          |
++-------------------------------+-------------+-----------+----------------+
+| Global route, before repair   | 634 (stage) | -9.6      | +7.6           |
++-------------------------------+-------------+-----------+----------------+
+| Routed, after repair          |             | -3.1      | +8.0           |
++-------------------------------+-------------+-----------+----------------+
+| Final, extracted              | 60          | +18.0     | +6.9           |
++-------------------------------+-------------+-----------+----------------+
+
+The clock tree stage took 112 s against 553 s in run R6, because the
+branches are now balanced all at once, with one new estimate a round. The
+tree's late arrival at SS is 274 to 296 ps, with 45.7 ps of worst clock
+slew in the stage's estimate. The chains hold 845 and 844 flops. Global
+routing had no overflow at 26.4% use, and detailed routing ended with no
+DRC marker.

@@ -101,11 +101,27 @@ under `build/LEVEL/`:
 A stage runs again when the content of one of its inputs changes.
 `build/` may be a link to a cache folder. The partition goes on through
 `make scan cts route final views LEVEL=rsmp_plane`, and `make signoff-plane`
-runs its whole sign-off. `make own-checks` runs the project's own checks
-beside sign-off (clock slew, trunk layers, scan shift, unknowns after reset,
-flat timing, and the utilization, channel, SLVT and IR-sum targets) on
-whatever has been built. A `make signoff` that rebuilds both levels from a
-clean checkout does not exist yet, since the top stops at placement.
+runs its whole sign-off. The top goes the same way once the partition's
+views exist (`make final LEVEL=rsmp_top`, then `make signoff-top`).
+`make own-checks` runs the project's own checks beside sign-off (clock
+slew, trunk layers, scan shift, unknowns after reset, flat timing, and the
+utilization, channel, SLVT and IR-sum targets) on whatever has been built.
+
+    make signoff
+
+rebuilds every level from a clean checkout to GDS (the partition with its
+views first, then the top with its four copies), runs `signoff run` on
+`rsmp_plane` and then on `rsmp_top`, in every mode at every corner, and
+then the own checks. Each step runs even when one before it fails, and the
+target fails when any of them did. It takes about two and a half hours on
+eight cores and runs outside CI.
+
+## RTL freeze
+
+The RTL (`rtl/`) and the memory models (`models/`) are frozen at commit
+60d04d9, the last commit that changed them. After it, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
 
 ## Repository
 
