@@ -8,7 +8,10 @@ R8 Partition again, with chain ends at the scan pins
 
 rsmp_plane was taken again from scan stitching to its views (``make views
 LEVEL=rsmp_plane``, eight threads) for the top's first full pass, with the
-flow scripts of commit d235906 and the RTL of commit 60d04d9. Three changes
+flow scripts of commit f5cda2b and the RTL of commit 60d04d9. Each change of
+the shared clock tree and routing scripts since then ran the partition's
+stages again; the last two runs from the same clock tree database gave the
+same routed database byte for byte at eight threads. Three changes
 of the shared flow reach the partition:
 
 - Each chain now closes on the flop nearest its scan output. In run R7 the
@@ -19,7 +22,7 @@ of the shared flow reach the partition:
   repair_design had made its 4,750 loads into one chain of about 150
   buffers.
 - The views stage writes the mean register clock arrival of each corner
-  beside each timing view (rsmp_plane_ss.latency: 259.1 ps at SS), which the
+  beside each timing view (258.6 ps at SS, 182.0 at TT, 145.8 at FF), which the
   top's clock tree adds to the arrival at each partition's clock pin.
 
 The stage figures are given below, at SS with the long-life derates for
@@ -31,16 +34,16 @@ build/rsmp_plane/reports.
 +===============================+=============+===========+================+
 | Scan stitching                | 30          | +50.4     | -10.0, ideal   |
 +-------------------------------+-------------+-----------+----------------+
-| Clock tree and repair         | 112         | +14.1     | +11.2          |
+| Clock tree and repair         | 131         | +14.1     | +11.2          |
 +-------------------------------+-------------+-----------+----------------+
-| Global route, before repair   | 634 (stage) | -9.6      | +7.6           |
+| Global route, before repair   | 672 (stage) | -7.9      | +7.5           |
 +-------------------------------+-------------+-----------+----------------+
-| Routed, after repair          |             | -3.1      | +8.0           |
+| Routed, after repair          |             | -2.6      | +8.0           |
 +-------------------------------+-------------+-----------+----------------+
-| Final, extracted              | 60          | +18.0     | +6.9           |
+| Final, extracted              | 60          | +17.0     | +7.7           |
 +-------------------------------+-------------+-----------+----------------+
 
-The clock tree stage took 112 s against 553 s in run R6, because the
+The clock tree stage took 131 s against 553 s in run R6, because the
 branches are now balanced all at once, with one new estimate a round. The
 tree's late arrival at SS is 274 to 296 ps, with 45.7 ps of worst clock
 slew in the stage's estimate. The chains hold 845 and 844 flops. Global

@@ -386,10 +386,23 @@ proc forget_copies {inst} {
 }
 
 # A repeater halfway along a net with a single load
+#
+# Where the midpoint falls on a block, legalization puts the repeater back
+# beside its driver and the net stays as long: with a limit, a load gets
+# no more than that many repeaters, and its net is left as it is.
+set repeats [dict create]
 proc add_repeater {net} {
-    global block clock_splits clock_branch_cell
+    global block clock_splits clock_branch_cell clock_repeats_per_load repeats
     set driver [[$net getFirstOutput] getInst]
     set load [lindex [load_iterms $net] 0]
+    set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {$clock_repeats_per_load > 0} {
+        set count [expr {[dict exists $repeats $key] ? [dict get $repeats $key] : 0}]
+        if {$count >= $clock_repeats_per_load} {
+            return 0
+        }
+        dict set repeats $key [expr {$count + 1}]
+    }
     lassign [centre_of [$driver getBBox]] x0 y0
     lassign [centre_of [$load getBBox]] x1 y1
     set name clk_repeat_$clock_splits
@@ -400,6 +413,7 @@ proc add_repeater {net} {
     $load connect $far_net
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $far_net
+    return 1
 }
 
 proc repair_clock_slew {} {
@@ -435,8 +449,9 @@ proc repair_clock_slew {} {
                 continue
             } elseif {[llength [load_iterms $net]] > 1} {
                 split_net $net
-            } else {
-                add_repeater $net
+            } elseif {![add_repeater $net]} {
+                utl::warn FLW 48 "clock net [$net getName] stays over the slew target: its load has its repeaters"
+                continue
             }
             incr repairs
         }

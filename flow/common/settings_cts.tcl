@@ -29,6 +29,9 @@ set extra_clock_ports    {}
 # registers by position
 set free_branch_size     0
 
+# Repeaters that the slew repair may give one clock load, 0 for no limit
+set clock_repeats_per_load 0
+
 # Branches on each buffer of the own hub, with hardened blocks
 set own_hub_fanout       8
 

@@ -18,6 +18,16 @@ set clock_root_cell BUFx16f_ASAP7_75t_L
 # a branch of their own for every 30 or so
 set free_branch_size 30
 
+# Over the partitions a repeater's midpoint lands on a block, and the
+# repair had strung eleven repeaters side by side before one register
+set clock_repeats_per_load 2
+
+# Branch buffers that legalization moved away from the crowded hub made
+# the own hubs' nets long enough to split, and each split copy hung on the
+# hub's own net, which cannot split since it hangs on the trunk: four
+# branches an own hub
+set own_hub_fanout 4
+
 set upper_west [[$block findInst [lindex [dict keys $plane_slots] 0]] getBBox]
 set upper_east [[$block findInst [lindex [dict keys $plane_slots] 1]] getBBox]
 set lower_west [[$block findInst [lindex [dict keys $plane_slots] 2]] getBBox]
