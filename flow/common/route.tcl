@@ -46,6 +46,7 @@ proc routed_overflow {log} {
 
 # A level's own routing settings, when it has them
 set route_allow_congestion 0
+set route_repair 1
 if {[file exists $flow_dir/$level/route.tcl]} {
     source $flow_dir/$level/route.tcl
 }
@@ -67,33 +68,43 @@ set grt_hold [sta::worst_slack -min]
 # ---------------------------------------------------------------
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
-global_route -start_incremental {*}$congestion_flag
-repair_design -slew_margin $route_slew_margin_pct
-read_sdc $::env(SETUP_SDC_FILE)
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_pct
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose {*}$congestion_flag
-set route_log [utl::teeStringEnd]
-lassign [routed_overflow $route_log] usage overflow
-estimate_parasitics -global_routing
 
-# Nets that timing repair touched are routed only now, and some come out
-# longer than their estimate: their slew is repaired again on the new
-# routes, twice, since each repair moves cells and routes again.
-for {set round 0} {$round < 2} {incr round} {
+# A level may leave repair after global routing out, and go to detailed
+# routing with the repair of the clock tree stage
+if {$route_repair} {
     global_route -start_incremental {*}$congestion_flag
     repair_design -slew_margin $route_slew_margin_pct
+    read_sdc $::env(SETUP_SDC_FILE)
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_buffer_pct
     detailed_placement
     utl::teeStringBegin
-    global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose {*}$congestion_flag
+    global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose \
+        {*}$congestion_flag
     set route_log [utl::teeStringEnd]
     lassign [routed_overflow $route_log] usage overflow
     estimate_parasitics -global_routing
+
+    # Nets that timing repair touched are routed only now, and some come
+    # out longer than their estimate: their slew is repaired again on the
+    # new routes, twice, since each repair moves cells and routes again.
+    for {set round 0} {$round < 2} {incr round} {
+        global_route -start_incremental {*}$congestion_flag
+        repair_design -slew_margin $route_slew_margin_pct
+        detailed_placement
+        utl::teeStringBegin
+        global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt -verbose \
+            {*}$congestion_flag
+        set route_log [utl::teeStringEnd]
+        lassign [routed_overflow $route_log] usage overflow
+        estimate_parasitics -global_routing
+    }
+} else {
+    set usage $first_usage
+    set overflow $first_overflow
 }
 set slew_violations [sta::max_slew_violation_count]
 read_sdc $::env(SETUP_SDC_FILE)

@@ -28,3 +28,9 @@ set route_allow_congestion 1
 # (GRT-0232, with the router's advice of 13%). The top keeps less back.
 set route_layer_adjustment 0.15
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+# Repair inside incremental routing ran single-threaded for half an hour
+# at the top without finishing its first round (repair_design had printed
+# only its table's header). The first pass goes to detailed routing with
+# the repair of the clock tree stage.
+set route_repair 0
