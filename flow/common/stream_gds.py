@@ -18,6 +18,68 @@ import sys
 import klayout.db as db
 
 
+# DEF orientation to KLayout's fixed-point transformation
+ORIENTATIONS = {"N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M135, "FE": db.Trans.M45}
+
+
+def block_sizes(lef_files):
+    """Size in microns of each LEF macro of class BLOCK."""
+    sizes = {}
+    for path in lef_files:
+        with open(path) as stream:
+            text = stream.read()
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M) and size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def place_blocks(layout, top, def_file, sizes):
+    """Place every block-class macro of the DEF as the DEF says.
+
+    The DEF reader left flipped-south partitions one height too low (their
+    lower left at the DEF point, mirrored below it), so the instances of
+    block macros are made anew from the DEF's components: the DEF point is
+    the lower left of the macro's box after its orientation.
+    """
+    with open(def_file) as stream:
+        text = stream.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        print(f"stream_gds: no UNITS DISTANCE in {def_file}", file=sys.stderr)
+        return None
+    per_micron = float(units.group(1))
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.S | re.M)
+    if not section:
+        print(f"stream_gds: no COMPONENTS in {def_file}", file=sys.stderr)
+        return None
+    wanted = []
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    for match in pattern.finditer(section.group(1)):
+        name, macro, x, y, orient = match.groups()
+        if macro in sizes:
+            wanted.append((name, macro, int(x) / per_micron, int(y) / per_micron, orient))
+
+    names = {macro for _, macro, _, _, _ in wanted}
+    for instance in list(top.each_inst()):
+        if instance.cell.name in names:
+            instance.delete()
+    for name, macro, x, y, orient in wanted:
+        cell = layout.cell(macro)
+        if cell is None:
+            print(f"stream_gds: no cell {macro} for {name}", file=sys.stderr)
+            return None
+        width, height = sizes[macro]
+        turn = db.Trans(ORIENTATIONS[orient], 0, 0)
+        box = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu)).transformed(turn)
+        shift = db.Vector(round(x / layout.dbu) - box.left, round(y / layout.dbu) - box.bottom)
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(ORIENTATIONS[orient], shift)))
+    return len(wanted)
+
+
 def merge_block(layout, path):
     """Fill a hardened block's cell with the block's own final layout.
 
@@ -114,6 +176,10 @@ def main():
         errors = merge_block(layout, path)
         if errors:
             return 1
+    placed = place_blocks(layout, top, args.def_file, block_sizes(args.lefs))
+    if placed is None:
+        return 1
+    print(f"stream_gds: {placed} block macros placed from the DEF")
 
     result = db.Layout()
     result.dbu = layout.dbu
