@@ -262,7 +262,10 @@ signoff-build:
 signoff-plane:
 	signoff run signoff/rsmp_plane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rsmp_plane
 
+# The bump list that sign-off reads is the flow's, kept in signoff/
 signoff-top:
+	@tail -n +5 signoff/rsmp_top.bumps.toml | diff -q - build/rsmp_top/bumps.toml > /dev/null || \
+	    { echo "signoff/rsmp_top.bumps.toml differs from build/rsmp_top/bumps.toml: copy the flow's list"; exit 1; }
 	signoff run signoff/rsmp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rsmp_top
 
 clean:

@@ -36,11 +36,11 @@ stage does not produce yet.
 | R7  | 429fb7c    | rsmp_top, make      | Detailed      | -20.7  | -20.7| -20.0  | 0        | --  | 3834   |
 |     |            | flow, mode func     | placement     |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
-| R8  | f5cda2b    | rsmp_plane, chain   | GDS, full     | +17.0  | 0    | +7.7   | 0        | 0   | 3145   |
+| R8  | 241cd70    | rsmp_plane, chain   | GDS, full     | +17.0  | 0    | +7.7   | 0        | 0   | 3145   |
 |     |            | ends at scan pins   | sign-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
-| R9  | R9_COMMIT  | rsmp_top, first     | R9_STAGE      | R9_WNS | R9_T | R9_H   | R9_OF    | R9_D| R9_A   |
-|     |            | full pass           |               |        |      |        |          |     |        |
+| R9  | fd2c889    | rsmp_top, first     | GDS, full     | -146.8 | -9157| -202.6 | 0        | 0   | 4872   |
+|     |            | full pass           | sign-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.

@@ -8,11 +8,11 @@ R8 Partition again, with chain ends at the scan pins
 
 rsmp_plane was taken again from scan stitching to its views (``make views
 LEVEL=rsmp_plane``, eight threads) for the top's first full pass, with the
-flow scripts of commit f5cda2b and the RTL of commit 60d04d9. Each change of
-the shared clock tree and routing scripts since then ran the partition's
+flow scripts of commit 241cd70 and the RTL of commit 60d04d9. Each change of
+the common clock tree and routing scripts since then ran the partition's
 stages again; the last two runs from the same clock tree database gave the
 same routed database byte for byte at eight threads. Three changes
-of the shared flow reach the partition:
+of the common flow reach the partition:
 
 - Each chain now closes on the flop nearest its scan output. In run R7 the
   partition's chains ended wherever the walk from the scan input left them,
@@ -49,3 +49,13 @@ tree's late arrival at SS is 274 to 296 ps, with 45.7 ps of worst clock
 slew in the stage's estimate. The chains hold 845 and 844 flops. Global
 routing had no overflow at 26.4% use, and detailed routing ended with no
 DRC marker.
+
+The whole sign-off run on this database (``make signoff-plane``, with
+``--record``) ended::
+
+    SIGNOFF OPEN rsmp_plane (not signed off): 26 passed; open: ir
+
+with setup +17.0 ps and hold +7.7 ps, and IR drop at 2.08% VDD and 2.78%
+VSS, as in run R6. The project's own checks on it: clock slew and scan
+shift pass, and 7 of 79 trunk nets keep short hops off M5 and M6 (the
+trunk-layer check fails).

@@ -2,7 +2,7 @@
 # rsmp_top.toml                Top-level sign-off configuration
 # ---------------------------------------------------------------
 
-include = "signoff/rsmp_top.limits.toml"
+include = ["signoff/rsmp_top.limits.toml", "signoff/rsmp_top.bumps.toml"]
 design = "designs/rsmp_top.json"
 
 [files]
@@ -102,29 +102,12 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 # Power
 # ---------------------------------------------------------------
 
-# Flip-chip bumps on M9 at a 40 um pitch for each rail. The top's grid is
-# assumed to carry M9 straps north to south, VDD centred at x = 20 + 40i um
-# and VSS at x = 40 + 40i um from the die's west edge, with VDD bumps at
-# y = 20 + 40j um and VSS bumps at y = 40 + 40j um. Only bumps at least
-# 10 um inside the smallest outline so far (251.4 x 282.4 um, notch from
-# x = 163.3 um and y = 169.3 um) are listed, so a larger die keeps them all.
+# Flip-chip bumps on M9 at a 40 um pitch for each rail, VDD and VSS
+# alternating on a square lattice with 16 um pads. The flow writes the
+# feed points, on the M9 straps under each pad, into
+# build/rsmp_top/bumps.toml (flow/rsmp_top/power_sources.tcl), kept as
+# signoff/rsmp_top.bumps.toml and included above; a hand-written list here
+# had VSS points on no VSS strap.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [
-    ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0], ["M9", 180.0, 20.0], ["M9", 220.0, 20.0],
-    ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0], ["M9", 180.0, 60.0], ["M9", 220.0, 60.0],
-    ["M9", 20.0, 100.0], ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0],
-    ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0],
-    ["M9", 20.0, 180.0], ["M9", 60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0],
-    ["M9", 20.0, 220.0], ["M9", 60.0, 220.0], ["M9", 100.0, 220.0], ["M9", 140.0, 220.0],
-    ["M9", 20.0, 260.0], ["M9", 60.0, 260.0], ["M9", 100.0, 260.0], ["M9", 140.0, 260.0],
-]
-sources.VSS = [
-    ["M9", 40.0, 40.0], ["M9", 80.0, 40.0], ["M9", 120.0, 40.0], ["M9", 160.0, 40.0], ["M9", 200.0, 40.0], ["M9", 240.0, 40.0],
-    ["M9", 40.0, 80.0], ["M9", 80.0, 80.0], ["M9", 120.0, 80.0], ["M9", 160.0, 80.0], ["M9", 200.0, 80.0], ["M9", 240.0, 80.0],
-    ["M9", 40.0, 120.0], ["M9", 80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
-    ["M9", 40.0, 160.0], ["M9", 80.0, 160.0], ["M9", 120.0, 160.0],
-    ["M9", 40.0, 200.0], ["M9", 80.0, 200.0], ["M9", 120.0, 200.0],
-    ["M9", 40.0, 240.0], ["M9", 80.0, 240.0], ["M9", 120.0, 240.0],
-]
