@@ -178,7 +178,10 @@ alone (``--only ir,levels``) on the same database gave::
     OPEN  levels  rsmp_plane's report.json says OPEN (IR drop, run R8)
 
 The drop sits at the credit buffers in the south of the southwest slot,
-whose fakeregfile views count as the specification's 1.0 mW each.
+whose fakeregfile views count as the specification's 1.0 mW each. The
+copy that sign-off reads (signoff/rsmp_top.bumps.toml) is held to the
+flow's list by ``make signoff-top``, whose comparison was seen to fail on a
+copy with one coordinate changed by 1 nm.
 
 Own checks
 ==========

@@ -60,16 +60,21 @@ What is closed:
 - rsmp_top's first full pass (run R9): scan stitching (seven core chains
   and one ring chain, the partitions' chains brought out), the clock tree
   with the designed trunk and the partitions fed early by their inner
-  latency, routing on M2 to M7 without DRC markers, fill and a GDS with the
-  four partitions merged, and a whole sign-off run, recorded in
-  runs/signoff.csv.
+  latency, routing on M2 to M7 that the router ends without markers, fill
+  and a GDS with the four partitions merged, and a whole sign-off run,
+  recorded in runs/signoff.csv. That run ended SIGNOFF FAIL only on pending
+  rows written before the top was routed, under which nothing failed any
+  more (gate simulation, equivalence, RTL match, structure, placement,
+  macros, grid, routing, power, LVS, corners, parasitics): those rows are
+  removed, and the remaining misses stand open.
 - `make signoff`, which rebuilds both levels, signs them off and runs the
   own checks.
 
 What is open:
 
 - rsmp_top's timing (setup -146.8 ps, hold -206.8 ps), data and clock
-  transition, clock trunk layers, IR drop and the crossing entries; run R9
+  transition, clock trunk layers, IR drop, four DRC markers on the trunk's
+  wide wire and the crossing entries; run R9
   gives the causes and the next steps. Repair after global routing is left
   out at the top, since it did not finish.
 - rsmp_plane's IR drop: sign-off counts each bank at the kit Liberty's
