@@ -43,7 +43,7 @@ export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE SETUP_SDC_FILE LONGLI
 COMMON_INPUTS    := $(FLOW_DIR)/common/platform.tcl $(FLOW_DIR)/$(LEVEL)/settings.tcl
 OPENROAD_INPUTS  := $(COMMON_INPUTS) $(FLOW_DIR)/common/open.tcl $(BLOCK_VIEWS)
 TIMING_INPUTS    := $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/settings_place.tcl \
-                    $(SDC_FILE) $(SETUP_SDC_FILE) $(LONGLIFE_TCL)
+                    $(SDC_FILE) $(SETUP_SDC_FILE) $(LONGLIFE_TCL) constraints/signoff_sdc.tcl
 
 SYNTH_INPUTS     := $(COMMON_INPUTS) $(FLOW_DIR)/common/synth.tcl \
                     $(FLOW_DIR)/common/settings_synth.tcl $(RTL_FILES) scripts/synth_counts.py \
@@ -70,7 +70,8 @@ ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
                     $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_route.odb
-VIEWS_INPUTS     := $(OPENROAD_INPUTS) $(SDC_FILE) $(LONGLIFE_TCL) $(FLOW_DIR)/common/write_views.tcl \
+VIEWS_INPUTS     := $(OPENROAD_INPUTS) $(SDC_FILE) $(LONGLIFE_TCL) constraints/signoff_sdc.tcl \
+                    $(FLOW_DIR)/common/write_views.tcl \
                     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 
 TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null | head -1)

@@ -39,7 +39,7 @@ if {![info exists ::rsmp_timing_views] || !$::rsmp_timing_views} {
 }
 set_load 4 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] signoff_sdc.tcl]
 set core_clock [at_mean_arrival clk]
 
 # ---------------------------------------------------------------

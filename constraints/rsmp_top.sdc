@@ -36,7 +36,7 @@ source [file join [file dirname [info script]] longlife.tcl]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] signoff_sdc.tcl]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
