@@ -14,8 +14,9 @@ clock_slew_ps = 45                   # clock transition limit
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.5
+# [power] states no macro_mw: sign-off adds a stated figure to the power
+# that the kit's Liberty already gives each memory, so each column bank
+# counts at its Liberty power (about 5.8 mW at 1.06 GHz).
 
 [timing]
 max_slew_ns = 0.075                  # data transition limit

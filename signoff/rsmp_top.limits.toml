@@ -14,9 +14,10 @@ clock_slew_ps = 45                   # clock transition limit
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_32x46 = 1.0
+# [power] states no macro_mw: sign-off adds a stated figure to the power
+# that the kit's Liberty already gives each memory, so the memories count
+# at their Liberty power (fakeram_256x64 about 3.0 mW, fakeregfile_32x46
+# about 5.8 mW at 1.06 GHz) and each partition at its own run's power.
 
 [timing]
 max_slew_ns = 0.075                  # data transition limit
@@ -77,3 +78,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gpixel_per_s"        # sustained output rate of one ink, workload run
 min = 3.6
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the L outline that 48% partition
+max = 75600                          # utilization gives: 263.52 x 286.74 um, at RTL freeze

@@ -48,14 +48,8 @@ lib = { SS = "build/rsmp_plane/views/rsmp_plane_ss.lib", TT = "build/rsmp_plane/
 # Crossings
 # ---------------------------------------------------------------
 
-# Mode shift holds every flop on its chain input, and each chain keeps to
-# one clock, so the functional crossings below are judged in mode func.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n", "u_ring.commit_req_q*", "u_ring.snapshot_req_q*", "u_setup.commit_ack_q*", "u_setup.snapshot_ack_q*", "u_ring.staging_x_q*", "u_ring.staging_y_q*", "u_setup.snapshot_clamp_count*", "u_setup.snapshot_band_count*"]
-reason = "scan_en is 1 in mode shift, so every flop takes its scan input and no functional path crosses between clk and ring_clk"
-
+# Mode shift only shifts the chains, each on one clock, and sign-off does
+# not search it for crossings, so every entry below is for mode func.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
