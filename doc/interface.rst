@@ -434,9 +434,13 @@ least 40 ns before that band's first coefficient word.
 7.1 Core reset
 --------------
 
-rst_n is sampled by a two-stage synchronizer on clk, so the core enters
-reset at the second clk edge after rst_n falls and leaves it at the second
-edge after rst_n rises, and the partitions leave reset in the same cycle.
+rst_n is sampled by a two-stage synchronizer on clk and reaches every unit
+of the core through one further register, so the core enters reset at the
+third clk edge after rst_n falls and leaves it at the third edge after rst_n
+rises, and all units, the partitions among them, leave reset in the same
+cycle. The port registers take the reset at the next edge, so swath_ready,
+coef_ready and half_valid are 0 from the fourth edge after rst_n falls until
+at least the fourth edge after it rises.
 While the core is in reset it holds swath_ready, coef_ready and half_valid at 0
 and discards all its state: the column count, the coefficient buffers, the
 warp, the credits, the pipeline, the output queue, the setup registers and

@@ -680,6 +680,14 @@ Each pipeline stage group has one rsmp_clock_gate, enabled by that stage's
 valid or load enable. No gate serves a single register. The test enable of
 each gate is scan_en, so all flops shift in mode shift.
 
+Every memory clock is gated by its enable as well. The read and write clocks
+of each fakeregfile_64x64 and fakeregfile_32x46 are gated by the read and
+write enables, and the clock of each fakeram_256x64 by its chip enable. The
+kit's Liberty charges a memory 1.345 pJ at every edge of each clock pin,
+accessed or not, and in run R8 of the project's run records the macros took
+46.7 mW of the partition's 53 mW. Every enable comes from a register, so each
+gate's enable has the whole period.
+
 7.4 Crossings
 -------------
 
@@ -697,16 +705,22 @@ bounded by set_max_delay of one clk period, with its hold check removed.
 -------------
 
 Each clock domain has its own reset. rst_n is synchronized into clk by
-u_reset_core and reaches each partition as a synchronous rst_n through a
-register beside it. ring_rst_n is synchronized into ring_clk by
+u_reset_core and reaches every unit of the core through one register of its
+own, which is placed beside the unit. These are plane_rst_n_q for the
+partitions and ingest_rst_n_q, coef_rst_n_q, warp_rst_n_q, issue_rst_n_q,
+merge_rst_n_q and setup_rst_n_q for the top's units. The reset thus crosses
+the die as a tree of registers rather than one net, and every unit leaves
+reset in the same cycle. ring_rst_n is synchronized into ring_clk by
 u_reset_ring. Each reset is also synchronized into the other domain
 (u_reset_core_ring and u_reset_ring_core), where it clears that domain's side
 of the commit and snapshot handshakes.
 
 The synchronizers are plain flops, and all resets after them are synchronous
 and active low. No flop in the block has an asynchronous reset, because the
-ASAP7 scan flops have none. A reset therefore takes effect at the second
-clock edge after the pin is seen low, and both clocks must run during reset.
+ASAP7 scan flops have none. The ring reset therefore takes effect at the
+second ring_clk edge after the pin is seen low, and the core reset, which
+passes the unit register as well, at the third clk edge. Both clocks must run
+during reset.
 Only control state is reset. Datapath registers and memories are not.
 
 8.2 Behaviour
@@ -950,6 +964,12 @@ synchronized snapshot request differs from its acknowledge, u_setup copies
 CLAMP_COUNT and BAND_COUNT into a snapshot register and toggles the
 acknowledge. The ring side copies the snapshot into its mirror and toggles the
 request again. CLAMP_COUNT saturates at 0xFFFF and BAND_COUNT wraps.
+
+Each counter is held as a low and a high byte with a registered carry, so
+that no adder spans a whole counter in the cycle after an event. The snapshot
+therefore holds the exact count of one clk cycle before the copy. This lag
+lies well inside the mirror's bound of about 1 us, and once the block is idle
+the mirror shows the exact counts.
 
 13 Verification
 ===============

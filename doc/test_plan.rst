@@ -10,7 +10,8 @@ Frigatebird-RSMP test plan
 ===========
 
 The self-checking testbench ``rsmp_tb`` (tb/rsmp_tb.sv) instantiates
-``rsmp_top`` once as ``dut`` and works only at its ports. It is written from
+``rsmp_top`` once as ``dut`` and works only at its ports, apart from the
+latency check of section 3.1, which sign-off never compiles. It is written from
 the Frigatebird-RSMP interface reference and the specification, not from the
 RTL. clk runs at the period given by ``+period_ns`` (0.943 ns by default),
 except for one phase of the reset_core run at 20 ns, and ring_clk at 10 ns,
@@ -55,7 +56,7 @@ the checks of the run itself.
 |                         | shows the same beat with half_valid 1                      |
 +-------------------------+------------------------------------------------------------+
 | Quiet in reset          | swath_ready, coef_ready and half_valid are 0 from the      |
-|                         | third clk edge after rst_n falls until the second edge     |
+|                         | fourth clk edge after rst_n falls until the third edge     |
 |                         | after it rises                                             |
 +-------------------------+------------------------------------------------------------+
 | Ring words              | Each word leaves ring_out one ring_clk cycle after it      |
@@ -85,90 +86,92 @@ The runs, with their plus arguments, are listed in the following table. Each
 starts from both resets and processes its cases from reset. The design
 review findings are those of the Frigatebird-RSMP design review.
 
-+--------------------------+------------+-----------------------------------------------------+------------+
-| Run                      | Cases      | Checks                                              | Covers     |
-+==========================+============+=====================================================+============+
-| +test=workload           | workload   | Sustained streaming with half_ready held 1 and no   | DR-3       |
-|                          |            | input gaps. Every beat. Prints                      | (rate),    |
-|                          |            | ``FIGURE gpixel_per_s`` (4 pixels times beats over  | power      |
-|                          |            | cycles and period, from the first beat to the last) |            |
-|                          |            | and ``FIGURE cycles``                               |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=stalls +seed=1     | workload   | Random half_ready with stalls of one to four cycles | DR-3       |
-| and +seed=2              |            | and of 10 to 300 cycles, random gaps on swath_valid |            |
-|                          |            | and coef_valid. No beat lost, repeated or           |            |
-|                          |            | reordered, and the held beat stays on the port      |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=band_end           | band_end   | A gap of 50 to 200 cycles between bands, each band's| DR-1,      |
-|                          |            | inputs only after the earlier band's last beat, so  | DR-6       |
-|                          |            | each band ends with no successor. half_last on each |            |
-|                          |            | band's last beat. First-beat bound and one beat a   |            |
-|                          |            | cycle for each band (section 3)                     |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=seam               | seam       | Two bands with y offsets of +1.5 and -1.5 lines.    | DR-2       |
-|                          |            | Every beat, and rows 0 to 3 and 116 to 119 of every |            |
-|                          |            | column counted on their own                         |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=window             | window     | 250 columns with 0.2% stretch and offsets of -4,    | DR-5       |
-|                          |            | +4 and a saturated +16 columns. Swath first, until  |            |
-|                          |            | the ingest stops at 32 columns, coefficients 600    |            |
-|                          |            | cycles later, a 3,000-cycle half_ready stall with   |            |
-|                          |            | the swath offered throughout, then a starved        |            |
-|                          |            | ingest. Every pixel, and the ingest window check    |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=clamp              | clamp,     | Groups wider than the window, rows and columns at   | clamp      |
-|                          | scatter    | the band edges. Every beat and non-zero clamp       | rules,     |
-|                          |            | counts. Then, after a core reset, six bands of      | gather     |
-|                          |            | random cubic segments on both axes with random      |            |
-|                          |            | offsets per band, some at the bit boundaries of the |            |
-|                          |            | sums and some beyond the range. Groups cross the    |            |
-|                          |            | band's first column at every slope, some over bands |            |
-|                          |            | of three columns, and turn inside a group on either |            |
-|                          |            | axis. Every beat and the clamp counts               |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=commit             | commit,    | Band 0 held by an output stall while its successor's| DR-4       |
-|                          | short      | set is committed (STATUS 1), a shadow is changed    |            |
-|                          |            | and restored, and a second COMMIT goes to the held  |            |
-|                          |            | copy (STATUS 3). Each band uses its own set. Then,  |            |
-|                          |            | with the core idle, a second COMMIT 2 to 10 ring    |            |
-|                          |            | cycles after the first, the first set differing in  |            |
-|                          |            | OFFSET_X[0], and the short case must use the second |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=ring               | short      | ID, STATUS, unlisted addresses, writes to read-only |            |
-|                          |            | registers, saturation of every offset, packets for  |            |
-|                          |            | other stations, a header after a header, stray data |            |
-|                          |            | words, 400 random items against the station model,  |            |
-|                          |            | then the short case under ring traffic              |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=reset_core         | clamp,     | Counters and STATUS cleared after an idle core      | resets     |
-|                          | band_end,  | reset, shadows kept. Two COMMITs written while the  |            |
-|                          | workload,  | ring side sees the core in reset are dropped, so    |            |
-|                          | short      | STATUS reads 0 in the reset and after it, and the   |            |
-|                          |            | band_end case runs on the cleared setup with no     |            |
-|                          |            | commit. Core reset in mid-traffic, from a random    |            |
-|                          |            | start and at 15 points of a commit handshake (0 to  |            |
-|                          |            | 70 clk cycles). A swath beat offered through each   |            |
-|                          |            | reset is taken within 16 cycles of the release, and |            |
-|                          |            | the short case runs clean after each reset. With    |            |
-|                          |            | clk at 20 ns, a core reset of four cycles, shorter  |            |
-|                          |            | than the gather pipeline, in full-rate traffic. No  |            |
-|                          |            | beat leaves from the reset until new traffic is     |            |
-|                          |            | fed, and the short case then runs clean at the      |            |
-|                          |            | normal clk                                          |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=reset_ring         | workload,  | Ring reset in mid-traffic while the core goes on.   | resets,    |
-|                          | short      | Words in reset dropped, the first two after the     | DR-6       |
-|                          |            | release dropped and the third taken. Shadows and    |            |
-|                          |            | STATUS cleared. Ring reset from a random start and  |            |
-|                          |            | at each of 10 ring cycles of a commit handshake,    |            |
-|                          |            | each followed by a new commit and the short case    |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
-| +test=reset_both +seed=3 | workload,  | Both resets from three random starts, together,     | resets     |
-|                          | short      | core first and ring first, and at 11 points of a    |            |
-|                          |            | commit handshake. A coefficient word offered        |            |
-|                          |            | through each reset is taken within 16 cycles of the |            |
-|                          |            | release, and the short case runs clean              |            |
-+--------------------------+------------+-----------------------------------------------------+------------+
++--------------------------+---------------+-----------------------------------------------------+------------+
+| Run                      | Cases         | Checks                                              | Covers     |
++==========================+===============+=====================================================+============+
+| +test=workload           | workload      | Sustained streaming with half_ready held 1 and no   | DR-3       |
+|                          |               | input gaps. Every beat. Prints                      | (rate),    |
+|                          |               | ``FIGURE gpixel_per_s`` (4 pixels times beats over  | power      |
+|                          |               | cycles and period, from the first beat to the last) |            |
+|                          |               | and ``FIGURE cycles``                               |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=stalls +seed=1     | workload      | Random half_ready with stalls of one to four cycles | DR-3       |
+| and +seed=2              |               | and of 10 to 300 cycles, random gaps on swath_valid |            |
+|                          |               | and coef_valid. No beat lost, repeated or           |            |
+|                          |               | reordered, and the held beat stays on the port      |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=band_end           | band_end      | A gap of 50 to 200 cycles between bands, each band's| DR-1,      |
+|                          |               | inputs only after the earlier band's last beat, so  | DR-6       |
+|                          |               | each band ends with no successor. half_last on each |            |
+|                          |               | band's last beat. First-beat bound and one beat a   |            |
+|                          |               | cycle for each band (section 3)                     |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=seam               | seam          | Two bands with y offsets of +1.5 and -1.5 lines.    | DR-2       |
+|                          |               | Every beat, and rows 0 to 3 and 116 to 119 of every |            |
+|                          |               | column counted on their own                         |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=window             | window        | 250 columns with 0.2% stretch and offsets of -4,    | DR-5       |
+|                          |               | +4 and a saturated +16 columns. Swath first, until  |            |
+|                          |               | the ingest stops at 32 columns, coefficients 600    |            |
+|                          |               | cycles later, a 3,000-cycle half_ready stall with   |            |
+|                          |               | the swath offered throughout, then a starved        |            |
+|                          |               | ingest. Every pixel, and the ingest window check    |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=clamp              | clamp,        | Groups wider than the window, rows and columns at   | clamp      |
+|                          | scatter,      | the band edges. Every beat and non-zero clamp       | rules,     |
+|                          | within_column | counts. Then, after a core reset, six bands of      | gather     |
+|                          |               | random cubic segments on both axes with random      |            |
+|                          |               | offsets per band, some at the bit boundaries of the |            |
+|                          |               | sums and some beyond the range. Groups cross the    |            |
+|                          |               | band's first column at every slope, some over bands |            |
+|                          |               | of three columns, and turn inside a group on either |            |
+|                          |               | axis. Every beat and the clamp counts. Last, after  |            |
+|                          |               | a core reset, a band whose x bows inside one source |            |
+|                          |               | column, with CLAMP_COUNT 0 for every ink            |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=commit             | commit,       | Band 0 held by an output stall while its successor's| DR-4       |
+|                          | short         | set is committed (STATUS 1), a shadow is changed    |            |
+|                          |               | and restored, and a second COMMIT goes to the held  |            |
+|                          |               | copy (STATUS 3). Each band uses its own set. Then,  |            |
+|                          |               | with the core idle, a second COMMIT 2 to 10 ring    |            |
+|                          |               | cycles after the first, the first set differing in  |            |
+|                          |               | OFFSET_X[0], and the short case must use the second |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=ring               | short         | ID, STATUS, unlisted addresses, writes to read-only |            |
+|                          |               | registers, saturation of every offset, packets for  |            |
+|                          |               | other stations, a header after a header, stray data |            |
+|                          |               | words, 400 random items against the station model,  |            |
+|                          |               | then the short case under ring traffic              |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=reset_core         | clamp,        | Counters and STATUS cleared after an idle core      | resets     |
+|                          | band_end,     | reset, shadows kept. Two COMMITs written while the  |            |
+|                          | workload,     | ring side sees the core in reset are dropped, so    |            |
+|                          | short         | STATUS reads 0 in the reset and after it, and the   |            |
+|                          |               | band_end case runs on the cleared setup with no     |            |
+|                          |               | commit. Core reset in mid-traffic, from a random    |            |
+|                          |               | start and at 15 points of a commit handshake (0 to  |            |
+|                          |               | 70 clk cycles). A swath beat offered through each   |            |
+|                          |               | reset is taken within 16 cycles of the release, and |            |
+|                          |               | the short case runs clean after each reset. With    |            |
+|                          |               | clk at 20 ns, a core reset of four cycles, shorter  |            |
+|                          |               | than the gather pipeline, in full-rate traffic. No  |            |
+|                          |               | beat leaves from the reset until new traffic is     |            |
+|                          |               | fed, and the short case then runs clean at the      |            |
+|                          |               | normal clk                                          |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=reset_ring         | workload,     | Ring reset in mid-traffic while the core goes on.   | resets,    |
+|                          | short         | Words in reset dropped, the first two after the     | DR-6       |
+|                          |               | release dropped and the third taken. Shadows and    |            |
+|                          |               | STATUS cleared. Ring reset from a random start and  |            |
+|                          |               | at each of 10 ring cycles of a commit handshake,    |            |
+|                          |               | each followed by a new commit and the short case    |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
+| +test=reset_both +seed=3 | workload,     | Both resets from three random starts, together,     | resets     |
+|                          | short         | core first and ring first, and at 11 points of a    |            |
+|                          |               | commit handshake. A coefficient word offered        |            |
+|                          |               | through each reset is taken within 16 cycles of the |            |
+|                          |               | release, and the short case runs clean              |            |
++--------------------------+---------------+-----------------------------------------------------+------------+
 
 Every reset in the reset runs is held for exactly its minimum length of
 80 ns, which is 85 clk cycles at 0.943 ns, four at 20 ns and 8 ring_clk
@@ -182,6 +185,13 @@ non-zero setup, so after a core reset its coefficients (or, in reset_both,
 its swath) wait for the commit of that setup, and the other stream is
 offered from inside the reset.
 
+With GATHER_COLUMNS = 2 a pixel is clamped whenever the x of its group,
+after the ink's offset, crosses a column boundary within the four rows. The
+workload case gives CLAMP_COUNT 111, 130, 106 and 130 for inks 0 to 3, of
+4,800 pixels each, and the within_column case, whose x bows by up to 0.56
+of a column inside one source column with offsets of whole columns, gives 0
+for every ink.
+
 3 Bounds
 ========
 
@@ -191,10 +201,13 @@ and the specification as given in the following table.
 +--------------------------+----------+----------------------------------------------------+
 | Bound                    | Value    | Derivation                                         |
 +==========================+==========+====================================================+
-| Reset reaches the ports  | 3 edges  | Two synchronizer stages, then the synchronous      |
-|                          |          | clear of the port register                         |
+| Reset reaches the ports  | 4 clk,   | Two synchronizer stages, the unit's reset register |
+|                          | 3 ring   | (core only), then the synchronous clear of the     |
+|                          | edges    | port register                                      |
 +--------------------------+----------+----------------------------------------------------+
-| Quiet after the release  | 2 edges  | Interface reference, sections 7.1 and 7.2          |
+| Quiet after the release  | 3 clk,   | Interface reference, sections 7.1 and 7.2          |
+|                          | 2 ring   |                                                    |
+|                          | edges    |                                                    |
 +--------------------------+----------+----------------------------------------------------+
 | Ready after the release  | 16       | Generous bound for an empty ingest and buffer      |
 |                          | cycles   |                                                    |
@@ -223,14 +236,73 @@ coefficients follow at one word a cycle with half_ready held 1, so every
 input of every group is present when the group can issue. The bounds are
 checked on every band of the band_end run and on the short case after each
 ring reset. The RTL holds no assertion of the 13-cycle limit, since the
-gate simulations start from random states, so this bound is the only
-check of the latency.
+gate simulations start from random states. The latency from issue to beat
+itself is checked as described in section 3.1.
+
+3.1 Issue-to-beat latency
+-------------------------
+
+The issue register cannot be seen at the ports, so this check reads
+``dut.u_issue.issue_valid_q``. The sign-off bench rules forbid any reference
+into ``dut``, and the flat netlists of the gate simulations and of the
+mutants have no such name. The check is therefore compiled only when
+``RSMP_ISSUE_PROBE`` is defined, which only tests/latency_check_fails.sh
+does, on a copy of the RTL. Sign-off builds the bench without it.
+
+Each clk sample that shows the issue register loaded records a group, and
+each beat that transfers takes the oldest group, since beats leave in issue
+order. The latency is the number of cycles from the sample that shows the
+group in the issue register to the sample in which its beat transfers. That
+count equals the specification's, from the issue register in cycle 0 to the
+output register in cycle 12. A group is judged only if neither reset was
+asserted at its issue and no beat was held on the port from the last time
+that no group was in flight until its own beat, so that no queued beat can
+delay it. The record is cleared while the core reset is asserted. The check
+fails on a latency other than the 12 cycles of the specification's cycle
+table, so a stage added within the reserve of one cycle also fails and the
+table must be changed with it. The limit of 13 cycles is printed beside it.
+
+The script runs every run of the bench on the RTL with the check and then
+the workload run on a copy whose pixel returns reach the merge one register
+later. It passes only if every run passes on the RTL and the copy fails
+with a latency of 13 cycles. The groups judged in each run are given in
+the following table. In the stalls runs every group meets back-pressure,
+so those runs judge none and say so.
+
++--------------------------+--------------+----------+
+| Run                      | Groups       | Latency  |
+|                          | judged       | (cycles) |
++==========================+==============+==========+
+| +test=workload           | 1,200        | 12       |
++--------------------------+--------------+----------+
+| +test=stalls +seed=1     | 0 of 1,200   |          |
++--------------------------+--------------+----------+
+| +test=stalls +seed=2     | 0 of 1,200   |          |
++--------------------------+--------------+----------+
+| +test=band_end           | 450          | 12       |
++--------------------------+--------------+----------+
+| +test=seam               | 13 of 360    | 12       |
++--------------------------+--------------+----------+
+| +test=window             | 264 of 7,500 | 12       |
++--------------------------+--------------+----------+
+| +test=clamp              | 23 of 1,590  | 12       |
++--------------------------+--------------+----------+
+| +test=commit             | 1,741        | 12       |
++--------------------------+--------------+----------+
+| +test=ring               | 180          | 12       |
++--------------------------+--------------+----------+
+| +test=reset_core         | 4,088        | 12       |
++--------------------------+--------------+----------+
+| +test=reset_ring         | 1,811        | 12       |
++--------------------------+--------------+----------+
+| +test=reset_both +seed=3 | 2,520        | 12       |
++--------------------------+--------------+----------+
 
 4 Run times
 ===========
 
 The runs take the times below on the RTL in Verilator, after a build of about
-15 seconds with four jobs. The bench check of sign-off gives 0.8 seconds for
+15 seconds with four jobs. The bench check of sign-off gives 1.0 seconds for
 all runs together.
 
 +--------------------------+----------+------------+
@@ -248,7 +320,7 @@ all runs together.
 +--------------------------+----------+------------+
 | +test=window             | 0.131    | 25,932     |
 +--------------------------+----------+------------+
-| +test=clamp              | 0.054    | 6,939      |
+| +test=clamp              | 0.050    | 8,381      |
 +--------------------------+----------+------------+
 | +test=commit             | 0.055    | 15,391     |
 +--------------------------+----------+------------+
@@ -260,7 +332,7 @@ all runs together.
 +--------------------------+----------+------------+
 | +test=reset_both +seed=3 | 0.128    | 31,354     |
 +--------------------------+----------+------------+
-| Total                    | 0.805    | 175,409    |
+| Total                    | 0.801    | 176,851    |
 +--------------------------+----------+------------+
 
 5 Checks not made
@@ -275,9 +347,9 @@ script covers are named.
   general. scan_en is held at 0.
 * Unknown values after reset (four-state project script). Verilator is
   two-state.
-* The issue-to-beat latency inside the block, which cannot be seen at the
-  ports. The bench bounds it from the last coefficient word, and the cycle
-  table of the specification gives 12 cycles by construction.
+* The issue-to-beat latency in the sign-off runs, on RTL, netlists and
+  mutants. There the bench bounds it only from the last coefficient word,
+  and the direct check of section 3.1 runs in the project's script alone.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.
@@ -294,3 +366,53 @@ script covers are named.
 * GATHER_COLUMNS other than 2, which is never overridden.
 * The budget findings DR-7 to DR-10, which the floorplan check, sign-off and
   the project's layout scripts cover.
+
+6 Mutants
+=========
+
+Sign-off draws 30 mutants over all modules and 20 more in its control
+group. With this bench ``signoff run signoff/rsmp_top.toml --only
+lock,design,bench,mutants`` catches 27 of the 30 and 18 of the 20. The
+command did not try the survivors for equivalence, since the design is too
+large for that analysis. None of the survivors can change a port, for the
+reasons below, and all stay listed as survivors. They are given in the
+following table, with the RTL lines of that run. Mutants 102 and 104 belong
+to the control group.
+
++--------+-------------------------------+---------------------------+--------------------------------------------+
+| Mutant | Place                         | Change                    | Why no run fails                           |
++========+===============================+===========================+============================================+
+| 0      | rtl/rsmp_issue.sv:155,        | Reset value 4 instead     | The timer runs out three cycles after the  |
+|        | u_issue.close_timer_q         | of 0                      | reset and loads low_mark with F. Both are  |
+|        |                               |                           | still 0 from the reset then, since no      |
+|        |                               |                           | group can issue that soon. Equivalent      |
++--------+-------------------------------+---------------------------+--------------------------------------------+
+| 2      | rtl/rsmp_prefix_compare.sv:30,| propagate_1[4] stuck at 0 | Only bit 19 of the carry tree is used, and |
+|        | u_plane0.u_address.           |                           | it combines bits 4 and 3 through           |
+|        | g_column[3].u_offset_carry    |                           | propagate_1[5] and the span of bits 3 to   |
+|        |                               |                           | 0, never through propagate_1[4]. A Yosys   |
+|        |                               |                           | SAT proof of the 20-bit compare against    |
+|        |                               |                           | its mutant finds no difference. Equivalent |
++--------+-------------------------------+---------------------------+--------------------------------------------+
+| 28     | rtl/rsmp_prefix_compare.sv:36,| Bit 3 of the first        | Bit 3 of propagate_3 << 8 is always 0, so  |
+|        | u_plane2.u_address.g_first[2].| operand of propagate_3 &  | the AND gives 0 either way. Same proof.    |
+|        | g_second[3].g_pair.           | (propagate_3 << 8) stuck  | Equivalent                                 |
+|        | u_coord_order                 | at 1                      |                                            |
++--------+-------------------------------+---------------------------+--------------------------------------------+
+| 102    | rtl/rsmp_issue.sv:116,        | Reset value 8 instead of  | The setup gate needs two more quiet cycles |
+|        | u_issue.quiet_q               | 10                        | after a core reset. A commit reaches the   |
+|        |                               |                           | gate that early only if the ring side sees |
+|        |                               |                           | the release first, which needs a clk many  |
+|        |                               |                           | times slower than 0.943 ns. The load then  |
+|        |                               |                           | comes at most two cycles later with the    |
+|        |                               |                           | same setup, and the interface reference    |
+|        |                               |                           | does not fix that cycle                    |
++--------+-------------------------------+---------------------------+--------------------------------------------+
+| 104    | rtl/rsmp_coef_buffer.sv:124,  | chip_enable_q[0] stuck    | Half 0 is read in every cycle at the       |
+|        | u_coef.chip_enable_q[0]       | at 1                      | address of its last access. Its read data  |
+|        |                               |                           | are used only in the cycle after a read    |
+|        |                               |                           | access, which reads the same word either   |
+|        |                               |                           | way, so only the macro's power changes.    |
+|        |                               |                           | Sign-off sets such a mutant aside when its |
+|        |                               |                           | analysis can finish                        |
++--------+-------------------------------+---------------------------+--------------------------------------------+

@@ -519,6 +519,25 @@ def scatter_case():
     return bands
 
 
+def within_column_case():
+    # x bows inside one source column, and the offsets are whole columns,
+    # so no group crosses a column boundary and no pixel is clamped.
+    draw = Draw(1909)
+    setup = setup_values((0, 64, -128, 192), (0, 32, -32, 64))
+
+    def build(first):
+        columns = []
+        for n in range(4):
+            bow = (draw.uniform(-0.2, 0.2), draw.uniform(-0.1, 0.1), draw.uniform(-0.1, 0.1))
+            x_function = centred_cubic(first + 3.5 + n, bow, 59.5, 59.5)
+            shape = (draw.uniform(-0.7, 0.7), draw.uniform(-0.4, 0.4), draw.uniform(-0.3, 0.3))
+            displacement = centred_cubic(draw.uniform(-1.0, 1.0), shape, 59.5, 59.5)
+            y_function = lambda row, displacement=displacement: row + 4 + displacement(row)
+            columns.append(([x_function] * 4, [y_function] * 4))
+        return columns
+    return [Band(setup, build)]
+
+
 CASES = {
     "workload": workload_case,
     "short": short_case,
@@ -528,6 +547,7 @@ CASES = {
     "clamp": clamp_case,
     "commit": commit_case,
     "scatter": scatter_case,
+    "within_column": within_column_case,
 }
 
 
@@ -584,6 +604,8 @@ def write_case(name, folder):
     result = model.run(swath_beats, coefficient_words, setups)
     if name == "clamp" and not all(result.clamp_counts):
         raise ValueError("case clamp leaves an ink without clamps")
+    if name == "within_column" and any(result.clamp_counts):
+        raise ValueError("case within_column clamps a pixel")
 
     os.makedirs(folder, exist_ok=True)
     expect = [(beat.last << 161) | (beat.first << 160) | beat.data for beat in result.beats]
@@ -645,7 +667,7 @@ def main(arguments=None):
         return 1 if differences else 0
 
     for name, swath, coefficients, beats, bands, clamps in write_all(options.out):
-        print(f"{name:9s} swath {swath:5d}  coef {coefficients:5d}  expect {beats:5d}  "
+        print(f"{name:13s} swath {swath:5d}  coef {coefficients:5d}  expect {beats:5d}  "
               f"bands {bands}  clamps {' '.join(str(count) for count in clamps)}")
     return 0
 

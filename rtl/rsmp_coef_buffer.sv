@@ -145,6 +145,7 @@ module rsmp_coef_buffer (
 
   rsmp_coef_ram u_half0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable_q[0]),
     .write_enable (write_enable_q[0]),
     .address      (address_q[0]),
@@ -154,6 +155,7 @@ module rsmp_coef_buffer (
 
   rsmp_coef_ram u_half1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable_q[1]),
     .write_enable (write_enable_q[1]),
     .address      (address_q[1]),

@@ -64,6 +64,7 @@ module rsmp_merge (
   // Credit buffer, one register file per ink
   rsmp_credit_ram u_credit0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (pix_valid[0]),
     .write_address (write_pointer_q),
     .write_data    ({pix_tag[0], pix_data[0]}),
@@ -74,6 +75,7 @@ module rsmp_merge (
 
   rsmp_credit_ram u_credit1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (pix_valid[1]),
     .write_address (write_pointer_q),
     .write_data    ({pix_tag[1], pix_data[1]}),
@@ -84,6 +86,7 @@ module rsmp_merge (
 
   rsmp_credit_ram u_credit2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (pix_valid[2]),
     .write_address (write_pointer_q),
     .write_data    ({pix_tag[2], pix_data[2]}),
@@ -94,6 +97,7 @@ module rsmp_merge (
 
   rsmp_credit_ram u_credit3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (pix_valid[3]),
     .write_address (write_pointer_q),
     .write_data    ({pix_tag[3], pix_data[3]}),

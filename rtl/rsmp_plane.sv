@@ -238,6 +238,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_data     (bank_data[0]),
@@ -248,6 +249,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
     .read_data     (bank_data[1]),
@@ -258,6 +260,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[2]),
     .read_data     (bank_data[2]),
@@ -268,6 +271,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[3]),
     .read_data     (bank_data[3]),
@@ -278,6 +282,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[4]),
     .read_address  (read_address[4]),
     .read_data     (bank_data[4]),
@@ -288,6 +293,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank5 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[5]),
     .read_address  (read_address[5]),
     .read_data     (bank_data[5]),
@@ -298,6 +304,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank6 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[6]),
     .read_address  (read_address[6]),
     .read_data     (bank_data[6]),
@@ -308,6 +315,7 @@ module rsmp_plane #(
 
   rsmp_bank u_bank7 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[7]),
     .read_address  (read_address[7]),
     .read_data     (bank_data[7]),

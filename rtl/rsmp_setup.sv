@@ -37,12 +37,20 @@ module rsmp_setup (
 
   logic [3:0][2:0]         clamp_add_q;
   logic                    band_done_q;
-  logic [3:0][15:0]        clamp_count_q;
-  logic [15:0]             band_count_q;
-  logic [3:0][16:0]        clamp_sum;
-  logic [3:0][15:0]        clamp_next;
   logic                    status_event;
+  logic                    status_event_q;
   logic                    status_clk;
+  logic [3:0][7:0]         clamp_low_q;
+  logic [3:0]              clamp_carry_q;
+  logic [3:0][7:0]         clamp_high_q;
+  logic [3:0][7:0]         clamp_low_read_q;
+  logic [3:0]              clamp_full_q;
+  logic [3:0][15:0]        clamp_count;
+  logic [7:0]              band_low_q;
+  logic                    band_carry_q;
+  logic [7:0]              band_high_q;
+  logic [7:0]              band_low_read_q;
+  logic [15:0]             band_count;
 
   logic                    snapshot_req_sync;
   logic                    snapshot_ack_q;
@@ -109,29 +117,63 @@ module rsmp_setup (
   end
 
   // Status counters
-  for (genvar ink = 0; ink < 4; ink++) begin : g_clamp
-    assign clamp_sum[ink] = {1'b0, clamp_count_q[ink]} + {14'd0, clamp_add_q[ink]};
-    assign clamp_next[ink] = clamp_sum[ink][16] ? 16'hFFFF : clamp_sum[ink][15:0];
-  end
-
+  // Each counter is a low and a high byte with a registered carry, so no
+  // adder spans the whole count in the cycle after an event. The high byte
+  // takes the carry a cycle late, so it is read beside a copy of the low
+  // byte that is a cycle late as well, which gives the exact count of the
+  // cycle before. The clock runs one cycle past each event to move the
+  // carry and the copy.
   assign status_event = (|clamp_add_q) | band_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_event_q <= 1'b0;
+    else
+      status_event_q <= status_event;
+  end
 
   rsmp_clock_gate u_gate_status (
     .clk         (clk),
-    .enable      (status_event | !rst_n),
+    .enable      (status_event | status_event_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
+  for (genvar ink = 0; ink < 4; ink++) begin : g_clamp
+    always_ff @(posedge status_clk) begin
+      if (!rst_n) begin
+        clamp_low_q[ink] <= 8'd0;
+        clamp_carry_q[ink] <= 1'b0;
+        clamp_high_q[ink] <= 8'd0;
+        clamp_low_read_q[ink] <= 8'd0;
+        clamp_full_q[ink] <= 1'b0;
+      end else begin
+        {clamp_carry_q[ink], clamp_low_q[ink]} <= {1'b0, clamp_low_q[ink]} + {6'd0, clamp_add_q[ink]};
+        clamp_low_read_q[ink] <= clamp_low_q[ink];
+        if (clamp_carry_q[ink] && (clamp_high_q[ink] == 8'hFF))
+          clamp_full_q[ink] <= 1'b1;
+        else
+          clamp_high_q[ink] <= clamp_high_q[ink] + {7'd0, clamp_carry_q[ink]};
+      end
+    end
+
+    assign clamp_count[ink] = clamp_full_q[ink] ? 16'hFFFF : {clamp_high_q[ink], clamp_low_read_q[ink]};
+  end
+
   always_ff @(posedge status_clk) begin
     if (!rst_n) begin
-      clamp_count_q <= '0;
-      band_count_q <= 16'h0000;
+      band_low_q <= 8'd0;
+      band_carry_q <= 1'b0;
+      band_high_q <= 8'd0;
+      band_low_read_q <= 8'd0;
     end else begin
-      clamp_count_q <= clamp_next;
-      band_count_q <= band_count_q + {15'd0, band_done_q};
+      {band_carry_q, band_low_q} <= {1'b0, band_low_q} + {8'd0, band_done_q};
+      band_low_read_q <= band_low_q;
+      band_high_q <= band_high_q + {7'd0, band_carry_q};
     end
   end
+
+  assign band_count = {band_high_q, band_low_read_q};
 
   // Status snapshot handshake
   rsmp_sync #(
@@ -162,8 +204,8 @@ module rsmp_setup (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_clamp_count <= clamp_count_q;
-    snapshot_band_count <= band_count_q;
+    snapshot_clamp_count <= clamp_count;
+    snapshot_band_count <= band_count;
   end
 
 endmodule

@@ -41,6 +41,12 @@ module rsmp_top (
   logic       core_rst_n_ring;
   logic       ring_rst_n_core;
   logic [3:0] plane_rst_n_q;
+  logic       ingest_rst_n_q;
+  logic       coef_rst_n_q;
+  logic       warp_rst_n_q;
+  logic       issue_rst_n_q;
+  logic       merge_rst_n_q;
+  logic       setup_rst_n_q;
 
   rsmp_reset_sync u_reset_core (
     .clk         (clk),
@@ -66,14 +72,45 @@ module rsmp_top (
     .rst_n       (ring_rst_n_core)
   );
 
-  // One register beside each partition, all loaded from the same
-  // synchronizer output, so the partitions leave reset together. The
-  // keep attribute stops synthesis from merging the four copies.
+  // Every unit of the core takes the synchronized reset through one
+  // register of its own, placed beside it, so that no single net crosses
+  // the die and every unit leaves reset in the same cycle. The keep
+  // attribute stops synthesis from merging the equal copies.
   for (genvar plane = 0; plane < 4; plane++) begin : g_plane_reset
     (* keep *)
     always_ff @(posedge clk) begin
       plane_rst_n_q[plane] <= core_rst_n;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ingest_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    coef_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    warp_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    issue_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    setup_rst_n_q <= core_rst_n;
   end
 
   // ---------------------------------------------------------------
@@ -92,7 +129,7 @@ module rsmp_top (
 
   rsmp_ingest u_ingest (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ingest_rst_n_q),
     .scan_en        (scan_en),
     .swath_valid    (swath_valid),
     .swath_ready    (swath_ready),
@@ -125,7 +162,7 @@ module rsmp_top (
 
   rsmp_coef_buffer u_coef (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (coef_rst_n_q),
     .scan_en         (scan_en),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
@@ -150,7 +187,7 @@ module rsmp_top (
 
   rsmp_warp u_warp (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (warp_rst_n_q),
     .scan_en         (scan_en),
     .half_full       (half_full),
     .half_columns    (half_columns),
@@ -185,7 +222,7 @@ module rsmp_top (
     .GATHER_COLUMNS (GATHER_COLUMNS)
   ) u_issue (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (issue_rst_n_q),
     .scan_en         (scan_en),
     .cand_valid      (cand_valid),
     .cand_coord      (cand_coord),
@@ -320,7 +357,7 @@ module rsmp_top (
 
   rsmp_merge u_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (merge_rst_n_q),
     .scan_en       (scan_en),
     .pix_valid     (pix_valid),
     .pix_data      (pix_data),
@@ -369,7 +406,7 @@ module rsmp_top (
 
   rsmp_setup u_setup (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (setup_rst_n_q),
     .ring_rst_n_core      (ring_rst_n_core),
     .scan_en              (scan_en),
     .setup_load           (setup_load),

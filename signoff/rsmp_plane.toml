@@ -46,6 +46,13 @@ load_ff = 4.0
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Each bank's clocks are gated by its own enables, so the model never sees
+# an edge with an enable low in mode func
+[[coverage.exclude]]
+module = "fakeregfile_64x64"
+text = ["if (ren_in) begin", "if (wen_in) begin"]
+reason = "the read and write clocks are gated by ren_in and wen_in, so an edge with either low reaches the model only in mode shift"
+
 # ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------

@@ -60,8 +60,8 @@ reason = "asynchronous resets, each brought into clk and ring_clk by its own rsm
 scheme = "synchroniser"
 modes = ["func"]
 from = ["u_ring.commit_req_q*", "u_ring.snapshot_req_q*"]
-gated_by = ["u_reset_core.second_stage*", "u_reset_ring_core.second_stage*"]
-reason = "ring_clk request toggles, brought into clk by rsmp_sync, whose clear is either synchronized reset"
+gated_by = ["setup_rst_n_q*", "u_reset_ring_core.second_stage*"]
+reason = "ring_clk request toggles, brought into clk by rsmp_sync, whose clear is the setup unit's copy of the core reset or the synchronized ring reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -30,10 +30,13 @@ module rsmp_tb;
   localparam logic [7:0] A_BAND = 8'h24;
   localparam logic [15:0] ID_VALUE = 16'h5253;
 
-  // A synchronized reset reaches the port registers at the third edge
-  // after it is asserted (two synchronizer stages, then the register).
-  localparam int ASSERT_LAG = 3;
-  localparam int RELEASE_HOLD = 2;
+  // The core reset reaches the port registers at the fourth clk edge
+  // (two synchronizer stages, the unit's reset register, then the port
+  // register), the ring reset at the third ring_clk edge.
+  localparam int CORE_ASSERT_LAG = 4;
+  localparam int CORE_RELEASE_HOLD = 3;
+  localparam int RING_ASSERT_LAG = 3;
+  localparam int RING_RELEASE_HOLD = 2;
   localparam int RING_RESET_CYCLES = 8;
   localparam int READY_RISE_BOUND = 16;
 
@@ -140,6 +143,9 @@ module rsmp_tb;
   function automatic void finish_bench();
     if (finished)
       return;
+`ifdef RSMP_ISSUE_PROBE
+    issue_probe_report();
+`endif
     finished = 1'b1;
     $display("summary: %0d checks passed, %0d errors in %0d cycles", checks, errors, cycle);
     if (errors == 0)
@@ -404,7 +410,7 @@ module rsmp_tb;
     if (!core_rst_req) begin
       core_low_run = core_level ? 1 : core_low_run + 1;
       core_high_run = 0;
-      core_edge = (core_low_run < ASSERT_LAG) ? EDGE_UNSURE : EDGE_RESET;
+      core_edge = (core_low_run < CORE_ASSERT_LAG) ? EDGE_UNSURE : EDGE_RESET;
     end else begin
       if (!core_level) begin
         core_last_low = core_low_run;
@@ -412,10 +418,10 @@ module rsmp_tb;
         core_release_cycle = cycle;
       end
       core_high_run++;
-      if (core_high_run > RELEASE_HOLD)
+      if (core_high_run > CORE_RELEASE_HOLD)
         core_edge = EDGE_RUN;
       else
-        core_edge = (core_last_low >= ASSERT_LAG) ? EDGE_RESET : EDGE_UNSURE;
+        core_edge = (core_last_low >= CORE_ASSERT_LAG) ? EDGE_RESET : EDGE_UNSURE;
     end
     core_level = core_rst_req;
   endfunction
@@ -548,6 +554,9 @@ module rsmp_tb;
 
     ready = pick_ready();
     half_ready = ready;
+`ifdef RSMP_ISSUE_PROBE
+    issue_probe_tick(seen, ready);
+`endif
     hold_armed = half_valid && !ready && core_edge == EDGE_RUN && seen == EDGE_RUN;
     hold_beat = now;
     if (half_valid && ready)
@@ -670,6 +679,102 @@ module rsmp_tb;
                      column, out_column, x0, first_column, low + WINDOW));
   endfunction
 
+`ifdef RSMP_ISSUE_PROBE
+  // ---------------------------------------------------------------
+  // Issue-to-beat latency (DR-6)
+  // ---------------------------------------------------------------
+
+  // The issue register is read inside dut, which the sign-off bench rules
+  // forbid and a flat netlist does not have. Only the RTL build of
+  // tests/latency_check_fails.sh defines RSMP_ISSUE_PROBE.
+  localparam int ISSUE_TO_BEAT_PLANNED = 12;
+  localparam int ISSUE_TO_BEAT_LIMIT = 13;
+
+  typedef struct {
+    longint cycle;
+    longint stalls;
+    bit     eligible;
+  } issued_group_t;
+
+  wire probe_issue = dut.u_issue.issue_valid_q;
+
+  issued_group_t issued_groups [$];
+  longint probe_stalls = 0;
+  bit probe_backlog = 1'b0;
+  bit probe_reported = 1'b0;
+  int probe_checked = 0;
+  int probe_skipped = 0;
+  int probe_unmatched = 0;
+  int probe_failures = 0;
+  int probe_worst = 0;
+
+  // Sampled with the halftone port. A group counts only if no reset was
+  // asserted at its issue and no beat was held from the last empty
+  // pipeline up to its own beat, so that no backlog can delay it.
+  function automatic void issue_probe_tick(edge_class_t seen, bit ready);
+    issued_group_t group;
+    int latency;
+    if (seen != EDGE_RUN || core_edge != EDGE_RUN) begin
+      issued_groups.delete();
+      probe_backlog = 1'b0;
+      return;
+    end
+
+    if (probe_issue) begin
+      group.cycle = cycle;
+      group.stalls = probe_stalls;
+      group.eligible = !probe_backlog && ring_rst_n && ring_edge == EDGE_RUN;
+      issued_groups.push_back(group);
+    end
+
+    if (half_valid && !ready) begin
+      probe_stalls++;
+      probe_backlog = 1'b1;
+    end
+
+    if (half_valid && ready) begin
+      if (issued_groups.size() == 0) begin
+        probe_unmatched++;
+        if (probe_unmatched == 1)
+          fail("latency: a beat left the halftone port with no group issued for it");
+        return;
+      end
+      group = issued_groups.pop_front();
+      latency = int'(cycle - group.cycle);
+      if (!group.eligible || group.stalls != probe_stalls) begin
+        probe_skipped++;
+      end else begin
+        probe_checked++;
+        if (latency > probe_worst)
+          probe_worst = latency;
+        if (latency != ISSUE_TO_BEAT_PLANNED) begin
+          probe_failures++;
+          if (probe_failures <= 3)
+            fail($sformatf("latency: issue to beat %0d cycles for the group issued in cycle %0d, %s %0d, limit %0d",
+                           latency, group.cycle, "the specification's cycle table gives", ISSUE_TO_BEAT_PLANNED,
+                           ISSUE_TO_BEAT_LIMIT));
+        end
+      end
+      if (issued_groups.size() == 0)
+        probe_backlog = 1'b0;
+    end
+  endfunction
+
+  function automatic void issue_probe_report();
+    if (probe_reported)
+      return;
+    probe_reported = 1'b1;
+    if (probe_checked == 0)
+      note($sformatf("latency: all %0d groups met back-pressure or a reset, so none was judged", probe_skipped));
+    else if (probe_failures == 0)
+      pass($sformatf("latency: %0d groups issue to beat in %0d cycles, %0d skipped for back-pressure or reset",
+                     probe_checked, probe_worst, probe_skipped));
+    else
+      fail($sformatf("latency: %0d of %0d groups not %0d cycles from issue to beat, worst %0d",
+                     probe_failures, probe_checked, ISSUE_TO_BEAT_PLANNED, probe_worst));
+  endfunction
+
+`endif
   // ---------------------------------------------------------------
   // Ring tick (negative edge of ring_clk) and station model
   // ---------------------------------------------------------------
@@ -817,17 +922,17 @@ module rsmp_tb;
     if (!ring_rst_req) begin
       ring_low_run = ring_level ? 1 : ring_low_run + 1;
       ring_high_run = 0;
-      ring_edge = (ring_low_run < ASSERT_LAG) ? EDGE_UNSURE : EDGE_RESET;
+      ring_edge = (ring_low_run < RING_ASSERT_LAG) ? EDGE_UNSURE : EDGE_RESET;
     end else begin
       if (!ring_level) begin
         ring_last_low = ring_low_run;
         ring_high_run = 0;
       end
       ring_high_run++;
-      if (ring_high_run > RELEASE_HOLD)
+      if (ring_high_run > RING_RELEASE_HOLD)
         ring_edge = EDGE_RUN;
       else
-        ring_edge = (ring_last_low >= ASSERT_LAG) ? EDGE_RESET : EDGE_UNSURE;
+        ring_edge = (ring_last_low >= RING_ASSERT_LAG) ? EDGE_RESET : EDGE_UNSURE;
     end
     ring_level = ring_rst_req;
 
@@ -1311,6 +1416,15 @@ module rsmp_tb;
       load_case("scatter");
       o.coef_gaps = 1;
       stream_case(o, "clamp: scatter");
+
+      // x bowing inside one source column
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      load_case("within_column");
+      for (int i = 0; i < 4; i++)
+        if (status_mem[i] != 16'h0000)
+          fatal("clamp: case within_column must clamp no pixel");
+      stream_case(o, "clamp: x warp within a column");
     endtask
 
     static task automatic run_window();
@@ -1933,7 +2047,7 @@ module rsmp_tb;
         core_reset_pulse(core_reset_cycles);
         begin
           stop_streams();
-          wait_clk(ASSERT_LAG + 1);
+          wait_clk(CORE_ASSERT_LAG + 1);
           offer_short_in_reset(1'b1, short_zero);
         end
       join
@@ -1950,7 +2064,7 @@ module rsmp_tb;
         core_reset_pulse(core_reset_cycles);
         begin
           stop_streams();
-          wait_clk(ASSERT_LAG + 1);
+          wait_clk(CORE_ASSERT_LAG + 1);
           offer_short_in_reset(1'b1, short_zero);
         end
       join
@@ -1965,7 +2079,7 @@ module rsmp_tb;
           core_reset_pulse(core_reset_cycles);
           begin
             stop_streams();
-            wait_clk(ASSERT_LAG + 1);
+            wait_clk(CORE_ASSERT_LAG + 1);
             offer_short_in_reset(1'b1, short_zero);
           end
         join
@@ -2027,13 +2141,13 @@ module rsmp_tb;
           ring_sem.get(1);
           @(posedge ring_clk);
           ring_rst_req = 1'b0;
-          repeat (ASSERT_LAG + 1) @(posedge ring_clk);
+          repeat (RING_ASSERT_LAG + 1) @(posedge ring_clk);
           words = '{header(1'b1, STATION, A_OFFSET + 8'd3), data_word(16'h0055)};
           base = ring_pushed;
           foreach (words[i])
             ring_txq.push_back(words[i]);
           ring_pushed += words.size();
-          repeat (RING_RESET_CYCLES - ASSERT_LAG - 1) @(posedge ring_clk);
+          repeat (RING_RESET_CYCLES - RING_ASSERT_LAG - 1) @(posedge ring_clk);
           ring_release_sequence("reset_ring: mid-traffic reset");
           ring_collect(base, 2, outs);
           if (outs[0] == 17'h0 && outs[1] == 17'h0)
@@ -2067,7 +2181,7 @@ module rsmp_tb;
         ring_rst_req = 1'b0;
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         ring_rst_req = 1'b1;
-        repeat (RELEASE_HOLD + 1) @(posedge ring_clk);
+        repeat (RING_RELEASE_HOLD + 1) @(posedge ring_clk);
         ring_sem.put(1);
         after_ring_reset_checks($sformatf("reset_ring: %0d ring cycles into a commit", k));
         arm_streams();
@@ -2108,13 +2222,13 @@ module rsmp_tb;
           stop_streams();
           while (core_rst_req)
             @(posedge clk);
-          wait_clk(ASSERT_LAG + 1);
+          wait_clk(CORE_ASSERT_LAG + 1);
           offer_short_in_reset(short_zero, 1'b1);
         end
       join
       while (ring_rst_req == 1'b0 || ring_level == 1'b0)
         @(posedge ring_clk);
-      repeat (RELEASE_HOLD + 1) @(posedge ring_clk);
+      repeat (RING_RELEASE_HOLD + 1) @(posedge ring_clk);
       check_idle_station(what);
       read_offsets();
 
