@@ -118,8 +118,11 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |               | ingest. Every pixel, and the ingest window check    |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=clamp              | clamp,        | Groups wider than the window, rows and columns at   | clamp      |
-|                          | scatter,      | the band edges. Every beat and non-zero clamp       | rules,     |
-|                          | within_column | counts. Then, after a core reset, six bands of      | gather     |
+|                          | scatter,      | the band edges, and groups whose rows span three    | rules,     |
+|                          | within_column | row words (y rising four lines a row over one       | gather     |
+|                          |               | segment), so that a first row is limited to row 15  |            |
+|                          |               | of the window. Every beat and non-zero clamp        |            |
+|                          |               | counts. Then, after a core reset, six bands of      |            |
 |                          |               | random cubic segments on both axes with random      |            |
 |                          |               | offsets per band, some at the bit boundaries of the |            |
 |                          |               | sums and some beyond the range. Groups cross the    |            |
@@ -355,7 +358,8 @@ script covers are named.
   through the ingest window bound at the port.
 * The wrap of the source column count at 16,384 columns, CLAMP_COUNT
   saturating at 0xFFFF and BAND_COUNT wrapping. Each needs far more than the
-  run time allows.
+  run time allows. The two branches that only the first reaches are listed
+  in section 7.
 * Warps outside the limits of the interface reference, section 3.4, beyond
   the clamp case. The block must not hang there, and this is not exercised.
 * The value read from COMMIT, which the register map does not give.
@@ -416,3 +420,50 @@ to the control group.
 |        |                               |                           | Sign-off sets such a mutant aside when its |
 |        |                               |                           | analysis can finish                        |
 +--------+-------------------------------+---------------------------+--------------------------------------------+
+
+7 Coverage
+==========
+
+Sign-off measures line and branch coverage over all runs on the RTL at each
+level, with a bar of 90% for each. ``signoff run --only
+lock,design,bench,coverage`` gives the figures in the following table.
+
++------------+----------------------+----------------------+
+| Level      | Lines                | Branches             |
++============+======================+======================+
+| rsmp_plane | 119 of 120 (99.2%)   | 24 of 26 (92.3%)     |
++------------+----------------------+----------------------+
+| rsmp_top   | 625 of 630 (99.2%)   | 231 of 242 (95.5%)   |
++------------+----------------------+----------------------+
+
+The partition's configuration leaves out the two else arms of the
+fakeregfile_64x64 model. Each bank's read and write clocks are gated by its
+enables, so in mode func the model never sees an edge with an enable low.
+
+In one segment of the clamp case y rises four lines a row. In three groups
+of every ink the last pixel's first row then lies two row words beyond the
+window's first word and is limited to row 15 of the window, which no other
+case reaches. A copy of the RTL that limits that row to 14 passes the clamp
+run without this segment and fails it at beats 46 to 48 with it.
+
+Two branches of rsmp_gather_address are not reached at either level. They
+are listed in the following table. Both are taken only in a band that spans
+the wrap of the source column count, with F before the wrap and L or the
+pixel's column after it. The interface reference allows such a band, so the
+branches are not excluded. Reaching the wrap takes 16,384 columns, which
+are 262,144 swath beats and about 250 us of simulated time. At the measured
+speeds of 80 to 150 us/s on the RTL and 13 to 35 us/s on the netlists, that
+is 2 to 3 s on the RTL and 7 to 19 s in each of the eight gate simulations
+of the run, against 40 s for all runs together. Its swath file
+would also hold about 17 MB.
+
++-----------------------------+---------------+------------------------------------+
+| Line                        | Branch        | Taken when                         |
++=============================+===============+====================================+
+| rtl/rsmp_gather_address.sv: | band_wraps    | L has passed the wrap and F has    |
+| 188                         | is 1          | not, so L is below F               |
++-----------------------------+---------------+------------------------------------+
+| rtl/rsmp_gather_address.sv: | before_first  | The pixel's column has passed the  |
+| 189                         | is 1          | wrap and F has not, so the column  |
+|                             |               | lies more than 8,192 below F       |
++-----------------------------+---------------+------------------------------------+

@@ -464,7 +464,8 @@ def clamp_case():
                  line(first + 1.0, 0.5, 64), line(first + 17.75, -0.75, 96)]
         edges = [line(0.1, 0.75, 0), line(36, 1.0, 32), line(68.5, 1.0, 64),
                  line(99.0, 30.0 / 23, 96)]
-        steep = [line(5, 1.0, 0), line(36.3, 2.7, 32), line(68, 1.0, 64), line(100, 1.0, 96)]
+        # At four lines a row a group's last row lies two row words past its first
+        steep = [line(5, 1.0, 0), line(36.3, 2.7, 32), line(69.5, 4.0, 64), line(100, 1.0, 96)]
         side = [line(first + 4.0, 0.02, 0), line(first + 5.5, 0.35, 32),
                 line(first + 16.0, -0.35, 64), line(first + 6.0, 0.3, 96)]
         columns = [(ramps, edges), (side, steep), (side, straight)]
