@@ -61,13 +61,21 @@ proc sta_pin {iterm} {
 # ---------------------------------------------------------------
 
 # Memories' clock pins and hardened blocks' clock pins are kept apart:
-# a block's pin must be reached earlier by the block's own latency.
+# a block's pin must be reached earlier by the block's own latency. A
+# memory clock behind its own clock gate stays on the gate's net, whose
+# subtree the tree builder makes like any gated branch's.
+proc gated_net {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"}]
+}
+
 set macro_pins {}
 set block_pins {}
 foreach macro [block_macros] {
     set hardened [expr {[[$macro getMaster] getName] in [hardened_blocks]}]
     foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL" &&
+            ![gated_net [$iterm getNet]]} {
             if {$hardened} {
                 lappend block_pins $iterm
             } else {
@@ -126,15 +134,21 @@ set branch_buffer [dict create]
 set branch_chain  [dict create]
 set branch_source [dict create]
 set branch_offset [dict create]
-proc add_branch {name {source {}} {offset 0.0}} {
+set branch_places [dict create]
+proc add_branch {name {source {}} {offset 0.0} {centre {}}} {
     global block hub_net own_hub_net clock_branch_cell hub_x hub_y branch_buffer branch_chain
     global branch_source branch_offset
     if {$source eq {}} {
         set source [own_hub_net_for [dict size $branch_buffer]]
     }
-    set index [dict size $branch_buffer]
-    set x [expr {$hub_x + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
-    set y [expr {$hub_y + ($index / 4) * [ord::microns_to_dbu 0.27]}]
+    global branch_places
+    if {![llength $centre]} {
+        set centre [list $hub_x $hub_y]
+    }
+    set index [expr {[dict exists $branch_places $centre] ? [dict get $branch_places $centre] : 0}]
+    dict set branch_places $centre [expr {$index + 1}]
+    set x [expr {[lindex $centre 0] + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
+    set y [expr {[lindex $centre 1] + ($index / 4) * [ord::microns_to_dbu 0.27] * ([lindex $centre 1] > $hub_y ? -1 : 1)}]
     set buffer [new_cell $clock_branch_cell clk_branch_$name $x $y]
     set net [odb::dbNet_create $block clk_$name]
     [$buffer findITerm A] connect $source
@@ -171,6 +185,33 @@ proc own_hub_net_for {index} {
     return [[[lindex $own_hubs $hub_index] findITerm Y] getNet]
 }
 
+# Sinks north of every hardened block (the top's north strip) hang on
+# branches from a north hub beside the root. From the hub, their branches
+# ran back up the plain channel, where no repeater can stand, and a branch
+# over both sides had its repeaters legalized onto the partitions' edge,
+# eleven in a string.
+set north_y {}
+foreach iterm $block_pins {
+    set top_edge [[[$iterm getInst] getBBox] yMax]
+    if {$north_y eq {} || $top_edge > $north_y} {
+        set north_y $top_edge
+    }
+}
+set north_hub_net {}
+proc branch_source_at {y} {
+    global north_y north_hub_net block root root_x root_y clock_root_cell
+    if {$north_y eq {} || $y < $north_y} {
+        return {}
+    }
+    if {$north_hub_net eq {}} {
+        set north_hub [new_cell $clock_root_cell clk_north_hub [expr {$root_x + [ord::microns_to_dbu 3.0]}] $root_y]
+        set north_hub_net [odb::dbNet_create $block clk_north_hub_net]
+        [$north_hub findITerm A] connect [[$root findITerm Y] getNet]
+        [$north_hub findITerm Y] connect $north_hub_net
+    }
+    return $north_hub_net
+}
+
 set subtree_nets {}
 set free_sinks {}
 foreach iterm $port_sinks {
@@ -181,7 +222,10 @@ foreach iterm $port_sinks {
         continue
     }
     set name [regsub -all {\W} [regsub {\.u_gate$} [$inst getName] {}] _]
-    $iterm connect [add_branch $name]
+    lassign [centre_of [$inst getBBox]] x y
+    set source [branch_source_at $y]
+    set centre [expr {$source eq {} ? {} : [list [expr {$root_x + [ord::microns_to_dbu 6.0]}] $root_y]}]
+    $iterm connect [add_branch $name $source 0.0 $centre]
     lappend subtree_nets [[$gated getNet] getName]
 }
 
@@ -203,20 +247,26 @@ proc split_sinks {sinks parts} {
                    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
-if {[llength $free_sinks]} {
+# Registers north of every hardened block (the top's north strip) never
+# share a branch with registers south of them.
+set regions [dict create]
+foreach iterm $free_sinks {
+    lassign [centre_of [$iterm getBBox]] x y
+    set region [expr {$north_y ne {} && $y >= $north_y ? "north" : "main"}]
+    dict lappend regions $region [list $x $y $iterm]
+}
+
+set index 0
+dict for {region placed} $regions {
     set groups 1
     if {$free_branch_size > 0} {
-        set groups [expr {max(1, int(round(double([llength $free_sinks]) / $free_branch_size)))}]
+        set groups [expr {max(1, int(round(double([llength $placed]) / $free_branch_size)))}]
     }
-    set placed {}
-    foreach iterm $free_sinks {
-        lassign [centre_of [$iterm getBBox]] x y
-        lappend placed [list $x $y $iterm]
-    }
-    set index 0
     foreach group [split_sinks $placed $groups] {
-        set name [expr {$groups == 1 ? "free" : "free_$index"}]
-        set free_net [add_branch $name]
+        set name [expr {[dict size $regions] == 1 && $groups == 1 ? "free" : "free_$index"}]
+        set source [branch_source_at [lindex $group 0 1]]
+        set centre [expr {$source eq {} ? {} : [list [expr {$root_x + [ord::microns_to_dbu 6.0]}] $root_y]}]
+        set free_net [add_branch $name $source 0.0 $centre]
         foreach sink $group {
             [lindex $sink 2] connect $free_net
         }
@@ -244,10 +294,31 @@ if {[llength $macro_pins]} {
     lappend subtree_nets [$macro_net getName]
 }
 
-# A buffer just outside each hardened block's clock pin, on a branch of
-# their own straight from the hub
+# A buffer just outside each hardened block's clock pin, each on a branch
+# of its own straight from the hub, so that the balancing brings every
+# block's registers level with the own registers. One branch for all the
+# pins had reached them 48 ps apart.
+#
+# Where the blocks' pins lie far apart along a channel, their branches
+# start at a block hub in the middle of the pins, driven from the hub, so
+# that the farthest pin is half as far from its branch buffer. A level
+# turns it on with block_hub_y.
+set block_branches {}
 if {[llength $block_pins]} {
-    set blocks_net [add_branch blocks $hub_net $block_latency_ps]
+    set block_source $hub_net
+    set block_centre {}
+    if {$block_hub_y ne {}} {
+        set pin_x 0
+        foreach iterm $block_pins {
+            incr pin_x [lindex [centre_of [$iterm getBBox]] 0]
+        }
+        set block_hub_x [expr {$pin_x / [llength $block_pins]}]
+        set block_hub [new_cell $clock_root_cell clk_block_hub $block_hub_x $block_hub_y]
+        set block_source [odb::dbNet_create $block clk_block_hub_net]
+        [$block_hub findITerm A] connect $hub_net
+        [$block_hub findITerm Y] connect $block_source
+        set block_centre [list $block_hub_x [expr {$block_hub_y + [ord::microns_to_dbu 0.54]}]]
+    }
     set step [ord::microns_to_dbu 1.0]
     foreach iterm $block_pins {
         set box [[$iterm getInst] getBBox]
@@ -258,10 +329,14 @@ if {[llength $block_pins]} {
             [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 2 * $step}]] \
             [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
         lassign [lindex [lsort -integer -index 0 $gaps] 0] gap bx by
-        set name clk_[regsub -all {\W} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
+        set inst_name [regsub -all {\W} [[$iterm getInst] getName] _]
+        set branch_name block_$inst_name
+        set branch_net [add_branch $branch_name $block_source $block_latency_ps $block_centre]
+        lappend block_branches $branch_name
+        set name clk_${inst_name}_[[$iterm getMTerm] getName]
         set buffer [new_cell $clock_macro_cell $name $bx $by]
         set net [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm A] connect $blocks_net
+        [$buffer findITerm A] connect $branch_net
         [$buffer findITerm Y] connect $net
         $iterm connect $net
     }
@@ -269,8 +344,18 @@ if {[llength $block_pins]} {
 
 # Further clock ports of the level get a tree of the tree builder's own,
 # with every gated net below them
+#
+# Each may have a root buffer at its pin (clk_root_PORT), placed with
+# the level's placement, in which case its tree starts below that buffer.
 foreach port $extra_clock_ports {
     set port_net [[$block findBTerm $port] getNet]
+    set port_root [$block findInst clk_root_[regsub -all {\W} $port _]]
+    if {$port_root ne "NULL"} {
+        set root_net [[$port_root findITerm Y] getNet]
+    } else {
+        set root_net $port_net
+    }
+    set port_net $root_net
     lappend subtree_nets [$port_net getName]
     foreach iterm [$port_net getITerms] {
         set gated [[$iterm getInst] findITerm GCLK]
@@ -292,6 +377,37 @@ clock_tree_synthesis -clk_nets [join $subtree_nets " "] \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -dont_use_dummy_load
+
+# A memory clock behind its own gate gets a buffer beside the pin,
+# toward the core, with the gate beside that buffer. Left to the tree
+# builder, the gate drove the memory's pin alone across the halo, at
+# 380 ps of slew, and every branch was delayed to that memory's latency.
+set core [$block getCoreArea]
+set offset [ord::microns_to_dbu 3.0]
+foreach macro [block_macros] {
+    if {[[$macro getMaster] getName] in [hardened_blocks]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL" || ![gated_net $net]} {
+            continue
+        }
+        set gate [[$net getFirstOutput] getInst]
+        lassign [centre_of [$iterm getBBox]] x y
+        set inward [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $offset : -$offset}]
+        set name clk_[regsub -all {\W} [$macro getName] _]_[[$iterm getMTerm] getName]
+        set buffer [new_cell $clock_macro_cell $name [expr {$x + $inward}] $y]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $buffer_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        if {[llength [load_iterms $net]] == 1} {
+            $gate setLocation [expr {$x + 2 * $inward}] $y
+        }
+    }
+}
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement
@@ -344,10 +460,19 @@ proc split_net {net} {
         incr x [lindex $sink 0]
         incr y [lindex $sink 1]
     }
+    set x [expr {$x / [llength $part]}]
+    set y [expr {$y / [llength $part]}]
+
+    # A centroid on a macro or off the rows gives way to the nearest sink
+    if {![free_site $x $y]} {
+        set nearest [lindex [lsort -real -index 0 [lmap sink $part {
+            list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] [lindex $sink 0] [lindex $sink 1]
+        }]] 0]
+        lassign $nearest distance x y
+    }
     set name clk_split_$clock_splits
     incr clock_splits
-    set copy [new_cell [[$driver getMaster] getName] $name \
-        [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+    set copy [new_cell [[$driver getMaster] getName] $name $x $y]
     set part_net [odb::dbNet_create $block ${name}_net]
     foreach sink $part {
         set iterm [lindex $sink 2]
@@ -387,10 +512,62 @@ proc forget_copies {inst} {
 
 # A repeater halfway along a net with a single load
 #
-# Where the midpoint falls on a block, legalization puts the repeater back
-# beside its driver and the net stays as long: with a limit, a load gets
-# no more than that many repeaters, and its net is left as it is.
+# The repeater stands on a row and off every macro, at the point nearest
+# halfway along one of the net's two L-shaped routes. Where the midpoint
+# fell on a partition, legalization had put the repeater on the
+# partition's edge and the net stayed as long, so the slew repair added
+# another each pass. A net with no free point in its middle part gets no
+# repeater; a load gets at most clock_repeats_per_load of them when that
+# is set.
 set repeats [dict create]
+set row_boxes {}
+set macro_boxes {}
+proc free_site {x y} {
+    global block row_boxes macro_boxes
+    if {![llength $row_boxes]} {
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return 0
+        }
+    }
+    foreach box $row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc point_along {x0 y0 x1 y1 horizontal_first fraction} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set distance [expr {$fraction * (abs($dx) + abs($dy))}]
+    set first  [expr {$horizontal_first ? abs($dx) : abs($dy)}]
+    if {$distance <= $first} {
+        set x [expr {$horizontal_first ? $x0 + ($dx < 0 ? -1 : 1) * $distance : $x0}]
+        set y [expr {$horizontal_first ? $y0 : $y0 + ($dy < 0 ? -1 : 1) * $distance}]
+    } else {
+        set rest [expr {$distance - $first}]
+        set x [expr {$horizontal_first ? $x1 : $x0 + ($dx < 0 ? -1 : 1) * $rest}]
+        set y [expr {$horizontal_first ? $y0 + ($dy < 0 ? -1 : 1) * $rest : $y1}]
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
 proc add_repeater {net} {
     global block clock_splits clock_branch_cell clock_repeats_per_load repeats
     set driver [[$net getFirstOutput] getInst]
@@ -401,13 +578,29 @@ proc add_repeater {net} {
         if {$count >= $clock_repeats_per_load} {
             return 0
         }
-        dict set repeats $key [expr {$count + 1}]
     }
     lassign [centre_of [$driver getBBox]] x0 y0
     lassign [centre_of [$load getBBox]] x1 y1
+    set site {}
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+        foreach horizontal_first {1 0} {
+            set point [point_along $x0 $y0 $x1 $y1 $horizontal_first $fraction]
+            if {[free_site {*}$point]} {
+                set site $point
+                break
+            }
+        }
+        if {[llength $site]} {
+            break
+        }
+    }
+    if {![llength $site]} {
+        return 0
+    }
+    dict incr repeats $key
     set name clk_repeat_$clock_splits
     incr clock_splits
-    set repeater [new_cell $clock_branch_cell $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set repeater [new_cell $clock_branch_cell $name {*}$site]
     set far_net [odb::dbNet_create $block ${name}_net]
     $load disconnect
     $load connect $far_net
@@ -416,8 +609,19 @@ proc add_repeater {net} {
     return 1
 }
 
+# Nets on which no split copy may hang: the wide trunk, and with hardened
+# blocks the hub's net, which feeds their side, and the shared cell's net,
+# which copies of the own hubs had loaded to 107 ps of slew
+#
+# Nor may one hang on the clock port's net: the partition's root had been
+# split, and the port's own driver then saw 121 ps of slew.
+set no_copy_nets [concat $clock_wide_nets [list [[[$block findBTerm $clock_port] getNet] getName]]]
+if {[llength $block_pins]} {
+    lappend no_copy_nets [$hub_net getName] clk_shared_delay_0_net
+}
+
 proc repair_clock_slew {} {
-    global db clock_port clock_slew_target_ps clock_upsize_cells clock_wide_nets
+    global db clock_port clock_slew_target_ps clock_upsize_cells clock_wide_nets clock_splits no_copy_nets
     for {set pass 0} {$pass < 6} {incr pass} {
         set repairs 0
         foreach net [clock_nets $clock_port] {
@@ -428,15 +632,28 @@ proc repair_clock_slew {} {
             }
             set driver [$output getInst]
 
-            # A clock gate moves beside the buffer that it drives
+            # A clock gate with several loads gets a buffer beside it
+            # that takes them over, and one with a single load moves
+            # beside it
             if {[$driver findITerm A] eq "NULL"} {
                 set loads [load_iterms $net]
-                if {[llength $loads] == 1} {
-                    lassign [[[lindex $loads 0] getInst] getLocation] x y
-                    $driver setLocation $x $y
+                if {[llength $loads] > 1} {
+                    lassign [$driver getLocation] x y
+                    set name clk_gate_buffer_$clock_splits
+                    incr clock_splits
+                    set buffer [new_cell [lindex $clock_upsize_cells end] $name $x $y]
+                    set buffer_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+                    foreach iterm $loads {
+                        $iterm disconnect
+                        $iterm connect $buffer_net
+                    }
+                    [$buffer findITerm A] connect $net
+                    [$buffer findITerm Y] connect $buffer_net
                     incr repairs
                 } else {
-                    utl::warn FLW 41 "clock net [$net getName] stays over the slew target"
+                    lassign [centre_of [[lindex $loads 0] getBBox]] x y
+                    $driver setLocation $x $y
+                    incr repairs
                 }
                 continue
             }
@@ -444,8 +661,8 @@ proc repair_clock_slew {} {
             set size [lsearch $clock_upsize_cells [[$driver getMaster] getName]]
             if {$size >= 0 && $size < [llength $clock_upsize_cells] - 1} {
                 $driver swapMaster [$db findMaster [lindex $clock_upsize_cells [expr {$size + 1}]]]
-            } elseif {[[[$driver findITerm A] getNet] getName] in $clock_wide_nets} {
-                utl::warn FLW 47 "clock net [$net getName] stays over the slew target: its driver hangs on a wide trunk net"
+            } elseif {[[[$driver findITerm A] getNet] getName] in $no_copy_nets} {
+                utl::warn FLW 47 "clock net [$net getName] stays over the slew target: its driver hangs on the trunk or the hub"
                 continue
             } elseif {[llength [load_iterms $net]] > 1} {
                 split_net $net
@@ -654,24 +871,27 @@ if {[info exists ::env(CTS_TREE_DB)]} {
     write_db $::env(CTS_TREE_DB)
 }
 
+# The own hubs hang behind one shared cell of the hub's size, so that the
+# hub itself drives only the blocks' side and that cell. A longer shared
+# delay, sized from the estimate before the slew repair, had put every own
+# branch 60 ps above the blocks' branches, which the balancing can only
+# follow up.
 set shared_delays 0
 if {[llength $block_pins]} {
-    set latencies [current_latencies]
-    set blocks_latency [dict get $latencies blocks]
-    set own_latency [tcl::mathfunc::max {*}[dict values [dict remove $latencies blocks]]]
-    set shared_delays [expr {max(0, int(floor(($blocks_latency - $own_latency) / $clock_delay_step_ps)))}]
-    utl::info FLW 45 [format "blocks' branch %.1f ps, latest own branch %.1f ps: %d shared delay cells" \
-        $blocks_latency $own_latency $shared_delays]
+    set shared_delays 1
     set_shared_delay $shared_delays
     detailed_placement
     estimate_parasitics -placement
 }
 
+# The slew repair moves branch latencies by up to 90 ps, so the balancing
+# has the last word; its own changes keep to the slew target.
 set balance_log {}
 balance_branches 1
 repair_clock_slew
 balance_branches 2
 repair_clock_slew
+balance_branches 3
 
 dict for {name latency} [current_latencies] {
     lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f" final $name \
@@ -691,8 +911,9 @@ read_sdc $::env(SETUP_SDC_FILE)
 estimate_parasitics -placement
 
 # Slew on the nets that the tree builder lengthened, clock gate enables
-# among them
-repair_design
+# among them, with a margin for the routed wires, so that routing starts
+# with the data transitions met
+repair_design -slew_margin $cts_slew_margin_pct -cap_margin $cts_slew_margin_pct
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
@@ -709,6 +930,15 @@ estimate_parasitics -placement
 
 set prefix $build_dir/reports/4_cts
 check_placement -verbose -report_file_name $prefix.check_placement.rpt
+
+# Nets made here start as signal nets, and the global router gives the
+# clock layers only to clock nets: in the first top pass the hub's net ran
+# 173 um on M5.
+foreach port [concat [list $clock_port] $extra_clock_ports] {
+    foreach net [clock_nets $port] {
+        $net setSigType CLOCK
+    }
+}
 
 write_stage_db $build_dir/4_cts.odb
 

@@ -121,9 +121,14 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 
 # Congestion from a global route whose result is not kept
+# A level may bound the router's rounds of rip-up and reroute that the
+# estimate spends (congestion_iterations, 50 by default)
+if {![info exists congestion_iterations]} {
+    set congestion_iterations 50
+}
 set_global_routing_layer_adjustment $signal_layers $congestion_adjustment
 utl::teeStringBegin
-global_route -allow_congestion -verbose
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations
 set route_log [utl::teeStringEnd]
 set congestion [lindex [regexp -inline {Final congestion report:\n.*?\nTotal[^\n]*\n} $route_log] 0]
 set overflow -1

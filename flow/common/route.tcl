@@ -27,10 +27,9 @@ set prefix $build_dir/reports/5_route
 set trunk_layers $::rsmp_trunk_layers($level)
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
-# Trunk nets that cross a stretch without cells get double width and
-# spacing
+# Trunk nets that cross a stretch without cells get a wide rule
 if {[llength $clock_wide_nets]} {
-    create_ndr -name clock_wide -width $clock_wide_rule -spacing $clock_wide_rule
+    create_ndr -name clock_wide -width $clock_wide_rule -spacing $clock_wide_spacing
     foreach name $clock_wide_nets {
         assign_ndr -ndr clock_wide -net $name
     }

@@ -15,11 +15,12 @@ set clock_macro_cell     BUFx12_ASAP7_75t_L
 # with the others.
 set macro_clock_pins     {clk rclk wclk}
 
-# Trunk nets that the level routes at double width and spacing, which the
-# placement estimate cannot see: the slew repair leaves them alone, and
-# the routing stage gives them the wide rule
+# Trunk nets that the level routes wide, which the placement estimate
+# cannot see: the slew repair leaves them alone, and the routing stage
+# gives them the wide rule (width and spacing by layer)
 set clock_wide_nets      {}
 set clock_wide_rule      {}
+set clock_wide_spacing   {}
 
 # Clock ports beside the level's main one, each of which gets a tree of
 # the tree builder's own
@@ -34,6 +35,10 @@ set clock_repeats_per_load 0
 
 # Branches on each buffer of the own hub, with hardened blocks
 set own_hub_fanout       8
+
+# Height of the block hub, which starts the hardened blocks' branches
+# between their pins, or {} for branches straight from the hub
+set block_hub_y          {}
 
 # Subtrees below the branches
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -58,6 +63,11 @@ set balance_rounds       4
 # flat timing of the hierarchy loses against the block alone.
 set cts_setup_margin_ps  10
 set hold_margin_ps       10
+
+# Routed wires came out up to 18% slower in transition than the
+# placement estimate, so the repair after the tree aims a fifth below the
+# limits
+set cts_slew_margin_pct  20
 
 # Hold buffers allowed after the tree and after global routing, in
 # percent of the instances. The memories' inputs need about 50 ps of hold

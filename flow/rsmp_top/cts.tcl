@@ -7,7 +7,6 @@
 # south down that channel on M7 to the hub in the bus channel, where the
 # partitions' branch and the top's own branches start.
 set clock_port clk
-set extra_clock_ports {ring_clk}
 
 # The plain channel holds no cells, so the trunk from the root to the hub
 # is one wire of about 140 um, driven by the largest buffer and routed at
@@ -23,10 +22,11 @@ set free_branch_size 30
 set clock_repeats_per_load 2
 
 # Branch buffers that legalization moved away from the crowded hub made
-# the own hubs' nets long enough to split, and each split copy hung on the
-# hub's own net, which cannot split since it hangs on the trunk: four
-# branches an own hub
-set own_hub_fanout 4
+# the own hubs' nets long enough to split. Copies of the shared cell then
+# hung on the hub's net, 24 of them, which slowed the partitions' side by
+# 45 ps, so the hub's loads are never split: six branches an own hub keep
+# the shared cell's net short.
+set own_hub_fanout 6
 
 set upper_west [[$block findInst [lindex [dict keys $plane_slots] 0]] getBBox]
 set upper_east [[$block findInst [lindex [dict keys $plane_slots] 1]] getBBox]
@@ -38,3 +38,9 @@ set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y  [expr {[$core yMax] - [ord::microns_to_dbu 2.16]}]
 set hub_x   [expr {([$upper_west xMax] + [$upper_east xMin]) / 2}]
 set hub_y   [expr {([$lower_west yMax] + [$upper_west yMin]) / 2}]
+
+# The partitions' clock pins face the bus channel from x = 41 um to 222
+# um. Their branches start at a block hub in the channel between them, so
+# that u_plane3's pin is not reached across the whole channel from the
+# hub at its west end.
+set block_hub_y $hub_y

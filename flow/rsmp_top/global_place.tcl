@@ -77,9 +77,41 @@ proc free_at {row_y x width} {
     return 1
 }
 
-# Members in name order, evenly over the rows and along each row
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set padding [expr {$place_pad_sites * $site_width}]
+
+# Root buffer of each further clock port, fixed in the strip's top row
+# under its pin before anything else. Placed by the clock tree stage, it
+# found no room nearer than 80 um from the pin, and the port's driver saw
+# 143 ps of slew.
+lassign [lindex $rows end] row_y row_west row_east orient
+foreach port $extra_clock_ports {
+    set port_term [$block findBTerm $port]
+    set port_net [$port_term getNet]
+    set pin_box [[lindex [$port_term getBPins] 0] getBBox]
+    set name clk_root_[regsub -all {\W} $port _]
+    set master [[ord::get_db] findMaster $extra_clock_root_cell]
+    set width [$master getWidth]
+    set x [expr {max($row_west, ([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2)}]
+    set x [expr {$row_west + (($x - $row_west) / $site_width) * $site_width}]
+    while {![free_at $row_y $x $width] && $x + $width < $row_east} {
+        incr x $site_width
+    }
+    set port_root [odb::dbInst_create $block $master $name]
+    set root_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$port_root findITerm A] connect $port_net
+    [$port_root findITerm Y] connect $root_net
+    $port_root setOrient $orient
+    $port_root setLocation $x $row_y
+    $port_root setPlacementStatus FIRM
+    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+}
+
+# Members in name order, evenly over the rows and along each row
 set per_row [expr {int(ceil(double([llength $members]) / [llength $rows]))}]
 set index 0
 foreach member $members {

@@ -117,6 +117,14 @@ set north_strip_units    {u_ring.* u_reset_*}
 set place_held_ports     {scan_en}
 
 set place_density        0.45
+
+# The congestion estimate after placement keeps back what the routing
+# stage keeps back, and spends at most five rounds of rip-up. At the
+# default half and fifty rounds, the estimate's global route spent 23 of
+# the stage's 25 minutes on overflow that routing after the clock tree
+# never sees.
+set congestion_adjustment 0.15
+set congestion_iterations 5
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 
@@ -125,6 +133,26 @@ set clock_layers         M4-M7
 # ---------------------------------------------------------------
 
 # The trunk from the root in the north strip to the hub in the bus
-# channel crosses the plain channel, which holds no cells, in one wire
+# channel crosses the plain channel, which holds no cells, in one wire.
+# Its width is three times the minimum, since the deck forbids an even
+# multiple on M6 and M7 (M6.W.3, M7.W.3).
 set clock_wide_nets      {clk_trunk}
-set clock_wide_rule      {M6 *2 M7 *2}
+
+# ring_clk gets a root buffer under its pin, fixed before placement, and
+# a tree of the tree builder's own below it
+set extra_clock_ports    {ring_clk}
+set extra_clock_root_cell BUFx12_ASAP7_75t_L
+set clock_wide_rule      {M6 *3 M7 *3}
+set clock_wide_spacing   {M6 *2 M7 *2}
+
+# ---------------------------------------------------------------
+# ECO after routing
+# ---------------------------------------------------------------
+
+# One round on the first pass's routed top (run R9's database) took half
+# an hour and left setup at -1,548 ps: with every other cell locked,
+# legalization moved the new buffers up to 72 um from where the repair had
+# timed them. Until the repair legalizes as it goes, the top's ECO stage
+# only measures the routed database and writes it on.
+set eco_max_rounds       0
+
