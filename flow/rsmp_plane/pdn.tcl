@@ -35,9 +35,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Banks
 # ---------------------------------------------------------------
 
-# Bank supplies are M4 bars across the macro, joined from the M5 straps above
+# Bank supplies are M4 bars across the macro. The core's M5 straps cross
+# an 8.4 um bank only once or twice a net, and sign-off's drop sat at the
+# banks (run R8), so each bank gets M5 straps of its own at a fifth of the
+# pitch, joined to the bars below and the M6 straps above.
 set bank_masters [lsort -unique [lmap macro [block_macros] {[$macro getMaster] getName}]]
 define_pdn_grid -name banks -voltage_domains CORE -macro \
     -cells $bank_masters \
     -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -pitch $bank_strap_pitch \
+    -spacing [expr {$bank_strap_pitch / 2 - $bank_strap_width}] -offset [expr {$bank_strap_pitch / 4}]
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

@@ -54,6 +54,8 @@ set strap_pitch          5.4
 set m5_strap_width       0.12
 set m6_strap_width       0.288
 set macro_grid_halo      2.0
+set bank_strap_width     0.12
+set bank_strap_pitch     1.08
 
 # ---------------------------------------------------------------
 # Placement
