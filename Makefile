@@ -67,9 +67,13 @@ ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route
                     $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/settings_cts.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \
                     $(BUILD_DIR)/4_cts.odb
+ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
+                    $(FLOW_DIR)/common/settings_eco.tcl $(FLOW_DIR)/common/settings_route.tcl \
+                    $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/settings_final.tcl \
+                    $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) $(BUILD_DIR)/5_route.odb
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
-                    $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_route.odb
+                    $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_eco.odb
 VIEWS_INPUTS     := $(OPENROAD_INPUTS) $(SDC_FILE) $(LONGLIFE_TCL) constraints/signoff_sdc.tcl \
                     $(FLOW_DIR)/common/write_views.tcl \
                     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
@@ -100,7 +104,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # Stages
 # ---------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gpl place scan cts route final views ci-flow clean FORCE
+.PHONY: synth floorplan pdn gpl place scan cts route eco final views ci-flow clean FORCE
 
 VIEW_DIR   := $(BUILD_DIR)/views
 VIEW_FILES := $(VIEW_DIR)/$(LEVEL).lef \
@@ -114,6 +118,7 @@ place:     $(BUILD_DIR)/3_place.odb
 scan:      $(BUILD_DIR)/3_scan.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
+eco:       $(BUILD_DIR)/5_eco.odb
 final:     $(BUILD_DIR)/6_final.odb
 views:     $(VIEW_FILES)
 
@@ -141,7 +146,10 @@ $(STAMPS)/cts.sha: FORCE | $(BUILD_DIR)/3_scan.odb
 $(STAMPS)/route.sha: FORCE | $(BUILD_DIR)/4_cts.odb
 	@$(STAMP) $@ $(ROUTE_INPUTS)
 
-$(STAMPS)/final.sha: FORCE | $(BUILD_DIR)/5_route.odb
+$(STAMPS)/eco.sha: FORCE | $(BUILD_DIR)/5_route.odb
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(STAMPS)/final.sha: FORCE | $(BUILD_DIR)/5_eco.odb
 	@$(STAMP) $@ $(FINAL_INPUTS)
 
 $(STAMPS)/views.sha: FORCE | $(BUILD_DIR)/6_final.odb
@@ -171,6 +179,10 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,5_route,$(OPENROAD_RUN) $(FLOW_DIR)/common/route.tcl)
+
+# Repair of the routed database, routed again where it changed
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,5_eco,$(OPENROAD_RUN) $(FLOW_DIR)/common/eco.tcl)
 
 # The final stage also writes the GDS, DEF, netlist and parasitics
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
@@ -273,7 +285,7 @@ clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports \
 	    $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_pdn.odb \
 	    $(BUILD_DIR)/3_gpl.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def \
-	    $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_route.odb \
+	    $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_eco.odb \
 	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
 	    $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(VIEW_DIR) \
 	    $(BUILD_DIR)/synth_abc.constr
@@ -284,7 +296,7 @@ clean:
 
 STA            ?= sta
 OWN_CHECKS_LOG := build/own_checks/logs
-OWN_CHECKS     := clock_slew trunk_layers scan_shift xprop flat_timing targets
+OWN_CHECKS     := clock_slew trunk_layers scan_shift xprop flat_timing targets timing_model
 
 own_check_clock_slew   = $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_slew.tcl
 own_check_trunk_layers = $(OPENROAD) -python -no_init -no_splash scripts/check_trunk_layers.py
@@ -292,6 +304,7 @@ own_check_scan_shift   = $(PYTHON) scripts/check_scan_shift.py
 own_check_xprop        = $(PYTHON) scripts/check_xprop.py
 own_check_flat_timing  = $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl
 own_check_targets      = $(OPENROAD) -python -no_init -no_splash scripts/check_targets.py
+own_check_timing_model = $(OPENROAD) -no_init -no_splash -exit scripts/check_timing_model.tcl
 
 # Each check runs on what the flow and sign-off have written so far, and
 # one whose inputs are missing fails.

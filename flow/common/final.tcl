@@ -7,7 +7,7 @@ source $flow_dir/common/settings_place.tcl
 source $flow_dir/common/settings_final.tcl
 source $flow_dir/$level/settings.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # A net that shares its name with a cell cannot be read back by Yosys

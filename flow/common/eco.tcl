@@ -1,0 +1,391 @@
+# ---------------------------------------------------------------
+# eco.tcl                      Timing and slew ECO after routing
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $flow_dir/common/settings_place.tcl
+source $flow_dir/common/settings_route.tcl
+source $flow_dir/common/settings_cts.tcl
+source $flow_dir/common/settings_final.tcl
+source $flow_dir/common/settings_eco.tcl
+source $flow_dir/$level/settings.tcl
+
+read_db $build_dir/5_route.odb
+source $flow_dir/common/timing.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block      [ord::get_db_block]
+set prefix     $build_dir/reports/5_eco
+set start_time [clock seconds]
+
+# ---------------------------------------------------------------
+# Routing settings as in the routing stage
+# ---------------------------------------------------------------
+
+set trunk_layers $::rsmp_trunk_layers($level)
+set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+
+set route_allow_congestion 0
+if {[file exists $flow_dir/$level/route.tcl]} {
+    source $flow_dir/$level/route.tcl
+}
+set congestion_flag [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+
+# ---------------------------------------------------------------
+# Clock tree held
+# ---------------------------------------------------------------
+
+# Every clock net and every buffer or inverter that drives one is marked
+# dont_touch while the repairs run. Clock gates and registers stay free,
+# since a hold or slew buffer on their data pins needs them so, and the
+# kit's clock gates and scan flops are dont_use and cannot be resized.
+set clock_nets_held {}
+set clock_cells_held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend clock_nets_held $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal] && ![$master isBlock] && ![$master isSequential]
+            && ![string match ICG* [$master getName]]} {
+            lappend clock_cells_held $inst
+        }
+    }
+}
+set newly_held {}
+foreach object [concat $clock_nets_held $clock_cells_held] {
+    if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend newly_held $object
+    }
+}
+utl::info FLW 80 "[llength $clock_nets_held] clock nets and [llength $clock_cells_held] clock cells held"
+
+# Pins, cells and places of the clock nets, to be compared after each round
+proc clock_tree_image {} {
+    global clock_nets_held
+    set image {}
+    foreach net $clock_nets_held {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        lappend image [$net getName] [lsort $pins]
+    }
+    return $image
+}
+set clock_tree_before [clock_tree_image]
+
+# Size of each clock net's wire encoding, which changes when it is rerouted
+proc clock_wire_sizes {} {
+    global clock_nets_held
+    set sizes {}
+    foreach net $clock_nets_held {
+        set wire [$net getWire]
+        lappend sizes [expr {$wire eq "NULL" ? {0 0} : [list [$wire length] [$wire count]]}]
+    }
+    return $sizes
+}
+set clock_wires_before [clock_wire_sizes]
+
+# ---------------------------------------------------------------
+# Figures on extracted parasitics
+# ---------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires that it reads, and
+# the router would then have to make them all again. The database is
+# therefore extracted in a session of its own, from its file, and this
+# session reads the result for every corner. The estimator then takes
+# placement as its source, so that a net that a repair creates or changes
+# gets an estimate while every other net keeps its extraction.
+proc extracted_figures {db_file} {
+    global build_dir corners platform_dir prefix
+    set script $build_dir/5_eco.extract.tcl
+    set stream [open $script w]
+    puts $stream "read_db $db_file"
+    puts $stream "define_process_corner -ext_model_index 0 X"
+    puts $stream "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+    puts $stream "write_spef $build_dir/5_eco.spef"
+    close $stream
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script >& $prefix.extract.log
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/5_eco.spef
+    }
+    file delete $script $build_dir/5_eco.spef
+    est::set_parasitics_src placement
+
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    read_sdc $::env(SETUP_SDC_FILE)
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    read_sdc $::env(SDC_FILE)
+    set hold [sta::worst_slack -min]
+    return [dict create slew $slew capacitance $capacitance wns $wns tns $tns hold $hold]
+}
+
+proc figures_line {label figures} {
+    dict with figures {
+        return [format "%-8s slew %5d  cap %4d  wns %8.1f  tns %10.1f  hold %8.1f" \
+            $label $slew $capacitance $wns $tns $hold]
+    }
+}
+
+proc clean {figures} {
+    dict with figures {
+        return [expr {$slew == 0 && $capacitance == 0 && $wns >= 0 && $hold >= 0}]
+    }
+}
+
+# A round counts when it brought any of slew, setup or hold on
+proc improved {before after} {
+    global eco_min_gain_ps
+    return [expr {[dict get $after slew] < [dict get $before slew] ||
+                  [dict get $after capacitance] < [dict get $before capacitance] ||
+                  [dict get $after wns] >= [dict get $before wns] + $eco_min_gain_ps ||
+                  [dict get $after hold] >= [dict get $before hold] + $eco_min_gain_ps}]
+}
+
+set first [extracted_figures $build_dir/5_route.odb]
+set cells_first [llength [$block getInsts]]
+utl::info FLW 81 [figures_line routed $first]
+
+# ---------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------
+
+# Fill would keep the repair's new cells out, so it is removed for the
+# rounds and placed again after them
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        incr fill_count
+    }
+}
+if {$fill_count} {
+    remove_fillers
+}
+
+# ---------------------------------------------------------------
+# Detailed routing with the access trap
+# ---------------------------------------------------------------
+
+# DRT-1231 (a pin without access point) can stop the router on nets that
+# the ECO never touched. Their wires are removed and the router run again.
+proc route_details {} {
+    global prefix route_end_iteration eco_route_retries block
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $prefix.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match *DRT-1231* "$route_log $message"] || $attempt >= $eco_route_retries} {
+            error $message
+        }
+        set names {}
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$route_log\n$message"] {
+            if {[regexp {net (\S+?)\.?$} $line -> name]} {
+                lappend names $name
+            } elseif {[regexp {[Pp]in (\S+)} $line -> pin_name]} {
+                set iterm [$block findITerm $pin_name]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend names [[$iterm getNet] getName]
+                }
+            }
+        }
+        set names [lsort -unique $names]
+        if {![llength $names]} {
+            error "DRT-1231 named no net that could be found: $message"
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::warn FLW 82 "DRT-1231 on [llength $names] nets, unrouted and routed again"
+    }
+}
+
+# ---------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------
+
+set figures $first
+set rounds 0
+set stop_reason "clean"
+set round_lines [list [figures_line routed $first]]
+while {![clean $figures]} {
+    if {$rounds >= $eco_max_rounds} {
+        set stop_reason "round limit"
+        break
+    }
+    if {[clock seconds] - $start_time > 60 * $eco_time_limit_min} {
+        set stop_reason "time limit"
+        break
+    }
+
+    # Cells and pins of every net before the round
+    set masters [dict create]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+
+    global_route -start_incremental {*}$congestion_flag
+
+    repair_design -slew_margin $eco_slew_margin_pct
+    # Buffer removal stops incremental global routing on a routed
+    # database with GRT-0703 (no segment at the pin position), so setup
+    # repair keeps the existing buffers.
+    read_sdc $::env(SETUP_SDC_FILE)
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
+        -max_passes $eco_setup_passes -skip_buffer_removal
+    read_sdc $::env(SDC_FILE)
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_pct
+
+    # Only new and resized cells move in legalization
+    set changed_cells 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr changed_cells
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of nets with new, lost, resized or moved pins
+    set unrouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set changed [expr {![dict exists $net_pins $name] ||
+            [dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+        foreach iterm [$net getITerms] {
+            if {$changed} {
+                break
+            }
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            set changed [expr {[dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+                [dict get $places $inst_name] ne [list [$inst getLocation] [$inst getOrient]]}]
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+
+    if {[clock_tree_image] ne $clock_tree_before} {
+        utl::error FLW 83 "round [expr {$rounds + 1}] changed a clock net's pins, cells or places"
+    }
+
+    global_route -end_incremental -congestion_report_file $prefix.congestion.rpt -verbose {*}$congestion_flag
+    route_details
+
+    incr rounds
+    set previous $figures
+    write_db $build_dir/5_eco.round.odb
+    set figures [extracted_figures $build_dir/5_eco.round.odb]
+    file delete $build_dir/5_eco.round.odb
+    set line [figures_line "round $rounds" $figures]
+    lappend round_lines [format "%s  cells %5d  unrouted %5d  at %4d s" $line $changed_cells $unrouted \
+        [expr {[clock seconds] - $start_time}]]
+    utl::info FLW 84 [lindex $round_lines end]
+    if {![improved $previous $figures]} {
+        set stop_reason "no gain"
+        break
+    }
+}
+
+# ---------------------------------------------------------------
+# Fill again, supplies and database
+# ---------------------------------------------------------------
+
+if {$fill_count} {
+    filler_placement $fill_cells
+}
+check_placement -verbose -report_file_name $prefix.check_placement.rpt
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+foreach object $newly_held {
+    $object setDoNotTouch 0
+}
+
+write_stage_db $build_dir/5_eco.odb
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+
+set drc_count 0
+if {$rounds && [file exists $prefix.drc.rpt]} {
+    set stream [open $prefix.drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+
+# The router may still move clock wires that are in its way
+set clock_wires_moved 0
+foreach before $clock_wires_before after [clock_wire_sizes] {
+    incr clock_wires_moved [expr {$before ne $after}]
+}
+
+read_sdc $::env(SETUP_SDC_FILE)
+report_checks -path_delay max -group_path_count $path_report_count \
+    -fields {slew capacitance fanout} -digits 1 > $prefix.setup_ss.txt
+read_sdc $::env(SDC_FILE)
+report_checks -path_delay min -group_path_count $path_report_count \
+    -fields {slew capacitance fanout} -digits 1 > $prefix.hold.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $prefix.electrical.txt
+
+set stream [open $prefix.rounds.txt w]
+puts $stream [join $round_lines \n]
+close $stream
+
+set stream [open $prefix.summary.txt w]
+foreach {stage values} [list routed $first eco $figures] {
+    dict with values {
+        puts $stream [format "%-24s %10d" ${stage}_slew_violations $slew]
+        puts $stream [format "%-24s %10d" ${stage}_cap_violations $capacitance]
+        puts $stream [format "%-24s %10.1f" ${stage}_wns_ss_ps $wns]
+        puts $stream [format "%-24s %10.1f" ${stage}_tns_ss_ps $tns]
+        puts $stream [format "%-24s %10.1f" ${stage}_hold_ps $hold]
+    }
+}
+puts $stream [format "%-24s %10d" rounds $rounds]
+puts $stream [format "%-24s %10s" stop_reason [string map {" " _} $stop_reason]]
+puts $stream [format "%-24s %10d" cells_added [expr {[llength [$block getInsts]] - $cells_first}]]
+puts $stream [format "%-24s %10d" fill_cells_replaced $fill_count]
+puts $stream [format "%-24s %10d" clock_wires_moved $clock_wires_moved]
+puts $stream [format "%-24s %10d" drc_violations $drc_count]
+puts $stream [format "%-24s %10d" run_time_s [expr {[clock seconds] - $start_time}]]
+close $stream

@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------
+# settings_eco.tcl             Routed-database ECO defaults
+# ---------------------------------------------------------------
+
+# Margins as after global routing. New nets are judged on placement
+# estimates until they are routed, so slew keeps the same fifth in hand.
+set eco_slew_margin_pct    20
+set eco_setup_margin_ps    5
+set eco_hold_margin_ps     10
+set eco_hold_buffer_pct    40
+
+# Setup repair passes in one round, to bound its run time
+set eco_setup_passes       10
+
+# Time box. A round repairs, legalizes and routes again. No further round
+# starts after this many, once the time below is spent, or when a round
+# improved neither slew, setup nor hold.
+set eco_max_rounds         2
+set eco_time_limit_min     60
+set eco_min_gain_ps        1.0
+
+# Detailed routing again after DRT-1231, with the named nets unrouted
+set eco_route_retries      2
