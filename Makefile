@@ -319,3 +319,52 @@ own-checks:
 	    printf '%-5s %-13s %s\n' $$status $(check) "$${verdict:-no verdict, see $(OWN_CHECKS_LOG)/$(check).log}";) \
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed, logs in $(OWN_CHECKS_LOG)"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+# handoff runs the final stages that are out of date, the partition's
+# views first because the top reads them. handoff-only collects from the
+# databases as they stand and runs no flow stage. Both write build/handoff
+# and copy the reviewed views and the manifest into handoff/.
+RUN         ?=
+HANDOFF_DIR := build/handoff
+HANDOFF_LOG := $(HANDOFF_DIR)/logs
+
+# The top's views, by the partition's script, one session a view. Its
+# abstract is then cut to the L outline, so the notch stays free.
+HANDOFF_TOP_VIEWS = LEVEL=rsmp_top BUILD_DIR=build/rsmp_top THREADS=$(THREADS_rsmp_top) \
+                    SDC_FILE=constraints/rsmp_top.sdc VIEW_SOURCE=build/rsmp_top/6_final.odb \
+                    VIEW_DIR=$(HANDOFF_DIR)/rsmp_top $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/common/write_views.tcl
+
+.PHONY: handoff handoff-only
+handoff:
+	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff RUN=R10"; exit 1; }
+	$(MAKE) LEVEL=rsmp_plane final views
+	$(MAKE) LEVEL=rsmp_top final
+	$(MAKE) handoff-only RUN=$(RUN)
+
+# The model check runs before the manifest, which records its verdict,
+# and a failed check fails the target once the manifest is written.
+handoff-only:
+	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff-only RUN=R10"; exit 1; }
+	@mkdir -p $(HANDOFF_LOG)
+	@for view in lef ss tt ff; do \
+	    echo "== hand-off: rsmp_top view $$view"; \
+	    VIEW=$$view $(HANDOFF_TOP_VIEWS) > $(HANDOFF_LOG)/views_$$view.log 2>&1 || \
+	        { tail -n 20 $(HANDOFF_LOG)/views_$$view.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/handoff_lef.py --def build/rsmp_top/6_final.def $(HANDOFF_DIR)/rsmp_top/rsmp_top.lef
+	@for level in rsmp_plane rsmp_top; do \
+	    $(PYTHON) scripts/handoff_sdc.py --signoff build/signoff/$$level --source build/$$level/6_final.odb \
+	        --run $(RUN) $(HANDOFF_DIR)/$$level/constraints/signoff_sdc.tcl > $(HANDOFF_LOG)/sdc_$$level.log || \
+	        { cat $(HANDOFF_LOG)/sdc_$$level.log; exit 1; }; \
+	done
+	@echo "== hand-off: timing models against their databases"
+	@TIMING_MODEL_BUILD=$(HANDOFF_LOG)/timing_model \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_timing_model.tcl > $(HANDOFF_LOG)/timing_model.log 2>&1; \
+	status=$$?; \
+	grep '^CHECK' $(HANDOFF_LOG)/timing_model.log || echo "no verdict, see $(HANDOFF_LOG)/timing_model.log"; \
+	$(PYTHON) scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_DIR) \
+	    --model-check $(HANDOFF_LOG)/timing_model.log && exit $$status

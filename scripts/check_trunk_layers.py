@@ -190,20 +190,31 @@ def check_database(path, level, allowed):
                 continue
             boxes = None
             off = {}
+            wire_by_layer, drops_by_layer = {}, {}
             for segment in segments(wire):
                 layer, x0, y0, x1, y1 = segment
                 length = max(x1 - x0, y1 - y0) / dbu
                 if layer in allowed:
                     by_layer[layer] = by_layer.get(layer, 0.0) + length
+                    wire_by_layer[layer] = wire_by_layer.get(layer, 0.0) + length
                     continue
                 below = layer_order.index(layer) < layer_order.index(allowed[0])
                 if boxes is None:
                     boxes = pin_boxes(net)
                 if below and near_pin(segment, boxes, reach):
                     excepted += 1
+                    drops_by_layer[layer] = drops_by_layer.get(layer, 0.0) + length
                     continue
+                wire_by_layer[layer] = wire_by_layer.get(layer, 0.0) + length
                 total, count, example = off.get(layer, (0.0, 0, segment))
                 off[layer] = (total + length, count + 1, example)
+
+            # Every examined net with its wire by layer
+            ordered = sorted(wire_by_layer, key=layer_order.index)
+            wires = ", ".join(f"{layer} {wire_by_layer[layer]:.2f} um" for layer in ordered) or "no wire"
+            drops = ", ".join(f"{layer} {drops_by_layer[layer]:.2f} um"
+                              for layer in sorted(drops_by_layer, key=layer_order.index))
+            print(f"net   {level} {root} {net.getName()}: {wires}" + (f"; pin drops {drops}" if drops else ""))
             for layer, (total, count, example) in sorted(off.items()):
                 _, x0, y0, x1, y1 = example
                 failures.append(f"{level} {root} trunk net {net.getName()}: {total:.2f} um in {count} segments on "
@@ -213,6 +224,7 @@ def check_database(path, level, allowed):
         print(f"found {root}: {len(nets)} clock nets, {len(trunks)} trunk nets ({gated} below a clock gate), "
               f"on trunk layers {layers or 'no wire'}, {excepted} pin drops excepted")
         for name in unrouted:
+            print(f"net   {level} {root} {name}: not routed")
             failures.append(f"{level} {root} trunk net {name} has no routed wire")
     return failures
 

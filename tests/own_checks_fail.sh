@@ -7,7 +7,8 @@
 # check to fail with a line that names it. The inputs default to the
 # flow's and sign-off's final files and can be pointed elsewhere:
 # PLANE_ODB, PLANE_SPEF_DIR, PLANE_NETLIST, PLANE_CHAINS, TOP_NETLIST,
-# PARTITION_NETLIST, TOP_SPEF_DIR, PARTITION_SPEF_DIR, TOP_FLOORPLAN.
+# PARTITION_NETLIST, TOP_SPEF_DIR, PARTITION_SPEF_DIR, TOP_FLOORPLAN,
+# PLANE_SPEF, PLANE_VIEWS.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,6 +26,8 @@ partition_netlist=${PARTITION_NETLIST:-build/signoff/rsmp_plane/layout/final.v}
 top_spef_dir=${TOP_SPEF_DIR:-build/signoff/rsmp_top/parasitics}
 partition_spef_dir=${PARTITION_SPEF_DIR:-build/signoff/rsmp_plane/parasitics}
 top_floorplan=${TOP_FLOORPLAN:-build/rsmp_top/2_floorplan.odb}
+plane_spef=${PLANE_SPEF:-build/rsmp_plane/6_final.spef}
+plane_views=${PLANE_VIEWS:-build/rsmp_plane/views}
 
 passed=0
 failed=0
@@ -146,6 +149,45 @@ if need "$top_floorplan"; then
         > $out/$name.damage.log 2>&1
     python3 scripts/check_targets.py --only channels --top-floorplan $out/$name.odb > $out/$name.log 2>&1
     expect $? $out/$name.log "FAIL  u_plane[0-3] (south|north): plain channel [0-9.]+ um to the partition"
+fi
+
+# ---------------------------------------------------------------
+# Timing model: setup arcs of another run, fast outputs, no model
+# ---------------------------------------------------------------
+
+name=timing_model_shifted_arcs
+if need "$plane_odb" "$plane_spef" "$plane_views/rsmp_plane_ss.lib"; then
+    mkdir -p $out/$name
+    awk -f $cases/$name/damage.awk "$plane_views/rsmp_plane_ss.lib" > $out/$name/rsmp_plane_ss.lib
+    LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
+        TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
+        > $out/$name.log 2>&1
+    expect $? $out/$name.log \
+        "FAIL  rsmp_plane SS setup coord_data\[0\] clk rise: model -?[0-9.]+ ps, full timing -?[0-9.]+ ps, off by -(199|200)\." \
+        "CHECK FAIL: timing model"
+fi
+
+# Outputs too fast at every load must fail, not pass as wire exceptions
+name=timing_model_fast_outputs
+if need "$plane_odb" "$plane_spef" "$plane_views/rsmp_plane_ss.lib"; then
+    mkdir -p $out/$name
+    awk -f $cases/$name/damage.awk "$plane_views/rsmp_plane_ss.lib" > $out/$name/rsmp_plane_ss.lib
+    LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
+        TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
+        > $out/$name.log 2>&1
+    expect $? $out/$name.log \
+        "FAIL  rsmp_plane SS late pix_valid clk rise: model [0-9.]+ ps, full timing [0-9.]+ ps, off by -(19|20)\." \
+        "FAIL  rsmp_plane SS unloaded pix_valid clk rise: model [0-9.]+ ps, full timing [0-9.]+ ps, off by -(19|20)\." \
+        "CHECK FAIL: timing model, [0-9]+ failures on rsmp_plane \(tolerance 3.0 ps\), 0 wire exceptions"
+fi
+
+name=timing_model_missing
+if need "$plane_odb" "$plane_spef"; then
+    mkdir -p $out/$name
+    LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
+        TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
+        > $out/$name.log 2>&1
+    expect $? $out/$name.log "FAIL  rsmp_plane SS cannot run: missing .*rsmp_plane_ss\.lib" "CHECK FAIL: timing model"
 fi
 
 echo

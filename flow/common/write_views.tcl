@@ -46,6 +46,9 @@ foreach lib [cell_libs $view] {
 foreach macro $macro_names {
     read_liberty [macro_lib $macro]
 }
+foreach block [hardened_blocks] {
+    read_liberty [block_view_dir $block]/${block}_$view.lib
+}
 read_db $source_db
 
 # A routed block takes the final stage's parasitics when they are there,
