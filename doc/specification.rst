@@ -358,6 +358,15 @@ A group reads a window of G columns and two row words. A pixel whose columns
 or rows fall outside that window is clamped to it and counted in its ink's
 CLAMP_COUNT. Row and band-edge clamps are not counted.
 
+With GATHER_COLUMNS = 2 the window holds exactly the two columns of one
+pixel's neighbourhood, so every group whose x crosses a column boundary
+within its four rows is clamped. Media stretch alone moves x by far less
+than a column over four rows, but a warp in x does not. The workload case
+clamps 111, 130, 106 and 130 of its 4,800 pixels for inks 0 to 3, and the
+within_column case, whose x moves by up to 0.56 of a column inside one
+source column, clamps none. A clamped pixel takes the nearest column of the
+window, which is an error of up to one column in that pixel.
+
 4 Flow control
 ==============
 
@@ -672,6 +681,33 @@ partitions' clock pins are therefore fed that much earlier from the top's
 trunk, so that their registers and the top's registers see the clock at the
 same time. Skew is at most 100 ps and insertion delay at most 595 ps across
 the hierarchy, measured on the flat design.
+
+The insertion budget at SS, derated, is given in the following table. The
+partition's share is its own mean register arrival from its clock pin, which
+its views stage writes, and the rest is the top's. Every register of the
+flat design must arrive within the window, whose width is the skew limit.
+
++-----------------------------------------------+-----------+
+| Item                                          | ps at SS  |
++===============================================+===========+
+| Root to hub: port, root, trunk, hub           | 110       |
++-----------------------------------------------+-----------+
+| Hub to partition clock pin: block hub, branch,| 140       |
+| repeater, pin buffer                          |           |
++-----------------------------------------------+-----------+
+| Partition pin to its registers, mean          | 260 to 290|
++-----------------------------------------------+-----------+
+| Target arrival of every register, mean        | 540       |
++-----------------------------------------------+-----------+
+| Window, skew limit                            | 490 to 590|
++-----------------------------------------------+-----------+
+| Insertion limit                               | 595       |
++-----------------------------------------------+-----------+
+
+The top's own branches are balanced to the latest natural branch, which is
+the partitions' side, with delay cells at the hub. The top's registers
+therefore have no room to arrive earlier than the partitions' registers,
+and the partition's latency sets the whole tree's insertion.
 
 7.3 Clock gating
 ----------------

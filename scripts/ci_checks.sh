@@ -30,6 +30,7 @@ function_checks() {
     check error_budget python3 model/error_budget.py
     check longlife_current python3 scripts/longlife_setup.py --check
     check lock signoff lock
+    check latency_check bash tests/latency_check_fails.sh build/ci/latency_check
     check function_plane signoff run signoff/rsmp_plane.toml --only lock,design,bench,coverage -j 4 --out build/ci/function_plane
     check function_top signoff run signoff/rsmp_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/function_top
 }
