@@ -58,11 +58,15 @@ named as in the Frigatebird-RSMP test plan.
 |         | the ingest overwrite a slot that is  |          |                                  |                        |
 |         | being read.                          |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| DR-6    | With the bank addresses formed in    | Serious  | The addresses are formed beside  | band_end and reset     |
-|         | stage 4 and registered there, the    |          | the offset add in stage 3 and    | runs with the bench's  |
-|         | SRAM samples them a cycle later and  |          | registered at the SRAM pins, so  | first-beat bound,      |
-|         | the output register loads in cycle   |          | stage 4 is the SRAM access alone | placed timing of stage |
-|         | 13, which leaves no reserve.         |          | (2.1).                           | 3 (run record R3)      |
+| DR-6    | With the bank addresses formed in    | Serious  | The addresses are formed beside  | The latency script, 12 |
+|         | stage 4 and registered there, the    |          | the offset add in stage 3 and    | cycles from issue to   |
+|         | SRAM samples them a cycle later and  |          | registered at the SRAM pins, so  | beat in every run      |
+|         | the output register loads in cycle   |          | stage 4 is the SRAM access alone | (L-10). The port-level |
+|         | 13, which leaves no reserve.         |          | (2.1).                           | bound of 23 cycles in  |
+|         |                                      |          |                                  | the band_end and       |
+|         |                                      |          |                                  | reset_ring runs.       |
+|         |                                      |          |                                  | Placed timing of stage |
+|         |                                      |          |                                  | 3 (run R3)             |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | DR-7    | With the north ports on the top edge | Serious  | An 8 um strip of top rows along  | Floorplan check in CI, |
 |         | of u_plane0 and u_plane1, the clock  |          | the north edge holds the north   | sign-off's electrical  |
@@ -108,12 +112,12 @@ following table.
 |         | overwrite columns that groups  |          | first coefficients (4.2).    |                |                |
 |         | not yet issued still need.     |          |                              |                |                |
 +---------+--------------------------------+----------+------------------------------+----------------+----------------+
-| R2-2    | The split IR-drop analysis     | Serious  | The top run counts each      | Sign-off's ir  | Rule in the    |
-|         | could leave out the            |          | partition copy with its own  | check at both  | specification, |
-|         | partitions' current at the     |          | run's power, which is        | levels, the IR | not built yet. |
-|         | top, and the drop along the    |          | sign-off's default for a     | sum script     | The power grid |
-|         | partition's straps between the |          | hardened block. The          |                | runs come      |
-|         | top's via stacks.              |          | partition run is fed only at |                | later.         |
+| R2-2    | The split IR-drop analysis     | Serious  | The top run counts each      | Sign-off's ir  | Built. The     |
+|         | could leave out the            |          | partition copy with its own  | check at both  | drop is open   |
+|         | partitions' current at the     |          | run's power, which is        | levels, the IR | at both levels |
+|         | top, and the drop along the    |          | sign-off's default for a     | sum script     | (runs R8 and   |
+|         | partition's straps between the |          | hardened block. The          |                | R9)            |
+|         | top's via stacks.              |          | partition run is fed only at |                |                |
 |         |                                |          | the top's via-stack          |                |                |
 |         |                                |          | positions (9.2).             |                |                |
 +---------+--------------------------------+----------+------------------------------+----------------+----------------+
@@ -131,5 +135,117 @@ following table.
 |         | a mixture of two settings.     |          |                              |                |                |
 +---------+--------------------------------+----------+------------------------------+----------------+----------------+
 
-The testbench runs and flow checks named in both tables are not built yet, so
-no finding has yet been shown closed by a run.
+The testbench runs named in both tables pass on the RTL. The layout checks
+that they name run with make signoff, and the floorplan check and signoff
+run --early run in CI as well.
+
+3 Layout passes
+===============
+
+The first layout passes of both levels (runs R8 to R10 in the project's run
+records) showed the faults in the following table. A section number again
+refers to the specification, and a fix without one is in the flow scripts.
+The fixes of L-1 to L-8 came after those runs, so the next full run of both
+levels is the first that sign-off judges with them.
+
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| Finding | Failing case                         | Severity | Fix                              | Covered by             |
++=========+======================================+==========+==================================+========================+
+| L-1     | In run R9 one branch of ungated      | Serious  | Registers north of the           | Run R10, register      |
+|         | registers held both north-strip and  |          | partitions hang on a north hub   | arrival 538.7 to 607.4 |
+|         | bus-channel registers. Its nets      |          | beside the root. Repeaters and   | ps and skew 68.7 ps.   |
+|         | crossed u_plane0, and each repeater  |          | split copies stand on rows and   | The clock slew and     |
+|         | that the slew repair added was       |          | never over a macro.              | flat timing scripts    |
+|         | legalized onto the partition's edge  |          |                                  |                        |
+|         | beside the last, eleven in a string. |          |                                  |                        |
+|         | The latest register arrived at 825.8 |          |                                  |                        |
+|         | ps.                                  |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-2     | The four partition clock pins hung   | Serious  | Each partition pin has a branch  | Run R10                |
+|         | on one branch and were reached 48 ps |          | of its own from a block hub in   |                        |
+|         | apart. The farthest pin, u_plane3's, |          | the bus channel.                 |                        |
+|         | set the balancing target of every    |          |                                  |                        |
+|         | branch.                              |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-3     | Run R9 missed setup by 146.8 ps at   | Serious  | Each unit takes the reset        | The reset runs at the  |
+|         | SS. The synchronized core reset was  |          | through a register of its own,   | new edges. Sign-off's  |
+|         | one net from the north strip to      |          | one register after the           | slack check at the top |
+|         | every unit, and the status counters  |          | synchronizer, so the ports go    |                        |
+|         | had full-width adders (u_reset_core  |          | quiet one edge later (8.1, and   |                        |
+|         | to u_setup.clamp_count_q[59]).       |          | interface reference, section     |                        |
+|         |                                      |          | 7.1). The counters are split     |                        |
+|         |                                      |          | into bytes with a registered     |                        |
+|         |                                      |          | carry (12).                      |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-4     | The kit's Liberty charges a memory   | Serious  | Every memory clock is gated by   | Sign-off's power and   |
+|         | 1.345 pJ at every edge of each clock |          | its enable through the           | ir checks at both      |
+|         | pin, accessed or not. On run R8's    |          | clock-gate wrapper (7.3).        | levels                 |
+|         | database under the current limits    |          |                                  |                        |
+|         | the memories took 46.7 of the        |          |                                  |                        |
+|         | partition's 52.9 mW.                 |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-5     | The partition's IR drop peaked at    | Serious  | Each bank's grid has M5 straps   | Sign-off's ir check at |
+|         | the column banks, because the core's |          | of its own at a 1.08 um pitch    | the partition          |
+|         | M5 straps cross an 8.4 um wide bank  |          | over the bank.                   |                        |
+|         | only once or twice for each net.     |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-6     | Repair after global routing did not  | Serious  | Repair after the clock tree      | Sign-off's electrical  |
+|         | finish at the top, so run R9 left it |          | keeps a fifth of the slew limit  | check at both levels   |
+|         | out and ended with 595 data pins     |          | in hand. An ECO stage repairs    |                        |
+|         | over 75 ps at SS.                    |          | the routed database in rounds.   |                        |
+|         |                                      |          | The partition runs them, the top |                        |
+|         |                                      |          | none yet (L-13).                 |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-7     | The trunk's wide rule of twice the   | Serious  | Three times the minimum width on | Sign-off's drc check   |
+|         | minimum width broke M6.W.3, which    |          | M6 and M7.                       | at the top             |
+|         | forbids an even multiple (4 markers  |          |                                  |                        |
+|         | in run R9).                          |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-8     | Clock nets made by the flow were     | Serious  | Every net of the clock tree is   | The trunk layer script |
+|         | signal nets, so the global router    |          | typed CLOCK.                     | on both routed         |
+|         | did not keep them on the trunk       |          |                                  | databases              |
+|         | layers. In run R9 the hub's net ran  |          |                                  |                        |
+|         | 173 um on M5.                        |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-9     | The timing models are nominal, since | Serious  | None in the model. Flat timing   | The timing-model       |
+|         | write_timing_model ignores derates.  |          | of both netlists with extracted  | check, nominal arcs    |
+|         | The consumer's constraints derate    |          | parasitics times the paths       | within 3 ps. The flat  |
+|         | their clock-to-output arcs as cell   |          | across the partition boundary.   | timing script          |
+|         | arcs, but not their setup and hold   |          |                                  |                        |
+|         | arcs, which are up to 39.9 ps        |          |                                  |                        |
+|         | (setup) and 34.2 ps (hold)           |          |                                  |                        |
+|         | optimistic at SS against the level's |          |                                  |                        |
+|         | derated timing.                      |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-10    | DR-6 asks for a bench assertion of   | Minor    | tests/latency_check_fails.sh     | The latency script: 12 |
+|         | the issue-to-beat latency, but the   |          | compiles the direct check into   | cycles in every run,   |
+|         | sign-off bench may not refer to      |          | the bench on a copy of the RTL.  | and a failure on a     |
+|         | anything inside the design, and the  |          | The sign-off bench holds the     | copy with one more     |
+|         | gate netlists have no issue register |          | port-level bound of 23 cycles    | stage                  |
+|         | by that name.                        |          | (test plan, sections 3 and 3.1). |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-11    | With GATHER_COLUMNS = 2 every group  | Minor    | None. The setting was chosen for | The clamp and workload |
+|         | whose x crosses a column boundary    |          | size (14.1). A clamped pixel     | runs with the status   |
+|         | within its four rows is clamped. The |          | takes the nearest column of the  | counters. The          |
+|         | workload case clamps 111, 130, 106   |          | window and is counted in         | within_column case     |
+|         | and 130 of 4,800 pixels for inks 0   |          | CLAMP_COUNT (3.5).               | clamps none            |
+|         | to 3.                                |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-12    | Three of the 30 mutants and two of   | Minor    | None, since no port can show     | Test plan, section 6,  |
+|         | the 20 control mutants survive. Two  |          | them. A SAT proof shows each     | with the proofs        |
+|         | in rsmp_prefix_compare change bits   |          | rsmp_prefix_compare survivor     |                        |
+|         | that never reach the one output bit  |          | equivalent.                      |                        |
+|         | used, and a reset value of           |          |                                  |                        |
+|         | close_timer_q is masked by the       |          |                                  |                        |
+|         | timer's reload.                      |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-13    | An ECO round on run R9's routed top, | Serious  | None yet. The top's ECO stage    | Sign-off's slack and   |
+|         | with every other cell locked, moved  |          | runs no round and writes the     | electrical checks at   |
+|         | new buffers up to 72 um from where   |          | routed database on unchanged,    | the top                |
+|         | the repair had timed them. Setup     |          | until the repair legalizes as it |                        |
+|         | fell to -1,548 ps after one round    |          | goes.                            |                        |
+|         | and stood at -428.0 ps after two.    |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+
+L-13 is open. Until the top's ECO stage runs its rounds, the top's slack and
+electrical checks rest on repair after the clock tree alone.

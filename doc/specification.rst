@@ -72,7 +72,7 @@ they are fixed.
 | Throughput figure  | FIGURE gpixel_per_s, printed by the workload run and read  |
 |                    | by sign-off as bench_gpixel_per_s                          |
 +--------------------+------------------------------------------------------------+
-| Sizing parameter   | GATHER_COLUMNS of rsmp_plane, 3 as the module default and  |
+| Sizing parameter   | GATHER_COLUMNS of rsmp_plane, 2 as the module default and  |
 |                    | never overridden. The top has a localparam of the same     |
 |                    | name, which must equal it.                                 |
 +--------------------+------------------------------------------------------------+
@@ -721,7 +721,7 @@ of each fakeregfile_64x64 and fakeregfile_32x46 are gated by the read and
 write enables, and the clock of each fakeram_256x64 by its chip enable. The
 kit's Liberty charges a memory 1.345 pJ at every edge of each clock pin,
 accessed or not, and in run R8 of the project's run records the macros took
-46.7 mW of the partition's 53 mW. Every enable comes from a register, so each
+46.7 mW of the partition's 52.9 mW. Every enable comes from a register, so each
 gate's enable has the whole period.
 
 7.4 Crossings
@@ -848,7 +848,10 @@ real drop.
   the run uses those of the copy with the fewest stacks.
 
 A project script adds the two levels' figures for each partition copy and
-holds the sum to 2%. The grids and both runs are not built yet.
+holds the sum to 2%. Sign-off counts each memory at the kit Liberty's power,
+which is several times the estimates above, so a project script also runs
+the drop of each level on its final database with the memories at the
+estimates and every other instance at sign-off's power.
 
 10 Timing set-up
 ================
