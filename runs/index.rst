@@ -42,6 +42,12 @@ stage does not produce yet.
 | R9  | fd2c889    | rsmp_top, first     | GDS, full     | -146.8 | -9157| -202.6 | 0        | 0   | 4872   |
 |     |            | full pass           | sign-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R10 | faac3be    | rsmp_top, clock     | Clock tree,   | -51.4  | -195 | +10.7  | --       | --  | --     |
+|     |            | tree trials on R9   | estimate      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R11 | 140a434    | rsmp_plane, gated   | GDS, full     | -4.7   | -25  | +11.0  | 0        | 448 | 3277   |
+|     |            | memory clocks       | sign-off      |        |      |        |          | ECO |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -54,3 +60,5 @@ The records below give the cause and the decision of each run.
    r7_top_placement
    r8_plane_rerun
    r9_top_first_pass
+   r10_top_clock_tree
+   r11_plane_second_pass

@@ -43,8 +43,13 @@ set block_hub_y          {}
 # Subtrees below the branches
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
-set cts_cluster_size     30
-set cts_cluster_diameter 50
+#
+# Leaf clusters of 20 registers within 30 um: with 30 within 50 um, leaf
+# nets routed on M2 and M3 reached 50.3 ps of clock slew at TT in the
+# partition (run R11), where the estimate on the trunk's layer had them
+# under the target
+set cts_cluster_size     20
+set cts_cluster_diameter 30
 
 # Clock nets over this transition at SS get a larger driver, or are split
 # when theirs is the largest

@@ -15,7 +15,12 @@ set eco_setup_passes       10
 # Time box. A round repairs, legalizes and routes again. No further round
 # starts after this many, once the time below is spent, or when a round
 # improved neither slew, setup nor hold.
-set eco_max_rounds         2
+#
+# No round runs for now: on the partition (run R11) both rounds' detailed
+# routing stalled at 448 violations, 202 of them shorts, after a pin had
+# lost its access point to a new buffer, so the stage measures the routed
+# database and passes it on.
+set eco_max_rounds         0
 set eco_time_limit_min     60
 set eco_min_gain_ps        1.0
 
