@@ -296,7 +296,7 @@ clean:
 
 STA            ?= sta
 OWN_CHECKS_LOG := build/own_checks/logs
-OWN_CHECKS     := clock_slew trunk_layers scan_shift xprop flat_timing targets timing_model
+OWN_CHECKS     := clock_slew trunk_layers scan_shift xprop flat_timing targets timing_model ir_spec
 
 own_check_clock_slew   = $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_slew.tcl
 own_check_trunk_layers = $(OPENROAD) -python -no_init -no_splash scripts/check_trunk_layers.py
@@ -305,6 +305,7 @@ own_check_xprop        = $(PYTHON) scripts/check_xprop.py
 own_check_flat_timing  = $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl
 own_check_targets      = $(OPENROAD) -python -no_init -no_splash scripts/check_targets.py
 own_check_timing_model = $(OPENROAD) -no_init -no_splash -exit scripts/check_timing_model.tcl
+own_check_ir_spec      = $(OPENROAD) -no_init -no_splash -exit scripts/check_ir_spec.tcl
 
 # Each check runs on what the flow and sign-off have written so far, and
 # one whose inputs are missing fails.

@@ -8,7 +8,7 @@
 # flow's and sign-off's final files and can be pointed elsewhere:
 # PLANE_ODB, PLANE_SPEF_DIR, PLANE_NETLIST, PLANE_CHAINS, TOP_NETLIST,
 # PARTITION_NETLIST, TOP_SPEF_DIR, PARTITION_SPEF_DIR, TOP_FLOORPLAN,
-# PLANE_SPEF, PLANE_VIEWS.
+# PLANE_SPEF, PLANE_VIEWS, PLANE_SIGNOFF.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,6 +28,7 @@ partition_spef_dir=${PARTITION_SPEF_DIR:-build/signoff/rsmp_plane/parasitics}
 top_floorplan=${TOP_FLOORPLAN:-build/rsmp_top/2_floorplan.odb}
 plane_spef=${PLANE_SPEF:-build/rsmp_plane/6_final.spef}
 plane_views=${PLANE_VIEWS:-build/rsmp_plane/views}
+plane_signoff=${PLANE_SIGNOFF:-build/signoff/rsmp_plane}
 
 passed=0
 failed=0
@@ -188,6 +189,25 @@ if need "$plane_odb" "$plane_spef"; then
         TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
         > $out/$name.log 2>&1
     expect $? $out/$name.log "FAIL  rsmp_plane SS cannot run: missing .*rsmp_plane_ss\.lib" "CHECK FAIL: timing model"
+fi
+
+# ---------------------------------------------------------------
+# IR drop at specified power: VDD fed at one corner point
+# ---------------------------------------------------------------
+
+name=ir_spec_corner_feed
+if need "$plane_signoff/report.json" "$plane_signoff/power/instances.tsv" "$plane_signoff/layout/final.odb"; then
+    sed -f $cases/$name/damage.sed signoff/rsmp_plane.toml > $out/$name.toml
+    if cmp -s signoff/rsmp_plane.toml $out/$name.toml; then
+        echo "FAIL  $name: the damage changed nothing in signoff/rsmp_plane.toml"
+        failed=$((failed + 1))
+    else
+        LEVELS=rsmp_plane PLANE_SIGNOFF=$plane_signoff PLANE_CONFIG=$out/$name.toml IR_SPEC_BUILD=$out/$name \
+            openroad -no_init -no_splash -exit scripts/check_ir_spec.tcl > $out/$name.log 2>&1
+        expect $? $out/$name.log \
+            "FAIL  rsmp_plane VDD [0-9.]+% \([0-9.]+ mV\) at .*, [0-9.]+ mW from 1 feed points, over 0\.6%" \
+            "CHECK FAIL: IR drop at specified memory power"
+    fi
 fi
 
 echo
