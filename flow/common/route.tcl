@@ -46,10 +46,14 @@ proc routed_overflow {log} {
 # A level's own routing settings, when it has them
 set route_allow_congestion 0
 set route_repair 1
+set route_resistance_aware 0
 if {[file exists $flow_dir/$level/route.tcl]} {
     source $flow_dir/$level/route.tcl
 }
 set congestion_flag [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+if {$route_resistance_aware} {
+    lappend congestion_flag -resistance_aware
+}
 
 utl::teeStringBegin
 global_route -congestion_report_file $prefix.congestion.rpt -verbose {*}$congestion_flag

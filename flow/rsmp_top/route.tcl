@@ -34,3 +34,10 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 # only its table's header). The first pass goes to detailed routing with
 # the repair of the clock tree stage.
 set route_repair 0
+
+# Nets between the north strip and the bus channel cross the plain channel
+# or the partitions, where no repeater can stand. Routed on M2 and M3 they
+# reached 482 ps of transition (run R12), so the global router assigns
+# layers by resistance and puts such long nets on the upper layers.
+set route_resistance_aware 1
+

@@ -110,7 +110,11 @@ set bump_pad             16.0
 # ---------------------------------------------------------------
 
 # Registers fixed in the north strip before global placement
-set north_strip_units    {u_ring.* u_reset_*}
+#
+# The synchronizers into clk are left to the placer: with u_reset_core in
+# the strip, the reset's path to u_plane3's copy crossed the plain channel
+# in one unbuffered wire of 189 ps and missed setup by 107.8 ps (run R12)
+set north_strip_units    {u_ring.* u_reset_ring.* u_reset_core_ring.*}
 
 # Timing-driven placement has stopped with RSZ-2008 while buffering the
 # scan enable's 4,700 loads, so that net is held while the placer runs
