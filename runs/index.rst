@@ -48,6 +48,12 @@ stage does not produce yet.
 | R11 | 140a434    | rsmp_plane, gated   | GDS, full     | -4.7   | -25  | +11.0  | 0        | 448 | 3277   |
 |     |            | memory clocks       | sign-off      |        |      |        |          | ECO |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R12 | 9e698db    | rsmp_top, new RTL   | GDS, sign-off | -107.8 | -1709| -11.7  | 0        | 0   | --     |
+|     |            | and clock tree      | in part       |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R13 | 9e698db    | rsmp_plane, leaf    | GDS, full     | +16.1  | 0    | +10.3  | 0        | 0   | 3275   |
+|     |            | clusters of 20      | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -62,3 +68,5 @@ The records below give the cause and the decision of each run.
    r9_top_first_pass
    r10_top_clock_tree
    r11_plane_second_pass
+   r12_top_second_pass
+   r13_plane_signed_off
