@@ -45,7 +45,3 @@ set hub_y   [expr {([$lower_west yMax] + [$upper_west yMin]) / 2}]
 # hub at its west end.
 set block_hub_y $hub_y
 
-# Routing took up to 58 ps of hold from the tree stage's estimate at SS
-# (run R12: +5.7 ps after the tree, -52.5 ps routed), on scan inputs into
-# north-strip registers behind the north hub's delay cells
-set hold_margin_ps 40
