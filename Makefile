@@ -212,7 +212,7 @@ PICTURE_INPUTS := $(OPENROAD_INPUTS) $(FLOW_DIR)/$(LEVEL)/picture.tcl \
                   $(FLOW_DIR)/$(LEVEL)/picture.py $(BUILD_DIR)/3_place.odb
 
 ifneq ($(wildcard $(FLOW_DIR)/$(LEVEL)/power_sources.tcl),)
-pdn place: $(BUILD_DIR)/bumps.toml
+pdn place final: $(BUILD_DIR)/bumps.toml
 
 $(STAMPS)/sources.sha: FORCE | $(BUILD_DIR)/2_pdn.odb
 	@$(STAMP) $@ $(SOURCES_INPUTS)

@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R9): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R14): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,75 +19,83 @@ records are in `runs/`.
 
 ## Status
 
-The figures below come from the flow of commit fd2c889 with the GDS
-placement of commit 241cd70 and the RTL of commit 60d04d9, from the runs
-named in the last column, which `runs/index.rst` lists with their records.
-Timing is at the SS corner with 5% OCV and the 6% aging derate, 28 ps of
-setup and 8 ps of hold uncertainty. The memories have typical-only timing
-views, derated by 10%, so every slack through a macro is an estimate.
-rsmp_top is a first pass, taken to GDS and through sign-off however dirty.
+The partition, rsmp_plane, is signed off: its whole sign-off run (run R13)
+ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R14) is
+taken to GDS and through a whole sign-off run that fails on timing, data
+transitions, port-register skew and the die-area goal, and whose IR check
+stops on the bump list. The block as a whole is therefore not signed off.
+
+The figures below come from runs R13 (rsmp_plane, flow of commit 9e698db,
+RTL of commit 2f6cda0) and R14 (rsmp_top, flow of commit e3326a7 on R13's
+partition), which `runs/index.rst` lists with their records; figures of
+earlier runs name them. Timing is at the SS corner with 5% OCV and the 6%
+aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
+have typical-only timing views, derated by 10%, so every slack through a
+macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +17.0 ps, hold +7.7 ps at FF (sign-off); rsmp_top: setup -146.8 ps at SS, hold -206.8 ps (sign-off) | R8, R9 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +16.1 ps, hold +10.3 ps (sign-off passes); rsmp_top: setup -45.7 ps at SS (a clock gate's enable from the setup unit's commit synchronizer), hold -46.1 ps at SS and -10.0 ps at TT on scan inputs into the setup unit, met at FF by sign-off | R13, R14 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
-| Latency, issue to beat | at most 13 cycles | 12 cycles by construction; bench bound of 23 cycles from the last coefficient word met at 22 | bench |
-| Partition size | about 22,000 cells | 22,299 with GATHER_COLUMNS = 2 | R1 |
-| Top size, own cells | about 17,000 cells | 19,005 | R1 |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 595 pins over, worst 496 ps (fails) | R8, R9 |
-| Clock transition at SS | 45 ps | rsmp_plane passes at every clock-tree pin (own check); rsmp_top 69 of 7,127 pins over, worst 295.8 ps (fails) | R8, R9 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both levels: insertion 413 to 864.5 ps and skew 451.5 ps at SS, from a few registers behind a string of clock repeaters (fails); the top's macros 469.7 to 521.2 ps | R9 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.3%, rsmp_top 10.2% of the final cells | R8, R9 |
-| Partition utilization | 48% at the start | 47.8% at the floorplan | R3 |
-| Plain channels | at most 12 um | 10.368 um | R5, R9 |
-| Static IR drop | 0.6% partition, 1.4% top | rsmp_plane 2.08% VDD, 2.78% VSS (fails); rsmp_top 2.93% VDD, 2.77% VSS (fails; sum of the levels 5.02% and 5.55% against 2%) | R8, R9 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 7 of 79 trunk nets with short hops off their layers; rsmp_top: 217 of 722, the main trunk clean (fails) | R8, R9 |
-| DRC and LVS | clean | rsmp_plane clean; rsmp_top 4 markers of M6.W.3 on the trunk's double-width wire, LVS clean | R8, R9 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench |
-| Coverage | 90% of lines and branches | passes on both levels, in CI | bench |
+| Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2 | R13 |
+| Die area (goal) | at most 75,600 um2 | 76,676 um2 (267.408 x 286.74 um): the partition grew 1.3 um wider at 48% utilization with the gated memory clocks (fails) | R14 |
+| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 286 pins over, worst 450.5 ps, on nets between the north strip and the bus channel (fails) | R13, R14 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at SS: rsmp_plane worst 42.0 ps, but one net of two abutting pins has no parasitics to read (fails as unmeasured) | R13, R14 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | top tree estimate 538.8 to 578.8 ps (40.0 ps of skew) with the partitions counted at their mean arrival; the flat figure is in `build/own_checks` after `make own-checks` | R14 |
+| Port-register skew | 47 ps | rsmp_plane passes; rsmp_top 84.2 ps at SS at u_reset_ring_core (12 of 523 port registers, fails) | R13, R14 |
+| SLVT share | at most 32% of cells | see own checks | R13, R14 |
+| Partition utilization | 48% at the start | 48% at the floorplan (outline from it) | R13 |
+| Plain channels | at most 12 um | 10.368 um | R5, R14 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS (sign-off passes); rsmp_top: the whole run's ir check stops on the bump list, see the runs | R13, R14 |
+| Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated) | R13 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: see own checks (fails) | R13, R14 |
+| DRC and LVS | clean | rsmp_plane passes; rsmp_top see run R14 | R13, R14 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
+| Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
 
-- The specification, the interface reference, the design review table and
-  the integration notes, and a bit-exact Python reference model with its
-  generated cases.
-- The full RTL at full size (38 macros), frozen at commit 60d04d9, and a
-  self-checking testbench of twelve runs written from the specification,
-  which passes at both levels with mutants and coverage (coverage in CI).
-- rsmp_plane from synthesis to GDS and hand-off views, with scan chains
-  that close at their scan outputs. Its whole sign-off run passes every
-  check but IR drop (26 passed, run R8).
-- rsmp_top's first full pass (run R9): scan stitching (seven core chains
-  and one ring chain, the partitions' chains brought out), the clock tree
-  with the designed trunk and the partitions fed early by their inner
-  latency, routing on M2 to M7 that the router ends without markers, fill
-  and a GDS with the four partitions merged, and a whole sign-off run,
-  recorded in runs/signoff.csv. That run ended SIGNOFF FAIL only on pending
-  rows written before the top was routed, under which nothing failed any
-  more (gate simulation, equivalence, RTL match, structure, placement,
-  macros, grid, routing, power, LVS, corners, parasitics): those rows are
-  removed, and the remaining misses stand open.
-- `make signoff`, which rebuilds both levels, signs them off and runs the
-  own checks.
+- The specification with the insertion budget and the GATHER_COLUMNS clamp
+  counts, the interface reference, the design review table with the
+  findings of the layout passes, the integration notes, and a bit-exact
+  Python reference model with its generated cases.
+- The RTL at full size (38 macros), changed after its freeze by commit
+  2f6cda0 for runs R8 and R9: a reset register for every unit, the status
+  counters split into bytes, and every memory clock gated by its enable. The
+  self-checking testbench of twelve runs, written from the specification,
+  passes at both levels with mutants and coverage.
+- rsmp_plane, signed off in run R13: setup +16.1 ps, hold +10.3 ps, clock
+  slew 35.9 ps at TT, IR drop 0.40% at 14.2 mW, DRC and LVS clean, with
+  its hand-off views.
+- The top's clock tree (runs R10 to R14): branches for each partition pin
+  from a block hub, a north hub for the north strip, repeaters only on rows
+  and off the partitions, net types that keep the trunk on its layers in
+  global routing, and a trunk rule that obeys M6.W.3.
+- `make signoff`, `make own-checks` and `make handoff` with its manifest
+  and the timing-model check, and the own IR check with the memories at
+  the specification's powers.
 
-What is open:
+What is open (each stands in `signoff/pending` with its figure):
 
-- rsmp_top's timing (setup -146.8 ps, hold -206.8 ps), data and clock
-  transition, clock trunk layers, IR drop, four DRC markers on the trunk's
-  wide wire and the crossing entries; run R9
-  gives the causes and the next steps. Repair after global routing is left
-  out at the top, since it did not finish.
-- rsmp_plane's IR drop: sign-off counts each bank at the kit Liberty's
-  placeholder power plus the specified 1.5 mW. With 1.5 mW alone the grid
-  passes.
-- Clock trunks off their layers on short hops in rsmp_plane.
-- Skew and insertion across the hierarchy, clock slew at the top and the
-  sum of the two levels' IR drop, which the project's own checks fail;
-  the top's scan shift and the SLVT share pass.
-
-Every miss stands in `signoff/pending` with its figure.
-
-The block is not signed off: no level has a `SIGNOFF PASS` yet.
+- rsmp_top's timing: setup -45.7 ps on a clock gate's enable in u_warp and
+  on the setup unit's reset copy; hold at SS and TT on scan inputs into
+  the setup unit, behind the north hub's delay cells.
+- rsmp_top's data transitions on north-south nets (286 pins): the repeaters
+  of nets between the north strip and the bus channel are legalized onto
+  the partitions' edges, and resistance-aware layer assignment took the
+  worst from 482 to 450 ps only.
+- rsmp_top's port-register skew (84.2 ps against 47 ps).
+- The die-area goal: the partition's outline follows 48% utilization, and
+  the gated memory clocks made it 1.3 um wider; the two targets cannot both
+  hold at this RTL without a fixed partition outline.
+- The top's IR drop in a whole sign-off run, whose check stops on the bump
+  list that a run of ir alone reads.
+- The ECO stage runs no round, since its detailed routing stalled at 448
+  violations on the partition while sign-off found no short (run R11).
+- The own checks that fail are listed in `signoff/pending` under keys
+  without a colon.
+- `make signoff` has not yet been run end to end from a clean checkout.
 
 ## Building and testing
 
@@ -102,27 +110,33 @@ The test command, which CI runs on every landing, is
     bash scripts/ci_checks.sh
 
 It runs the model's tests, holds the generated cases and the long-life
-set-up to their generators, checks the locked limits, runs the bench and the
+set-up to their generators, checks the locked limits, runs the
+issue-to-beat latency check on a copy of the RTL and on a mutant with one
+more stage (`tests/latency_check_fails.sh`), runs the bench and the
 mutants on both levels and the coverage (`signoff run --only
-lock,design,bench,mutants,coverage`),
-takes `rsmp_plane` through global placement (`make ci-flow`) and detailed placement, runs
-`signoff run --early` on both levels and the floorplan and scan check, and
-ends with a count of passed and failed checks.
+lock,design,bench,mutants,coverage`), takes `rsmp_plane` through global
+placement (`make ci-flow`) and detailed placement, runs `signoff run
+--early` on both levels and the floorplan and scan check, and ends with a
+count of passed and failed checks.
 
 The flow is driven by make, one stage at a time, each saving a database
 under `build/LEVEL/`:
 
-    make synth floorplan pdn gpl place LEVEL=rsmp_plane
-    make synth LEVEL=rsmp_top
+    make synth floorplan pdn gpl place scan cts route eco final views LEVEL=rsmp_plane
+    make final LEVEL=rsmp_top
 
-A stage runs again when the content of one of its inputs changes.
-`build/` may be a link to a cache folder. The partition goes on through
-`make scan cts route final views LEVEL=rsmp_plane`, and `make signoff-plane`
-runs its whole sign-off. The top goes the same way once the partition's
-views exist (`make final LEVEL=rsmp_top`, then `make signoff-top`).
-`make own-checks` runs the project's own checks beside sign-off (clock
-slew, trunk layers, scan shift, unknowns after reset, flat timing, and the
-utilization, channel, SLVT and IR-sum targets) on whatever has been built.
+A stage runs again when the content of one of its inputs changes, and
+`build/` may be a link to a cache folder. The top reads the partition's
+views, so the partition goes first. The `eco` stage repairs the routed
+database in time-boxed rounds and routes it again; at present it runs no
+round at either level and only measures and passes the database on (see
+run R11). `make signoff-plane` and `make signoff-top` run each level's
+whole sign-off. `make own-checks` runs the project's own checks beside
+sign-off: clock slew at every clock-tree pin at every corner, clock trunk
+layers, scan shift through every chain, unknowns after reset, flat timing
+of both levels, the utilization, channel, SLVT and IR-sum targets, the
+timing models against their databases, and the IR drop with the memories
+at the specification's powers.
 
     make signoff
 
@@ -130,15 +144,24 @@ rebuilds every level from a clean checkout to GDS (the partition with its
 views first, then the top with its four copies), runs `signoff run` on
 `rsmp_plane` and then on `rsmp_top`, in every mode at every corner, and
 then the own checks. Each step runs even when one before it fails, and the
-target fails when any of them did. It takes about two hours on eight
-cores and runs outside CI.
+target fails when any of them did. It runs outside CI.
+
+    make handoff RUN=R14
+
+collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
+set-up) into `build/handoff/`, checks each timing model against its
+database, and writes `handoff/MANIFEST.rst` with each view's size and
+SHA-256.
 
 ## RTL freeze
 
-The RTL (`rtl/`) and the memory models (`models/`) are frozen at commit
-60d04d9, the last commit that changed them. After it, an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit message.
+The RTL (`rtl/`) and the memory models (`models/`) were frozen at commit
+60d04d9. Commit 2f6cda0 changed the RTL after it, with runs R8 and R9 as
+its reasons: a reset register for each unit of the core, the status
+counters split into bytes, and every memory clock gated by its enable. A
+further RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message.
 
 ## Repository
 
