@@ -54,6 +54,9 @@ stage does not produce yet.
 | R13 | 9e698db    | rsmp_plane, leaf    | GDS, full     | +16.1  | 0    | +10.3  | 0        | 0   | 3275   |
 |     |            | clusters of 20      | sign-off PASS |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R14 | e3326a7    | rsmp_top on R13's   | GDS, full     | -45.7  | -398 | -46.1  | 0        | 0   | 4898   |
+|     |            | partition           | sign-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -70,3 +73,4 @@ The records below give the cause and the decision of each run.
    r11_plane_second_pass
    r12_top_second_pass
    r13_plane_signed_off
+   r14_top_third_pass

@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------
+# rsmp_top.shift.sdc           Top-level mode shift, 100 MHz
+# ---------------------------------------------------------------
+
+set sdc_mode shift
+
+# Mode shift holds scan_en high: every flop takes its chain input and
+# every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rsmp_top.sdc]

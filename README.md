@@ -47,10 +47,10 @@ macro is an estimate.
 | SLVT share | at most 32% of cells | see own checks | R13, R14 |
 | Partition utilization | 48% at the start | 48% at the floorplan (outline from it) | R13 |
 | Plain channels | at most 12 um | 10.368 um | R5, R14 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS (sign-off passes); rsmp_top: the whole run's ir check stops on the bump list, see the runs | R13, R14 |
-| Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated) | R13 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS; rsmp_top 1.256% VDD, 1.376% VSS, with each partition at its own 14.2 mW (sign-off passes both); sum 1.66% and 1.78% | R13, R14 |
+| Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated); rsmp_top 82.2 mW with its four partitions | R13, R14 |
 | Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: see own checks (fails) | R13, R14 |
-| DRC and LVS | clean | rsmp_plane passes; rsmp_top see run R14 | R13, R14 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS; the trunk's wide rule now obeys M6.W.3 | R13, R14 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -89,8 +89,9 @@ What is open (each stands in `signoff/pending` with its figure):
 - The die-area goal: the partition's outline follows 48% utilization, and
   the gated memory clocks made it 1.3 um wider; the two targets cannot both
   hold at this RTL without a fixed partition outline.
-- The top's IR drop in a whole sign-off run, whose check stops on the bump
-  list that a run of ir alone reads.
+- Run R14's whole sign-off read a bump list of the narrower die and its
+  ir check stopped; a run of power and ir alone on the same database, with
+  the list that the flow now writes for the final stage, passes.
 - The ECO stage runs no round, since its detailed routing stalled at 448
   violations on the partition while sign-off found no short (run R11).
 - The own checks that fail are listed in `signoff/pending` under keys
