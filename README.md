@@ -41,16 +41,17 @@ macro is an estimate.
 | Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2 | R13 |
 | Die area (goal) | at most 75,600 um2 | 76,676 um2 (267.408 x 286.74 um): the partition grew 1.3 um wider at 48% utilization with the gated memory clocks (fails) | R14 |
 | Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 286 pins over, worst 450.5 ps, on nets between the north strip and the bus channel (fails) | R13, R14 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at SS: rsmp_plane worst 42.0 ps, but one net of two abutting pins has no parasitics to read (fails as unmeasured) | R13, R14 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | top tree estimate 538.8 to 578.8 ps (40.0 ps of skew) with the partitions counted at their mean arrival; the flat figure is in `build/own_checks` after `make own-checks` | R14 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.0 ps at SS, but one net of two abutting pins has no parasitics to read (fails as unmeasured); rsmp_top 16 of 7,183 pins over at SS, worst 251.2 ps, all on ring_clk's gated branches (fails) | R13, R14 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 462.6 to 592.6 ps at SS (passes), skew 130.0 ps at SS (fails), 71.1 at TT, 42.6 at FF; ring_clk skew 200.8 ps at SS (fails) | R13, R14 |
 | Port-register skew | 47 ps | rsmp_plane passes; rsmp_top 84.2 ps at SS at u_reset_ring_core (12 of 523 port registers, fails) | R13, R14 |
-| SLVT share | at most 32% of cells | see own checks | R13, R14 |
-| Partition utilization | 48% at the start | 48% at the floorplan (outline from it) | R13 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.7%, rsmp_top 10.3% of the final cells | R13, R14 |
+| Partition utilization | 48% at the start | 48.2% at the floorplan | R13 |
 | Plain channels | at most 12 um | 10.368 um | R5, R14 |
 | Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS; rsmp_top 1.256% VDD, 1.376% VSS, with each partition at its own 14.2 mW (sign-off passes both); sum 1.66% and 1.78% | R13, R14 |
 | Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated); rsmp_top 82.2 mW with its four partitions | R13, R14 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: see own checks (fails) | R13, R14 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: 305 stretches of pin access of up to about 2 um on M2 to M5 (fails) | R13, R14 |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS; the trunk's wide rule now obeys M6.W.3 | R13, R14 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R13, R14 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -85,7 +86,12 @@ What is open (each stands in `signoff/pending` with its figure):
   of nets between the north strip and the bus channel are legalized onto
   the partitions' edges, and resistance-aware layer assignment took the
   worst from 482 to 450 ps only.
-- rsmp_top's port-register skew (84.2 ps against 47 ps).
+- rsmp_top's clock skew: 130.0 ps across the hierarchy at SS in the flat
+  timing of both netlists (insertion 462.6 to 592.6 ps, within 595), and
+  the port-register skew that sign-off reads (84.2 ps against 47 ps), both
+  at registers that the north hub feeds through long delay chains; the
+  ring clock's tree (skew 200.8 ps, 251.2 ps of slew on its gated
+  branches), which the tree stage's slew repair does not yet cover.
 - The die-area goal: the partition's outline follows 48% utilization, and
   the gated memory clocks made it 1.3 um wider; the two targets cannot both
   hold at this RTL without a fixed partition outline.
