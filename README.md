@@ -38,7 +38,7 @@ macro is an estimate.
 | Clock, core | 943 ps at SS, derated | rsmp_plane: setup +16.1 ps, hold +10.3 ps (sign-off passes); rsmp_top: setup -45.7 ps at SS (a clock gate's enable from the setup unit's commit synchronizer), hold -46.1 ps at SS and -10.0 ps at TT on scan inputs into the setup unit, met at FF by sign-off | R13, R14 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2 | R13 |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R13, bench |
 | Die area (goal) | at most 75,600 um2 | 76,676 um2 (267.408 x 286.74 um): the partition grew 1.3 um wider at 48% utilization with the gated memory clocks (fails) | R14 |
 | Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 286 pins over, worst 450.5 ps, on nets between the north strip and the bus channel (fails) | R13, R14 |
 | Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.0 ps at SS, but one net of two abutting pins has no parasitics to read (fails as unmeasured); rsmp_top 16 of 7,183 pins over at SS, worst 251.2 ps, all on ring_clk's gated branches (fails) | R13, R14 |
