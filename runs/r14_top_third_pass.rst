@@ -43,11 +43,16 @@ of 262.9 ps. Global routing had no overflow at 13.9% use.
 Sign-off
 ========
 
-The whole run ended::
+The first whole run read a bump list of the narrower die of runs R9 to
+R12: the list was written by the pdn stage's sources step, which ``make
+final`` did not run. Its ir check stopped on it ("power.sources ['M9',
+19.26, 17.37] lies on no wire of VDD"), as R9's and R12's whole runs had.
+With the list rebuilt for this die (``make pdn LEVEL=rsmp_top``, now a
+prerequisite of the final stage) the whole run on the same database ended::
 
-    SIGNOFF FAIL rsmp_top (not signed off): 24 passed; failed: clocks;
-    open: ir, slack, electrical, goals; not applicable: frozen, antenna,
-    rebuilt, faults, record
+    SIGNOFF OPEN rsmp_top (not signed off): 25 passed; open: slack, clocks,
+    electrical, goals; not applicable: frozen, antenna, rebuilt, faults,
+    record
 
 +-------------+------------------------------------------------------------+
 | Check       | Figure                                                     |
@@ -68,26 +73,36 @@ The whole run ended::
 | goals       | die 76,677 um2 against 75,600: the partition is 79.488 um  |
 |             | wide at 48% utilization with its new RTL (78.192 before)   |
 +-------------+------------------------------------------------------------+
-| ir          | stopped on the bump list (see below)                       |
-+-------------+------------------------------------------------------------+
 
-DRC (on sign-off's sampled windows, with the trunk's wide rule at three
-times the minimum), LVS, levels (the partition's PASS of run R13), gate
-simulation, equivalence, crossings and mutants (27 of 30, 18 of 20) pass.
-
-The ir check stopped on the bump list because the top's list was written
-by the pdn stage's sources step, which ``make final`` did not run, so it
-still held the bumps of the narrower die of runs R9 to R12. With the list
-rebuilt for this die (``make pdn LEVEL=rsmp_top``, now a prerequisite of
-the final stage) a run of power and ir alone on the same database gave::
+The ir check passes::
 
     PASS  ir  1.256 % (at most 1.4), 8.79 mV at u_merge.u_credit2.u_macro
               1.376 % (at most 1.4), 9.63 mV at u_merge.u_credit0.u_macro
-    figures: power_mw=82.238
 
-with each partition at the 14.17 mW of its own run. Added to the
-partition's 0.40%, the two levels drop 1.66% on VDD and 1.78% on VSS
-against 2%.
+at 82.2 mW, each partition at the 14.17 mW of its own run. DRC (on
+sign-off's sampled windows, with the trunk's wide rule at three times the
+minimum), LVS, levels (the partition's PASS of run R13), gate simulation,
+equivalence, crossings and mutants (27 of 30, 18 of 20) pass too.
+
+Own checks
+==========
+
+``make own-checks`` on the two databases, with targets and ir_spec run
+again after the second whole run, gave::
+
+    FAIL  clock_slew    16 of 7,183 top pins over 45 ps at SS, worst 251.2 ps
+                        at clkbuf_0_u_ring.held_clk/A; one partition net
+                        without parasitics
+    FAIL  trunk_layers  309 failures (4 in the partition), pin-access hops
+    ok    scan_shift    every chain of rsmp_plane and rsmp_top
+    ok    xprop         every control output known after reset
+    FAIL  flat_timing   setup -45.7, hold -48.1 ps at SS; clk insertion
+                        462.6 to 592.6 ps, skew 130.0 ps; ring_clk skew 200.8
+    ok    targets       channels, utilization 48.2%, SLVT 16.7% and 10.3%,
+                        IR sum 1.66% VDD and 1.78% VSS
+    ok    timing_model  within 3.0 ps at SS, TT and FF, 12 wire exceptions
+    ok    ir_spec       memories at the specification's powers: top 0.57% and
+                        0.59%, sum 0.97% and 1.08%
 
 The following table compares the runs of the top.
 
@@ -106,6 +121,11 @@ The following table compares the runs of the top.
 | IR drop VDD / VSS            | 2.93% /     | --          | 1.256% /    |
 |                              | 2.77%       |             | 1.376%      |
 +------------------------------+-------------+-------------+-------------+
+| Flat clk insertion at SS     | 413.0 to    | --          | 462.6 to    |
+|                              | 864.5       |             | 592.6       |
++------------------------------+-------------+-------------+-------------+
+| Flat clk skew at SS          | 451.5       | --          | 130.0       |
++------------------------------+-------------+-------------+-------------+
 | DRC markers                  | 4 (M6.W.3)  | --          | none        |
 +------------------------------+-------------+-------------+-------------+
 | Power, partitions included   | --          | --          | 82.2 mW     |
@@ -115,5 +135,6 @@ Not done
 ========
 
 No ECO round ran, so the hold misses on scan inputs and the slow
-north-south nets stay as routed. The own checks of this run are recorded
-in the README from ``make own-checks``.
+north-south nets stay as routed. The clock slew repair of the tree stage
+covers clk only, which leaves ring_clk's gated branches as the tree
+builder made them.

@@ -21,9 +21,10 @@ records are in `runs/`.
 
 The partition, rsmp_plane, is signed off: its whole sign-off run (run R13)
 ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R14) is
-taken to GDS and through a whole sign-off run that fails on timing, data
-transitions, port-register skew and the die-area goal, and whose IR check
-stops on the bump list. The block as a whole is therefore not signed off.
+taken to GDS and through a whole sign-off run that ends `SIGNOFF OPEN`
+with 25 checks passed and timing, clock skew at the port registers, data
+transitions and the die-area goal open. The block as a whole is therefore
+not signed off.
 
 The figures below come from runs R13 (rsmp_plane, flow of commit 9e698db,
 RTL of commit 2f6cda0) and R14 (rsmp_top, flow of commit e3326a7 on R13's
@@ -47,7 +48,7 @@ macro is an estimate.
 | SLVT share | at most 32% of cells | rsmp_plane 16.7%, rsmp_top 10.3% of the final cells | R13, R14 |
 | Partition utilization | 48% at the start | 48.2% at the floorplan | R13 |
 | Plain channels | at most 12 um | 10.368 um | R5, R14 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS; rsmp_top 1.256% VDD, 1.376% VSS, with each partition at its own 14.2 mW (sign-off passes both); sum 1.66% and 1.78% | R13, R14 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS; rsmp_top 1.256% VDD, 1.376% VSS, with each partition at its own 14.2 mW (sign-off passes both); sum 1.66% and 1.78% (own check passes); with the memories at the specification's powers 0.97% and 1.08% summed (own check passes) | R13, R14 |
 | Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated); rsmp_top 82.2 mW with its four partitions | R13, R14 |
 | Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: 305 stretches of pin access of up to about 2 um on M2 to M5 (fails) | R13, R14 |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS; the trunk's wide rule now obeys M6.W.3 | R13, R14 |
@@ -95,9 +96,6 @@ What is open (each stands in `signoff/pending` with its figure):
 - The die-area goal: the partition's outline follows 48% utilization, and
   the gated memory clocks made it 1.3 um wider; the two targets cannot both
   hold at this RTL without a fixed partition outline.
-- Run R14's whole sign-off read a bump list of the narrower die and its
-  ir check stopped; a run of power and ir alone on the same database, with
-  the list that the flow now writes for the final stage, passes.
 - The ECO stage runs no round, since its detailed routing stalled at 448
   violations on the partition while sign-off found no short (run R11).
 - The own checks that fail are listed in `signoff/pending` under keys
