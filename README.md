@@ -183,4 +183,5 @@ failing test, named in its commit message.
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface reference, test plan, integration notes |
-| `runs/` | Table of runs and their records |
+| `runs/` | Table of runs, their records, layout pictures and sign-off figures |
+| `handoff/` | Reviewed hand-off views (abstracts, timing models, constraints) and their manifest, written by `make handoff` |
