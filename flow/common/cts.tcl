@@ -27,6 +27,17 @@ proc new_cell {master name x y} {
     return $inst
 }
 
+# Nets of the tree are typed as clocks when they are made. The parasitic
+# estimate gives a signal net the platform's signal resistance, about
+# three times the trunk layer's: run R14 balanced its branches on that and
+# came out 60 ps early at every branch from the hub, against the north
+# hub's delay chains, once routed.
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 proc centre_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -117,8 +128,8 @@ foreach iterm $port_sinks {
 # A buffer at each end of the trunk, so that the branches see a sharp edge
 set root [new_cell $clock_root_cell clk_root $root_x $root_y]
 set hub [new_cell $clock_root_cell clk_hub $hub_x [expr {$hub_y - [ord::microns_to_dbu 0.27]}]]
-set trunk [odb::dbNet_create $block clk_trunk]
-set hub_net [odb::dbNet_create $block clk_hub_net]
+set trunk [new_net clk_trunk]
+set hub_net [new_net clk_hub_net]
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $trunk
 [$hub findITerm A] connect $trunk
@@ -150,7 +161,7 @@ proc add_branch {name {source {}} {offset 0.0} {centre {}}} {
     set x [expr {[lindex $centre 0] + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
     set y [expr {[lindex $centre 1] + ($index / 4) * [ord::microns_to_dbu 0.27] * ([lindex $centre 1] > $hub_y ? -1 : 1)}]
     set buffer [new_cell $clock_branch_cell clk_branch_$name $x $y]
-    set net [odb::dbNet_create $block clk_$name]
+    set net [new_net clk_$name]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     dict set branch_buffer $name $buffer
@@ -177,7 +188,7 @@ proc own_hub_net_for {index} {
         set x [expr {$hub_x + ($number % 4 - 2) * [ord::microns_to_dbu 1.5]}]
         set y [expr {$hub_y - ($number / 4 + 1) * [ord::microns_to_dbu 0.27]}]
         set own_hub [new_cell $clock_root_cell clk_own_hub_$number $x $y]
-        set net [odb::dbNet_create $block clk_own_hub_${number}_net]
+        set net [new_net clk_own_hub_${number}_net]
         [$own_hub findITerm A] connect $hub_net
         [$own_hub findITerm Y] connect $net
         lappend own_hubs $own_hub
@@ -205,7 +216,7 @@ proc branch_source_at {y} {
     }
     if {$north_hub_net eq {}} {
         set north_hub [new_cell $clock_root_cell clk_north_hub [expr {$root_x + [ord::microns_to_dbu 3.0]}] $root_y]
-        set north_hub_net [odb::dbNet_create $block clk_north_hub_net]
+        set north_hub_net [new_net clk_north_hub_net]
         [$north_hub findITerm A] connect [[$root findITerm Y] getNet]
         [$north_hub findITerm Y] connect $north_hub_net
     }
@@ -286,7 +297,7 @@ if {[llength $macro_pins]} {
         set inward [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $offset : -$offset}]
         set name clk_[regsub -all {\W} [$macro getName] _]_[[$iterm getMTerm] getName]
         set buffer [new_cell $clock_macro_cell $name [expr {$x + $inward}] $y]
-        set net [odb::dbNet_create $block ${name}_net]
+        set net [new_net ${name}_net]
         [$buffer findITerm A] connect $macro_net
         [$buffer findITerm Y] connect $net
         $iterm connect $net
@@ -314,7 +325,7 @@ if {[llength $block_pins]} {
         }
         set block_hub_x [expr {$pin_x / [llength $block_pins]}]
         set block_hub [new_cell $clock_root_cell clk_block_hub $block_hub_x $block_hub_y]
-        set block_source [odb::dbNet_create $block clk_block_hub_net]
+        set block_source [new_net clk_block_hub_net]
         [$block_hub findITerm A] connect $hub_net
         [$block_hub findITerm Y] connect $block_source
         set block_centre [list $block_hub_x [expr {$block_hub_y + [ord::microns_to_dbu 0.54]}]]
@@ -335,7 +346,7 @@ if {[llength $block_pins]} {
         lappend block_branches $branch_name
         set name clk_${inst_name}_[[$iterm getMTerm] getName]
         set buffer [new_cell $clock_macro_cell $name $bx $by]
-        set net [odb::dbNet_create $block ${name}_net]
+        set net [new_net ${name}_net]
         [$buffer findITerm A] connect $branch_net
         [$buffer findITerm Y] connect $net
         $iterm connect $net
@@ -398,7 +409,7 @@ foreach macro [block_macros] {
         set inward [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $offset : -$offset}]
         set name clk_[regsub -all {\W} [$macro getName] _]_[[$iterm getMTerm] getName]
         set buffer [new_cell $clock_macro_cell $name [expr {$x + $inward}] $y]
-        set buffer_net [odb::dbNet_create $block ${name}_net]
+        set buffer_net [new_net ${name}_net]
         $iterm disconnect
         $iterm connect $buffer_net
         [$buffer findITerm A] connect $net
@@ -473,7 +484,7 @@ proc split_net {net} {
     set name clk_split_$clock_splits
     incr clock_splits
     set copy [new_cell [[$driver getMaster] getName] $name $x $y]
-    set part_net [odb::dbNet_create $block ${name}_net]
+    set part_net [new_net ${name}_net]
     foreach sink $part {
         set iterm [lindex $sink 2]
         $iterm disconnect
@@ -601,7 +612,7 @@ proc add_repeater {net} {
     set name clk_repeat_$clock_splits
     incr clock_splits
     set repeater [new_cell $clock_branch_cell $name {*}$site]
-    set far_net [odb::dbNet_create $block ${name}_net]
+    set far_net [new_net ${name}_net]
     $load disconnect
     $load connect $far_net
     [$repeater findITerm A] connect $net
@@ -615,16 +626,23 @@ proc add_repeater {net} {
 #
 # Nor may one hang on the clock port's net: the partition's root had been
 # split, and the port's own driver then saw 121 ps of slew.
-set no_copy_nets [concat $clock_wide_nets [list [[[$block findBTerm $clock_port] getNet] getName]]]
+set no_copy_nets $clock_wide_nets
+foreach port [concat [list $clock_port] $extra_clock_ports] {
+    lappend no_copy_nets [[[$block findBTerm $port] getNet] getName]
+}
 if {[llength $block_pins]} {
     lappend no_copy_nets [$hub_net getName] clk_shared_delay_0_net
 }
 
+# Every clock port's tree is repaired, ring_clk's gated branches among
+# them, which run R14 left at 251 ps of slew at SS
 proc repair_clock_slew {} {
-    global db clock_port clock_slew_target_ps clock_upsize_cells clock_wide_nets clock_splits no_copy_nets
+    global db clock_port extra_clock_ports clock_slew_target_ps clock_upsize_cells clock_wide_nets
+    global clock_splits no_copy_nets
+    set ports [concat [list $clock_port] $extra_clock_ports]
     for {set pass 0} {$pass < 6} {incr pass} {
         set repairs 0
-        foreach net [clock_nets $clock_port] {
+        foreach net [concat {*}[lmap port $ports {clock_nets $port}]] {
             set output [$net getFirstOutput]
             if {$output eq "NULL" || [$net getName] in $clock_wide_nets ||
                 [worst_load_slew $net] <= $clock_slew_target_ps} {
@@ -634,15 +652,15 @@ proc repair_clock_slew {} {
 
             # A clock gate with several loads gets a buffer beside it
             # that takes them over, and one with a single load moves
-            # beside it
+            # beside it unless it is fixed with its unit
             if {[$driver findITerm A] eq "NULL"} {
                 set loads [load_iterms $net]
-                if {[llength $loads] > 1} {
+                if {[llength $loads] > 1 || [$driver getPlacementStatus] eq "FIRM"} {
                     lassign [$driver getLocation] x y
                     set name clk_gate_buffer_$clock_splits
                     incr clock_splits
                     set buffer [new_cell [lindex $clock_upsize_cells end] $name $x $y]
-                    set buffer_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+                    set buffer_net [new_net ${name}_net]
                     foreach iterm $loads {
                         $iterm disconnect
                         $iterm connect $buffer_net
@@ -708,7 +726,7 @@ proc branch_latency {name} {
 
 # Delay cells in series between the hub and a branch buffer
 proc set_branch_delay {name count} {
-    global block branch_source clock_delay_cell clock_root_cell branch_buffer branch_chain
+    global block branch_source clock_delay_cell clock_root_cell branch_buffer branch_chain clock_chain_far_um
     set hub_net [dict get $branch_source $name]
     set buffer [dict get $branch_buffer $name]
     set chain [dict get $branch_chain $name]
@@ -729,13 +747,33 @@ proc set_branch_delay {name count} {
     lassign [$buffer getLocation] x y
     set chain {}
     set previous $hub_net
+
+    # A chain far from its source stands halfway, on the first free site
+    # near the middle of the way, so that neither its source's net nor its
+    # own last net is long. Beside the branch buffers, the own hub's net to
+    # the free branches reached 69 ps of slew at SS (run R14).
+    lassign [[[$hub_net getFirstOutput] getInst] getLocation] source_x source_y
+    set far [expr {abs($x - $source_x) + abs($y - $source_y) > [ord::microns_to_dbu $clock_chain_far_um]}]
+    if {$far} {
+        set place [list $source_x $source_y]
+        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+            set point [point_along $source_x $source_y $x $y 1 $fraction]
+            if {[free_site {*}$point]} {
+                set place $point
+                break
+            }
+        }
+        lassign $place x y
+    }
+
     # The last cell drives the branch buffer and its copies, which can
-    # stand far apart, so it is the hub's size when there are copies
+    # stand far apart, so it is the hub's size when there are copies or
+    # the chain stands away from the branch buffer
     set drivers [llength [with_copies $buffer]]
     for {set index 0} {$index < $count} {incr index} {
-        set master [expr {$index == $count - 1 && $drivers > 1 ? $clock_root_cell : $clock_delay_cell}]
+        set master [expr {$index == $count - 1 && ($drivers > 1 || $far) ? $clock_root_cell : $clock_delay_cell}]
         set cell [new_cell $master clk_delay_${name}_$index $x $y]
-        set net [odb::dbNet_create $block clk_delay_${name}_${index}_net]
+        set net [new_net clk_delay_${name}_${index}_net]
         [$cell findITerm A] connect $previous
         [$cell findITerm Y] connect $net
         lappend chain $cell
@@ -854,7 +892,7 @@ proc set_shared_delay {count} {
         set master [expr {$index == $count - 1 ? $clock_root_cell : $clock_delay_cell}]
         set cell [new_cell $master clk_shared_delay_$index \
             [expr {$hub_x - ($index + 1) * [ord::microns_to_dbu 1.0]}] $hub_y]
-        set net [odb::dbNet_create $block clk_shared_delay_${index}_net]
+        set net [new_net clk_shared_delay_${index}_net]
         [$cell findITerm A] connect $previous
         [$cell findITerm Y] connect $net
         lappend shared_chain $cell

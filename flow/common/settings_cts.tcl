@@ -7,6 +7,7 @@ set clock_root_cell      BUFx12_ASAP7_75t_L
 set clock_branch_cell    BUFx8_ASAP7_75t_L
 set clock_delay_cell     BUFx2_ASAP7_75t_L
 set clock_delay_step_ps  22.0
+set clock_chain_far_um   40.0
 set clock_macro_cell     BUFx12_ASAP7_75t_L
 
 # Clock pins of the kit's memories. The tree builder would give them a

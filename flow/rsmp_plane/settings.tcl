@@ -16,6 +16,10 @@ set blackbox_macro_names {}
 # Floorplan
 # ---------------------------------------------------------------
 
+# Utilization of the outline that the top's die area was derived from
+# (78.192 um wide); the gated memory clocks added about 850 cells since
+set core_utilization     0.488
+
 # Core height a multiple of the 5.4 um strap pitch, so that the supply
 # straps keep their nets when the block is placed mirrored (MX)
 set core_height_grid     5.4

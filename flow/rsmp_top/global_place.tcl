@@ -99,6 +99,7 @@ foreach port $extra_clock_ports {
     }
     set port_root [odb::dbInst_create $block $master $name]
     set root_net [odb::dbNet_create $block ${name}_net]
+    $root_net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
         $iterm connect $root_net

@@ -41,3 +41,161 @@ set route_repair 0
 # layers by resistance and puts such long nets on the upper layers.
 set route_resistance_aware 1
 
+
+# ---------------------------------------------------------------
+# Nets across the upper partition row
+# ---------------------------------------------------------------
+
+# The global router gives the partitions no room on M7, so nets between
+# the north strip and the bus channel went round them through the plain
+# channel on M3 and M5. With no cell between the ends, those 190 um wires
+# reached 450 ps of transition at SS (run R14). Each such net with one
+# driver and one load is driven by the largest buffer and routed straight
+# over the partition on M7, five times the minimum width like the trunk,
+# with guides written here in place of the global router's.
+set crossing_driver_cell BUFx16f_ASAP7_75t_L
+set crossing_rule        {M6 *5 M7 *5}
+set crossing_spacing     {M6 *3 M7 *3}
+set crossing_stack       {M1 M2 M3 M4 M5 M6 M7}
+
+set upper_boxes {}
+dict for {name slot} $plane_slots {
+    if {[lindex $slot 0] eq "upper"} {
+        lappend upper_boxes [[$block findInst $name] getBBox]
+    }
+}
+set crossing_bottom [tcl::mathfunc::min {*}[lmap box $upper_boxes {$box yMin}]]
+set crossing_top    [tcl::mathfunc::max {*}[lmap box $upper_boxes {$box yMax}]]
+
+proc crossing_side {box} {
+    global crossing_bottom crossing_top
+    if {[$box yMin] >= $crossing_top} {
+        return north
+    }
+    if {[$box yMax] <= $crossing_bottom} {
+        return south
+    }
+    return {}
+}
+
+# Two-pin nets with one end on each side, and the others that cross
+set crossing_nets {}
+set crossing_other 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+        continue
+    }
+    set sides [lmap iterm [$net getITerms] {crossing_side [[$iterm getInst] getBBox]}]
+    if {"north" ni $sides || "south" ni $sides} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $sides] == 2 && $driver ne "NULL" &&
+        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend crossing_nets $net
+    } else {
+        incr crossing_other
+    }
+}
+
+set upsized 0
+foreach net $crossing_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $crossing_driver_cell} {
+        $driver swapMaster [[ord::get_db] findMaster $crossing_driver_cell]
+        incr upsized
+    }
+}
+detailed_placement
+utl::info FLW 72 "[llength $crossing_nets] two-pin nets cross the upper row ($upsized drivers upsized), $crossing_other other nets cross it"
+
+# Guides of each crossing net: a stack of three by three cells at each
+# pin, M7 down the driver's column, and M4 and M6 along the load's row
+# where the columns differ
+proc route_before_detailed {} {
+    global block crossing_nets crossing_rule crossing_spacing crossing_stack build_dir
+    if {![llength $crossing_nets]} {
+        return
+    }
+    set guide_file $build_dir/reports/5_route.guides
+    write_guides $guide_file
+
+    set sample [lindex [[lindex $crossing_nets 0] getGuides] 0]
+    set cell [[$sample getBox] dx]
+    set die [$block getDieArea]
+    set written [dict create]
+    foreach net $crossing_nets {
+        set ends {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set column [expr {$x / $cell * $cell}]
+            set row [expr {$y / $cell * $cell}]
+            lappend ends [list [expr {[$iterm isOutputSignal] ? 0 : 1}] $column $row]
+        }
+        lassign [lindex [lsort -integer -index 0 $ends] 0] - driver_x driver_y
+        lassign [lindex [lsort -integer -index 0 $ends] 1] - load_x load_y
+        set lines {}
+        foreach end [list [list $driver_x $driver_y] [list $load_x $load_y]] {
+            lassign $end x y
+            foreach layer $crossing_stack {
+                lappend lines [list [expr {$x - $cell}] [expr {$y - $cell}] [expr {$x + 2 * $cell}] [expr {$y + 2 * $cell}] $layer]
+            }
+        }
+        lappend lines [list $driver_x [expr {min($driver_y, $load_y)}] [expr {$driver_x + $cell}] \
+            [expr {max($driver_y, $load_y) + $cell}] M7]
+        if {$driver_x != $load_x} {
+            foreach layer {M4 M6} {
+                lappend lines [list [expr {min($driver_x, $load_x)}] [expr {$load_y - $cell}] \
+                    [expr {max($driver_x, $load_x) + $cell}] [expr {$load_y + 2 * $cell}] $layer]
+            }
+            lappend lines [list [expr {$driver_x - $cell}] [expr {$load_y - $cell}] \
+                [expr {$driver_x + 2 * $cell}] [expr {$load_y + 2 * $cell}] M7]
+        }
+        set lines [lmap guide $lines {
+            lassign $guide x0 y0 x1 y1 layer
+            list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+                [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}] $layer
+        }]
+        dict set written [$net getName] $lines
+    }
+
+    set input [open $guide_file]
+    set output [open $guide_file.crossing w]
+    set skipping 0
+    while {[gets $input line] >= 0} {
+        if {$skipping} {
+            if {$line eq ")"} {
+                set skipping 0
+            }
+            continue
+        }
+        if {[dict exists $written $line]} {
+            puts $output "$line\n("
+            foreach guide [dict get $written $line] {
+                puts $output [join $guide " "]
+            }
+            puts $output ")"
+            set skipping 1
+            dict unset written $line
+            continue
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {[dict size $written]} {
+        utl::error FLW 73 "no global route for crossing nets [dict keys $written]"
+    }
+    read_guides $guide_file.crossing
+
+    create_ndr -name crossing_wide -width $crossing_rule -spacing $crossing_spacing
+    foreach net $crossing_nets {
+        assign_ndr -ndr crossing_wide -net [$net getName]
+    }
+    utl::info FLW 74 "[llength $crossing_nets] crossing nets guided over the partitions on M7"
+}

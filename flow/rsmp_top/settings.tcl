@@ -138,16 +138,18 @@ set clock_layers         M4-M7
 
 # The trunk from the root in the north strip to the hub in the bus
 # channel crosses the plain channel, which holds no cells, in one wire.
-# Its width is three times the minimum, since the deck forbids an even
-# multiple on M6 and M7 (M6.W.3, M7.W.3).
+# At three times the minimum width it reached 54.7 ps of slew at the hub
+# at SS (run R14); five times is the next width that the technology's
+# width table and the deck (M6.W.3, M7.W.3) allow, with the spacing that
+# wide wires need.
 set clock_wide_nets      {clk_trunk}
 
 # ring_clk gets a root buffer under its pin, fixed before placement, and
 # a tree of the tree builder's own below it
 set extra_clock_ports    {ring_clk}
 set extra_clock_root_cell BUFx12_ASAP7_75t_L
-set clock_wide_rule      {M6 *3 M7 *3}
-set clock_wide_spacing   {M6 *2 M7 *2}
+set clock_wide_rule      {M6 *5 M7 *5}
+set clock_wide_spacing   {M6 *3 M7 *3}
 
 # ---------------------------------------------------------------
 # ECO after routing
