@@ -525,7 +525,11 @@ rclk and wclk to clk. Every SRAM input pin is driven from a register.
 
 The sizes in this section are estimates from about 0.13 um2 per cell, scan
 included. They are replaced after the first synthesis, and the outline then
-follows from the partition's 48% utilization.
+follows from the partition's 48% utilization. The partition's outline was
+fixed at 78.192 x 120.96 um by the frozen RTL at 48%, and the die at
+263.52 x 286.74 um (75,562 um2, within the goal of 75,600 um2). The gated
+memory clocks added about 850 cells after the freeze, so the partition now
+starts at 48.8% in the same outline.
 
 The outline is an L. Its northeast corner is cut away by 35% of the width and
 40% of the height for the neighbour's head-data serializer. Five equal slots
@@ -638,11 +642,17 @@ The use of each metal layer is given in this table.
 +----------+------------+------------------------------+----------------------------------+
 
 The partition owns M1 to M6 inside its outline, so over a partition the top
-can route only on M7. Top nets that run from the north strip to the bus
-channel, the clock trunk among them, use the plain channel between u_plane0
-and u_plane1. The power via stacks from M8 to the partition's M6 stand over a
-partition only at chosen positions under the M9 straps, so the M7 tracks
-between them stay free.
+can route only on M7. The clock trunk runs from the north strip to the bus
+channel down the plain channel between u_plane0 and u_plane1. The other nets
+between the north strip and the bus channel, about 110 of them (the staging
+registers of the ring station to the setup registers, the status counters
+back, scan and reset copies), cross u_plane0 or u_plane1 straight on M7.
+No repeater can stand between their ends, so each is driven by
+BUFx16f_ASAP7_75t_L and routed at five times the minimum width, as the
+trunk is. The global router gives the partitions no M7 capacity, so the
+routing stage writes these nets' guides itself. The power via stacks from M8
+to the partition's M6 stand over a partition only at chosen positions under
+the M9 straps, so the M7 tracks between them stay free.
 
 7 Clocks
 ========

@@ -78,7 +78,8 @@ proc crossing_side {box} {
     return {}
 }
 
-# Two-pin nets with one end on each side, and the others that cross
+# Nets driven by a buffer with pins on both sides, and the others that
+# cross
 set crossing_nets {}
 set crossing_other 0
 foreach net [$block getNets] {
@@ -90,8 +91,7 @@ foreach net [$block getNets] {
         continue
     }
     set driver [$net getFirstOutput]
-    if {[llength $sides] == 2 && $driver ne "NULL" &&
-        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         lappend crossing_nets $net
     } else {
         incr crossing_other
@@ -107,11 +107,11 @@ foreach net $crossing_nets {
     }
 }
 detailed_placement
-utl::info FLW 72 "[llength $crossing_nets] two-pin nets cross the upper row ($upsized drivers upsized), $crossing_other other nets cross it"
+utl::info FLW 72 "[llength $crossing_nets] buffered nets cross the upper row ($upsized drivers upsized), $crossing_other other nets cross it"
 
 # Guides of each crossing net: a stack of three by three cells at each
-# pin, M7 down the driver's column, and M4 and M6 along the load's row
-# where the columns differ
+# pin, M7 down the driver's column, and M4 and M6 along each load's row
+# where its column differs
 proc route_before_detailed {} {
     global block crossing_nets crossing_rule crossing_spacing crossing_stack build_dir
     if {![llength $crossing_nets]} {
@@ -125,7 +125,7 @@ proc route_before_detailed {} {
     set die [$block getDieArea]
     set written [dict create]
     foreach net $crossing_nets {
-        set ends {}
+        set loads {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
@@ -133,22 +133,27 @@ proc route_before_detailed {} {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
-            set column [expr {$x / $cell * $cell}]
-            set row [expr {$y / $cell * $cell}]
-            lappend ends [list [expr {[$iterm isOutputSignal] ? 0 : 1}] $column $row]
+            set end [list [expr {$x / $cell * $cell}] [expr {$y / $cell * $cell}]]
+            if {[$iterm isOutputSignal]} {
+                lassign $end driver_x driver_y
+            } else {
+                lappend loads $end
+            }
         }
-        lassign [lindex [lsort -integer -index 0 $ends] 0] - driver_x driver_y
-        lassign [lindex [lsort -integer -index 0 $ends] 1] - load_x load_y
         set lines {}
-        foreach end [list [list $driver_x $driver_y] [list $load_x $load_y]] {
+        set rows [list $driver_y]
+        foreach end [concat [list [list $driver_x $driver_y]] $loads] {
             lassign $end x y
             foreach layer $crossing_stack {
                 lappend lines [list [expr {$x - $cell}] [expr {$y - $cell}] [expr {$x + 2 * $cell}] [expr {$y + 2 * $cell}] $layer]
             }
         }
-        lappend lines [list $driver_x [expr {min($driver_y, $load_y)}] [expr {$driver_x + $cell}] \
-            [expr {max($driver_y, $load_y) + $cell}] M7]
-        if {$driver_x != $load_x} {
+        foreach end $loads {
+            lassign $end load_x load_y
+            lappend rows $load_y
+            if {$load_x == $driver_x} {
+                continue
+            }
             foreach layer {M4 M6} {
                 lappend lines [list [expr {min($driver_x, $load_x)}] [expr {$load_y - $cell}] \
                     [expr {max($driver_x, $load_x) + $cell}] [expr {$load_y + 2 * $cell}] $layer]
@@ -156,6 +161,8 @@ proc route_before_detailed {} {
             lappend lines [list [expr {$driver_x - $cell}] [expr {$load_y - $cell}] \
                 [expr {$driver_x + 2 * $cell}] [expr {$load_y + 2 * $cell}] M7]
         }
+        lappend lines [list $driver_x [tcl::mathfunc::min {*}$rows] [expr {$driver_x + $cell}] \
+            [expr {[tcl::mathfunc::max {*}$rows] + $cell}] M7]
         set lines [lmap guide $lines {
             lassign $guide x0 y0 x1 y1 layer
             list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
