@@ -143,7 +143,8 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records) showed the faults in the following table. A section number again
+records, L-14 to L-18 from runs R14 to R16) showed the faults in the
+following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
 levels is the first that sign-off judges with them.
@@ -245,6 +246,49 @@ levels is the first that sign-off judges with them.
 |         | the repair had timed them. Setup     |          | until the repair legalizes as it |                        |
 |         | fell to -1,548 ps after one round    |          | goes.                            |                        |
 |         | and stood at -428.0 ps after two.    |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-14    | The die-area goal of 75,600 um2 was  | Serious  | The partition keeps the outline  | Run R15 and the clean  |
+|         | derived from the partition at 48%    |          | of the goal and starts at 48.8%  | rebuild: rsmp_plane    |
+|         | utilization with the frozen RTL      |          | (6.1).                           | signs off in that      |
+|         | (78.192 um wide). The gated memory   |          |                                  | outline, and sign-     |
+|         | clocks (L-4) added about 850 cells,  |          |                                  | off's goals check at   |
+|         | and at 48% the partition grew to     |          |                                  | the top                |
+|         | 79.488 um and the die to 76,676 um2  |          |                                  |                        |
+|         | (run R14).                           |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-15    | The tree stage made its own nets as  | Serious  | Every net of the tree is typed   | Run R16's tree stage,  |
+|         | signal nets, which the parasitic     |          | CLOCK when it is made. On R14's  | the flat timing script |
+|         | estimate times at the platform's     |          | tree the estimate then matches   | and sign-off's clocks  |
+|         | signal resistance, about three times |          | the routed latencies within 14   | and slack checks       |
+|         | the trunk layer's. Run R14 balanced  |          | ps.                              |                        |
+|         | its branches on latencies 60 ps too  |          |                                  |                        |
+|         | long, so the north hub's delay       |          |                                  |                        |
+|         | chains came out 50 to 90 ps late     |          |                                  |                        |
+|         | once routed: hold -46.1 ps at SS,    |          |                                  |                        |
+|         | port-register skew 84.2 ps, flat     |          |                                  |                        |
+|         | skew 130 ps.                         |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-16    | The global router gives the          | Serious  | Each such net is driven by       | Sign-off's electrical  |
+|         | partitions no M7 capacity, so the    |          | BUFx16f and routed straight over | check at the top       |
+|         | nets between the north strip and the |          | the partition on M7 at five      |                        |
+|         | bus channel went round them through  |          | times the minimum width, with    |                        |
+|         | the plain channel on M3 and M5,      |          | guides that the routing stage    |                        |
+|         | about 190 um with no cell between    |          | writes (6.4).                    |                        |
+|         | the ends. They reached 450.5 ps of   |          |                                  |                        |
+|         | transition at SS (run R14, 286       |          |                                  |                        |
+|         | pins).                               |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-17    | The slew repair of the tree stage    | Serious  | The repair covers every clock    | The clock slew script  |
+|         | covered clk only, which left         |          | port. A chain far from its       |                        |
+|         | ring_clk's gated branches at up to   |          | source stands halfway.           |                        |
+|         | 251.2 ps at SS (run R14), and the    |          |                                  |                        |
+|         | own hubs' nets to far delay chains   |          |                                  |                        |
+|         | reached 69 ps.                       |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-18    | The trunk from the root to the hub,  | Minor    | Five times the minimum width,    | The clock slew script, |
+|         | one wire of 143 um at three times    |          | the next width that the width    | sign-off's drc check   |
+|         | the minimum width, reached 54.7 ps   |          | table and M6.W.3 allow.          |                        |
+|         | of slew at the hub at SS.            |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 is open. Until the top's ECO stage runs its rounds, the top's slack and
