@@ -27,9 +27,16 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files found for $(LEVEL))
 endif
 
-SDC_FILE       ?= constraints/$(LEVEL).sdc
-PLACE_SDC_FILE ?= $(SDC_FILE)
-SETUP_SDC_FILE ?= $(SDC_FILE)
+# Constraints of the level. A value from the environment is not taken,
+# because make signoff runs each level in a make of its own, which
+# inherits the names of the level before it.
+SDC_FILE := constraints/$(LEVEL).sdc
+ifneq ($(filter environment undefined,$(origin PLACE_SDC_FILE)),)
+PLACE_SDC_FILE := $(SDC_FILE)
+endif
+ifneq ($(filter environment undefined,$(origin SETUP_SDC_FILE)),)
+SETUP_SDC_FILE := $(SDC_FILE)
+endif
 LONGLIFE_TCL   ?= constraints/longlife.tcl
 
 export LEVEL FLOW_DIR BUILD_DIR THREADS RTL_FILES SDC_FILE SETUP_SDC_FILE LONGLIFE_TCL FLOW_HOME PYTHON \
