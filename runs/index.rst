@@ -57,6 +57,15 @@ stage does not produce yet.
 | R14 | e3326a7    | rsmp_top on R13's   | GDS, full     | -45.7  | -398 | -46.1  | 0        | 0   | 4898   |
 |     |            | partition           | sign-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R15 | 35b4985    | rsmp_plane, outline | GDS, full     | +2.5   | 0    | +9.8   | 0        | 0   | 3251   |
+|     |            | of the die goal     | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R16 | 36cc8de    | rsmp_top, tree on   | Clock tree,   | -10.3  | -33  | +10.8  | --       | --  | --     |
+|     |            | the typed estimate  | estimate      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R17 | 8835731    | rsmp_plane, new     | GDS, full     | +15.8  | 0    | +9.5   | 0        | 0   | 3241   |
+|     |            | tree code           | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -74,3 +83,5 @@ The records below give the cause and the decision of each run.
    r12_top_second_pass
    r13_plane_signed_off
    r14_top_third_pass
+   r15_plane_goal_outline
+   r16_top_tree_trials

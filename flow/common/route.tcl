@@ -130,11 +130,6 @@ set antenna_violations [check_antennas -report_file $prefix.antenna.rpt]
 # Detailed route
 # ---------------------------------------------------------------
 
-# A level's own step between the two routers, when it has one
-if {[llength [info procs route_before_detailed]]} {
-    route_before_detailed
-}
-
 detailed_route \
     -output_drc $prefix.drc.rpt \
     -droute_end_iter $route_end_iteration \
