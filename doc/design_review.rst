@@ -268,12 +268,12 @@ levels is the first that sign-off judges with them.
 |         | port-register skew 84.2 ps, flat     |          |                                  |                        |
 |         | skew 130 ps.                         |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-16    | The global router gives the          | Serious  | Each such net is driven by       | Sign-off's electrical  |
-|         | partitions no M7 capacity, so the    |          | BUFx16f and routed straight over | check at the top       |
-|         | nets between the north strip and the |          | the partition on M7 at five      |                        |
-|         | bus channel went round them through  |          | times the minimum width, with    |                        |
-|         | the plain channel on M3 and M5,      |          | guides that the routing stage    |                        |
-|         | about 190 um with no cell between    |          | writes (6.4).                    |                        |
+| L-16    | The global router gives the          | Serious  | None yet. Guides of the flow's   | Sign-off's electrical  |
+|         | partitions no M7 capacity, so the    |          | own straight over the partitions | check at the top       |
+|         | nets between the north strip and the |          | on M7 with a wide rule and       |                        |
+|         | bus channel go round them through    |          | BUFx16f drivers were tried, and  |                        |
+|         | the plain channel on M3 and M5,      |          | detailed routing did not         |                        |
+|         | about 190 um with no cell between    |          | converge (runs R18 and R18b).    |                        |
 |         | the ends. They reached 450.5 ps of   |          |                                  |                        |
 |         | transition at SS (run R14, 286       |          |                                  |                        |
 |         | pins).                               |          |                                  |                        |
@@ -291,5 +291,5 @@ levels is the first that sign-off judges with them.
 |         | of slew at the hub at SS.            |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
-L-13 is open. Until the top's ECO stage runs its rounds, the top's slack and
-electrical checks rest on repair after the clock tree alone.
+L-13 and L-16 are open. Until the top's ECO stage runs its rounds, the top's
+slack and electrical checks rest on repair after the clock tree alone.

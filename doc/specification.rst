@@ -642,17 +642,14 @@ The use of each metal layer is given in this table.
 +----------+------------+------------------------------+----------------------------------+
 
 The partition owns M1 to M6 inside its outline, so over a partition the top
-can route only on M7. The clock trunk runs from the north strip to the bus
-channel down the plain channel between u_plane0 and u_plane1. The other nets
-between the north strip and the bus channel, about 110 of them (the staging
+can route only on M7, and the global router gives it no capacity there.
+Top nets that run from the north strip to the bus channel, the clock trunk
+among them, use the plain channel between u_plane0 and u_plane1 and the
+gaps beside the upper partitions. About 110 such nets (the staging
 registers of the ring station to the setup registers, the status counters
-back, scan and reset copies), cross u_plane0 or u_plane1 straight on M7.
-No repeater can stand between their ends, so each is driven by
-BUFx16f_ASAP7_75t_L and routed at five times the minimum width, as the
-trunk is. The global router gives the partitions no M7 capacity, so the
-routing stage writes these nets' guides itself. The power via stacks from M8
-to the partition's M6 stand over a partition only at chosen positions under
-the M9 straps, so the M7 tracks between them stay free.
+back, scan and reset copies) have no cell between their ends. The power via
+stacks from M8 to the partition's M6 stand over a partition only at chosen
+positions under the M9 straps, so the M7 tracks between them stay free.
 
 7 Clocks
 ========

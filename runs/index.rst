@@ -66,6 +66,21 @@ stage does not produce yet.
 | R17 | 8835731    | rsmp_plane, new     | GDS, full     | +15.8  | 0    | +9.5   | 0        | 0   | 3241   |
 |     |            | tree code           | sign-off PASS |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R18 | 8835731    | rsmp_top, crossing  | Detailed      | -28.2  | -195 | +10.5  | 0        | 80  | --     |
+|     |            | nets guided on M7   | route, halted | (tree) |      | (tree) |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R18b| 8835731    | rsmp_top, rule on   | Detailed      | --     | --   | --     | 0        | 7500| --     |
+|     |            | M7 alone            | route, halted |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R18c| 26ea6a5    | rsmp_top, no        | GDS, full     | -91.9  | -1503| +7.7   | 0        | 0   | 4819   |
+|     |            | crossing step       | sign-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R19 | 0823c55    | make signoff from a | rsmp_plane    | +15.8  | 0    | +9.5   | 0        | 0   | 3241   |
+|     |            | clean checkout      | views, halted |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R20 | 26ea6a5    | rsmp_top, u_setup   | Clock tree,   | -11.7  | -40  | +10.9  | --       | --  | --     |
+|     |            | in the north strip  | estimate      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -85,3 +100,5 @@ The records below give the cause and the decision of each run.
    r14_top_third_pass
    r15_plane_goal_outline
    r16_top_tree_trials
+   r18_top_crossing_nets
+   r19_clean_rebuild

@@ -20,11 +20,11 @@ rsmp_top,core_area_um2,74301.3
 rsmp_top,die_area_um2,76676.6
 rsmp_top,excepted_endpoints,640
 rsmp_top,exceptions,8
-rsmp_top,hold_slack_ns,-0.046134
+rsmp_top,hold_slack_ns,-0.007541
 rsmp_top,max_delays_ns,0.943
 rsmp_top,period_ns,0.943
 rsmp_top,power_mw,82.2378
-rsmp_top,setup_slack_ns,-0.045661
+rsmp_top,setup_slack_ns,-0.091858
 rsmp_top,synth_cells,19108
 rsmp_top,timed_endpoints,22602
 rsmp_top,wire_length_um,335406

@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R14): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R18c): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,40 +19,43 @@ records are in `runs/`.
 
 ## Status
 
-The partition, rsmp_plane, is signed off: its whole sign-off run (run R13)
-ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R14) is
-taken to GDS and through a whole sign-off run that ends `SIGNOFF OPEN`
-with 25 checks passed and timing, clock skew at the port registers, data
-transitions and the die-area goal open. The block as a whole is therefore
-not signed off.
+The partition, rsmp_plane, is signed off: its whole sign-off run (run R17)
+ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R18c) is
+taken to GDS and through a whole sign-off run whose open items are setup
+and hold timing and data transitions. The block as a whole is therefore
+not signed off. `make signoff` has not yet run end to end from a clean
+checkout: its first attempt (run R19) found a fault in the Makefile, and
+its second was stopped while the top's detailed routing of run R18 did not
+converge (runs/index.rst).
 
-The figures below come from runs R13 (rsmp_plane, flow of commit 9e698db,
-RTL of commit 2f6cda0) and R14 (rsmp_top, flow of commit e3326a7 on R13's
-partition), which `runs/index.rst` lists with their records; figures of
-earlier runs name them. Timing is at the SS corner with 5% OCV and the 6%
-aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
-have typical-only timing views, derated by 10%, so every slack through a
-macro is an estimate.
+The figures below come from runs R17 (rsmp_plane, flow of commit 8835731,
+RTL of commit 2f6cda0) and R18c (rsmp_top, the tree of R18 from commit
+8835731 routed without the crossing-net step, which commit 26ea6a5 took
+out of the flow again), which `runs/index.rst` lists with their records;
+figures of earlier runs name them. Timing is at the SS corner with 5% OCV
+and the 6% aging derate, 28 ps of setup and 8 ps of hold uncertainty. The
+memories have typical-only timing views, derated by 10%, so every slack
+through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +16.1 ps, hold +10.3 ps (sign-off passes); rsmp_top: setup -45.7 ps at SS (a clock gate's enable from the setup unit's commit synchronizer), hold -46.1 ps at SS and -10.0 ps at TT on scan inputs into the setup unit, met at FF by sign-off | R13, R14 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (sign-off passes); rsmp_top: setup -91.9 ps at SS on 36 endpoints, paths from the setup unit's reset copy that cross the upper partition row twice, and -3.2 ps at scan_out[8]; hold -7.5 ps at SS on one scan input, met at TT and FF | R17, R18c |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R13, bench |
-| Die area (goal) | at most 75,600 um2 | 76,676 um2 (267.408 x 286.74 um): the partition grew 1.3 um wider at 48% utilization with the gated memory clocks (fails) | R14 |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 286 pins over, worst 450.5 ps, on nets between the north strip and the bus channel (fails) | R13, R14 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.0 ps at SS, but one net of two abutting pins has no parasitics to read (fails as unmeasured); rsmp_top 16 of 7,183 pins over at SS, worst 251.2 ps, all on ring_clk's gated branches (fails) | R13, R14 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 462.6 to 592.6 ps at SS (passes), skew 130.0 ps at SS (fails), 71.1 at TT, 42.6 at FF; ring_clk skew 200.8 ps at SS (fails) | R13, R14 |
-| Port-register skew | 47 ps | rsmp_plane passes; rsmp_top 84.2 ps at SS at u_reset_ring_core (12 of 523 port registers, fails) | R13, R14 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.7%, rsmp_top 10.3% of the final cells | R13, R14 |
-| Partition utilization | 48% at the start | 48.2% at the floorplan | R13 |
-| Plain channels | at most 12 um | 10.368 um | R5, R14 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.40% VDD, 0.40% VSS; rsmp_top 1.256% VDD, 1.376% VSS, with each partition at its own 14.2 mW (sign-off passes both); sum 1.66% and 1.78% (own check passes); with the memories at the specification's powers 0.97% and 1.08% summed (own check passes) | R13, R14 |
-| Power, workload | none stated | rsmp_plane 14.2 mW (52.9 mW before the memory clocks were gated); rsmp_top 82.2 mW with its four partitions | R13, R14 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 4 nets with short M4 hops or no wire; rsmp_top: 305 stretches of pin access of up to about 2 um on M2 to M5 (fails) | R13, R14 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS; the trunk's wide rule now obeys M6.W.3 | R13, R14 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R13, R14 |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R17, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R18c |
+| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 349 pins over, worst 478.2 ps, on nets between the north strip and the bus channel (fails) | R17, R18c |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.3 ps at SS (passes); rsmp_top 3 of 7,083 pins over at SS, worst 63.3 ps at the trunk's end (fails); ring_clk's gated branches now pass | R17, R18c |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | see flat timing in signoff/pending | R17, R18c |
+| Port-register skew | 47 ps | both levels pass sign-off (84.2 ps at the top in R14) | R17, R18c |
+| SLVT share | at most 32% of cells | see signoff/pending and the own checks | R17, R18c |
+| Partition utilization | 48% at the start | 48.8% at the floorplan, in the outline of 78.192 x 120.96 um | R17 |
+| Plain channels | at most 12 um | 10.368 um | R5, R18c |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.46%; rsmp_top 1.30% VDD, 1.27% VSS, with each partition at its own 14.04 mW (sign-off passes both) | R17, R18c |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.46 mW with its four partitions | R17, R18c |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 short hops of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: pin-access stretches on M2 to M5 (fails) | R17, R18c |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R17, R18c |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | see the own checks | R17, R18c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -67,40 +70,40 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in run R13: setup +16.1 ps, hold +10.3 ps, clock
-  slew 35.9 ps at TT, IR drop 0.40% at 14.2 mW, DRC and LVS clean, with
-  its hand-off views.
-- The top's clock tree (runs R10 to R14): branches for each partition pin
-  from a block hub, a north hub for the north strip, repeaters only on rows
-  and off the partitions, net types that keep the trunk on its layers in
-  global routing, and a trunk rule that obeys M6.W.3.
+- rsmp_plane, signed off in run R17 in the outline of the die goal: setup
+  +15.8 ps, hold +9.5 ps, clock slew 39.4 ps at TT, IR drop 0.46% at 14.04
+  mW, DRC and LVS clean.
+- The die-area goal (75,562 um2, run R18c).
+- The top's clock tree: branches for each partition pin from a block hub,
+  a north hub for the north strip, repeaters only on rows and off the
+  partitions, every net of the tree typed as a clock from the start so
+  that the balancing works on the latencies that the router gives (runs
+  R16 and R18), and the slew repair on ring_clk too. The port-register
+  skew and the hold misses behind the north hub's delay chains of run R14
+  are gone.
 - `make signoff`, `make own-checks` and `make handoff` with its manifest
   and the timing-model check, and the own IR check with the memories at
   the specification's powers.
 
 What is open (each stands in `signoff/pending` with its figure):
 
-- rsmp_top's timing: setup -45.7 ps on a clock gate's enable in u_warp and
-  on the setup unit's reset copy; hold at SS and TT on scan inputs into
-  the setup unit, behind the north hub's delay cells.
-- rsmp_top's data transitions on north-south nets (286 pins): the repeaters
-  of nets between the north strip and the bus channel are legalized onto
-  the partitions' edges, and resistance-aware layer assignment took the
-  worst from 482 to 450 ps only.
-- rsmp_top's clock skew: 130.0 ps across the hierarchy at SS in the flat
-  timing of both netlists (insertion 462.6 to 592.6 ps, within 595), and
-  the port-register skew that sign-off reads (84.2 ps against 47 ps), both
-  at registers that the north hub feeds through long delay chains; the
-  ring clock's tree (skew 200.8 ps, 251.2 ps of slew on its gated
-  branches), which the tree stage's slew repair does not yet cover.
-- The die-area goal: the partition's outline follows 48% utilization, and
-  the gated memory clocks made it 1.3 um wider; the two targets cannot both
-  hold at this RTL without a fixed partition outline.
+- rsmp_top's setup: the placer splits the setup unit between the north
+  strip and the south, so paths from its reset copy cross the upper
+  partition row twice on wires with no cell between their ends. A trial
+  with the setup unit fixed in the north strip (run R20) left -11.7 ps at
+  the tree stage on paths that cross once, and was not routed.
+- rsmp_top's data transitions on the about 110 nets between the north strip
+  and the bus channel, which the global router sends round the partitions
+  through the plain channel on M3 and M5. Guides of the flow's own straight
+  over the partitions on M7 did not route (runs R18 and R18b). A repeater
+  column in the plain channel is the next step.
+- The trunk's slew at the hub: 63.3 ps at SS at five times the minimum
+  width, against 54.7 ps at three times (run R14).
 - The ECO stage runs no round, since its detailed routing stalled at 448
   violations on the partition while sign-off found no short (run R11).
 - The own checks that fail are listed in `signoff/pending` under keys
   without a colon.
-- `make signoff` has not yet been run end to end from a clean checkout.
+- `make signoff` from a clean checkout.
 
 ## Building and testing
 
@@ -151,7 +154,7 @@ views first, then the top with its four copies), runs `signoff run` on
 then the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
-    make handoff RUN=R14
+    make handoff RUN=R18c
 
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
