@@ -46,16 +46,16 @@ through a macro is an estimate.
 | Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R18c |
 | Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 349 pins over, worst 478.2 ps, on nets between the north strip and the bus channel (fails) | R17, R18c |
 | Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.3 ps at SS (passes); rsmp_top 3 of 7,083 pins over at SS, worst 63.3 ps at the trunk's end (fails); ring_clk's gated branches now pass | R17, R18c |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | see flat timing in signoff/pending | R17, R18c |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 450.9 to 501.8 ps and skew 50.9 ps at SS (passes; 130.0 ps in R14), 42.4 ps at TT, 42.0 ps at FF; ring_clk skew 113.1 ps at SS (fails; 200.8 ps in R14) | R17, R18c |
 | Port-register skew | 47 ps | both levels pass sign-off (84.2 ps at the top in R14) | R17, R18c |
-| SLVT share | at most 32% of cells | see signoff/pending and the own checks | R17, R18c |
-| Partition utilization | 48% at the start | 48.8% at the floorplan, in the outline of 78.192 x 120.96 um | R17 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.6% of the final cells | R17, R18c |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R17 |
 | Plain channels | at most 12 um | 10.368 um | R5, R18c |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.46%; rsmp_top 1.30% VDD, 1.27% VSS, with each partition at its own 14.04 mW (sign-off passes both) | R17, R18c |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.27% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.73% on each rail (own check passes) | R17, R18c |
 | Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.46 mW with its four partitions | R17, R18c |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 short hops of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: pin-access stretches on M2 to M5 (fails) | R17, R18c |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 247 stretches on M2 to M5, 32 over 3 um, the longest 21.4 um (fails) | R17, R18c |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R17, R18c |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | see the own checks | R17, R18c |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R17, R18c |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
