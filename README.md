@@ -22,8 +22,11 @@ records are in `runs/`.
 The partition, rsmp_plane, is signed off: its whole sign-off run (run R17)
 ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R18c) is
 taken to GDS and through a whole sign-off run whose open items are setup
-and hold timing and data transitions. The block as a whole is therefore
-not signed off. `make signoff` has not yet run end to end from a clean
+and hold timing and data transitions. That run ended `SIGNOFF FAIL`, with
+the clocks, goals and record checks failed only because signoff/pending
+and runs/signoff.csv still held run R14's rows and slacks; both were
+renewed after it and the run was not repeated. The block as a whole is
+therefore not signed off. `make signoff` has not yet run end to end from a clean
 checkout: its first attempt (run R19) found a fault in the Makefile, and
 its second was stopped while the top's detailed routing of run R18 did not
 converge (runs/index.rst).
