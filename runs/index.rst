@@ -78,8 +78,8 @@ stage does not produce yet.
 | R19 | 0823c55    | make signoff from a | rsmp_plane    | +15.8  | 0    | +9.5   | 0        | 0   | 3241   |
 |     |            | clean checkout      | views, halted |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
-| R20 | 26ea6a5    | rsmp_top, u_setup   | Clock tree,   | -11.7  | -40  | +10.9  | --       | --  | --     |
-|     |            | in the north strip  | estimate      |        |      |        |          |     |        |
+| R20 | 26ea6a5    | rsmp_top, u_setup   | Detailed      | -11.7  | -40  | +10.9  | 1301     |13100| --     |
+|     |            | in the north strip  | route, halted | (tree) |      | (tree) |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.

@@ -138,6 +138,10 @@ layers cost the rest. The trunk at five times the minimum width drives
 the hub at 63.3 ps at SS, worse than the 54.7 ps of three times.
 
 A trial with u_setup fixed in the north strip beside the ring station
-(run R20, from synthesis to the tree stage in a scratch folder) left
--11.7 ps after the tree, on setup register outputs to the partitions,
-which cross the row once. It was not routed.
+(run R20, from synthesis in a scratch folder) left -11.7 ps after the tree,
+on setup register outputs to the partitions, which cross the row once.
+Its global route overflowed by 1,301 (638 on M7 and 492 on M6, in the
+strip and the plain channel) and took 12.8 minutes, and the first
+iteration of detailed routing left 13,100 violations, so it was stopped
+there. The north strip cannot take u_setup's wiring as well as the ring
+station's.

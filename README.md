@@ -94,7 +94,8 @@ What is open (each stands in `signoff/pending` with its figure):
   strip and the south, so paths from its reset copy cross the upper
   partition row twice on wires with no cell between their ends. A trial
   with the setup unit fixed in the north strip (run R20) left -11.7 ps at
-  the tree stage on paths that cross once, and was not routed.
+  the tree stage on paths that cross once, but its global route
+  overflowed in the strip and the plain channel.
 - rsmp_top's data transitions on the about 110 nets between the north strip
   and the bus channel, which the global router sends round the partitions
   through the plain channel on M3 and M5. Guides of the flow's own straight
