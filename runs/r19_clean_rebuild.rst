@@ -7,7 +7,7 @@ R19 make signoff from a clean checkout
 =================================================
 
 ``make signoff`` was started twice in a fresh clone with an empty build
-folder linked under /var/cache, with the machine's tools and no other
+folder linked to a cache folder, with the machine's tools and no other
 set-up.
 
 The first start, at commit 5cc66d2, rebuilt rsmp_plane as run R17 (the
