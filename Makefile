@@ -62,14 +62,15 @@ PDN_INPUTS       := $(OPENROAD_INPUTS) $(FLOW_DIR)/common/pdn.tcl \
                     $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 GPL_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/global_place.tcl \
                     $(PLACE_SDC_FILE) $(wildcard $(FLOW_DIR)/$(LEVEL)/global_place.tcl) \
-                    $(BUILD_DIR)/2_pdn.odb
+                    $(wildcard $(FLOW_DIR)/$(LEVEL)/repeaters.tcl) $(BUILD_DIR)/2_pdn.odb
 PLACE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/detail_place.tcl \
                     $(PLACE_SDC_FILE) scripts/render_placement.py $(BUILD_DIR)/3_gpl.odb
 SCAN_INPUTS      := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/scan_stitch.tcl \
                     $(FLOW_DIR)/$(LEVEL)/scan.tcl $(BUILD_DIR)/3_place.odb
 CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/clock_nets.tcl \
-                    $(FLOW_DIR)/$(LEVEL)/cts.tcl $(BLOCK_LATENCY) $(BUILD_DIR)/3_scan.odb
+                    $(FLOW_DIR)/$(LEVEL)/cts.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/repeaters.tcl) \
+                    $(BLOCK_LATENCY) $(BUILD_DIR)/3_scan.odb
 ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
                     $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/settings_cts.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \

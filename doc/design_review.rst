@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-18 from runs R14 to R16) showed the faults in the
+records, L-14 to L-20 from runs R14 to R18c) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -268,15 +268,17 @@ levels is the first that sign-off judges with them.
 |         | port-register skew 84.2 ps, flat     |          |                                  |                        |
 |         | skew 130 ps.                         |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-16    | The global router gives the          | Serious  | None yet. Guides of the flow's   | Sign-off's electrical  |
-|         | partitions no M7 capacity, so the    |          | own straight over the partitions | check at the top       |
-|         | nets between the north strip and the |          | on M7 with a wide rule and       |                        |
-|         | bus channel go round them through    |          | BUFx16f drivers were tried, and  |                        |
-|         | the plain channel on M3 and M5,      |          | detailed routing did not         |                        |
-|         | about 190 um with no cell between    |          | converge (runs R18 and R18b).    |                        |
-|         | the ends. They reached 450.5 ps of   |          |                                  |                        |
-|         | transition at SS (run R14, 286       |          |                                  |                        |
-|         | pins).                               |          |                                  |                        |
+| L-16    | The global router gives the          | Serious  | Guides of the flow's own over    | Sign-off's electrical  |
+|         | partitions no M7 capacity, so the    |          | the partitions on M7 did not     | and slack checks at    |
+|         | nets between the north strip and the |          | route (runs R18, R18b). The      | the top                |
+|         | bus channel go round them through    |          | upper plain channel keeps a      |                        |
+|         | the plain channel on M3 and M5,      |          | column of rows 2.16 um wide in   |                        |
+|         | about 190 um with no cell between    |          | its middle, and each such net    |                        |
+|         | the ends. They reached 450.5 ps of   |          | gets two repeaters there at      |                        |
+|         | transition at SS (run R14, 286       |          | placement, scan and tree stages  |                        |
+|         | pins).                               |          | (6.1, 6.4). Run R21b: worst      |                        |
+|         |                                      |          | routed transition 201.6 ps,      |                        |
+|         |                                      |          | 98 pins, before the ECO stage.   |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-17    | The slew repair of the tree stage    | Serious  | The repair covers every clock    | The clock slew script  |
 |         | covered clk only, which left         |          | port. A chain far from its       |                        |
@@ -285,10 +287,27 @@ levels is the first that sign-off judges with them.
 |         | own hubs' nets to far delay chains   |          |                                  |                        |
 |         | reached 69 ps.                       |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-18    | The trunk from the root to the hub,  | Minor    | Five times the minimum width,    | The clock slew script, |
-|         | one wire of 143 um at three times    |          | the next width that the width    | sign-off's drc check   |
-|         | the minimum width, reached 54.7 ps   |          | table and M6.W.3 allow.          |                        |
-|         | of slew at the hub at SS.            |          |                                  |                        |
+| L-18    | The trunk from the root to the hub,  | Minor    | A repeater halfway, in the       | The clock slew script, |
+|         | one wire of 143 um at three times    |          | upper channel's column of rows   | sign-off's drc check   |
+|         | the minimum width, reached 54.7 ps   |          | (7.2), at three times the        |                        |
+|         | of slew at the hub at SS, and 63.3   |          | minimum width. Five times the    |                        |
+|         | ps at five times (run R18c).         |          | width had been worse.            |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-19    | u_setup's reset copy stood in the    | Serious  | The reset copy is fixed in the   | Sign-off's slack check |
+|         | bus channel while the placer put     |          | north strip with the ring        | at the top             |
+|         | most of u_setup's registers and      |          | station, so its paths cross the  |                        |
+|         | their input logic in the north       |          | row at most once, through the    |                        |
+|         | strip, so its paths to the setup     |          | repeaters of L-16. Run R21b:     |                        |
+|         | registers in the south crossed the   |          | -14.3 ps at SS after routing,    |                        |
+|         | upper row twice: -91.9 ps at SS      |          | before the ECO stage.            |                        |
+|         | (run R18c).                          |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-20    | ring_clk's pin stood at the west end | Minor    | ring_clk and ring_rst_n stand at | The clock slew script  |
+|         | of the strip, and the net from its   |          | the east end of the ring's pins, |                        |
+|         | root buffer to the tree below,       |          | nearest the middle of the strip  |                        |
+|         | which spreads over the whole strip,  |          | (integration notes, section 5).  |                        |
+|         | reached 54.3 ps of slew at SS (run   |          |                                  |                        |
+|         | R18c).                               |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-16 are open. Until the top's ECO stage runs its rounds, the top's

@@ -580,7 +580,12 @@ The bus channel holds top logic and is not a plain channel. The broadcast
 registers, the bank-write copies and the pixel returns are placed in it
 beside the partition that they serve. At its west end it carries about 620
 nets, which need about 30 um of M4 and M6 at 55% use. Each channel between
-two slots is plain and at most 12 um wide.
+two slots is plain and at most 12 um wide. The channel between u_plane0 and
+u_plane1 keeps a column of rows, 2.16 um wide, in its middle for the
+repeaters of the nets between the north strip and the bus channel and for
+the clock trunk's repeater (6.4, 7.2). The column stays blocked during
+global placement, so that it holds repeaters and the repair's buffers
+only.
 
 6.2 Partition
 -------------
@@ -644,10 +649,12 @@ The use of each metal layer is given in this table.
 The partition owns M1 to M6 inside its outline, so over a partition the top
 can route only on M7, and the global router gives it no capacity there.
 Top nets that run from the north strip to the bus channel, the clock trunk
-among them, use the plain channel between u_plane0 and u_plane1 and the
-gaps beside the upper partitions. About 110 such nets (the staging
-registers of the ring station to the setup registers, the status counters
-back, scan and reset copies) have no cell between their ends. The power via
+among them, use the plain channel between u_plane0 and u_plane1. Each of
+these nets (the staging registers of the ring station to the setup
+registers, the status counters back, scan and reset copies) gets two
+repeaters in the channel's column of rows, at a quarter and three quarters
+of the row's height, when it is placed, and again when the scan stage and
+the clock tree stage make new ones. The power via
 stacks from M8 to the partition's M6 stand over a partition only at chosen
 positions under the M9 straps, so the M7 tracks between them stay free.
 
@@ -676,7 +683,8 @@ mode shift at 1.
 
 The clock pin lies on the north edge above the plain channel between u_plane0
 and u_plane1, and its root buffer is in the north strip. The top's trunk runs
-south on M7 down that channel to the bus channel, then east and west on M6 to
+south on M7 down that channel, through a repeater halfway in the channel's
+column of rows, to the bus channel, then east and west on M6 to
 each partition's clock pin and to the top's clusters. Inside a partition the
 trunk runs north on M5 from the clock pin to the centre and then on M6 to the
 leaf buffers. A trunk is every clock net from the root to the last buffer

@@ -132,8 +132,19 @@ set trunk [new_net clk_trunk]
 set hub_net [new_net clk_hub_net]
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $trunk
-[$hub findITerm A] connect $trunk
 [$hub findITerm Y] connect $hub_net
+
+# A level whose floorplan has room halfway along the trunk puts a repeater
+# there (trunk_repeater_at)
+if {[info exists trunk_repeater_at]} {
+    set trunk_repeater [new_cell $clock_root_cell clk_trunk_repeater {*}$trunk_repeater_at]
+    set trunk_south [new_net clk_trunk_south]
+    [$trunk_repeater findITerm A] connect $trunk
+    [$trunk_repeater findITerm Y] connect $trunk_south
+    [$hub findITerm A] connect $trunk_south
+} else {
+    [$hub findITerm A] connect $trunk
+}
 
 # Each clock gate gets a branch of its own, the ungated registers one and
 # the macros one, each driven by a buffer at the hub
@@ -947,6 +958,12 @@ dict for {name latency} [current_latencies] {
 # the shift paths get hold repair.
 read_sdc $::env(SETUP_SDC_FILE)
 estimate_parasitics -placement
+
+# Repeaters of the level's own on nets made since placement
+if {[file exists $flow_dir/$level/repeaters.tcl]} {
+    source $flow_dir/$level/repeaters.tcl
+    estimate_parasitics -placement
+}
 
 # Slew on the nets that the tree builder lengthened, clock gate enables
 # among them, with a margin for the routed wires, so that routing starts

@@ -51,6 +51,11 @@ if {[llength $held_nets]} {
     unset_dont_touch $held_nets
 }
 
+# Repeaters of the level's own on the placed nets
+if {[file exists $flow_dir/$level/repeaters.tcl]} {
+    source $flow_dir/$level/repeaters.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

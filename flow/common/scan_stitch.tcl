@@ -435,6 +435,11 @@ foreach iterm [input_iterms $enable_net] {
 grow_fanout_tree $enable_net $loads
 utl::info FLW 34 "scan enable: [llength $loads] loads, $scan_enable_count tree buffers"
 
+# Repeaters of the level's own on the chains and the enable tree
+if {[file exists $flow_dir/$level/repeaters.tcl]} {
+    source $flow_dir/$level/repeaters.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 

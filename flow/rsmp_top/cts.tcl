@@ -8,9 +8,9 @@
 # partitions' branch and the top's own branches start.
 set clock_port clk
 
-# The plain channel holds no cells, so the trunk from the root to the hub
-# is one wire of about 140 um, driven by the largest buffer and routed at
-# double width and spacing (clock_wide_nets in the level's settings)
+# The trunk from the root to the hub is about 140 um, driven by the
+# largest buffer, repeated halfway in the channel's column of rows and
+# routed wide (clock_wide_nets in the level's settings)
 set clock_root_cell BUFx16f_ASAP7_75t_L
 
 # The 262 ungated registers lie from the north strip to the south edge:
@@ -38,6 +38,8 @@ set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y  [expr {[$core yMax] - [ord::microns_to_dbu 2.16]}]
 set hub_x   [expr {([$upper_west xMax] + [$upper_east xMin]) / 2}]
 set hub_y   [expr {([$lower_west yMax] + [$upper_west yMin]) / 2}]
+set trunk_repeater_at [list [expr {$hub_x - [ord::microns_to_dbu 0.594]}] \
+    [expr {([$upper_west yMin] + [$upper_west yMax]) / 2}]]
 
 # The partitions' clock pins face the bus channel from x = 41 um to 222
 # um. Their branches start at a block hub in the channel between them, so

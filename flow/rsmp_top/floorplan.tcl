@@ -169,8 +169,20 @@ set plain_channels {}
 for {set column 1} {$column < [dict get $columns lower]} {incr column} {
     lappend plain_channels [list [expr {[lower_x $column] - $channel}] $lower_y [lower_x $column] $bus_bottom]
 }
+
+# A channel of the upper row keeps a column of rows in its middle for the
+# repeaters of the nets between the north strip and the bus channel. The
+# column stays blocked through global placement, and the placement stage
+# opens it once the repeaters stand. Without them such nets ran 250 um
+# round the partitions with no cell between their ends (run R18c).
+set repeater_columns {}
 for {set column 1} {$column < [dict get $columns upper]} {incr column} {
-    lappend plain_channels [list [expr {[upper_x $column] - $channel}] $upper_y [upper_x $column] $strip_y]
+    set west [expr {[upper_x $column] - $channel}]
+    set east [upper_x $column]
+    set column_west [expr {$core_margin + [snap_down [expr {($west + $east - $repeater_column_width) / 2 - $core_margin}] $site_width]}]
+    set column_east [expr {$column_west + [snap_up $repeater_column_width $site_width]}]
+    lappend plain_channels [list $west $upper_y $column_west $strip_y] [list $column_east $upper_y $east $strip_y]
+    lappend repeater_columns [list $column_west $upper_y $column_east $strip_y]
 }
 proc cut_rows_at {box} {
     set block [ord::get_db_block]
@@ -202,6 +214,9 @@ proc cut_rows_at {box} {
 foreach box $plain_channels {
     create_blockage -region $box
     cut_rows_at $box
+}
+foreach box $repeater_columns {
+    create_blockage -region $box
 }
 
 # The notch belongs to the neighbour: no cells and no wires on any layer
@@ -295,10 +310,13 @@ spread_pins [ports {half_valid half_first half_last half_data* half_ready}] sout
     $core_margin $logic_east $edge_pin_layers
 
 # North, over the strip: ring over u_plane0, clock and reset above the
-# channel that carries the trunk south, scan over u_plane1
+# channel that carries the trunk south, scan over u_plane1. ring_clk and
+# ring_rst_n come last, nearest the middle of the strip, over which the
+# ring station's registers are spread: from the west end, the root's net
+# to the tree reached 54.3 ps of slew at SS (run R18c).
 set trunk_east [upper_x 1]
 set trunk_west [expr {$trunk_east - $channel}]
-spread_pins [ports {ring_clk ring_rst_n ring_in_frame ring_in_data* ring_out_frame ring_out_data*}] north \
+spread_pins [ports {ring_in_frame ring_in_data* ring_out_frame ring_out_data* ring_rst_n ring_clk}] north \
     $core_margin [expr {$trunk_west - $macro_halo_x}] $edge_pin_layers
 spread_pins [ports {rst_n clk}] north \
     [expr {($trunk_west + $trunk_east) / 2 - 1.0}] [expr {($trunk_west + $trunk_east) / 2 + 1.0}] $edge_pin_layers

@@ -37,6 +37,7 @@ set plane_slots {
 # Plain channels between slots, and the strip of top rows along the north edge
 set plain_channel_width  10.0
 set plain_channel_limit  12.0
+set repeater_column_width 2.16
 set north_strip_height   8.0
 
 # Bus channel: about 620 nets at its west end on M4 and M6 at 55% use
@@ -114,7 +115,15 @@ set bump_pad             16.0
 # The synchronizers into clk are left to the placer: with u_reset_core in
 # the strip, the reset's path to u_plane3's copy crossed the plain channel
 # in one unbuffered wire of 189 ps and missed setup by 107.8 ps (run R12)
-set north_strip_units    {u_ring.* u_reset_ring.* u_reset_core_ring.*}
+#
+# u_setup's reset copy stands with the ring station, beside most of
+# u_setup's registers. Placed in the bus channel, its paths to the setup
+# registers in the south went north to their input logic and back, and
+# missed setup by 91.9 ps (run R18c).
+set north_strip_units    {u_ring.* u_reset_ring.* u_reset_core_ring.* setup_rst_n_q*}
+
+# Repeaters in the upper channel's column on nets across the upper row
+set crossing_repeater_cell BUFx8_ASAP7_75t_L
 
 # Timing-driven placement has stopped with RSZ-2008 while buffering the
 # scan enable's 4,700 loads, so that net is held while the placer runs
@@ -137,19 +146,23 @@ set clock_layers         M4-M7
 # ---------------------------------------------------------------
 
 # The trunk from the root in the north strip to the hub in the bus
-# channel crosses the plain channel, which holds no cells, in one wire.
-# At three times the minimum width it reached 54.7 ps of slew at the hub
-# at SS (run R14); five times is the next width that the technology's
-# width table and the deck (M6.W.3, M7.W.3) allow, with the spacing that
-# wide wires need.
-set clock_wide_nets      {clk_trunk}
+# channel runs down the upper plain channel with a repeater halfway, in
+# the channel's column of rows. In one wire of 140 um it reached 54.7 ps
+# of slew at the hub at SS at three times the minimum width (run R14) and
+# 63.3 ps at five times (run R18c).
+set clock_wide_nets      {clk_trunk clk_trunk_south}
 
 # ring_clk gets a root buffer under its pin, fixed before placement, and
 # a tree of the tree builder's own below it
 set extra_clock_ports    {ring_clk}
 set extra_clock_root_cell BUFx12_ASAP7_75t_L
-set clock_wide_rule      {M6 *5 M7 *5}
-set clock_wide_spacing   {M6 *3 M7 *3}
+set clock_wide_rule      {M6 *3 M7 *3}
+set clock_wide_spacing   {M6 *2 M7 *2}
+
+# Routed clock nets at the top came out up to 1.4 times the estimate's
+# slew (ring_clk's root net 54.3 ps at SS against 38, run R18c), so the
+# tree aims lower here than in the partition
+set clock_slew_target_ps 30.0
 
 # ---------------------------------------------------------------
 # ECO after routing
