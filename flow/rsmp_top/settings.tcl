@@ -168,10 +168,10 @@ set clock_slew_target_ps 30.0
 # ECO after routing
 # ---------------------------------------------------------------
 
-# One round on the first pass's routed top (run R9's database) took half
-# an hour and left setup at -1,548 ps: with every other cell locked,
-# legalization moved the new buffers up to 72 um from where the repair had
-# timed them. Until the repair legalizes as it goes, the top's ECO stage
-# only measures the routed database and writes it on.
-set eco_max_rounds       0
+# One round repairs the data transitions and the last setup and hold
+# misses on the extracted database. On the first pass's top (run R9) a
+# round left setup at -1,548 ps, because legalization moved the new
+# buffers up to 72 um away. Since the repeater column, the routed top
+# misses by little (run R21b: 98 pins over 75 ps, setup -14.3 ps).
+set eco_max_rounds       1
 
