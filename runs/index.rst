@@ -81,6 +81,12 @@ stage does not produce yet.
 | R20 | 26ea6a5    | rsmp_top, u_setup   | Detailed      | -11.7  | -40  | +10.9  | 1301     |13100| --     |
 |     |            | in the north strip  | route, halted | (tree) |      | (tree) |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R21 | 6f7ff2b    | rsmp_top, repeater  | GDS           | -38.5  | -75  | +8.4   | 0        | 0   | --     |
+|     | less scan  | column              |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R21b| 6f7ff2b    | rsmp_top, repeaters | GDS, full     | -14.3  | -25  | +8.9   | 0        | 0   | 4946   |
+|     |            | after scan too      | sign-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -102,3 +108,4 @@ The records below give the cause and the decision of each run.
    r16_top_tree_trials
    r18_top_crossing_nets
    r19_clean_rebuild
+   r21_top_repeater_column

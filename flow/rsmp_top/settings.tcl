@@ -168,10 +168,11 @@ set clock_slew_target_ps 30.0
 # ECO after routing
 # ---------------------------------------------------------------
 
-# One round repairs the data transitions and the last setup and hold
-# misses on the extracted database. On the first pass's top (run R9) a
-# round left setup at -1,548 ps, because legalization moved the new
-# buffers up to 72 um away. Since the repeater column, the routed top
-# misses by little (run R21b: 98 pins over 75 ps, setup -14.3 ps).
-set eco_max_rounds       1
+# The top's ECO stage only measures the routed database and writes it on.
+# A round on the first pass's top (run R9) left setup at -1,548 ps, because
+# legalization moved the new buffers up to 72 um away. A round on run
+# R21b's routed top (run R21c) added 1,297 cells, and its detailed routing
+# stopped twice on a scan input without access point (DRT-1231) and ended
+# at 280 violations, with setup at -1,591 ps and 251 data pins over 75 ps.
+set eco_max_rounds       0
 
