@@ -272,6 +272,7 @@ signoff:
 	$(MAKE) signoff-build || failed="$$failed build"; \
 	$(MAKE) signoff-plane || failed="$$failed rsmp_plane"; \
 	$(MAKE) signoff-top || failed="$$failed rsmp_top"; \
+	$(MAKE) handoff-views || failed="$$failed handoff-views"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level built, signed off and checked"
@@ -347,23 +348,27 @@ HANDOFF_TOP_VIEWS = LEVEL=rsmp_top BUILD_DIR=build/rsmp_top THREADS=$(THREADS_rs
                     SDC_FILE=constraints/rsmp_top.sdc VIEW_SOURCE=build/rsmp_top/6_final.odb \
                     VIEW_DIR=$(HANDOFF_DIR)/rsmp_top $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/common/write_views.tcl
 
-.PHONY: handoff handoff-only
+.PHONY: handoff handoff-only handoff-views
 handoff:
 	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff RUN=R10"; exit 1; }
 	$(MAKE) LEVEL=rsmp_plane final views
 	$(MAKE) LEVEL=rsmp_top final
 	$(MAKE) handoff-only RUN=$(RUN)
 
-# The model check runs before the manifest, which records its verdict,
-# and a failed check fails the target once the manifest is written.
-handoff-only:
-	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff-only RUN=R10"; exit 1; }
+# The top's abstract and timing models, which the own check of the
+# timing models reads as well, so make signoff writes them before it
+handoff-views:
 	@mkdir -p $(HANDOFF_LOG)
 	@for view in lef ss tt ff; do \
 	    echo "== hand-off: rsmp_top view $$view"; \
 	    VIEW=$$view $(HANDOFF_TOP_VIEWS) > $(HANDOFF_LOG)/views_$$view.log 2>&1 || \
 	        { tail -n 20 $(HANDOFF_LOG)/views_$$view.log; exit 1; }; \
 	done
+
+# The model check runs before the manifest, which records its verdict,
+# and a failed check fails the target once the manifest is written.
+handoff-only: handoff-views
+	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff-only RUN=R10"; exit 1; }
 	@$(PYTHON) scripts/handoff_lef.py --def build/rsmp_top/6_final.def $(HANDOFF_DIR)/rsmp_top/rsmp_top.lef
 	@for level in rsmp_plane rsmp_top; do \
 	    $(PYTHON) scripts/handoff_sdc.py --signoff build/signoff/$$level --source build/$$level/6_final.odb \

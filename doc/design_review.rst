@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-20 from runs R14 to R18c) showed the faults in the
+records, L-14 to L-21 from runs R14 to R22) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -276,9 +276,9 @@ levels is the first that sign-off judges with them.
 |         | about 190 um with no cell between    |          | its middle, and each such net    |                        |
 |         | the ends. They reached 450.5 ps of   |          | gets two repeaters there at      |                        |
 |         | transition at SS (run R14, 286       |          | placement, scan and tree stages  |                        |
-|         | pins).                               |          | (6.1, 6.4). Run R21b: worst      |                        |
-|         |                                      |          | routed transition 201.6 ps,      |                        |
-|         |                                      |          | 98 pins, before the ECO stage.   |                        |
+|         | pins).                               |          | (6.1, 6.4). Run R22: worst       |                        |
+|         |                                      |          | routed transition 200.6 ps on    |                        |
+|         |                                      |          | 94 pins (open).                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-17    | The slew repair of the tree stage    | Serious  | The repair covers every clock    | The clock slew script  |
 |         | covered clk only, which left         |          | port. A chain far from its       |                        |
@@ -297,10 +297,10 @@ levels is the first that sign-off judges with them.
 |         | bus channel while the placer put     |          | north strip with the ring        | at the top             |
 |         | most of u_setup's registers and      |          | station, so its paths cross the  |                        |
 |         | their input logic in the north       |          | row at most once, through the    |                        |
-|         | strip, so its paths to the setup     |          | repeaters of L-16. Run R21b:     |                        |
-|         | registers in the south crossed the   |          | -14.3 ps at SS after routing,    |                        |
-|         | upper row twice: -91.9 ps at SS      |          | before the ECO stage.            |                        |
-|         | (run R18c).                          |          |                                  |                        |
+|         | strip, so its paths to the setup     |          | repeaters of L-16. Run R22:      |                        |
+|         | registers in the south crossed the   |          | -12.6 ps at SS on five paths     |                        |
+|         | upper row twice: -91.9 ps at SS      |          | between u_setup's own registers  |                        |
+|         | (run R18c).                          |          | across the row (open).           |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-20    | ring_clk's pin stood at the west end | Minor    | ring_clk and ring_rst_n stand at | The clock slew script  |
 |         | of the strip, and the net from its   |          | the east end of the ring's pins, |                        |
@@ -309,6 +309,17 @@ levels is the first that sign-off judges with them.
 |         | reached 54.3 ps of slew at SS (run   |          |                                  |                        |
 |         | R18c).                               |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-21    | At the top's slew target of 30 ps,   | Serious  | None yet. The repair should add  | The flat timing script |
+|         | the tree stage's slew repair gave a  |          | one buffer to such a gate and    |                        |
+|         | clock gate that is fixed with its    |          | then size it.                    |                        |
+|         | unit in the north strip a new buffer |          |                                  |                        |
+|         | on each pass, 19 in series behind    |          |                                  |                        |
+|         | u_ring's staging gate: ring_clk      |          |                                  |                        |
+|         | insertion up to 654.4 ps and skew    |          |                                  |                        |
+|         | 478.7 ps at SS (run R22).            |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
-L-13 and L-16 are open. Until the top's ECO stage runs its rounds, the top's
-slack and electrical checks rest on repair after the clock tree alone.
+L-13, L-16, L-19 and L-21 are open: in run R22 the top missed setup by 12.6
+ps at SS on five endpoints and had 94 data pins over 75 ps. Until the top's
+ECO stage runs its rounds, its slack and electrical checks rest on repair
+after the clock tree alone.

@@ -17,3 +17,4 @@ controller, built on ASAP7 at 1.06 GHz. Its documents are listed below.
    test_plan
    integration
    design_review
+   release_notes

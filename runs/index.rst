@@ -87,6 +87,16 @@ stage does not produce yet.
 | R21b| 6f7ff2b    | rsmp_top, repeaters | GDS, full     | -14.3  | -25  | +8.9   | 0        | 0   | 4946   |
 |     |            | after scan too      | sign-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R21c| cadef9a    | rsmp_top, one ECO   | ECO round     | -1591  |-89564| --     | --       | 280 | --     |
+|     |            | round on R21b       |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R22 | 7d912fe    | make signoff from a | Both levels,  | -12.6  | -38  | +8.9   | 0        | 0   | 4946   |
+|     |            | clean checkout      | sign-off,     |        |      |        |          |     |        |
+|     |            |                     | hand-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R23 | 7d912fe    | rsmp_top, three     | GDS           | -184.1 | -505 | +8.6   | 0        | 0   | --     |
+|     | and trial  | repeaters a net     |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -109,3 +119,4 @@ The records below give the cause and the decision of each run.
    r18_top_crossing_nets
    r19_clean_rebuild
    r21_top_repeater_column
+   r22_clean_rebuild

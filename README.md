@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R18c): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R22): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,46 +19,42 @@ records are in `runs/`.
 
 ## Status
 
-The partition, rsmp_plane, is signed off: its whole sign-off run (run R17)
-ends `SIGNOFF PASS`. The top, rsmp_top, is not: its latest run (R18c) is
-taken to GDS and through a whole sign-off run whose open items are setup
-and hold timing and data transitions. That run ended `SIGNOFF FAIL`, with
-the clocks, goals and record checks failed only because signoff/pending
-and runs/signoff.csv still held run R14's rows and slacks; both were
-renewed after it and the run was not repeated. The block as a whole is
-therefore not signed off. `make signoff` has not yet run end to end from a clean
-checkout: its first attempt (run R19) found a fault in the Makefile, and
-its second was stopped while the top's detailed routing of run R18 did not
-converge (runs/index.rst).
+`make signoff` ran end to end from a clean checkout of commit 7d912fe with
+an empty build folder (run R22, recorded in `runs/r22_clean_rebuild.rst`),
+followed by `make handoff-only RUN=R22`. The partition, rsmp_plane, is
+signed off: its sign-off run in that rebuild ends `SIGNOFF PASS`, on a
+database identical to run R17's. The top, rsmp_top, is not: its sign-off
+run in the rebuild has two open checks, setup at SS on five endpoints (by
+12.6 ps at worst) and data transitions at SS on 94 pins (worst 200.6 ps),
+and failed the record check only because its figures had moved from run
+R18c's; they were renewed afterwards. The block as a whole is therefore
+not signed off.
 
-The figures below come from runs R17 (rsmp_plane, flow of commit 8835731,
-RTL of commit 2f6cda0) and R18c (rsmp_top, the tree of R18 from commit
-8835731 routed without the crossing-net step, which commit 26ea6a5 took
-out of the flow again), which `runs/index.rst` lists with their records;
-figures of earlier runs name them. Timing is at the SS corner with 5% OCV
-and the 6% aging derate, 28 ps of setup and 8 ps of hold uncertainty. The
-memories have typical-only timing views, derated by 10%, so every slack
-through a macro is an estimate.
+The figures below come from run R22 at commit 7d912fe, unless a row names
+another run. Timing is at the SS corner with 5% OCV and the 6% aging
+derate, 28 ps of setup and 8 ps of hold uncertainty. The memories have
+typical-only timing views, derated by 10%, so every slack through a macro
+is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (sign-off passes); rsmp_top: setup -91.9 ps at SS on 36 endpoints, paths from the setup unit's reset copy that cross the upper partition row twice, and -3.2 ps at scan_out[8]; hold -7.5 ps at SS on one scan input, met at TT and FF | R17, R18c |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (sign-off passes); rsmp_top: setup -12.6 ps at SS on 5 endpoints, paths of u_setup across the upper partition row whose clocks share only the root (-91.9 ps on 36 in R18c); hold +7.1 ps at SS, +15.6 at TT, +8.9 at FF (passes); flat timing of both levels -33.4 ps at SS | R22 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R17, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R18c |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 349 pins over, worst 478.2 ps, on nets between the north strip and the bus channel (fails) | R17, R18c |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every corner: rsmp_plane worst 42.3 ps at SS (passes); rsmp_top 3 of 7,083 pins over at SS, worst 63.3 ps at the trunk's end (fails); ring_clk's gated branches now pass | R17, R18c |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 450.9 to 501.8 ps and skew 50.9 ps at SS (passes; 130.0 ps in R14), 42.4 ps at TT, 42.0 ps at FF; ring_clk skew 113.1 ps at SS (fails; 200.8 ps in R14) | R17, R18c |
-| Port-register skew | 47 ps | both levels pass sign-off (84.2 ps at the top in R14) | R17, R18c |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.6% of the final cells | R17, R18c |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R17 |
-| Plain channels | at most 12 um | 10.368 um | R5, R18c |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.27% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.73% on each rail (own check passes) | R17, R18c |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.46 mW with its four partitions | R17, R18c |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 247 stretches on M2 to M5, 32 over 3 um, the longest 21.4 um (fails) | R17, R18c |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R17, R18c |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R17, R18c |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R22, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R22 |
+| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 94 pins over, worst 200.6 ps, on stretches that the router kept on M2 and M3 between the repeater column and the strip or the bus channel, and on long nets in the bus channel (349, worst 478.2 ps, in R18c; fails) | R22 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass (rsmp_top 23.3 ps); own check at every clock-tree pin, mode and corner: both levels pass (63.3 ps at the top's trunk end in R18c) | R22 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 469.2 to 522.0 ps and skew 52.8 ps at SS, 42.2 ps at TT, 45.4 ps at FF (passes); ring_clk insertion up to 654.4 ps and skew 478.7 ps at SS, from 19 buffers in series that the tree stage's slew repair put behind the ring station's staging clock gate (fails; 113.1 ps in R18c) | R22 |
+| Port-register skew | 47 ps | both levels pass sign-off (rsmp_top clk 18.6 ps at SS) | R22 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.3% of the final cells | R22 |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R22 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R22 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.28% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% on each rail (own check passes) | R22 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.81 mW with its four partitions | R22 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 264 stretches on M2 to M5, 37 over 3 um, the longest 49.2 um (fails) | R22 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R22 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R22 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -73,41 +69,49 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in run R17 in the outline of the die goal: setup
-  +15.8 ps, hold +9.5 ps, clock slew 39.4 ps at TT, IR drop 0.46% at 14.04
-  mW, DRC and LVS clean.
-- The die-area goal (75,562 um2, run R18c).
+- rsmp_plane, signed off in the clean rebuild R22 (identical to run R17)
+  in the outline of the die goal: setup +15.8 ps, hold +9.5 ps, IR drop
+  0.46% at 14.04 mW, DRC and LVS clean.
+- The die-area goal (75,562 um2), the top's IR drop, clocks, port-register
+  skew, hold at every corner, DRC and LVS (run R22).
 - The top's clock tree: branches for each partition pin from a block hub,
-  a north hub for the north strip, repeaters only on rows and off the
-  partitions, every net of the tree typed as a clock from the start so
-  that the balancing works on the latencies that the router gives (runs
-  R16 and R18), and the slew repair on ring_clk too. The port-register
-  skew and the hold misses behind the north hub's delay chains of run R14
-  are gone.
-- `make signoff`, `make own-checks` and `make handoff` with its manifest
-  and the timing-model check, and the own IR check with the memories at
-  the specification's powers.
+  a north hub for the north strip, a repeater halfway down the trunk,
+  every net of the tree typed as a clock from the start, and the slew
+  repair on ring_clk too. The own clock slew check passes at every pin,
+  mode and corner of both levels (run R22).
+- The repeater column in the upper plain channel, with two repeaters on
+  each net between the north strip and the bus channel (runs R21 and
+  R21b): the top's data transitions went from 349 pins over 75 ps to 94
+  and its setup from -91.9 ps to -12.6 ps.
+- `make signoff` from a clean checkout (run R22), `make own-checks`, and
+  `make handoff` with its manifest and the timing-model check.
 
 What is open (each stands in `signoff/pending` with its figure):
 
-- rsmp_top's setup: the placer splits the setup unit between the north
-  strip and the south, so paths from its reset copy cross the upper
-  partition row twice on wires with no cell between their ends. A trial
-  with the setup unit fixed in the north strip (run R20) left -11.7 ps at
-  the tree stage on paths that cross once, but its global route
-  overflowed in the strip and the plain channel.
-- rsmp_top's data transitions on the about 110 nets between the north strip
-  and the bus channel, which the global router sends round the partitions
-  through the plain channel on M3 and M5. Guides of the flow's own straight
-  over the partitions on M7 did not route (runs R18 and R18b). A repeater
-  column in the plain channel is the next step.
-- The trunk's slew at the hub: 63.3 ps at SS at five times the minimum
-  width, against 54.7 ps at three times (run R14).
-- The ECO stage runs no round, since its detailed routing stalled at 448
-  violations on the partition while sign-off found no short (run R11).
-- The own checks that fail are listed in `signoff/pending` under keys
+- rsmp_top's setup: -12.6 ps at SS on five paths between u_setup's own
+  registers, which the placer splits between the north strip and the
+  south, on clock branches that share only the root. Flat timing of both
+  levels reads -33.4 ps.
+- rsmp_top's data transitions: 94 pins over 75 ps at SS, worst 200.6 ps,
+  on stretches between the repeater column and the ends of the crossing
+  nets that the router kept on M2 and M3, and on long nets in the bus
+  channel. Three repeaters a net with a wider slew margin (run R23) left
+  38 pins but missed setup by 184 ps on the scan ports of the lower
+  partitions.
+- The ECO stage runs no round. A round on run R21b's routed top (R21c)
+  stopped twice on DRT-1231 and ended with 280 routing violations and
+  setup at -1,591 ps.
+- ring_clk's tree: the tree stage's slew repair put 19 buffers in series
+  behind the ring station's staging clock gate, so ring_clk's flat skew is
+  478.7 ps and its insertion 654.4 ps at SS (own flat timing check).
+- Clock trunk layers (both levels), and the partition's starting
+  utilization, which cannot meet 48% within one point in the outline of
+  the die goal. These own checks stand in `signoff/pending` under keys
   without a colon.
-- `make signoff` from a clean checkout.
+- In the rebuild, `make own-checks` ran the timing-model check before `make
+  handoff-only` had written the top's models, so that check could not run
+  and failed; the hand-off step then ran it. `make signoff` now writes the
+  top's views before the own checks (after R22, not yet rerun).
 
 ## Building and testing
 
@@ -154,11 +158,11 @@ at the specification's powers.
 
 rebuilds every level from a clean checkout to GDS (the partition with its
 views first, then the top with its four copies), runs `signoff run` on
-`rsmp_plane` and then on `rsmp_top`, in every mode at every corner, and
-then the own checks. Each step runs even when one before it fails, and the
+`rsmp_plane` and then on `rsmp_top`, in every mode at every corner,
+writes the top's abstract and timing models, and then runs the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
-    make handoff RUN=R18c
+    make handoff RUN=R22
 
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
