@@ -141,7 +141,11 @@ which at the top's target of 30 ps put 19 BUFx16f buffers in series behind
 u_ring's staging clock gate, fixed in the north strip with its unit. The
 timing-model check's failure is one of order in ``make signoff``; the
 Makefile now writes the top's views before the own checks, which this
-rebuild did not run.
+rebuild did not run. Run alone afterwards on the rebuild's databases and
+views (``scripts/check_timing_model.tcl``), the check passed::
+
+    CHECK PASS: timing models of rsmp_plane rsmp_top within 3.0 ps of
+    their databases at SS TT FF
 
 Hand-off
 ========

@@ -110,8 +110,10 @@ What is open (each stands in `signoff/pending` with its figure):
   without a colon.
 - In the rebuild, `make own-checks` ran the timing-model check before `make
   handoff-only` had written the top's models, so that check could not run
-  and failed; the hand-off step then ran it. `make signoff` now writes the
-  top's views before the own checks (after R22, not yet rerun).
+  and failed. Run alone afterwards on R22's databases and views, it passes
+  (every model within 3 ps at SS, TT and FF). `make signoff` now writes
+  the top's views before the own checks; that order has not yet run end to
+  end.
 
 ## Building and testing
 
