@@ -574,7 +574,18 @@ The estimates are given in the following table.
 
 An 8 um strip of top rows runs along the north edge west of the notch, above
 u_plane0 and u_plane1. It holds the registers of the north ports, the clock
-and reset roots, the first stages of the synchronizers and the ring station.
+and reset roots, the ring station and the reset synchronizers into ring_clk.
+
+u_setup's registers, its reset copy (setup_rst_n_q) and the two reset
+synchronizers into clk (u_reset_core and u_reset_ring_core) are fixed before
+global placement in a block of 16 rows, 48 um wide, at the top of the bus
+channel under the plain channel between u_plane0 and u_plane1. The setup
+counters then stand beside their increments and the configuration beside the
+partitions' pins, and only the ring station's crossings, which have a whole
+clk period (7.4), run through the channel's column. Left to the placer, the
+counters and snapshot registers followed the ring station into the strip
+while their increments stayed in the south, and those one-cycle paths
+crossed the upper row.
 
 The bus channel holds top logic and is not a plain channel. The broadcast
 registers, the bank-write copies and the pixel returns are placed in it
@@ -723,6 +734,15 @@ The top's own branches are balanced to the latest natural branch, which is
 the partitions' side, with delay cells at the hub. The top's registers
 therefore have no room to arrive earlier than the partitions' registers,
 and the partition's latency sets the whole tree's insertion.
+
+ring_clk has a root buffer under its pin and a tree of the tree builder's
+own, all in the north strip. The builder leaves the ring station's gated
+branches later than its ungated registers, so each clock gate and the
+ungated subtree get delay cells in front of them, up to the latest mean
+register arrival among them. The ring station's clock gates are fixed in
+the strip with their unit. When the net from such a gate to its one buffer
+is over the slew target, the gate is upsized rather than given a further
+buffer.
 
 7.3 Clock gating
 ----------------

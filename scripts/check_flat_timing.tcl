@@ -157,6 +157,10 @@ proc run_session {mode corner spef_files out_file} {
             $early $late $early_pin $late_pin]
     }
     close $stream
+
+    # Worst setup paths, for diagnosis
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} \
+        -digits 1 > [file rootname $out_file].paths.txt
 }
 
 if {[info exists ::env(FLAT_TIMING_SESSION)]} {

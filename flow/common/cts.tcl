@@ -649,7 +649,7 @@ if {[llength $block_pins]} {
 # them, which run R14 left at 251 ps of slew at SS
 proc repair_clock_slew {} {
     global db clock_port extra_clock_ports clock_slew_target_ps clock_upsize_cells clock_wide_nets
-    global clock_splits no_copy_nets
+    global clock_splits no_copy_nets clock_gate_cells
     set ports [concat [list $clock_port] $extra_clock_ports]
     for {set pass 0} {$pass < 6} {incr pass} {
         set repairs 0
@@ -663,14 +663,31 @@ proc repair_clock_slew {} {
 
             # A clock gate with several loads gets a buffer beside it
             # that takes them over, and one with a single load moves
-            # beside it unless it is fixed with its unit
+            # beside it unless it is fixed with its unit. A fixed gate
+            # whose load is already its buffer is upsized instead: a new
+            # buffer each pass had strung 19 in series behind one gate
+            # (run R22). Its buffer starts small and the next passes size
+            # it like any other.
             if {[$driver findITerm A] eq "NULL"} {
                 set loads [load_iterms $net]
+                if {[llength $loads] == 1 && [$driver getPlacementStatus] eq "FIRM" &&
+                    [string match clk_gate_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+                    set gate_master [[$driver getMaster] getName]
+                    set size [lsearch $clock_gate_cells $gate_master]
+                    if {$size >= 0 && $size < [llength $clock_gate_cells] - 1} {
+                        $driver swapMaster [$db findMaster [lindex $clock_gate_cells [expr {$size + 1}]]]
+                        incr repairs
+                    } else {
+                        utl::warn FLW 49 "clock net [$net getName] stays over the slew target: its gate $gate_master is the largest"
+                    }
+                    continue
+                }
                 if {[llength $loads] > 1 || [$driver getPlacementStatus] eq "FIRM"} {
                     lassign [$driver getLocation] x y
                     set name clk_gate_buffer_$clock_splits
                     incr clock_splits
-                    set buffer [new_cell [lindex $clock_upsize_cells end] $name $x $y]
+                    set size [expr {[llength $loads] > 1 ? "end" : 1}]
+                    set buffer [new_cell [lindex $clock_upsize_cells $size] $name $x $y]
                     set buffer_net [new_net ${name}_net]
                     foreach iterm $loads {
                         $iterm disconnect
@@ -941,6 +958,149 @@ repair_clock_slew
 balance_branches 2
 repair_clock_slew
 balance_branches 3
+
+# ---------------------------------------------------------------
+# Trees of the further clock ports
+# ---------------------------------------------------------------
+
+# The tree builder leaves a further port's gated branches later than its
+# ungated registers (ring_clk's by up to 480 ps in run R22). Every clock
+# gate of such a tree and every ungated subtree below its root gets delay
+# cells in front of it, up to the latest mean register arrival among
+# those that have none.
+proc ungated_sinks {iterm} {
+    set output [clock_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+        return [list $iterm]
+    }
+    set sinks {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach load [load_iterms $current] {
+            set inst [$load getInst]
+            if {[$inst findITerm GCLK] ne "NULL"} {
+                return {}
+            }
+            set next [clock_output $inst]
+            if {$next eq "NULL"} {
+                lappend sinks $load
+            } elseif {[$next getNet] ne "NULL"} {
+                lappend nets [$next getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {sinks} {
+    set sum 0.0
+    set count 0
+    foreach iterm $sinks {
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : {}}]
+}
+
+set entry_chains [dict create]
+proc set_entry_delay {entry count} {
+    global entry_chains clock_delay_cell
+    set inst [$entry getInst]
+    set key [regsub -all {\W} "[$inst getName]_[[$entry getMTerm] getName]" _]
+    set chain [expr {[dict exists $entry_chains $key] ? [dict get $entry_chains $key] : {}}]
+    if {[llength $chain] == $count} {
+        return
+    }
+    set source [expr {[llength $chain] ? [[[lindex $chain 0] findITerm A] getNet] : [$entry getNet]}]
+    $entry disconnect
+    foreach cell $chain {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    lassign [$inst getLocation] x y
+    set chain {}
+    set previous $source
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [new_cell $clock_delay_cell clk_delay_${key}_$index $x $y]
+        set net [new_net clk_delay_${key}_${index}_net]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $net
+        lappend chain $cell
+        set previous $net
+    }
+    $entry connect $previous
+    dict set entry_chains $key $chain
+}
+
+proc balance_extra_trees {} {
+    global block extra_clock_ports entry_chains balance_log balance_rounds balance_tolerance_ps
+    global clock_delay_step_ps
+    foreach port $extra_clock_ports {
+        set port_root [$block findInst clk_root_[regsub -all {\W} $port _]]
+        set root_net [expr {$port_root ne "NULL" ? [[$port_root findITerm Y] getNet] :
+                            [[$block findBTerm $port] getNet]}]
+        set entries {}
+        foreach load [load_iterms $root_net] {
+            if {[llength [ungated_sinks $load]]} {
+                lappend entries $load
+            }
+        }
+        foreach net [clock_nets $port] {
+            foreach load [load_iterms $net] {
+                if {[[$load getInst] findITerm GCLK] ne "NULL" && [[$load getMTerm] getName] eq "CLK"} {
+                    lappend entries $load
+                }
+            }
+        }
+        for {set round 1} {$round <= $balance_rounds} {incr round} {
+            set means [dict create]
+            set natural {}
+            foreach entry $entries {
+                set inst [$entry getInst]
+                set sinks [expr {[$inst findITerm GCLK] ne "NULL" ?
+                                 [clock_sinks [[$inst findITerm GCLK] getNet]] : [ungated_sinks $entry]}]
+                set mean [mean_arrival $sinks]
+                if {$mean eq {}} {
+                    continue
+                }
+                set key [regsub -all {\W} "[$inst getName]_[[$entry getMTerm] getName]" _]
+                set count [expr {[dict exists $entry_chains $key] ? [llength [dict get $entry_chains $key]] : 0}]
+                dict set means $entry [list $mean $count]
+                if {!$count} {
+                    lappend natural $mean
+                }
+            }
+            set target [tcl::mathfunc::max {*}$natural]
+            set changed 0
+            dict for {entry figures} $means {
+                lassign $figures mean count
+                lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f %9.1f" $port.$round \
+                    [[$entry getInst] getName] $count [[[$entry getInst] getMaster] getName] $mean \
+                    [expr {$mean - $target}]]
+                if {abs($target - $mean) <= $balance_tolerance_ps} {
+                    continue
+                }
+                set wanted [expr {max(0, $count + round(($target - $mean) / $clock_delay_step_ps))}]
+                if {$wanted != $count} {
+                    set_entry_delay $entry $wanted
+                    incr changed
+                }
+            }
+            if {!$changed} {
+                break
+            }
+            detailed_placement
+            estimate_parasitics -placement
+        }
+    }
+}
+
+balance_extra_trees
 
 dict for {name latency} [current_latencies] {
     lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f" final $name \

@@ -251,17 +251,26 @@ while {![clean $figures]} {
         dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
 
+    # Each repair runs only for a class that fails. With every repair in
+    # each round, a round on run R21b's top added 603 hold buffers where
+    # hold was met, and the router did not finish clean (run R21c).
     global_route -start_incremental {*}$congestion_flag
+    if {[dict get $figures slew] || [dict get $figures capacitance]} {
+        repair_design -slew_margin $eco_slew_margin_pct
+    }
 
-    repair_design -slew_margin $eco_slew_margin_pct
     # Buffer removal stops incremental global routing on a routed
     # database with GRT-0703 (no segment at the pin position), so setup
     # repair keeps the existing buffers.
-    read_sdc $::env(SETUP_SDC_FILE)
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
-        -max_passes $eco_setup_passes -skip_buffer_removal
-    read_sdc $::env(SDC_FILE)
-    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_pct
+    if {[dict get $figures wns] < 0} {
+        read_sdc $::env(SETUP_SDC_FILE)
+        repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
+            -max_passes $eco_setup_passes -skip_buffer_removal
+        read_sdc $::env(SDC_FILE)
+    }
+    if {[dict get $figures hold] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_pct
+    }
 
     # Only new and resized cells move in legalization
     set changed_cells 0

@@ -46,9 +46,51 @@ proc routed_overflow {log} {
 # A level's own routing settings, when it has them
 set route_allow_congestion 0
 set route_repair 1
+set route_slew_rounds 2
 set route_resistance_aware 0
+set route_unstring_um 0.0
 if {[file exists $flow_dir/$level/route.tcl]} {
     source $flow_dir/$level/route.tcl
+}
+
+# Buffers strung side by side
+#
+# A level may take out, before global routing, every repair buffer whose
+# only load is the input of another buffer within the given distance, and
+# leave it to the repair after global routing to buffer again where the
+# slew needs it. Hold buffers, port buffers and the crossing repeaters
+# keep their names and stay.
+if {$route_unstring_um > 0} {
+    set strung {}
+    set reach [ord::microns_to_dbu $route_unstring_um]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(place|wire|rebuffer|split|load_slew|max_cap)\d+$} $name] ||
+            ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [[lindex $loads 0] getInst]
+        if {[[lindex $loads 0] getMTerm] ne [[$load getMaster] findMTerm A] || [$load findITerm Y] eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        lassign [$load getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $reach} {
+            lappend strung $name
+        }
+    }
+    if {[llength $strung]} {
+        remove_buffers {*}$strung
+    }
+    utl::info FLW 90 "[llength $strung] buffers taken out of strings"
 }
 set congestion_flag [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 if {$route_resistance_aware} {
@@ -93,8 +135,12 @@ if {$route_repair} {
 
     # Nets that timing repair touched are routed only now, and some come
     # out longer than their estimate: their slew is repaired again on the
-    # new routes, twice, since each repair moves cells and routes again.
-    for {set round 0} {$round < 2} {incr round} {
+    # new routes, at least twice, since each repair moves cells and routes
+    # again, and a level may allow further rounds while any slew fails.
+    for {set round 0} {$round < $route_slew_rounds} {incr round} {
+        if {$round >= 2 && ![sta::max_slew_violation_count]} {
+            break
+        }
         global_route -start_incremental {*}$congestion_flag
         repair_design -slew_margin $route_slew_margin_pct
         detailed_placement

@@ -57,6 +57,8 @@ set cts_cluster_diameter 30
 set clock_slew_target_ps 38.0
 set clock_upsize_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                           BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_cells     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                          ICGx5_ASAP7_75t_L}
 
 # Branch balancing at SS: delay cells at the hub, then the size of the
 # branch buffer

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# global_place.tcl             North-strip registers before placement
+# global_place.tcl             Strip and channel registers before placement
 # ---------------------------------------------------------------
 
 # The ring station's registers and the reset synchronizers are spread
@@ -134,3 +134,86 @@ foreach member $members {
     incr index
 }
 utl::info FLW 71 "[llength $members] north-strip registers fixed in [llength $rows] rows"
+
+# ---------------------------------------------------------------
+# Setup unit in the bus channel
+# ---------------------------------------------------------------
+
+# u_setup's registers stand in a block of rows at the top of the bus
+# channel, centred under the upper plain channel, and are fixed there
+# before global placement. Left to the placer, its counters and snapshot
+# registers followed the ring station along the north strip while their
+# increments and the configuration stayed in the south, and their paths
+# crossed the upper row within one cycle (runs R22 and R24).
+set channel_members {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach pattern $channel_units {
+        if {[string match $pattern [$inst getName]]} {
+            lappend channel_members $inst
+            break
+        }
+    }
+}
+set channel_members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $channel_members]
+
+set upper_bounds {}
+dict for {name slot} $plane_slots {
+    if {[lindex $slot 0] eq "upper"} {
+        lappend upper_bounds [[$block findInst $name] getBBox]
+    }
+}
+set channel_top [[lindex $upper_bounds 0] yMin]
+set block_x [expr {([[lindex $upper_bounds 0] xMax] + [[lindex $upper_bounds 1] xMin]) / 2}]
+set block_west [expr {$block_x - [ord::microns_to_dbu [expr {$channel_block_width / 2}]]}]
+set block_east [expr {$block_x + [ord::microns_to_dbu [expr {$channel_block_width / 2}]]}]
+
+set rows {}
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $channel_top - [ord::microns_to_dbu $macro_halo_y] &&
+        [$bounds xMin] <= $block_west && [$bounds xMax] >= $block_east} {
+        set row_west [expr {[$bounds xMin] + (($block_west - [$bounds xMin]) / $site_width) * $site_width}]
+        lappend rows [list [$bounds yMin] $row_west $block_east [$row getOrient]]
+    }
+}
+set rows [lrange [lsort -integer -decreasing -index 0 $rows] 0 [expr {$channel_block_rows - 1}]]
+if {[llength $rows] < $channel_block_rows} {
+    utl::error FLW 72 "the bus channel has [llength $rows] rows under the upper channel, $channel_block_rows wanted"
+}
+foreach row $rows {
+    dict set taken [lindex $row 0] {}
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+    }
+    set bounds [$inst getBBox]
+    if {[dict exists $taken [$bounds yMin]]} {
+        dict lappend taken [$bounds yMin] [list [$bounds xMin] [$bounds xMax]]
+    }
+}
+
+set per_row [expr {int(ceil(double([llength $channel_members]) / [llength $rows]))}]
+set index 0
+foreach member $channel_members {
+    lassign [lindex $rows [expr {$index / $per_row}]] row_y row_west row_east orient
+    set width [[$member getMaster] getWidth]
+    set step [expr {($row_east - $row_west) / $per_row}]
+    set x [expr {$row_west + ($index % $per_row) * $step + $step / 2 - $width / 2}]
+    set x [expr {$row_west + (($x - $row_west) / $site_width) * $site_width}]
+    while {![free_at $row_y $x $width] && $x + $width < $row_east} {
+        incr x $site_width
+    }
+    if {$x + $width > $row_east} {
+        utl::error FLW 73 "no room in the bus channel's block for [$member getName]"
+    }
+    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+    $member setOrient $orient
+    $member setLocation $x $row_y
+    $member setPlacementStatus FIRM
+    incr index
+}
+utl::info FLW 74 "[llength $channel_members] setup registers fixed in [llength $rows] rows of the bus channel"

@@ -29,14 +29,34 @@ set route_allow_congestion 1
 set route_layer_adjustment 0.15
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
-# Repair inside incremental routing ran single-threaded for half an hour
-# at the top without finishing its first round (repair_design had printed
-# only its table's header). The first pass goes to detailed routing with
-# the repair of the clock tree stage.
-set route_repair 0
+# Repair with incremental routing, which in the first pass (run R9) ran
+# for half an hour without finishing its first round, took about a
+# quarter of an hour on the top of run R27. Routing every net again after
+# each repair instead (run R24) moved the nets that had passed, and 42
+# data pins missed the transition limit once routed, against 19 (run R25).
+set route_repair 1
+
+# With the common fifth in hand, 25 data pins were still over the limit
+# after two rounds of slew repair and 19 once routed (run R25). The top
+# keeps 30% in hand and repairs again while any slew fails, up to four
+# rounds: none was left at global route and 6 once routed (run R27).
+set route_slew_margin_pct 30
+set route_slew_rounds 4
 
 # Nets between the north strip and the bus channel cross the plain channel
 # or the partitions, where no repeater can stand. Routed on M2 and M3 they
 # reached 482 ps of transition (run R12), so the global router assigns
 # layers by resistance and puts such long nets on the upper layers.
 set route_resistance_aware 1
+
+# The placement stage's buffers on nets over the partitions were legalized
+# side by side at a partition's edge or in the column, each driving the
+# next across a fraction of a micron: the scan output from u_plane1 passed
+# six such, 120 ps of its path (run R27). They are taken out before global
+# routing.
+set route_unstring_um 2.0
+
+# Setup on the scan ports' long paths lost 17 to 19 ps from the repaired
+# global route to the routed database (runs R27 and R28), so the top
+# repairs setup at global route with 20 ps in hand
+set route_setup_margin_ps 20

@@ -116,11 +116,16 @@ set bump_pad             16.0
 # the strip, the reset's path to u_plane3's copy crossed the plain channel
 # in one unbuffered wire of 189 ps and missed setup by 107.8 ps (run R12)
 #
-# u_setup's reset copy stands with the ring station, beside most of
-# u_setup's registers. Placed in the bus channel, its paths to the setup
-# registers in the south went north to their input logic and back, and
-# missed setup by 91.9 ps (run R18c).
-set north_strip_units    {u_ring.* u_reset_ring.* u_reset_core_ring.* setup_rst_n_q*}
+set north_strip_units    {u_ring.* u_reset_ring.* u_reset_core_ring.*}
+
+# u_setup, its reset copy and the reset synchronizers into clk, fixed in
+# a block of rows at the top of the bus channel under the upper plain
+# channel. Placed freely, a synchronizer's first stage stayed in the north
+# strip by its reset pin and its second stage went south with the reset
+# copies, six buffers apart (run R26).
+set channel_units        {u_setup.* setup_rst_n_q* u_reset_core.* u_reset_ring_core.*}
+set channel_block_width  48.0
+set channel_block_rows   16
 
 # Repeaters in the upper channel's column on nets across the upper row
 set crossing_repeater_cell BUFx8_ASAP7_75t_L
