@@ -78,7 +78,8 @@ ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route
 ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
                     $(FLOW_DIR)/common/settings_eco.tcl $(FLOW_DIR)/common/settings_route.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/settings_final.tcl \
-                    $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) $(BUILD_DIR)/5_route.odb
+                    $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.tcl) \
+                    $(BUILD_DIR)/5_route.odb
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
                     $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_eco.odb

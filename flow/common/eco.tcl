@@ -9,6 +9,9 @@ source $flow_dir/common/settings_cts.tcl
 source $flow_dir/common/settings_final.tcl
 source $flow_dir/common/settings_eco.tcl
 source $flow_dir/$level/settings.tcl
+if {[file exists $flow_dir/$level/eco.tcl]} {
+    source $flow_dir/$level/eco.tcl
+}
 
 read_db $build_dir/5_route.odb
 source $flow_dir/common/timing.tcl
@@ -28,11 +31,18 @@ set trunk_layers $::rsmp_trunk_layers($level)
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 
+# The changed nets are assigned their layers by resistance where the level
+# routes so. Without it, the round on run R28b (R28c) left 10 data pins
+# over 75 ps on long nets that its repair had made, where 5 had been.
 set route_allow_congestion 0
+set route_resistance_aware 0
 if {[file exists $flow_dir/$level/route.tcl]} {
     source $flow_dir/$level/route.tcl
 }
 set congestion_flag [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+if {$route_resistance_aware} {
+    lappend congestion_flag -resistance_aware
+}
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 
