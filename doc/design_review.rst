@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-21 from runs R14 to R22) showed the faults in the
+records, L-14 to L-24 from runs R14 to R28) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -240,12 +240,13 @@ levels is the first that sign-off judges with them.
 |         | close_timer_q is masked by the       |          |                                  |                        |
 |         | timer's reload.                      |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-13    | An ECO round on run R9's routed top, | Serious  | None yet. The top's ECO stage    | Sign-off's slack and   |
-|         | with every other cell locked, moved  |          | runs no round and writes the     | electrical checks at   |
-|         | new buffers up to 72 um from where   |          | routed database on unchanged,    | the top                |
-|         | the repair had timed them. Setup     |          | until the repair legalizes as it |                        |
-|         | fell to -1,548 ps after one round    |          | goes.                            |                        |
-|         | and stood at -428.0 ps after two.    |          |                                  |                        |
+| L-13    | An ECO round on run R9's routed top, | Serious  | The repair after global routing  | Sign-off's slack and   |
+|         | with every other cell locked, moved  |          | leaves the ECO stage only a few  | electrical checks at   |
+|         | new buffers up to 72 um from where   |          | misses (L-22), and the top runs  | the top                |
+|         | the repair had timed them. Setup     |          | one round on them (L-24). Run    |                        |
+|         | fell to -1,548 ps after one round    |          | R29: setup -0.8 ps at SS before  |                        |
+|         | and stood at -428.0 ps after two.    |          | the round, +6.9 ps in sign-off   |                        |
+|         |                                      |          | after it.                        |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-14    | The die-area goal of 75,600 um2 was  | Serious  | The partition keeps the outline  | Run R15 and the clean  |
 |         | derived from the partition at 48%    |          | of the goal and starts at 48.8%  | rebuild: rsmp_plane    |
@@ -276,9 +277,9 @@ levels is the first that sign-off judges with them.
 |         | about 190 um with no cell between    |          | its middle, and each such net    |                        |
 |         | the ends. They reached 450.5 ps of   |          | gets two repeaters there at      |                        |
 |         | transition at SS (run R14, 286       |          | placement, scan and tree stages  |                        |
-|         | pins).                               |          | (6.1, 6.4). Run R22: worst       |                        |
-|         |                                      |          | routed transition 200.6 ps on    |                        |
-|         |                                      |          | 94 pins (open).                  |                        |
+|         | pins).                               |          | (6.1, 6.4). Run R29: 4 pins      |                        |
+|         |                                      |          | over, worst 85.3 ps (open,       |                        |
+|         |                                      |          | L-22).                           |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-17    | The slew repair of the tree stage    | Serious  | The repair covers every clock    | The clock slew script  |
 |         | covered clk only, which left         |          | port. A chain far from its       |                        |
@@ -293,14 +294,18 @@ levels is the first that sign-off judges with them.
 |         | of slew at the hub at SS, and 63.3   |          | minimum width. Five times the    |                        |
 |         | ps at five times (run R18c).         |          | width had been worse.            |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-19    | u_setup's reset copy stood in the    | Serious  | The reset copy is fixed in the   | Sign-off's slack check |
-|         | bus channel while the placer put     |          | north strip with the ring        | at the top             |
-|         | most of u_setup's registers and      |          | station, so its paths cross the  |                        |
-|         | their input logic in the north       |          | row at most once, through the    |                        |
-|         | strip, so its paths to the setup     |          | repeaters of L-16. Run R22:      |                        |
-|         | registers in the south crossed the   |          | -12.6 ps at SS on five paths     |                        |
-|         | upper row twice: -91.9 ps at SS      |          | between u_setup's own registers  |                        |
-|         | (run R18c).                          |          | across the row (open).           |                        |
+| L-19    | u_setup's reset copy stood in the    | Serious  | u_setup's registers, its reset   | Sign-off's slack check |
+|         | bus channel while the placer put     |          | copy and the reset synchronizers | at the top             |
+|         | most of u_setup's registers and      |          | into clk are fixed in a block of |                        |
+|         | their input logic in the north       |          | 16 rows at the top of the bus    |                        |
+|         | strip, so its paths to the setup     |          | channel under the upper plain    |                        |
+|         | registers in the south crossed the   |          | channel (6.1). Run R27:          |                        |
+|         | upper row twice: -91.9 ps at SS (run |          | placement slack -64.6 to +5.2    |                        |
+|         | R18c). With the copy in the strip,   |          | ps, and no u_setup path fails.   |                        |
+|         | the counters there still took their  |          |                                  |                        |
+|         | increments across the row within one |          |                                  |                        |
+|         | cycle: -12.6 ps at SS on five paths  |          |                                  |                        |
+|         | (run R22).                           |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-20    | ring_clk's pin stood at the west end | Minor    | ring_clk and ring_rst_n stand at | The clock slew script  |
 |         | of the strip, and the net from its   |          | the east end of the ring's pins, |                        |
@@ -309,17 +314,53 @@ levels is the first that sign-off judges with them.
 |         | reached 54.3 ps of slew at SS (run   |          |                                  |                        |
 |         | R18c).                               |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-21    | At the top's slew target of 30 ps,   | Serious  | None yet. The repair should add  | The flat timing script |
-|         | the tree stage's slew repair gave a  |          | one buffer to such a gate and    |                        |
-|         | clock gate that is fixed with its    |          | then size it.                    |                        |
-|         | unit in the north strip a new buffer |          |                                  |                        |
-|         | on each pass, 19 in series behind    |          |                                  |                        |
-|         | u_ring's staging gate: ring_clk      |          |                                  |                        |
-|         | insertion up to 654.4 ps and skew    |          |                                  |                        |
-|         | 478.7 ps at SS (run R22).            |          |                                  |                        |
+| L-21    | At the top's slew target of 30 ps,   | Serious  | Such a gate's buffer starts at   | The flat timing script |
+|         | the tree stage's slew repair gave a  |          | BUFx4 and is sized, and the gate |                        |
+|         | clock gate that is fixed with its    |          | is upsized when its own net is   |                        |
+|         | unit in the north strip a new buffer |          | over the target. The ring        |                        |
+|         | on each pass, 19 in series behind    |          | station's gates and ungated      |                        |
+|         | u_ring's staging gate: ring_clk      |          | subtree are balanced with delay  |                        |
+|         | insertion up to 654.4 ps and skew    |          | cells (7.2). Run R27: ring_clk   |                        |
+|         | 478.7 ps at SS (run R22).            |          | insertion 321.5 to 339.5 ps,     |                        |
+|         |                                      |          | skew 18.0 ps at SS.              |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-22    | The routing stage left the top's     | Serious  | Repair after global routing with | Sign-off's electrical  |
+|         | repair to the tree stage, and the    |          | incremental routing, 30% slew    | check at the top       |
+|         | ECO stage ran no round, so the       |          | margin, up to four slew rounds   |                        |
+|         | routed top kept 94 data pins over 75 |          | and 20 ps of setup margin. Runs  |                        |
+|         | ps (run R22). Repair after global    |          | R27 and R29: no pin over at      |                        |
+|         | routing with every net routed again  |          | global route, 6 and 5 once       |                        |
+|         | after each repair moved nets that    |          | routed. Three of the 4 left in   |                        |
+|         | had passed: 42 pins once routed (run |          | R29 lie on one scan-enable leaf  |                        |
+|         | R24).                                |          | net, which the repairs do not    |                        |
+|         |                                      |          | buffer (open).                   |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-23    | The placement stage's buffers on     | Serious  | Buffers whose only load is       | Sign-off's slack check |
+|         | nets over the partitions were        |          | another buffer's input within 2  | at the top             |
+|         | legalized side by side at a          |          | um are taken out before global   |                        |
+|         | partition's edge or in the column,   |          | routing, and the repair buffers  |                        |
+|         | each driving the next across a       |          | again (376 in run R28).          |                        |
+|         | fraction of a micron. u_plane1's     |          |                                  |                        |
+|         | scan output to scan_out[3] passed    |          |                                  |                        |
+|         | six, about 120 ps, and missed setup  |          |                                  |                        |
+|         | by 15.8 ps at SS in mode func (run   |          |                                  |                        |
+|         | R27).                                |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-24    | An ECO round repaired every class    | Serious  | Each repair runs only for a      | Sign-off's routing and |
+|         | each time, and hold repair added 603 |          | class that fails, hold is        | slack checks at the    |
+|         | buffers where hold was met (run      |          | repaired to 2 ps, and the        | top                    |
+|         | R21c).                               |          | changed nets get layers by       |                        |
+|         |                                      |          | resistance. The top runs one     |                        |
+|         |                                      |          | round. Run R29: setup +6.9 ps    |                        |
+|         |                                      |          | and hold +8.1 ps in sign-off,    |                        |
+|         |                                      |          | but 25 spacing markers between   |                        |
+|         |                                      |          | the wide trunk and the round's   |                        |
+|         |                                      |          | new nets beside it, which its    |                        |
+|         |                                      |          | detailed routing reported clean  |                        |
+|         |                                      |          | (open).                          |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
-L-13, L-16, L-19 and L-21 are open: in run R22 the top missed setup by 12.6
-ps at SS on five endpoints and had 94 data pins over 75 ps. Until the top's
-ECO stage runs its rounds, its slack and electrical checks rest on repair
-after the clock tree alone.
+L-16, L-22 and L-24 are open: in run R29 the top met timing at every
+corner and mode, and had 4 data pins over 75 ps at SS and 25 spacing
+markers beside the wide clock trunk, both from the routed database's last
+repairs.

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------
-.. release_notes.rst           Release 1.0 of the block
+.. release_notes.rst           Releases of the block
 .. ---------------------------------------------------------------
 
 ===================================
-Frigatebird-RSMP release 1.0 notes
+Frigatebird-RSMP release notes
 ===================================
 
 1 The block
@@ -18,23 +18,39 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
-Release 1.0 is the commit that first holds these notes. Its figures come
-from run R22, which rebuilt both levels with ``make signoff`` and ``make
-handoff-only RUN=R22`` from a clean checkout of commit 7d912fe with an
-empty build folder. The commits after 7d912fe change the documents, the
-run records and figures, the committed hand-off views, signoff/pending,
-and the order of ``make signoff``, which now writes the top's views before
-the own checks. No script of a flow stage changed after 7d912fe.
+2 Release 1.1
+=============
 
-2 What is signed off
-====================
+Release 1.1 is the commit that first holds these notes under this title.
+Its figures come from run R29, which rebuilt both levels with ``make
+signoff`` and ``make handoff-only RUN=R29`` from a clean checkout with an
+empty build folder. The rebuild started at commit c693503, and its folder
+was brought to commit cd71f66 before the top's ECO stage, which is the
+only stage that cd71f66 changes. The commits after cd71f66 change the
+documents, run records, figures, committed hand-off views and
+signoff/pending only.
 
-The partition rsmp_plane is signed off. Its sign-off run in R22 ends
-``SIGNOFF PASS`` (27 checks passed), on databases identical to run R17's.
-The figures of record are given in the following table.
+2.1 Changes from release 1.0
+----------------------------
+
+- u_setup, its reset copy and the reset synchronizers into clk are fixed
+  in a block at the top of the bus channel under the upper plain channel.
+- The tree stage balances ring_clk's gated and ungated branches and
+  upsizes a fixed clock gate instead of stringing buffers behind it.
+- The top repairs after global routing, with incremental routing, after
+  taking out repair buffers strung side by side.
+- The top's ECO stage runs one round, each repair only for a class that
+  fails.
+
+2.2 What is signed off
+----------------------
+
+The partition rsmp_plane is signed off. Its sign-off run in R29 ends
+``SIGNOFF PASS`` (27 checks passed), on databases identical to runs R17's
+and R22's. The figures of record are given in the following table.
 
 +------------------------------+---------------------------------------------+
-| Figure                       | rsmp_plane, run R22                         |
+| Figure                       | rsmp_plane, run R29                         |
 +==============================+=============================================+
 | Setup at SS, derated         | +15.8 ps                                    |
 +------------------------------+---------------------------------------------+
@@ -47,47 +63,53 @@ The figures of record are given in the following table.
 | Outline                      | 78.192 x 120.96 um, 8 column-bank memories  |
 +------------------------------+---------------------------------------------+
 
-The top rsmp_top is not signed off. Its sign-off run in R22 passed 26
-checks, among them the die-area goal (75,562 um2), the clocks, hold at
-SS, TT and FF, IR drop (1.30% VDD, 1.28% VSS against 1.4%), DRC, LVS,
-the bench, mutants and coverage. Two checks are open and one failed, as
-section 3 gives.
+The top rsmp_top is not signed off. Its sign-off run in R29 passed 25
+checks, among them every timing item (setup +6.9 ps at SS, hold +8.1 ps
+at FF), the die-area goal (75,562 um2), the clocks, IR drop (1.30% VDD,
+1.29% VSS against 1.4%), DRC, LVS, the bench, mutants and coverage. The
+open and failed checks are given in section 2.3.
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 Every open item stands in signoff/pending with its figure and reason.
 
 +------------------------------+---------------------------------------------+
-| Item                         | Figure in run R22                           |
+| Item                         | Figure in run R29                           |
 +==============================+=============================================+
-| rsmp_top setup at SS         | -12.6 ps on 5 endpoints, paths between      |
-|                              | u_setup's registers across the upper row    |
+| rsmp_top routing             | 25 spacing markers on M6 and M7 between the |
+|                              | wide clock trunk and three nets of the ECO  |
+|                              | round                                       |
 +------------------------------+---------------------------------------------+
-| rsmp_top data transitions    | 94 pins over 75 ps at SS, worst 200.6 ps    |
+| rsmp_top data transitions    | 4 pins over 75 ps at SS, worst 85.3 ps      |
 +------------------------------+---------------------------------------------+
-| rsmp_top sign-off record     | failed in the rebuild because the recorded  |
-|                              | setup figure was run R18c's; renewed after  |
+| rsmp_top sign-off record and | failed in the rebuild because the recorded  |
+| slack                        | figures were run R22's and the slack row of |
+|                              | signoff/pending had nothing under it; the   |
+|                              | figures were renewed and the row removed    |
 +------------------------------+---------------------------------------------+
-| Flat timing of both levels   | setup -33.4 ps at SS; ring_clk skew 478.7   |
-|                              | ps and insertion 654.4 ps at SS, from 19    |
-|                              | buffers in series behind one clock gate     |
+| rsmp_top clock slew at SS    | 2 clock-tree pins over 45 ps at the hub,    |
+|                              | worst 51.0 ps (own check)                   |
 +------------------------------+---------------------------------------------+
-| Clock trunk layers           | rsmp_plane 12 short stretches; rsmp_top 264 |
+| Flat timing of both levels   | setup -16.4 ps at SS in mode func on the    |
+|                              | partitions' scan inputs; skew and insertion |
+|                              | pass                                        |
++------------------------------+---------------------------------------------+
+| Clock trunk layers           | rsmp_plane 12 short stretches; rsmp_top 322 |
 |                              | stretches off M6 and M7                     |
 +------------------------------+---------------------------------------------+
 | Partition utilization        | 49.0% at the start against 48% within one   |
 |                              | point, in the outline of the die goal       |
 +------------------------------+---------------------------------------------+
 
-The own checks of clock slew at every clock-tree pin, scan shift,
-unknowns after reset, the SLVT share, the IR sum and the IR drop with the
-memories at the specification's powers pass.
+The own checks of scan shift, unknowns after reset, the SLVT share and
+the IR sum pass. The timing-model check and the IR drop with the memories
+at the specification's powers are given in the run record of R29.
 
-4 Hand-off
+3 Hand-off
 ==========
 
-``make handoff RUN=R22`` writes the views of both levels to
+``make handoff RUN=R29`` writes the views of both levels to
 build/handoff/: the GDS, the LEF abstract, Liberty timing models at SS with
 the long-life derates, at TT and at FF unaged, the Verilog netlist, SPEF of
 each corner, the SDC of each mode and the long-life set-up script.
@@ -96,3 +118,11 @@ abstracts, timing models and constraints are committed in handoff/; the
 GDS, netlists and SPEF are rebuilt by the command and named in the
 manifest by their checksums. The integration notes give the outline, pins,
 port budgets, clocks, power and bumps, and the restrictions on use.
+
+4 Release 1.0
+=============
+
+Release 1.0 came from run R22 at commit 7d912fe. Its partition is
+identical to release 1.1's. Its top missed setup by 12.6 ps at SS on five
+paths of u_setup across the upper partition row and had 94 data pins over
+75 ps at SS, and ring_clk's flat skew was 478.7 ps.

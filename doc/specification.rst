@@ -623,9 +623,9 @@ The pins follow the data flow, as given in this table.
 +------------------+----------------+------------------------------------------------+
 | half_*           | south          | Credit buffer and output register              |
 +------------------+----------------+------------------------------------------------+
-| clk, rst_n       | north, west of | Clock and reset roots in the north strip,      |
-|                  | the notch      | above the plain channel between u_plane0 and   |
-|                  |                | u_plane1                                       |
+| clk, rst_n       | north, west of | Clock root in the north strip, above the plain |
+|                  | the notch      | channel between u_plane0 and u_plane1; rst_n's |
+|                  |                | synchronizer in the setup block (6.1)          |
 +------------------+----------------+------------------------------------------------+
 | ring_*, scan_*   | north, west of | North strip                                    |
 |                  | the notch      |                                                |

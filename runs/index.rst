@@ -97,6 +97,42 @@ stage does not produce yet.
 | R23 | 7d912fe    | rsmp_top, three     | GDS           | -184.1 | -505 | +8.6   | 0        | 0   | --     |
 |     | and trial  | repeaters a net     |               |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R24 | c693503    | rsmp_top, ring_clk  | GDS           | -24.2  | -99  | +0.7   | 0        | 0   | --     |
+|     | less       | balance, every net  |               |        |      |        |          |     |        |
+|     |            | routed again        |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R24b| c693503    | rsmp_top, one ECO   | ECO round     | -13.9  | -21  | -0.3   | --       | 0   | --     |
+|     |            | round on R24        |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R25 | c693503    | rsmp_top,           | Routing       | -25.9  | -44  | -0.1   | 0        | 0   | --     |
+|     | less       | incremental repair  |               |        |      |        |          |     |        |
+|     |            | at global route     |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R26 | c693503    | rsmp_top, setup     | Placement,    | --     | --   | --     | --       | --  | --     |
+|     | less       | block, three        | scan          |        |      |        |          |     |        |
+|     |            | attempts            |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R27 | c693503    | rsmp_top, setup     | GDS           | -15.8  | -21  | -1.2   | 0        | 0   | --     |
+|     | less       | block, 30% slew     |               |        |      |        |          |     |        |
+|     |            | margin              |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R27b| c693503    | rsmp_top, one ECO   | ECO round     | -21.3  | -61  | +9.2   | --       | 0   | --     |
+|     |            | round on R27        |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R28 | c693503    | rsmp_top, strings   | Routing       | -25.4  | -25  | -1.5   | 0        | 0   | --     |
+|     | less       | out                 |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R28b| c693503    | rsmp_top, 20 ps     | Routing       | -0.8   | -1   | -0.6   | 0        | 0   | --     |
+|     |            | setup margin at     |               |        |      |        |          |     |        |
+|     |            | global route        |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R28c| cd71f66    | rsmp_top, one ECO   | ECO round     | +9.0   | 0    | +1.6   | --       | 0   | --     |
+|     | less       | round on R28b       |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R29 | c693503,   | make signoff from a | Both levels,  | +6.9   | 0    | +8.1   | 0        | 0   | 5038   |
+|     | cd71f66    | clean checkout      | sign-off,     |        |      |        |          |     |        |
+|     | from ECO   |                     | hand-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -120,3 +156,5 @@ The records below give the cause and the decision of each run.
    r19_clean_rebuild
    r21_top_repeater_column
    r22_clean_rebuild
+   r24_top_setup_block
+   r29_clean_rebuild
