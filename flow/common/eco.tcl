@@ -136,12 +136,31 @@ proc extracted_figures {db_file} {
 
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    set slew_pins [slew_violators]
+    if {[llength $slew_pins] != $slew} {
+        utl::warn FLW 85 "[llength $slew_pins] of $slew pins over the transition limit read from the report"
+    }
     read_sdc $::env(SETUP_SDC_FILE)
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
     read_sdc $::env(SDC_FILE)
     set hold [sta::worst_slack -min]
-    return [dict create slew $slew capacitance $capacitance wns $wns tns $tns hold $hold]
+    return [dict create slew $slew capacitance $capacitance wns $wns tns $tns hold $hold \
+        slew_pins $slew_pins]
+}
+
+# Names of the pins over their transition limit
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 proc figures_line {label figures} {
@@ -232,6 +251,159 @@ proc route_details {} {
 }
 
 # ---------------------------------------------------------------
+# Repair of the pins that extraction found over the transition limit
+# ---------------------------------------------------------------
+
+# Design repair judges a net on its estimate, which can stay under the
+# limit where the routed net is over it: on run R29's top a scan-enable
+# net from a BUFx16f reached a clock gate's enable 47 um away at 85.3 ps,
+# and the round's repair left it. Each net with a pin over the limit on
+# extraction is therefore repaired by rule: its violating loads far from
+# the driver go to a new buffer halfway to them, on a free site, and a
+# buffer or inverter driving near loads is sized up a step.
+proc site_free {x y} {
+    global block eco_row_boxes eco_macro_boxes
+    if {![info exists eco_row_boxes]} {
+        set eco_row_boxes {}
+        set eco_macro_boxes {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            lappend eco_row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    foreach box $eco_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return 0
+        }
+    }
+    foreach box $eco_row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Next drive strength of a buffer or inverter in its family and threshold
+proc size_step {master_name} {
+    foreach ladder {{BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+                    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}} {
+        if {![regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} $master_name -> base suffix]} {
+            return ""
+        }
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$index + 1}]]$suffix
+        }
+    }
+    return ""
+}
+
+set eco_slew_count 0
+proc repair_extracted_slew {pin_names} {
+    global block eco_slew_split_um eco_slew_group_um eco_slew_buffer_cell eco_slew_count
+    set nets [dict create]
+    foreach name $pin_names {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::warn FLW 86 "pin $name over the transition limit is not an instance pin on a net"
+            continue
+        }
+        dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+    set buffered 0
+    set sized 0
+    dict for {net_name iterms} $nets {
+        set net [$block findNet $net_name]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [$net isDoNotTouch] || [[$output getInst] isDoNotTouch]} {
+            utl::warn FLW 87 "net $net_name over the transition limit has no driver that may change"
+            continue
+        }
+        set driver [$output getInst]
+        set origin [iterm_centre $output]
+        set far ""
+        set far_distance -1
+        foreach iterm $iterms {
+            if {[$iterm isInputSignal]} {
+                set d [distance $origin [iterm_centre $iterm]]
+                if {$d > $far_distance} {
+                    set far $iterm
+                    set far_distance $d
+                }
+            }
+        }
+        set site {}
+        if {$far ne "" && $far_distance > [ord::microns_to_dbu $eco_slew_split_um]} {
+            set target [iterm_centre $far]
+            foreach fraction {0.5 0.4 0.6 0.3 0.7} {
+                set x [expr {round([lindex $origin 0] + $fraction * ([lindex $target 0] - [lindex $origin 0]))}]
+                set y [expr {round([lindex $origin 1] + $fraction * ([lindex $target 1] - [lindex $origin 1]))}]
+                if {[site_free $x $y]} {
+                    set site [list $x $y]
+                    break
+                }
+            }
+        }
+        if {[llength $site]} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] &&
+                    [distance $target [iterm_centre $iterm]] <= [ord::microns_to_dbu $eco_slew_group_um]} {
+                    lappend loads $iterm
+                }
+            }
+            while {[$block findInst eco_slew_$eco_slew_count] ne "NULL" ||
+                   [$block findNet eco_slew_${eco_slew_count}_net] ne "NULL"} {
+                incr eco_slew_count
+            }
+            set name eco_slew_$eco_slew_count
+            incr eco_slew_count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_slew_buffer_cell] $name]
+            set width [[$buffer getMaster] getWidth]
+            $buffer setLocation [expr {[lindex $site 0] - $width / 2}] [lindex $site 1]
+            $buffer setPlacementStatus PLACED
+            set far_net [odb::dbNet_create $block ${name}_net]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $far_net
+            incr buffered
+            continue
+        }
+        set step [size_step [[$driver getMaster] getName]]
+        set master [expr {$step eq "" ? "NULL" : [[ord::get_db] findMaster $step]}]
+        if {$master ne "NULL"} {
+            $driver swapMaster $master
+            incr sized
+        } else {
+            utl::warn FLW 88 "net $net_name over the transition limit: no buffer site and no larger driver"
+        }
+    }
+    utl::info FLW 89 "pins over the transition limit on extraction: $buffered nets buffered, $sized drivers sized up"
+}
+
+# ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
 
@@ -265,8 +437,12 @@ while {![clean $figures]} {
     # each round, a round on run R21b's top added 603 hold buffers where
     # hold was met, and the router did not finish clean (run R21c).
     global_route -start_incremental {*}$congestion_flag
-    if {[dict get $figures slew] || [dict get $figures capacitance]} {
+    if {$rounds < $eco_design_repair_rounds &&
+        ([dict get $figures slew] || [dict get $figures capacitance])} {
         repair_design -slew_margin $eco_slew_margin_pct
+    }
+    if {[llength [dict get $figures slew_pins]]} {
+        repair_extracted_slew [dict get $figures slew_pins]
     }
 
     # Buffer removal stops incremental global routing on a routed

@@ -12,6 +12,17 @@ set eco_hold_buffer_pct    40
 # Setup repair passes in one round, to bound its run time
 set eco_setup_passes       10
 
+# Pins that extraction finds over the transition limit are repaired by
+# rule besides design repair: loads farther than the split distance from
+# their driver, with those within the group distance of the farthest, go
+# to a new buffer of this cell halfway; otherwise the driver is sized up.
+set eco_slew_split_um      20.0
+set eco_slew_group_um      10.0
+set eco_slew_buffer_cell   BUFx4_ASAP7_75t_L
+
+# Rounds in which design repair runs; later rounds repair only by rule
+set eco_design_repair_rounds 99
+
 # Time box. A round repairs, legalizes and routes again. No further round
 # starts after this many, once the time below is spent, or when a round
 # improved neither slew, setup nor hold.

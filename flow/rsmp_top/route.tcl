@@ -5,11 +5,50 @@
 # The tree builder gives each subtree's root net double spacing. At the
 # top the global router then ran out of room in the bus channel and the
 # southwest slot, and gave the rules up one net at a time, fifty rounds
-# each, for over twenty minutes on two nets. Only the trunk keeps its
-# wide rule.
+# each, for over twenty minutes on two nets. Only the trunk and the long
+# clock nets that drive no register (clock_wide_reach_um) keep or get the
+# wide rule, the latter only while they have no wire, so that the ECO
+# stage, which sources this file on the routed database, keeps them as
+# routed.
+proc clock_net_reach {net} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        return -1
+    }
+    set box [[$output getInst] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            return -1
+        }
+        set box [[$iterm getInst] getBBox]
+        set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2 - $x0) +
+                                     abs(([$box yMin] + [$box yMax]) / 2 - $y0))}]
+    }
+    return $reach
+}
+
+set wide_rule [[ord::get_db_block] findNonDefaultRule clock_wide]
+set wide_reach [ord::microns_to_dbu $clock_wide_reach_um]
 set cleared 0
+set widened 0
+set long_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in $clock_wide_nets} {
+        continue
+    }
+    if {$wide_rule ne "NULL" && $clock_wide_reach_um > 0 && [clock_net_reach $net] > $wide_reach} {
+        incr long_nets
+        if {[$net getNonDefaultRule] eq "NULL" && [$net getWire] eq "NULL"} {
+            $net setNonDefaultRule $wide_rule
+            incr widened
+        }
         continue
     }
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -18,6 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 70 "double-spacing rule taken off $cleared clock nets"
+utl::info FLW 91 "$long_nets clock nets reach over $clock_wide_reach_um um, $widened given the wide rule"
 
 # The first pass is to reach GDS however dirty: global routing goes on
 # with overflow where it has to, and the stage's summary counts it

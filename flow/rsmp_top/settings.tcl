@@ -162,22 +162,21 @@ set clock_wide_nets      {clk_trunk clk_trunk_south}
 set extra_clock_ports    {ring_clk}
 set extra_clock_root_cell BUFx12_ASAP7_75t_L
 set clock_wide_rule      {M6 *3 M7 *3}
-set clock_wide_spacing   {M6 *2 M7 *2}
+
+# The kit asks 0.072 um beside a wire wider than 0.033 um on M6 and M7.
+# The router keeps a rule's own spacing in its place, and at twice the
+# minimum (0.064 um) the routed top of run R29 had 25 spacing markers in
+# sign-off where its ECO round had put wires two tracks from the trunk.
+set clock_wide_spacing   {M6 0.072 M7 0.072}
+
+# Clock nets that drive no register and reach a load farther than this
+# from their driver are routed wide as well (the level's route.tcl). On
+# run R29 the two pins over 45 ps at SS (51.0 ps at a clock gate 71 um
+# below its repeater, 47.2 ps at the end of a hub branch 70 um long) and
+# most of those over 40 ps lay on such nets.
+set clock_wide_reach_um  50.0
 
 # Routed clock nets at the top came out up to 1.4 times the estimate's
 # slew (ring_clk's root net 54.3 ps at SS against 38, run R18c), so the
 # tree aims lower here than in the partition
 set clock_slew_target_ps 30.0
-
-# ---------------------------------------------------------------
-# ECO after routing
-# ---------------------------------------------------------------
-
-# The top's ECO stage only measures the routed database and writes it on.
-# A round on the first pass's top (run R9) left setup at -1,548 ps, because
-# legalization moved the new buffers up to 72 um away. A round on run
-# R21b's routed top (run R21c) added 1,297 cells, and its detailed routing
-# stopped twice on a scan input without access point (DRT-1231) and ended
-# at 280 violations, with setup at -1,591 ps and 251 data pins over 75 ps.
-set eco_max_rounds       0
-
