@@ -77,6 +77,7 @@ ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route
                     $(BUILD_DIR)/4_cts.odb
 ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
                     $(FLOW_DIR)/common/settings_eco.tcl $(FLOW_DIR)/common/settings_route.tcl \
+                    $(FLOW_DIR)/common/clock_nets.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/settings_final.tcl \
                     $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.tcl) \
                     $(BUILD_DIR)/5_route.odb

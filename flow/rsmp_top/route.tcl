@@ -5,7 +5,7 @@
 # The tree builder gives each subtree's root net double spacing. At the
 # top the global router then ran out of room in the bus channel and the
 # southwest slot, and gave the rules up one net at a time, fifty rounds
-# each, for over twenty minutes on two nets. Only the trunk and the long
+# each, for over twenty minutes on two nets. Only the trunk and clk's long
 # clock nets that drive no register (clock_wide_reach_um) keep or get the
 # wide rule, the latter only while they have no wire, so that the ECO
 # stage, which sources this file on the routed database, keeps them as
@@ -34,6 +34,20 @@ proc clock_net_reach {net} {
     return $reach
 }
 
+# Only clk's tree is widened. With ring_clk's root net wide as well,
+# which crosses clk's root in the north strip, the global router stopped
+# on an edge usage that had wrapped round (GRT-0229 at the clk root, the
+# first routing of run R30); ring_clk's pins stayed under 44 ps on run R29.
+if {[info procs clock_nets] eq ""} {
+    source $flow_dir/common/clock_nets.tcl
+}
+set narrow_nets {}
+foreach port $extra_clock_ports {
+    foreach net [clock_nets $port] {
+        lappend narrow_nets [$net getName]
+    }
+}
+
 set wide_rule [[ord::get_db_block] findNonDefaultRule clock_wide]
 set wide_reach [ord::microns_to_dbu $clock_wide_reach_um]
 set cleared 0
@@ -43,9 +57,10 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in $clock_wide_nets} {
         continue
     }
-    if {$wide_rule ne "NULL" && $clock_wide_reach_um > 0 && [clock_net_reach $net] > $wide_reach} {
+    if {$wide_rule ne "NULL" && $clock_wide_reach_um > 0 && [$net getName] ni $narrow_nets &&
+        [clock_net_reach $net] > $wide_reach} {
         incr long_nets
-        if {[$net getNonDefaultRule] eq "NULL" && [$net getWire] eq "NULL"} {
+        if {[$net getNonDefaultRule] ne $wide_rule && [$net getWire] eq "NULL"} {
             $net setNonDefaultRule $wide_rule
             incr widened
         }

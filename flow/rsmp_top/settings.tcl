@@ -169,12 +169,14 @@ set clock_wide_rule      {M6 *3 M7 *3}
 # sign-off where its ECO round had put wires two tracks from the trunk.
 set clock_wide_spacing   {M6 0.072 M7 0.072}
 
-# Clock nets that drive no register and reach a load farther than this
+# clk's nets that drive no register and reach a load farther than this
 # from their driver are routed wide as well (the level's route.tcl). On
-# run R29 the two pins over 45 ps at SS (51.0 ps at a clock gate 71 um
-# below its repeater, 47.2 ps at the end of a hub branch 70 um long) and
-# most of those over 40 ps lay on such nets.
-set clock_wide_reach_um  50.0
+# run R29 the two pins over 45 ps at SS lay on such nets, both on M7: a
+# clock gate 71 um below its repeater (51.0 ps) and the end of a hub
+# branch 70 um long (47.2 ps). At 50 um, 43 nets, most of them starting
+# at the hub, left global routing with 885 overflows; at 60 um, 7 nets
+# left none (global routing alone on run R30's clock tree).
+set clock_wide_reach_um  60.0
 
 # Routed clock nets at the top came out up to 1.4 times the estimate's
 # slew (ring_clk's root net 54.3 ps at SS against 38, run R18c), so the
