@@ -404,6 +404,83 @@ proc repair_extracted_slew {pin_names} {
 }
 
 # ---------------------------------------------------------------
+# Keep-out beside wide wires while the rounds route
+# ---------------------------------------------------------------
+
+# The kit asks eco_wide_keepout_um (0.072 um on M6 and M7) beside a wire
+# wider than the minimum. The detailed router in the rounds put nets two
+# tracks (0.064 um) from the wide clock trunk and reported them clean, 25
+# markers in run R29's sign-off; with the trunk's rule spaced at 0.072 um
+# it did so again (trial on R29's routed database). While the rounds
+# route, each wide wire of a net with a non-default rule has a strip of
+# blockage along each long side, from the minimum spacing to the wide
+# spacing off its edge, held to the minimum width's rules; the strips are
+# taken out before the database is written.
+proc wide_keepouts {} {
+    global block eco_wide_keepout_um
+    set keep [ord::microns_to_dbu $eco_wide_keepout_um]
+    set shapes [dict create]
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set walk [odb::dbWirePathItr]
+        $walk begin [$net getWire]
+        set path [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [$shape getTechLayer]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                dict lappend shapes [$layer getName] $box
+                if {min([$shape getDX], [$shape getDY]) > [$layer getWidth]} {
+                    lappend wide [list $layer $box]
+                }
+            }
+        }
+    }
+    set strips {}
+    set dropped 0
+    foreach item $wide {
+        lassign $item layer box
+        lassign $box x0 y0 x1 y1
+        set gap [$layer getSpacing]
+        if {$x1 - $x0 >= $y1 - $y0} {
+            set candidates [list [list $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $keep - 1}]] \
+                                 [list $x0 [expr {$y0 - $keep + 1}] $x1 [expr {$y0 - $gap}]]]
+        } else {
+            set candidates [list [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $keep - 1}] $y1] \
+                                 [list [expr {$x0 - $keep + 1}] $y0 [expr {$x0 - $gap}] $y1]]
+        }
+        foreach strip $candidates {
+            lassign $strip sx0 sy0 sx1 sy1
+            set clear 1
+            foreach other [dict get $shapes [$layer getName]] {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$sx0 < $ox1 && $ox0 < $sx1 && $sy0 < $oy1 && $oy0 < $sy1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                incr dropped
+                continue
+            }
+            set obstruction [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+            $obstruction setEffectiveWidth [$layer getWidth]
+            lappend strips $obstruction
+        }
+    }
+    utl::info FLW 92 "[llength $strips] keep-out strips beside [llength $wide] wide wires, $dropped dropped on the nets' own wires"
+    return $strips
+}
+
+# ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
 
@@ -501,7 +578,11 @@ while {![clean $figures]} {
     }
 
     global_route -end_incremental -congestion_report_file $prefix.congestion.rpt -verbose {*}$congestion_flag
+    set strips [wide_keepouts]
     route_details
+    foreach obstruction $strips {
+        odb::dbObstruction_destroy $obstruction
+    }
 
     incr rounds
     set previous $figures

@@ -20,6 +20,10 @@ set eco_slew_split_um      20.0
 set eco_slew_group_um      10.0
 set eco_slew_buffer_cell   BUFx4_ASAP7_75t_L
 
+# The kit's spacing beside a wire wider than the minimum on the layers
+# of the wide clock rule, kept free of other nets while the rounds route
+set eco_wide_keepout_um    0.072
+
 # Rounds in which design repair runs; later rounds repair only by rule
 set eco_design_repair_rounds 99
 
