@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-24 from runs R14 to R28) showed the faults in the
+records, L-14 to L-27 from runs R14 to R30) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -243,10 +243,12 @@ levels is the first that sign-off judges with them.
 | L-13    | An ECO round on run R9's routed top, | Serious  | The repair after global routing  | Sign-off's slack and   |
 |         | with every other cell locked, moved  |          | leaves the ECO stage only a few  | electrical checks at   |
 |         | new buffers up to 72 um from where   |          | misses (L-22), and the top runs  | the top                |
-|         | the repair had timed them. Setup     |          | one round on them (L-24). Run    |                        |
-|         | fell to -1,548 ps after one round    |          | R29: setup -0.8 ps at SS before  |                        |
-|         | and stood at -428.0 ps after two.    |          | the round, +6.9 ps in sign-off   |                        |
-|         |                                      |          | after it.                        |                        |
+|         | the repair had timed them. Setup     |          | up to two rounds on them (L-24,  |                        |
+|         | fell to -1,548 ps after one round    |          | L-25). Run R29: setup -0.8 ps at |                        |
+|         | and stood at -428.0 ps after two.    |          | SS before the round, +6.9 ps in  |                        |
+|         |                                      |          | sign-off after it; run R30: -2.6 |                        |
+|         |                                      |          | ps after one round, the second   |                        |
+|         |                                      |          | cut off by the time box (open).  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-14    | The die-area goal of 75,600 um2 was  | Serious  | The partition keeps the outline  | Run R15 and the clean  |
 |         | derived from the partition at 48%    |          | of the goal and starts at 48.8%  | rebuild: rsmp_plane    |
@@ -277,9 +279,8 @@ levels is the first that sign-off judges with them.
 |         | about 190 um with no cell between    |          | its middle, and each such net    |                        |
 |         | the ends. They reached 450.5 ps of   |          | gets two repeaters there at      |                        |
 |         | transition at SS (run R14, 286       |          | placement, scan and tree stages  |                        |
-|         | pins).                               |          | (6.1, 6.4). Run R29: 4 pins      |                        |
-|         |                                      |          | over, worst 85.3 ps (open,       |                        |
-|         |                                      |          | L-22).                           |                        |
+|         | pins).                               |          | (6.1, 6.4). Run R30: no pin over |                        |
+|         |                                      |          | (L-22, L-25).                    |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-17    | The slew repair of the tree stage    | Serious  | The repair covers every clock    | The clock slew script  |
 |         | covered clk only, which left         |          | port. A chain far from its       |                        |
@@ -330,10 +331,9 @@ levels is the first that sign-off judges with them.
 |         | routed top kept 94 data pins over 75 |          | and 20 ps of setup margin. Runs  |                        |
 |         | ps (run R22). Repair after global    |          | R27 and R29: no pin over at      |                        |
 |         | routing with every net routed again  |          | global route, 6 and 5 once       |                        |
-|         | after each repair moved nets that    |          | routed. Three of the 4 left in   |                        |
-|         | had passed: 42 pins once routed (run |          | R29 lie on one scan-enable leaf  |                        |
-|         | R24).                                |          | net, which the repairs do not    |                        |
-|         |                                      |          | buffer (open).                   |                        |
+|         | after each repair moved nets that    |          | routed; the ECO rounds repair    |                        |
+|         | had passed: 42 pins once routed (run |          | the rest (L-25). Run R30: no pin |                        |
+|         | R24).                                |          | over in sign-off.                |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-23    | The placement stage's buffers on     | Serious  | Buffers whose only load is       | Sign-off's slack check |
 |         | nets over the partitions were        |          | another buffer's input within 2  | at the top             |
@@ -350,17 +350,51 @@ levels is the first that sign-off judges with them.
 |         | each time, and hold repair added 603 |          | class that fails, hold is        | slack checks at the    |
 |         | buffers where hold was met (run      |          | repaired to 2 ps, and the        | top                    |
 |         | R21c).                               |          | changed nets get layers by       |                        |
-|         |                                      |          | resistance. The top runs one     |                        |
-|         |                                      |          | round. Run R29: setup +6.9 ps    |                        |
-|         |                                      |          | and hold +8.1 ps in sign-off,    |                        |
-|         |                                      |          | but 25 spacing markers between   |                        |
-|         |                                      |          | the wide trunk and the round's   |                        |
-|         |                                      |          | new nets beside it, which its    |                        |
-|         |                                      |          | detailed routing reported clean  |                        |
+|         |                                      |          | resistance. Run R29: setup +6.9  |                        |
+|         |                                      |          | ps and hold +8.1 ps in sign-off  |                        |
+|         |                                      |          | after one round, but 25 spacing  |                        |
+|         |                                      |          | markers beside the wide trunk    |                        |
+|         |                                      |          | (L-27).                          |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-25    | The ECO round's design repair judges | Serious  | Each round repairs by rule the   | Sign-off's electrical  |
+|         | nets on placement estimates: a       |          | pins that extraction finds over  | check at the top       |
+|         | scan-enable net from a BUFx16f to a  |          | the limit: far loads go to a new |                        |
+|         | clock gate 47 um away stayed at 85.3 |          | buffer halfway on a free site,   |                        |
+|         | ps once extracted, and a BUFx2 that  |          | near ones get their driving      |                        |
+|         | the round added drove 25 um at 82.4  |          | buffer one size up. A second     |                        |
+|         | ps (run R29, 4 pins over 75 ps).     |          | round repairs only so. Run R30b: |                        |
+|         |                                      |          | none over after two rounds; run  |                        |
+|         |                                      |          | R30: none over after one.        |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-26    | clk's nets that drive no register    | Minor    | Such nets over 60 um are routed  | The clock slew script  |
+|         | and run about 70 um on M7 at the     |          | with the trunk's wide rule       |                        |
+|         | minimum width reached 51.0 ps at a   |          | (7.2). At 50 um, 43 nets from    |                        |
+|         | clock gate and 47.2 ps at a hub      |          | the hub left 885 overflows, and  |                        |
+|         | branch's end at SS, both already     |          | ring_clk's root net, wide across |                        |
+|         | driven by BUFx16f (run R29).         |          | clk's root, stopped the global   |                        |
+|         |                                      |          | router (GRT-0229, run R30a). Run |                        |
+|         |                                      |          | R30: 8 nets wide once routed,    |                        |
+|         |                                      |          | undone by the ECO round (L-27,   |                        |
+|         |                                      |          | open).                           |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-27    | The detailed router kept neither the | Serious  | The rule is spaced at 0.072 um,  | Sign-off's routing     |
+|         | wide rule's spacing nor the kit's    |          | and while an ECO round routes,   | check; the clock slew  |
+|         | 0.072 um beside a wire wider than    |          | each wide wire has a blockage    | and trunk layer        |
+|         | 0.033 um: the ECO round put nets two |          | strip along each side out to     | scripts                |
+|         | tracks (0.064 um) from the trunk and |          | 0.072 um. Run R30: routing clean |                        |
+|         | reported them clean, 25 markers in   |          | in sign-off, but the round took  |                        |
+|         | sign-off (run R29), 23 with the rule |          | 55 minutes and rerouted the      |                        |
+|         | spaced at 0.072 um (run R30b).       |          | trunk and the wide nets at the   |                        |
+|         |                                      |          | minimum width on M3 and M5: 57.5 |                        |
+|         |                                      |          | ps of clock slew at the hub and  |                        |
+|         |                                      |          | 463 stretches off the trunk      |                        |
+|         |                                      |          | layers. The clock wires must be  |                        |
+|         |                                      |          | held while the rounds route      |                        |
 |         |                                      |          | (open).                          |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
-L-16, L-22 and L-24 are open: in run R29 the top met timing at every
-corner and mode, and had 4 data pins over 75 ps at SS and 25 spacing
-markers beside the wide clock trunk, both from the routed database's last
-repairs.
+L-13, L-26 and L-27 are open: in run R30 the top's routing and data
+transitions passed sign-off and setup missed by 2.6 ps on one scan input,
+while the ECO round had rerouted the wide clock nets at the minimum width
+off their layers.
+

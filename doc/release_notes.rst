@@ -18,10 +18,96 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
-2 Release 1.1
+2 Release 1.2
 =============
 
-Release 1.1 is the commit that first holds these notes under this title.
+Release 1.2 is the commit that first holds these notes under this title.
+Its figures come from run R30, which rebuilt both levels with ``make
+signoff`` and ``make handoff-only RUN=R30`` from a clean checkout with an
+empty build folder. The rebuild was started at commit 1109b74, stopped in
+the top's global routing, was started again at commit 191ba34, and its
+folder was brought to commit 582611e, which changes only the ECO stage's
+scripts, while the top was in routing. The commits after 582611e change
+the documents, run records, figures, committed hand-off views and
+signoff/pending only.
+
+2.1 Changes from release 1.1
+----------------------------
+
+- The top's wide clock rule keeps the kit's 0.072 um beside its wires,
+  and clk's nets that drive no register and reach over 60 um are routed
+  with it.
+- The ECO rounds repair by rule the pins that extraction finds over the
+  transition limit, and keep a strip beside each wide wire free while
+  they route; the top runs up to two rounds, design repair in the first.
+
+2.2 What is signed off
+----------------------
+
+The partition rsmp_plane is signed off. Its sign-off run in R30 ends
+``SIGNOFF PASS`` (27 checks passed), on databases identical to runs R17's,
+R22's and R29's. The figures of record are given in the following table.
+
++------------------------------+---------------------------------------------+
+| Figure                       | rsmp_plane, run R30                         |
++==============================+=============================================+
+| Setup at SS, derated         | +15.8 ps                                    |
++------------------------------+---------------------------------------------+
+| Hold at FF                   | +9.5 ps                                     |
++------------------------------+---------------------------------------------+
+| Static IR drop, VDD / VSS    | 0.434% / 0.463%, limit 0.6%                 |
++------------------------------+---------------------------------------------+
+| Power, workload at TT        | 14.04 mW                                    |
++------------------------------+---------------------------------------------+
+| Outline                      | 78.192 x 120.96 um, 8 column-bank memories  |
++------------------------------+---------------------------------------------+
+
+The top rsmp_top is not signed off. Its sign-off run in R30 passed 26
+checks, among them routing (no violation), data transitions (none over 75
+ps), hold at every corner (+7.0 ps at FF), mode shift, the die-area goal
+(75,562 um2), the clocks, IR drop (1.30% VDD, 1.29% VSS against 1.4%),
+DRC, LVS, the bench, mutants and coverage. Its routing and electrical
+checks failed only because their pending rows had nothing left under
+them; the rows are removed.
+
+2.3 Open items
+--------------
+
+Every open item stands in signoff/pending with its figure and reason.
+
++------------------------------+---------------------------------------------+
+| Item                         | Figure in run R30                           |
++==============================+=============================================+
+| rsmp_top setup at SS         | -2.6 ps in mode func on one endpoint,       |
+|                              | scan_in[5] to u_plane2's scan input         |
++------------------------------+---------------------------------------------+
+| rsmp_top clock trunk         | the ECO round rerouted the trunk and the    |
+|                              | wide clock nets at the minimum width on M3  |
+|                              | and M5: clock slew 57.5 ps at SS at         |
+|                              | clk_hub/A (own check), 463 stretches off    |
+|                              | the trunk layers (own check)                |
++------------------------------+---------------------------------------------+
+| Flat timing of both levels   | setup -27.9 ps at SS in mode func on the    |
+|                              | partitions' scan inputs; skew and insertion |
+|                              | pass                                        |
++------------------------------+---------------------------------------------+
+| Partition utilization        | 49.0% at the start against 48% within one   |
+|                              | point, in the outline of the die goal       |
++------------------------------+---------------------------------------------+
+
+The own checks of scan shift, unknowns after reset, the SLVT share and
+the IR sum pass. The timing-model check and the IR drop with the memories
+at the specification's powers are given in the run record of R30.
+
+Against release 1.1, the top's routing and data transitions are clean,
+its setup misses where release 1.1's passed, and its clock trunk runs on
+M3 and M5 instead of M7, with the longer insertion and the clock slew
+above.
+
+3 Release 1.1
+=============
+
+Release 1.1 is the commit that first held these notes under its title.
 Its figures come from run R29, which rebuilt both levels with ``make
 signoff`` and ``make handoff-only RUN=R29`` from a clean checkout with an
 empty build folder. The rebuild started at commit c693503, and its folder
@@ -30,7 +116,7 @@ only stage that cd71f66 changes. The commits after cd71f66 change the
 documents, run records, figures, committed hand-off views and
 signoff/pending only.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 - u_setup, its reset copy and the reset synchronizers into clk are fixed
@@ -42,7 +128,7 @@ signoff/pending only.
 - The top's ECO stage runs one round, each repair only for a class that
   fails.
 
-2.2 What is signed off
+3.2 What is signed off
 ----------------------
 
 The partition rsmp_plane is signed off. Its sign-off run in R29 ends
@@ -67,9 +153,9 @@ The top rsmp_top is not signed off. Its sign-off run in R29 passed 25
 checks, among them every timing item (setup +6.9 ps at SS, hold +8.1 ps
 at FF), the die-area goal (75,562 um2), the clocks, IR drop (1.30% VDD,
 1.29% VSS against 1.4%), DRC, LVS, the bench, mutants and coverage. The
-open and failed checks are given in section 2.3.
+open and failed checks are given in section 3.3.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -106,10 +192,10 @@ The own checks of scan shift, unknowns after reset, the SLVT share and
 the IR sum pass. The timing-model check and the IR drop with the memories
 at the specification's powers are given in the run record of R29.
 
-3 Hand-off
+4 Hand-off
 ==========
 
-``make handoff RUN=R29`` writes the views of both levels to
+``make handoff RUN=R30`` writes the views of both levels to
 build/handoff/: the GDS, the LEF abstract, Liberty timing models at SS with
 the long-life derates, at TT and at FF unaged, the Verilog netlist, SPEF of
 each corner, the SDC of each mode and the long-life set-up script.
@@ -119,7 +205,7 @@ GDS, netlists and SPEF are rebuilt by the command and named in the
 manifest by their checksums. The integration notes give the outline, pins,
 port budgets, clocks, power and bumps, and the restrictions on use.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 came from run R22 at commit 7d912fe. Its partition is

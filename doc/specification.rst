@@ -700,7 +700,12 @@ each partition's clock pin and to the top's clusters. Inside a partition the
 trunk runs north on M5 from the clock pin to the centre and then on M6 to the
 leaf buffers. A trunk is every clock net from the root to the last buffer
 level, so trunks stay on M5 and M6 in the partition and on M6 and M7 at the
-top.
+top. The top's trunk from the root to the hub is three times the minimum
+width on M6 and M7, with the kit's 0.072 um spacing beside a wide wire, and
+so is every net of clk's tree at the top that drives no register and
+reaches a load more than 60 um from its driver, such as a branch from the
+hub to a clock gate in the southwest slot. ring_clk's tree is routed at
+the minimum width.
 
 The top's tree builder does not see the partition's own insertion delay. The
 partitions' clock pins are therefore fed that much earlier from the top's

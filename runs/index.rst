@@ -133,6 +133,22 @@ stage does not produce yet.
 |     | cd71f66    | clean checkout      | sign-off,     |        |      |        |          |     |        |
 |     | from ECO   |                     | hand-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R30b| 1109b74    | rsmp_top, two ECO   | ECO rounds    | +8.9   | 0    | +1.7   | --       | 0   | --     |
+|     |            | rounds on R29, rule |               |        |      |        |          |     |        |
+|     |            | at 0.072 um         |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R30a| 1109b74    | make signoff, long  | Global route, | --     | --   | --     | --       | --  | --     |
+|     |            | clock nets wide at  | stopped       |        |      |        |          |     |        |
+|     |            | 50 um               | (GRT-0229)    |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R30c| 1109b74,   | rsmp_top, global    | Global route  | --     | --   | --     | 0 (v5)   | --  | --     |
+|     | varied     | route alone, five   |               |        |      |        |          |     |        |
+|     |            | settings            |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R30 | 191ba34,   | make signoff from a | Both levels,  | -2.6   | -3   | +7.0   | 0        | 0   | 5048   |
+|     | 582611e    | clean checkout      | sign-off,     |        |      |        |          |     |        |
+|     | from ECO   |                     | hand-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -158,3 +174,4 @@ The records below give the cause and the decision of each run.
    r22_clean_rebuild
    r24_top_setup_block
    r29_clean_rebuild
+   r30_clean_rebuild

@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R29): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R30): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,19 +19,22 @@ records are in `runs/`.
 
 ## Status
 
-`make signoff` ran end to end from a clean checkout with an empty build
-folder (run R29, recorded in `runs/r29_clean_rebuild.rst`), followed by
-`make handoff-only RUN=R29`. It was started at commit c693503, and its
-folder was brought to commit cd71f66, which changes only the ECO stage's
-scripts, before the top's ECO stage began. The partition, rsmp_plane, is
+`make signoff` ran from a clean checkout with an empty build folder (run
+R30, recorded in `runs/r30_clean_rebuild.rst`), followed by `make
+handoff-only RUN=R30`. Its first start, at commit 1109b74, stopped in the
+top's global routing; it was started again at commit 191ba34, and its
+folder was brought to commit 582611e, which changes only the ECO stage's
+scripts, while the top was in routing. The partition, rsmp_plane, is
 signed off: its sign-off run ends `SIGNOFF PASS`, on a database identical
-to runs R17's and R22's. The top, rsmp_top, is not. Its timing passes
-every item at every corner and mode (setup +6.9 ps at SS, hold +8.1 ps at
-FF), but its routing check fails on 25 spacing markers between the wide
-clock trunk and nets that the ECO round made beside it, and 4 data pins
-are over 75 ps at SS. The block as a whole is therefore not signed off.
+to runs R17's, R22's and R29's. The top, rsmp_top, is not. Its routing and
+data transitions now pass (25 spacing markers and 4 pins over 75 ps in
+R29), but setup misses by 2.6 ps at SS in mode func on one endpoint, a
+partition's scan input. The ECO round that cleared the routing also
+rerouted the wide clock trunk at the minimum width on M3 and M5, so the
+own checks of clock slew and trunk layers fail by more than in R29. The
+block as a whole is therefore not signed off.
 
-The figures below come from run R29 at commit cd71f66, unless a row names
+The figures below come from run R30 at commit 582611e, unless a row names
 another run. Timing is at the SS corner with 5% OCV and the 6% aging
 derate, 28 ps of setup and 8 ps of hold uncertainty. The memories have
 typical-only timing views, derated by 10%, so every slack through a macro
@@ -39,24 +42,24 @@ is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF; rsmp_top: setup +6.9 ps at SS, hold +11.7 ps at SS, +15.8 at TT, +8.1 at FF (sign-off passes both levels; -12.6 ps on u_setup's paths in R22); flat timing of both levels -16.4 ps at SS in mode func, on the partitions' scan inputs, which the top's sign-off passes on the partition's timing view (own check fails; -33.4 ps in R22) | R29 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (passes); rsmp_top: setup -2.6 ps at SS in mode func on scan_in[5] to u_plane2, one endpoint of 11,103 (fails; +6.9 ps in R29), hold +12.6 ps at SS, +16.0 at TT, +7.0 at FF; flat timing of both levels -27.9 ps at SS in mode func on the partitions' scan inputs (own check fails; -16.4 ps in R29) | R30 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R29, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R29 |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 4 pins over, worst 85.3 ps, three on one scan-enable leaf net (94 pins, worst 200.6 ps, in R22; open) | R29 |
-| Routing | no violation | rsmp_plane passes; rsmp_top 25 spacing markers on M6 and M7 between the wide clock trunk and three nets of the ECO round (fails) | R29 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass (rsmp_top 23.9 ps); own check at every clock-tree pin, mode and corner: rsmp_plane passes (42.3 ps); rsmp_top 2 pins over at SS, worst 51.0 ps at a clock gate at the hub (fails; passed in R22) | R29 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 485.9 to 539.9 ps and skew 54.0 ps at SS, 38.0 ps at TT, 42.3 ps at FF; ring_clk insertion 323.4 to 346.2 ps and skew 22.8 ps at SS (passes; ring_clk skew 478.7 ps in R22) | R29 |
-| Port-register skew | 47 ps | both levels pass sign-off (rsmp_top clk 26.0 ps at SS) | R29 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.9% of the final cells | R29 |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R29 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R29 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.29% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R29 |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.15 mW with its four partitions | R29 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 322 stretches on M2 to M5, 26 over 3 um, the longest 24.3 um, most between the cells that stand side by side at the hub (fails) | R29 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R29 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R29 |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R30, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R30 |
+| Data transition at SS | 75 ps | both levels pass (rsmp_top worst 72.9 ps; 4 pins over in R29) | R30 |
+| Routing | no violation | both levels pass (25 spacing markers beside the wide trunk in R29) | R30 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass (rsmp_top 26.0 ps); own check at every clock-tree pin, mode and corner: rsmp_plane passes (42.3 ps); rsmp_top 5 pins over at SS, worst 57.5 ps at clk_hub/A at the end of the trunk, which the ECO round rerouted at the minimum width (fails; 51.0 ps in R29) | R30 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 509.7 to 567.7 ps and skew 58.0 ps at SS, 40.6 ps at TT, 43.1 ps at FF; ring_clk insertion 324.8 to 350.9 ps and skew 26.1 ps at SS (passes) | R30 |
+| Port-register skew | 47 ps | both levels pass sign-off (rsmp_top clk 28.9 ps at SS) | R30 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 11.0% of the final cells | R30 |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R30 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R30 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.29% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R30 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.13 mW with its four partitions | R30 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 463 stretches, among them the trunk itself on M3 and M5 after the ECO round (fails; 322 in R29) | R30 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R30 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R30 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -71,40 +74,37 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R29 (identical to runs R17
-  and R22) in the outline of the die goal: setup +15.8 ps, hold +9.5 ps,
-  IR drop 0.46% at 14.04 mW, DRC and LVS clean.
-- The top's timing at every corner and mode (run R29). u_setup, its reset
-  copy and the reset synchronizers into clk stand in a block at the top of
-  the bus channel, so the setup counters sit beside their increments
-  (runs R24 to R27); the routing stage repairs after global routing with
-  incremental routing (R25, R27, R28b); one ECO round meets setup and hold
-  on the routed database (R28c, R29).
-- ring_clk's tree: the ring station's gates and ungated subtree are
-  balanced, and a fixed gate is upsized instead of given a string of
-  buffers (flat skew 478.7 ps in R22).
-- The die-area goal (75,562 um2), the top's IR drop, clocks, port-register
-  skew, DRC and LVS (run R29).
-- `make signoff` from a clean checkout (run R29), `make own-checks`, and
+- rsmp_plane, signed off in the clean rebuild R30 (identical to runs R17,
+  R22 and R29) in the outline of the die goal: setup +15.8 ps, hold +9.5
+  ps, IR drop 0.46% at 14.04 mW, DRC and LVS clean.
+- The top's routing and data transitions (run R30): the ECO rounds repair
+  by rule the pins that extraction finds over the transition limit, and
+  keep a strip beside each wide wire free while they route.
+- The top's hold at every corner, its timing in mode shift, the die-area
+  goal (75,562 um2), IR drop, clocks at TT, port-register skew, DRC and LVS
+  (run R30).
+- ring_clk's tree (flat skew 26.1 ps at SS), and u_setup's block at the top
+  of the bus channel (runs R24 to R29).
+- `make signoff` from a clean checkout (run R30), `make own-checks`, and
   `make handoff` with its manifest and the timing-model check.
 
 What is open (each stands in `signoff/pending` with its figure):
 
-- rsmp_top's routing: 25 spacing markers on M6 and M7 between the wide
-  clock trunk in the upper plain channel and three nets that the ECO round
-  made beside it, which the round's detailed routing reported clean.
-- rsmp_top's data transitions: 4 pins over 75 ps at SS, worst 85.3 ps,
-  three of them on one scan-enable leaf net that the repairs do not buffer.
-- rsmp_top's clock slew at SS: 2 clock-tree pins over 45 ps at the hub,
-  worst 51.0 ps at u_merge.u_credit2's write clock gate (own check).
-- Flat timing of both levels: -16.4 ps at SS in mode func on the
+- rsmp_top's setup: -2.6 ps at SS in mode func on scan_in[5] to
+  u_plane2's scan input. The ECO stage's time box ran out after its first
+  round, whose detailed routing took 55 minutes to clear the strips, so
+  the second round did not run.
+- rsmp_top's clock trunk: the ECO round rerouted the trunk and the other
+  wide clock nets at the minimum width on M3 and M5, so clock slew at SS
+  reaches 57.5 ps at clk_hub/A (own check; 5 pins over 45 ps) and the
+  trunk-layer check fails on 463 stretches. The clock nets' wires must be
+  held while the rounds route.
+- Flat timing of both levels: -27.9 ps at SS in mode func on the
   partitions' scan inputs, whose paths run from the north edge to the
-  partitions' pins; the top's own sign-off, which times the partitions by
-  their views, passes them.
-- Clock trunk layers (both levels), and the partition's starting
-  utilization, which cannot meet 48% within one point in the outline of
-  the die goal. These own checks stand in `signoff/pending` under keys
-  without a colon.
+  partitions' pins.
+- The partition's starting utilization, which cannot meet 48% within one
+  point in the outline of the die goal. These own checks stand in
+  `signoff/pending` under keys without a colon.
 
 ## Building and testing
 
@@ -137,9 +137,10 @@ under `build/LEVEL/`:
 A stage runs again when the content of one of its inputs changes, and
 `build/` may be a link to a cache folder. The top reads the partition's
 views, so the partition goes first. The `eco` stage repairs the routed
-database in time-boxed rounds and routes it again; the top runs one round
-(`flow/rsmp_top/eco.tcl`), and the partition's stage only measures and
-passes the database on (see run R11). `make signoff-plane` and `make signoff-top` run each level's
+database in time-boxed rounds and routes it again; the top runs up to two
+rounds, design repair in the first and repair by rule of the extracted
+transition misses in both (`flow/rsmp_top/eco.tcl`), and the partition's
+stage only measures and passes the database on (see run R11). `make signoff-plane` and `make signoff-top` run each level's
 whole sign-off. `make own-checks` runs the project's own checks beside
 sign-off: clock slew at every clock-tree pin at every corner, clock trunk
 layers, scan shift through every chain, unknowns after reset, flat timing
@@ -155,7 +156,7 @@ views first, then the top with its four copies), runs `signoff run` on
 writes the top's abstract and timing models, and then runs the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
-    make handoff RUN=R29
+    make handoff RUN=R30
 
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
