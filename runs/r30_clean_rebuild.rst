@@ -117,6 +117,9 @@ databases, GDS and views are identical byte for byte to R29's: its ECO
 stage runs no round, so the change does not reach it. The top's stages
 before the ECO stage ran on the inputs of 582611e, and the ECO stage and
 everything after it ran at 582611e. ``make handoff-only RUN=R30`` followed.
+Afterwards, ``make LEVEL=rsmp_plane final views`` at 582611e ran the
+partition's ECO stage again on its changed inputs; its database came out
+identical byte for byte, so no later stage of the partition ran.
 
 The top's stages took: clock tree 7 minutes, routing 43, ECO 68, final 3.
 The top's placement and scan databases were identical to R29's; its clock
