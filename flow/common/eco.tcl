@@ -171,8 +171,9 @@ proc figures_line {label figures} {
 }
 
 proc clean {figures} {
+    global eco_setup_target_ps
     dict with figures {
-        return [expr {$slew == 0 && $capacitance == 0 && $wns >= 0 && $hold >= 0}]
+        return [expr {$slew == 0 && $capacitance == 0 && $wns >= $eco_setup_target_ps && $hold >= 0}]
     }
 }
 
@@ -404,80 +405,117 @@ proc repair_extracted_slew {pin_names} {
 }
 
 # ---------------------------------------------------------------
-# Keep-out beside wide wires while the rounds route
+# Wide nets held as blockages while the rounds route
 # ---------------------------------------------------------------
 
-# The kit asks eco_wide_keepout_um (0.072 um on M6 and M7) beside a wire
-# wider than the minimum. The detailed router in the rounds put nets two
-# tracks (0.064 um) from the wide clock trunk and reported them clean, 25
-# markers in run R29's sign-off; with the trunk's rule spaced at 0.072 um
-# it did so again (trial on R29's routed database). While the rounds
-# route, each wide wire of a net with a non-default rule has a strip of
-# blockage along each long side, from the minimum spacing to the wide
-# spacing off its edge, held to the minimum width's rules; the strips are
-# taken out before the database is written.
-proc wide_keepouts {} {
-    global block eco_wide_keepout_um
-    set keep [ord::microns_to_dbu $eco_wide_keepout_um]
-    set shapes [dict create]
-    set wide {}
+# The kit asks 0.072 um beside a wire wider than 0.032 um on M6 and M7.
+# The routing stage keeps it through the wide rule's spacing (0.072 um
+# since run R30; at 0.032 um run R29's sign-off found 25 markers beside
+# the trunk). The rounds of run R30 also put a strip of blockage along
+# each side of every wide wire, from 0.032 to 0.072 um off its edge. A
+# strip is itself a shape within 0.072 um of a wide wire, and it stands
+# within the minimum spacing of a neighbour at a legal 0.072 to 0.103 um:
+# at the first pass on R30's routed database, which has no shape of
+# another net within 0.072 um of a wide wire, the router counted 496
+# markers, 284 of them strips against clock wires. It cleared them only
+# by moving the clock nets, and rerouted the trunk and the wide nets at
+# the minimum width on M3 and M5 (82 clock nets moved).
+#
+# While the rounds route, each net with a non-default rule and a wide
+# wire is held instead: its wire and its pins are taken off the net and
+# every shape of the wire, wires and vias on each layer, becomes a
+# blockage of the shape's own width, which the router keeps the kit's
+# spacing from, as it does from the supply straps. The router then sees
+# neither net nor wire to route. Afterwards the blockages go and the pins
+# and the wire are put back as they were. (Marked special instead, with
+# its pins on, the net stopped the router at its first pass, DRT-0053.)
+# On R30's routed database the router finished clean at its second pass
+# with the ten wide nets held, and moved one other clock net.
+proc hold_wide_nets {} {
+    global block
+    set held {}
+    set shape_count 0
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        set wire [$net getWire]
+        if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL" || [$net isSpecial] ||
+            [llength [$net getBTerms]]} {
             continue
         }
+        set boxes {}
+        set wide 0
         set walk [odb::dbWirePathItr]
-        $walk begin [$net getWire]
+        $walk begin $wire
         set path [odb::dbWirePath]
         set piece [odb::dbWirePathShape]
         while {[$walk getNextPath $path]} {
             while {[$walk getNextShape $piece]} {
                 set shape [$piece cget -shape]
                 if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set frame [$via getBBox]
+                    set dx [expr {[$shape xMin] - [$frame xMin]}]
+                    set dy [expr {[$shape yMin] - [$frame yMin]}]
+                    foreach box [$via getBoxes] {
+                        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] \
+                            [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                    }
                     continue
                 }
                 set layer [$shape getTechLayer]
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                dict lappend shapes [$layer getName] $box
+                lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 if {min([$shape getDX], [$shape getDY]) > [$layer getWidth]} {
-                    lappend wide [list $layer $box]
+                    set wide 1
                 }
             }
         }
-    }
-    set strips {}
-    set dropped 0
-    foreach item $wide {
-        lassign $item layer box
-        lassign $box x0 y0 x1 y1
-        set gap [$layer getSpacing]
-        if {$x1 - $x0 >= $y1 - $y0} {
-            set candidates [list [list $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $keep - 1}]] \
-                                 [list $x0 [expr {$y0 - $keep + 1}] $x1 [expr {$y0 - $gap}]]]
-        } else {
-            set candidates [list [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $keep - 1}] $y1] \
-                                 [list [expr {$x0 - $keep + 1}] $y0 [expr {$x0 - $gap}] $y1]]
+        if {!$wide} {
+            continue
         }
-        foreach strip $candidates {
-            lassign $strip sx0 sy0 sx1 sy1
-            set clear 1
-            foreach other [dict get $shapes [$layer getName]] {
-                lassign $other ox0 oy0 ox1 oy1
-                if {$sx0 < $ox1 && $ox0 < $sx1 && $sy0 < $oy1 && $oy0 < $sy1} {
-                    set clear 0
-                    break
-                }
+        set obstructions {}
+        foreach box [lsort -unique $boxes] {
+            lassign $box layer x0 y0 x1 y1
+            lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+        incr shape_count [llength $obstructions]
+        # The clock tree's dont_touch marks are lifted while the pins are
+        # off and put back with them
+        set iterms [$net getITerms]
+        set touched {}
+        foreach object [concat [list $net] [lmap iterm $iterms {$iterm getInst}]] {
+            if {[$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend touched $object
             }
-            if {!$clear} {
-                incr dropped
-                continue
-            }
-            set obstruction [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
-            $obstruction setEffectiveWidth [$layer getWidth]
-            lappend strips $obstruction
+        }
+        $wire detach
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        lappend held [list $net $wire $iterms $obstructions $touched]
+    }
+    utl::info FLW 92 "[llength $held] nets with wide wires held as $shape_count blockages while routing"
+    return $held
+}
+
+proc release_wide_nets {held} {
+    foreach item $held {
+        lassign $item net wire iterms obstructions
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $wire attach $net
+    }
+    foreach item $held {
+        foreach object [lindex $item 4] {
+            $object setDoNotTouch 1
         }
     }
-    utl::info FLW 92 "[llength $strips] keep-out strips beside [llength $wide] wide wires, $dropped dropped on the nets' own wires"
-    return $strips
 }
 
 # ---------------------------------------------------------------
@@ -525,7 +563,7 @@ while {![clean $figures]} {
     # Buffer removal stops incremental global routing on a routed
     # database with GRT-0703 (no segment at the pin position), so setup
     # repair keeps the existing buffers.
-    if {[dict get $figures wns] < 0} {
+    if {[dict get $figures wns] < $eco_setup_target_ps} {
         read_sdc $::env(SETUP_SDC_FILE)
         repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
             -max_passes $eco_setup_passes -skip_buffer_removal
@@ -578,11 +616,9 @@ while {![clean $figures]} {
     }
 
     global_route -end_incremental -congestion_report_file $prefix.congestion.rpt -verbose {*}$congestion_flag
-    set strips [wide_keepouts]
+    set held [hold_wide_nets]
     route_details
-    foreach obstruction $strips {
-        odb::dbObstruction_destroy $obstruction
-    }
+    release_wide_nets $held
 
     incr rounds
     set previous $figures

@@ -12,6 +12,10 @@ set eco_hold_buffer_pct    40
 # Setup repair passes in one round, to bound its run time
 set eco_setup_passes       10
 
+# Worst setup slack on the stage's extraction below which a round repairs
+# setup. Sign-off's extraction can read a little worse than the stage's.
+set eco_setup_target_ps    0.0
+
 # Pins that extraction finds over the transition limit are repaired by
 # rule besides design repair: loads farther than the split distance from
 # their driver, with those within the group distance of the farthest, go
@@ -19,10 +23,6 @@ set eco_setup_passes       10
 set eco_slew_split_um      20.0
 set eco_slew_group_um      10.0
 set eco_slew_buffer_cell   BUFx4_ASAP7_75t_L
-
-# The kit's spacing beside a wire wider than the minimum on the layers
-# of the wide clock rule, kept free of other nets while the rounds route
-set eco_wide_keepout_um    0.072
 
 # Rounds in which design repair runs; later rounds repair only by rule
 set eco_design_repair_rounds 99

@@ -16,3 +16,13 @@ set eco_hold_margin_ps   2
 # over the limit, and setup or hold where they fail.
 set eco_max_rounds           2
 set eco_design_repair_rounds 1
+
+# Sign-off read the top's worst setup path 1.3 ps worse than the stage's
+# extraction (-2.6 against -1.3 ps, run R30), so a round repairs setup
+# until the stage reads 3 ps
+set eco_setup_target_ps 3.0
+
+# The first round of run R30 took 68 minutes, 55 of them in detailed
+# routing that cleared the strips beside the wide wires, and the 60-minute
+# time box then kept the second round from starting
+set eco_time_limit_min 100
