@@ -79,6 +79,13 @@ foreach object [concat $clock_nets_held $clock_cells_held] {
 }
 utl::info FLW 80 "[llength $clock_nets_held] clock nets and [llength $clock_cells_held] clock cells held"
 
+# A cell's footprint: its master without the threshold flavor, which the
+# kit's libraries draw alike but for the implant layers, so that a change
+# of flavor needs neither legalization nor new wires
+proc footprint {inst} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+}
+
 # Pins, cells and places of the clock nets, to be compared after each round
 proc clock_tree_image {} {
     global clock_nets_held
@@ -87,7 +94,7 @@ proc clock_tree_image {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
                 [$inst getLocation] [$inst getOrient]]
         }
         lappend image [$net getName] [lsort $pins]
@@ -136,6 +143,7 @@ proc extracted_figures {db_file} {
 
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    set clock_pins [clock_slew_violators]
     set slew_pins [slew_violators]
     if {[llength $slew_pins] != $slew} {
         utl::warn FLW 85 "[llength $slew_pins] of $slew pins over the transition limit read from the report"
@@ -146,7 +154,7 @@ proc extracted_figures {db_file} {
     read_sdc $::env(SDC_FILE)
     set hold [sta::worst_slack -min]
     return [dict create slew $slew capacitance $capacitance wns $wns tns $tns hold $hold \
-        slew_pins $slew_pins]
+        slew_pins $slew_pins clock_slew [llength $clock_pins] clock_pins $clock_pins]
 }
 
 # Names of the pins over their transition limit
@@ -163,17 +171,37 @@ proc slew_violators {} {
     return $pins
 }
 
+# Clock-tree pins over the level's clock slew target, at the worst corner,
+# as {net pin slew} lists; none while the target is 0
+proc clock_slew_violators {} {
+    global clock_nets_held eco_clock_slew_target_ps
+    set pins {}
+    if {$eco_clock_slew_target_ps <= 0} {
+        return $pins
+    }
+    foreach net $clock_nets_held {
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $eco_clock_slew_target_ps} {
+                lappend pins [list [$net getName] [get_full_name $pin] $slew]
+            }
+        }
+    }
+    return $pins
+}
+
 proc figures_line {label figures} {
     dict with figures {
-        return [format "%-8s slew %5d  cap %4d  wns %8.1f  tns %10.1f  hold %8.1f" \
-            $label $slew $capacitance $wns $tns $hold]
+        return [format "%-8s slew %5d  cap %4d  wns %8.1f  tns %10.1f  hold %8.1f  clock slew %3d" \
+            $label $slew $capacitance $wns $tns $hold $clock_slew]
     }
 }
 
 proc clean {figures} {
     global eco_setup_target_ps
     dict with figures {
-        return [expr {$slew == 0 && $capacitance == 0 && $wns >= $eco_setup_target_ps && $hold >= 0}]
+        return [expr {$slew == 0 && $capacitance == 0 && $wns >= $eco_setup_target_ps && $hold >= 0 &&
+                      $clock_slew == 0}]
     }
 }
 
@@ -181,6 +209,7 @@ proc clean {figures} {
 proc improved {before after} {
     global eco_min_gain_ps
     return [expr {[dict get $after slew] < [dict get $before slew] ||
+                  [dict get $after clock_slew] < [dict get $before clock_slew] ||
                   [dict get $after capacitance] < [dict get $before capacitance] ||
                   [dict get $after wns] >= [dict get $before wns] + $eco_min_gain_ps ||
                   [dict get $after hold] >= [dict get $before hold] + $eco_min_gain_ps}]
@@ -519,6 +548,54 @@ proc release_wide_nets {held} {
 }
 
 # ---------------------------------------------------------------
+# Clock slew by threshold flavor
+# ---------------------------------------------------------------
+
+# The clock tree stays as routed in the rounds, so a clock-tree pin over
+# the level's clock slew target (at the worst corner) has the buffer or
+# inverter that drives its net taken to the next faster flavor of the same
+# size (RVT, LVT, SLVT). The kit draws the flavors alike but for the
+# implant layers, so neither the cell's place nor the wires change.
+proc faster_flavor {master_name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master_name]} {
+            return [string range $master_name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+proc repair_clock_slew {pins} {
+    global block
+    set drivers {}
+    foreach item $pins {
+        lassign $item net_name pin_name slew
+        utl::info FLW 95 [format "clock-tree pin %s at %.1f ps" $pin_name $slew]
+        set output [[$block findNet $net_name] getFirstOutput]
+        if {$output ne "NULL" && [[$output getInst] getName] ni $drivers} {
+            lappend drivers [[$output getInst] getName]
+        }
+    }
+    set swapped 0
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set master_name [[$inst getMaster] getName]
+        set faster [faster_flavor $master_name]
+        set master [expr {$faster eq "" ? "NULL" : [[ord::get_db] findMaster $faster]}]
+        if {![regexp {^(BUF|INV)} $master_name] || $master eq "NULL"} {
+            utl::warn FLW 93 "clock driver $name ($master_name) has no faster flavor"
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+        incr swapped
+    }
+    utl::info FLW 94 "clock-tree pins over the clock slew target: [llength $pins], $swapped drivers to a faster flavor"
+}
+
+# ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
 
@@ -540,7 +617,7 @@ while {![clean $figures]} {
     set masters [dict create]
     set places [dict create]
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [footprint $inst]
         dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
     set net_pins [dict create]
@@ -558,6 +635,9 @@ while {![clean $figures]} {
     }
     if {[llength [dict get $figures slew_pins]]} {
         repair_extracted_slew [dict get $figures slew_pins]
+    }
+    if {[dict get $figures clock_slew]} {
+        repair_clock_slew [dict get $figures clock_pins]
     }
 
     # Buffer removal stops incremental global routing on a routed
@@ -578,7 +658,7 @@ while {![clean $figures]} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
             incr changed_cells
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -602,7 +682,7 @@ while {![clean $figures]} {
             }
             set inst [$iterm getInst]
             set inst_name [$inst getName]
-            set changed [expr {[dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+            set changed [expr {[dict get $masters $inst_name] ne [footprint $inst] ||
                 [dict get $places $inst_name] ne [list [$inst getLocation] [$inst getOrient]]}]
         }
         if {$changed && [$net getWire] ne "NULL"} {
@@ -691,6 +771,7 @@ foreach {stage values} [list routed $first eco $figures] {
         puts $stream [format "%-24s %10.1f" ${stage}_wns_ss_ps $wns]
         puts $stream [format "%-24s %10.1f" ${stage}_tns_ss_ps $tns]
         puts $stream [format "%-24s %10.1f" ${stage}_hold_ps $hold]
+        puts $stream [format "%-24s %10d" ${stage}_clock_slew_pins $clock_slew]
     }
 }
 puts $stream [format "%-24s %10d" rounds $rounds]

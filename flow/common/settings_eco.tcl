@@ -24,6 +24,10 @@ set eco_slew_split_um      20.0
 set eco_slew_group_um      10.0
 set eco_slew_buffer_cell   BUFx4_ASAP7_75t_L
 
+# Clock-tree pins over this slew at the worst corner have their driver
+# taken to a faster threshold flavor of the same size; 0 leaves the tree
+set eco_clock_slew_target_ps 0.0
+
 # Rounds in which design repair runs; later rounds repair only by rule
 set eco_design_repair_rounds 99
 

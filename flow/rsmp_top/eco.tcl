@@ -26,3 +26,10 @@ set eco_setup_target_ps 3.0
 # routing that cleared the strips beside the wide wires, and the 60-minute
 # time box then kept the second round from starting
 set eco_time_limit_min 100
+
+# The clock slew check allows 45 ps at every clock-tree pin in every
+# corner. With the wide nets held in the rounds, one pin stayed over it at
+# SS (clk_repeat_27/A at 45.8 ps, at the end of a 52 um net from a BUFx8,
+# run R31), and two more were within 1.5 ps. Their drivers go to a faster
+# flavor below 42 ps on the stage's extraction.
+set eco_clock_slew_target_ps 42.0
