@@ -81,7 +81,9 @@ utl::info FLW 80 "[llength $clock_nets_held] clock nets and [llength $clock_cell
 
 # A cell's footprint: its master without the threshold flavor, which the
 # kit's libraries draw alike but for the implant layers, so that a change
-# of flavor needs neither legalization nor new wires
+# of flavor is no change for legalization or for the clock tree's image.
+# The global router's incremental mode still takes the nets of such a
+# cell as changed and routes them again.
 proc footprint {inst} {
     return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
 }
@@ -551,11 +553,14 @@ proc release_wide_nets {held} {
 # Clock slew by threshold flavor
 # ---------------------------------------------------------------
 
-# The clock tree stays as routed in the rounds, so a clock-tree pin over
+# The clock tree stays as placed in the rounds, so a clock-tree pin over
 # the level's clock slew target (at the worst corner) has the buffer or
 # inverter that drives its net taken to the next faster flavor of the same
 # size (RVT, LVT, SLVT). The kit draws the flavors alike but for the
-# implant layers, so neither the cell's place nor the wires change.
+# implant layers, so the cell keeps its place. The global router's
+# incremental mode takes the cell's nets as changed, and the round routes
+# them again: in run R32 the five drivers' nine clock nets, among them a
+# wide net, which was then routed with its rule instead of being held.
 proc faster_flavor {master_name} {
     foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
         if {[string match *$from $master_name]} {
