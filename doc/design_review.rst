@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-27 from runs R14 to R30) showed the faults in the
+records, L-14 to L-28 from runs R14 to R32) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -244,11 +244,14 @@ levels is the first that sign-off judges with them.
 |         | with every other cell locked, moved  |          | leaves the ECO stage only a few  | electrical checks at   |
 |         | new buffers up to 72 um from where   |          | misses (L-22), and the top runs  | the top                |
 |         | the repair had timed them. Setup     |          | up to two rounds on them (L-24,  |                        |
-|         | fell to -1,548 ps after one round    |          | L-25). Run R29: setup -0.8 ps at |                        |
-|         | and stood at -428.0 ps after two.    |          | SS before the round, +6.9 ps in  |                        |
-|         |                                      |          | sign-off after it; run R30: -2.6 |                        |
-|         |                                      |          | ps after one round, the second   |                        |
-|         |                                      |          | cut off by the time box (open).  |                        |
+|         | fell to -1,548 ps after one round    |          | L-25) in a time box of 100       |                        |
+|         | and stood at -428.0 ps after two.    |          | minutes. Run R29: setup -0.8 ps  |                        |
+|         |                                      |          | at SS before the round, +6.9 ps  |                        |
+|         |                                      |          | in sign-off after it; run R30:   |                        |
+|         |                                      |          | -2.6 ps after one round, the     |                        |
+|         |                                      |          | second cut off by the time box;  |                        |
+|         |                                      |          | runs R31 and R32: +6.6 and +4.2  |                        |
+|         |                                      |          | ps in sign-off.                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-14    | The die-area goal of 75,600 um2 was  | Serious  | The partition keeps the outline  | Run R15 and the clean  |
 |         | derived from the partition at 48%    |          | of the goal and starts at 48.8%  | rebuild: rsmp_plane    |
@@ -373,28 +376,43 @@ levels is the first that sign-off judges with them.
 |         | branch's end at SS, both already     |          | ring_clk's root net, wide across |                        |
 |         | driven by BUFx16f (run R29).         |          | clk's root, stopped the global   |                        |
 |         |                                      |          | router (GRT-0229, run R30a). Run |                        |
-|         |                                      |          | R30: 8 nets wide once routed,    |                        |
-|         |                                      |          | undone by the ECO round (L-27,   |                        |
-|         |                                      |          | open).                           |                        |
+|         |                                      |          | R31: 8 nets wide once routed and |                        |
+|         |                                      |          | kept by the ECO rounds (L-27);   |                        |
+|         |                                      |          | one pin at 45.8 ps at SS, on a   |                        |
+|         |                                      |          | 52 um net from a BUFx8 (L-28).   |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-27    | The detailed router kept neither the | Serious  | The rule is spaced at 0.072 um,  | Sign-off's routing     |
-|         | wide rule's spacing nor the kit's    |          | and while an ECO round routes,   | check; the clock slew  |
-|         | 0.072 um beside a wire wider than    |          | each wide wire has a blockage    | and trunk layer        |
-|         | 0.033 um: the ECO round put nets two |          | strip along each side out to     | scripts                |
-|         | tracks (0.064 um) from the trunk and |          | 0.072 um. Run R30: routing clean |                        |
-|         | reported them clean, 25 markers in   |          | in sign-off, but the round took  |                        |
-|         | sign-off (run R29), 23 with the rule |          | 55 minutes and rerouted the      |                        |
-|         | spaced at 0.072 um (run R30b).       |          | trunk and the wide nets at the   |                        |
-|         |                                      |          | minimum width on M3 and M5: 57.5 |                        |
-|         |                                      |          | ps of clock slew at the hub and  |                        |
-|         |                                      |          | 463 stretches off the trunk      |                        |
-|         |                                      |          | layers. The clock wires must be  |                        |
-|         |                                      |          | held while the rounds route      |                        |
-|         |                                      |          | (open).                          |                        |
+| L-27    | The detailed router kept neither the | Serious  | The routing stage routes the     | Sign-off's routing     |
+|         | wide rule's spacing nor the kit's    |          | wide nets with the rule spaced   | check; the clock slew  |
+|         | 0.072 um beside a wire wider than    |          | at 0.072 um. The ECO rounds put  | and trunk layer        |
+|         | 0.033 um where the rule had been     |          | no strips; while they route,     | scripts                |
+|         | spaced at 0.064 um: 25 markers in    |          | each wide net is held as         |                        |
+|         | sign-off (run R29), 23 after ECO     |          | blockages of its own shapes,     |                        |
+|         | rounds with the rule respaced in the |          | with its wire and pins off the   |                        |
+|         | database (run R30b). The strips that |          | net. Run R31: all 93 wide wires  |                        |
+|         | run R30's ECO round put beside the   |          | of the routing stage kept,       |                        |
+|         | wide wires were themselves within    |          | routing clean in sign-off, the   |                        |
+|         | 0.072 um of them: the router cleared |          | stage 40 minutes instead of 68;  |                        |
+|         | them only by rerouting the trunk and |          | run R32: routing clean.          |                        |
+|         | the wide nets at the minimum width   |          |                                  |                        |
+|         | on M3 and M5 (57.5 ps of clock slew  |          |                                  |                        |
+|         | at the hub, 463 trunk-layer          |          |                                  |                        |
+|         | stretches).                          |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-28    | With the clock nets held as routed,  | Minor    | The ECO rounds measure every     | The clock slew script  |
+|         | one clock-tree pin stayed over 45 ps |          | clock-tree pin on their          |                        |
+|         | at SS: clk_repeat_27/A at 45.8 ps,   |          | extraction and take the driver   |                        |
+|         | at the end of a 52 um net from a     |          | of each pin over 42 ps to the    |                        |
+|         | BUFx8 below the 60 um of L-26, and   |          | next faster flavor of the same   |                        |
+|         | two more were within 1.5 ps (run     |          | size. Run R32: five drivers to   |                        |
+|         | R31).                                |          | SLVT, worst 41.8 ps at SS. The   |                        |
+|         |                                      |          | global router's incremental mode |                        |
+|         |                                      |          | routes the changed cells' nets   |                        |
+|         |                                      |          | again (nine clock nets in R32),  |                        |
+|         |                                      |          | which adds to the trunk-layer    |                        |
+|         |                                      |          | stretches.                       |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
-L-13, L-26 and L-27 are open: in run R30 the top's routing and data
-transitions passed sign-off and setup missed by 2.6 ps on one scan input,
-while the ECO round had rerouted the wide clock nets at the minimum width
-off their layers.
-
+L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
+sign-off, and the clock slew script passes at both levels. The clock-trunk
+layers (L-28's rerouted nets among them) and flat timing on the
+partitions' scan inputs stay open.

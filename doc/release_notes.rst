@@ -18,10 +18,96 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
-Release 1.2 is the commit that first holds these notes under this title.
+Release 1.3 is the commit that first holds these notes under this title.
+Its figures come from run R32: ``make signoff`` at commit e1c710e and
+``make handoff-only RUN=R32``, in a copy of the stage folders of run R31,
+which ran ``make signoff`` at commit f5df461 in a copy of those of the
+clean rebuild R30. Make reran what the changed ECO scripts reach, the
+ECO stages of both levels and the top's stages after its own, so the
+partition's stages and the top's up to routing are R30's from a clean
+checkout. Commit 3e63e67 changes comments of the ECO script only, and
+both ECO stages run at 3e63e67 gave databases identical to R32's (run
+R33). The commits after 3e63e67 change the documents, run records,
+figures, committed hand-off views and signoff/pending only. The hand-off
+manifest names commit 23e5376, at which ``make handoff-only RUN=R32``
+ran, on R32's databases.
+
+2.1 Changes from release 1.2
+----------------------------
+
+- The ECO rounds no longer put strips of blockage beside the wide clock
+  wires, which were themselves too near those wires and made the router
+  reroute the trunk. While a round routes, each net with a wide wire is
+  held as blockages of its own shapes, with its wire and pins off the net,
+  and is put back afterwards.
+- The top repairs setup in the ECO stage until its extraction reads 3 ps,
+  and its time box is 100 minutes.
+- The ECO rounds take the driver of each clock-tree pin over the level's
+  clock slew target (42 ps at the top) to the next faster flavor of the
+  same size.
+
+2.2 What is signed off
+----------------------
+
+Both levels are signed off. The partition rsmp_plane's sign-off run ends
+``SIGNOFF PASS`` (27 checks passed), on databases identical to runs
+R17's, R22's, R29's and R30's. The top rsmp_top's whole sign-off run on
+R32's databases ends ``SIGNOFF PASS``. The figures of record are given in
+the following table.
+
++------------------------------+----------------------+----------------------+
+| Figure                       | rsmp_plane           | rsmp_top             |
++==============================+======================+======================+
+| Setup at SS, derated         | +15.8 ps             | +4.2 ps              |
++------------------------------+----------------------+----------------------+
+| Hold at SS / TT / FF         | +9.5 ps at FF        | +13.4 / +16.0 / +8.2 |
+|                              |                      | ps                   |
++------------------------------+----------------------+----------------------+
+| Data transition at SS        | under 75 ps          | 72.9 ps worst        |
++------------------------------+----------------------+----------------------+
+| Static IR drop, VDD / VSS    | 0.434% / 0.463%,     | 1.30% / 1.29%, limit |
+|                              | limit 0.6%           | 1.4%                 |
++------------------------------+----------------------+----------------------+
+| Power, workload at TT        | 14.04 mW             | 82.13 mW             |
++------------------------------+----------------------+----------------------+
+| Outline                      | 78.192 x 120.96 um   | 263.52 x 286.74 um,  |
+|                              |                      | 75,562 um2           |
++------------------------------+----------------------+----------------------+
+
+The own checks of clock slew at every clock-tree pin (worst 41.8 ps at
+SS at the top, 42.3 ps in the partition), scan shift, unknowns after
+reset, the timing models, the SLVT share, the channels, the IR sum and
+the IR drop with the memories at the specification's powers pass.
+
+2.3 Open items
+--------------
+
+Every open item stands in signoff/pending with its figure and reason.
+
++------------------------------+---------------------------------------------+
+| Item                         | Figure in run R32                           |
++==============================+=============================================+
+| Flat timing of both levels   | setup -19.0 ps at SS in mode func on the    |
+|                              | partitions' scan inputs; skew and insertion |
+|                              | pass                                        |
++------------------------------+---------------------------------------------+
+| Clock trunk layers           | rsmp_top 377 stretches off M6 and M7, 39    |
+|                              | over 3 um; rsmp_plane 12 short stretches    |
++------------------------------+---------------------------------------------+
+| Partition utilization        | 49.0% at the start against 48% within one   |
+|                              | point, in the outline of the die goal       |
++------------------------------+---------------------------------------------+
+
+Against release 1.2, the top passes sign-off (setup -2.6 ps there), its
+clock trunk runs on M7 again, and the clock slew check passes.
+
+3 Release 1.2
+=============
+
+Release 1.2 is the commit that first held these notes under its title.
 Its figures come from run R30, which rebuilt both levels with ``make
 signoff`` and ``make handoff-only RUN=R30`` from a clean checkout with an
 empty build folder. The rebuild was started at commit 1109b74, stopped in
@@ -31,7 +117,7 @@ scripts, while the top was in routing. The commits after 582611e change
 the documents, run records, figures, committed hand-off views and
 signoff/pending only.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 - The top's wide clock rule keeps the kit's 0.072 um beside its wires,
@@ -41,7 +127,7 @@ signoff/pending only.
   transition limit, and keep a strip beside each wide wire free while
   they route; the top runs up to two rounds, design repair in the first.
 
-2.2 What is signed off
+3.2 What is signed off
 ----------------------
 
 The partition rsmp_plane is signed off. Its sign-off run in R30 ends
@@ -70,7 +156,7 @@ DRC, LVS, the bench, mutants and coverage. Its routing and electrical
 checks failed only because their pending rows had nothing left under
 them; the rows are removed.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -104,7 +190,7 @@ its setup misses where release 1.1's passed, and its clock trunk runs on
 M3 and M5 instead of M7, with the longer insertion and the clock slew
 above.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the commit that first held these notes under its title.
@@ -116,7 +202,7 @@ only stage that cd71f66 changes. The commits after cd71f66 change the
 documents, run records, figures, committed hand-off views and
 signoff/pending only.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 - u_setup, its reset copy and the reset synchronizers into clk are fixed
@@ -128,7 +214,7 @@ signoff/pending only.
 - The top's ECO stage runs one round, each repair only for a class that
   fails.
 
-3.2 What is signed off
+4.2 What is signed off
 ----------------------
 
 The partition rsmp_plane is signed off. Its sign-off run in R29 ends
@@ -155,7 +241,7 @@ at FF), the die-area goal (75,562 um2), the clocks, IR drop (1.30% VDD,
 1.29% VSS against 1.4%), DRC, LVS, the bench, mutants and coverage. The
 open and failed checks are given in section 3.3.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -192,10 +278,10 @@ The own checks of scan shift, unknowns after reset, the SLVT share and
 the IR sum pass. The timing-model check and the IR drop with the memories
 at the specification's powers are given in the run record of R29.
 
-4 Hand-off
+5 Hand-off
 ==========
 
-``make handoff RUN=R30`` writes the views of both levels to
+``make handoff RUN=R32`` writes the views of both levels to
 build/handoff/: the GDS, the LEF abstract, Liberty timing models at SS with
 the long-life derates, at TT and at FF unaged, the Verilog netlist, SPEF of
 each corner, the SDC of each mode and the long-life set-up script.
@@ -205,7 +291,7 @@ GDS, netlists and SPEF are rebuilt by the command and named in the
 manifest by their checksums. The integration notes give the outline, pins,
 port budgets, clocks, power and bumps, and the restrictions on use.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 came from run R22 at commit 7d912fe. Its partition is

@@ -149,6 +149,29 @@ stage does not produce yet.
 |     | 582611e    | clean checkout      | sign-off,     |        |      |        |          |     |        |
 |     | from ECO   |                     | hand-off      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R31a| 582611e    | rsmp_top, strips    | Detailed      | --     | --   | --     | --       | 496 | --     |
+|     |            | and FIXED clock     | route, 4      |        |      |        |          |     |        |
+|     |            | wires on R30        | passes        |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R31b| 582611e,   | rsmp_top, strips    | Detailed      | --     | --   | --     | --       | 499 | --     |
+|     | changed    | cut at clock shapes | route, 2      |        |      |        |          |     |        |
+|     |            |                     | passes        |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R31c| f5df461    | rsmp_top, wide nets | Detailed      | --     | --   | --     | --       | 0   | --     |
+|     |            | held on R30         | route         |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R31 | f5df461    | make signoff on     | Both levels,  | +6.6   | 0    | +8.2   | 0        | 0   | 5048   |
+|     |            | R30's stages        | sign-off,     |        |      |        |          |     |        |
+|     |            |                     | hand-off      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R32 | e1c710e    | make signoff on     | Both levels,  | +4.2   | 0    | +8.2   | 0        | 0   | 5048   |
+|     |            | R31's stages, clock | sign-off      |        |      |        |          |     |        |
+|     |            | flavors             | PASS, hand-   |        |      |        |          |     |        |
+|     |            |                     | off           |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R33 | 3e63e67    | ECO stages again on | ECO,          | +4.2   | 0    | +8.2   | --       | 0   | --     |
+|     |            | R32                 | identical     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -175,3 +198,4 @@ The records below give the cause and the decision of each run.
    r24_top_setup_block
    r29_clean_rebuild
    r30_clean_rebuild
+   r31_held_wide_nets

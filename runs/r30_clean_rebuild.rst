@@ -152,6 +152,13 @@ or their shorts made the router take the wide nets up and route them
 again at the minimum width and off their layers. This is the cause of the
 clock-slew and trunk-layer figures below, and is open.
 
+Correction, from run R31: the markers at the round's first pass were not
+neighbours that the routing stage had left. R30's routed top has no shape
+of another net within 0.072 um of its 93 wide wires; a strip is itself
+within 0.072 um of the wide wire that it lines, and within the minimum
+spacing of a neighbour at a legal 0.072 to 0.103 um, and the router
+counted those (record of runs R31 and R32).
+
 Sign-off
 --------
 

@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R30): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R32): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,47 +19,54 @@ records are in `runs/`.
 
 ## Status
 
-`make signoff` ran from a clean checkout with an empty build folder (run
-R30, recorded in `runs/r30_clean_rebuild.rst`), followed by `make
-handoff-only RUN=R30`. Its first start, at commit 1109b74, stopped in the
-top's global routing; it was started again at commit 191ba34, and its
-folder was brought to commit 582611e, which changes only the ECO stage's
-scripts, while the top was in routing. The partition, rsmp_plane, is
-signed off: its sign-off run ends `SIGNOFF PASS`, on a database identical
-to runs R17's, R22's and R29's. The top, rsmp_top, is not. Its routing and
-data transitions now pass (25 spacing markers and 4 pins over 75 ps in
-R29), but setup misses by 2.6 ps at SS in mode func on one endpoint, a
-partition's scan input. The ECO round that cleared the routing also
-rerouted the wide clock trunk at the minimum width on M3 and M5, so the
-own checks of clock slew and trunk layers fail by more than in R29. The
-block as a whole is therefore not signed off.
+Both levels pass `signoff run`: the partition, rsmp_plane, ends `SIGNOFF
+PASS`, and so does the top, rsmp_top, on the databases of run R32 (its
+record in `runs/`: "R31 and R32 the ECO rounds hold the wide clock nets").
+The block is not yet closed as a whole: three of the project's own checks
+fail, flat timing of both levels on the partitions' scan inputs (-19.0 ps
+at SS), the clock-trunk layers (377 short stretches at the top, 12 in the
+partition), and the partition's starting utilization, which cannot meet
+48% in the outline of the die goal.
 
-The figures below come from run R30 at commit 582611e, unless a row names
-another run. Timing is at the SS corner with 5% OCV and the 6% aging
-derate, 28 ps of setup and 8 ps of hold uncertainty. The memories have
-typical-only timing views, derated by 10%, so every slack through a macro
-is an estimate.
+Run R32 is `make signoff` at commit e1c710e, followed by
+`make handoff-only RUN=R32`, in a copy of run R31's stage folders; R31 was `make
+signoff` at commit f5df461 in a copy of the clean rebuild R30's. Make
+reran what the changed ECO scripts reach: both levels' ECO stages (the
+partition's came out identical byte for byte, as in R30) and the top's
+stages from its ECO stage on. The top's stages up to routing, and all of
+the partition's, are R30's, from a clean checkout with an empty build
+folder. Commit 3e63e67 changed only comments in the ECO script; both ECO
+stages run at 3e63e67 gave databases identical to R32's (run R33). The
+top's sign-off was run again on R32's databases once its pending row for
+slack was removed (commit 23e5376, at which `make handoff-only RUN=R32`
+ran as well), and ended `SIGNOFF PASS`.
+
+The figures below come from run R32 at commit e1c710e, unless a row
+names another run. Timing is at the SS corner with 5% OCV and the 6%
+aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
+have typical-only timing views, derated by 10%, so every slack through a
+macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (passes); rsmp_top: setup -2.6 ps at SS in mode func on scan_in[5] to u_plane2, one endpoint of 11,103 (fails; +6.9 ps in R29), hold +12.6 ps at SS, +16.0 at TT, +7.0 at FF; flat timing of both levels -27.9 ps at SS in mode func on the partitions' scan inputs (own check fails; -16.4 ps in R29) | R30 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (passes); rsmp_top: setup +4.2 ps at SS in mode func (scan_in[5] to u_plane2), hold +13.4 ps at SS, +16.0 at TT, +8.2 at FF (passes; -2.6 ps in R30); flat timing of both levels -19.0 ps at SS in mode func on the partitions' scan inputs (own check fails; -27.9 ps in R30) | R32 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R30, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R30 |
-| Data transition at SS | 75 ps | both levels pass (rsmp_top worst 72.9 ps; 4 pins over in R29) | R30 |
-| Routing | no violation | both levels pass (25 spacing markers beside the wide trunk in R29) | R30 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass (rsmp_top 26.0 ps); own check at every clock-tree pin, mode and corner: rsmp_plane passes (42.3 ps); rsmp_top 5 pins over at SS, worst 57.5 ps at clk_hub/A at the end of the trunk, which the ECO round rerouted at the minimum width (fails; 51.0 ps in R29) | R30 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 509.7 to 567.7 ps and skew 58.0 ps at SS, 40.6 ps at TT, 43.1 ps at FF; ring_clk insertion 324.8 to 350.9 ps and skew 26.1 ps at SS (passes) | R30 |
-| Port-register skew | 47 ps | both levels pass sign-off (rsmp_top clk 28.9 ps at SS) | R30 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 11.0% of the final cells | R30 |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R30 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R30 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.29% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R30 |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.13 mW with its four partitions | R30 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 463 stretches, among them the trunk itself on M3 and M5 after the ECO round (fails; 322 in R29) | R30 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R30 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R30 |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R32, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R32 |
+| Data transition at SS | 75 ps | both levels pass (rsmp_top worst 72.9 ps) | R32 |
+| Routing | no violation | both levels pass (25 spacing markers beside the wide trunk in R29) | R32 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: both levels pass, rsmp_top worst 41.8 ps at SS (57.5 ps in R30), rsmp_plane 42.3 ps | R32 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 482.7 to 542.6 ps and skew 59.9 ps at SS, 40.6 ps at TT, 43.4 ps at FF; ring_clk insertion 324.8 to 350.8 ps and skew 26.0 ps at SS (passes) | R32 |
+| Port-register skew | 47 ps | both levels pass sign-off | R32 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 11.0% of the final cells | R32 |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R32 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R32 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.29% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R32 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.13 mW with its four partitions | R32 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 377 stretches, 39 of them over 3 um, longest 32.3 um on M4 on a branch net that the ECO round routed again; the trunk itself on M7 (fails; 463 in R30) | R32 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R32 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R32 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -75,36 +82,31 @@ What is closed:
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
 - rsmp_plane, signed off in the clean rebuild R30 (identical to runs R17,
-  R22 and R29) in the outline of the die goal: setup +15.8 ps, hold +9.5
-  ps, IR drop 0.46% at 14.04 mW, DRC and LVS clean.
-- The top's routing and data transitions (run R30): the ECO rounds repair
-  by rule the pins that extraction finds over the transition limit, and
-  keep a strip beside each wide wire free while they route.
-- The top's hold at every corner, its timing in mode shift, the die-area
-  goal (75,562 um2), IR drop, clocks at TT, port-register skew, DRC and LVS
-  (run R30).
-- ring_clk's tree (flat skew 26.1 ps at SS), and u_setup's block at the top
-  of the bus channel (runs R24 to R29).
-- `make signoff` from a clean checkout (run R30), `make own-checks`, and
-  `make handoff` with its manifest and the timing-model check.
+  R22, R29, R31 and R32) in the outline of the die goal: setup +15.8 ps,
+  hold +9.5 ps, IR drop 0.46% at 14.04 mW, DRC and LVS clean.
+- rsmp_top, signed off on run R32's databases: setup, hold and mode shift
+  at every corner, routing, data transitions, clocks, port-register skew,
+  the die-area goal, IR drop, DRC and LVS. The ECO rounds hold the wide
+  clock nets as blockages of their own shapes while they route, repair by
+  rule the pins that extraction finds over the transition limit, and take
+  the drivers of clock-tree pins over 42 ps to a faster flavor.
+- The clock slew at every clock-tree pin of both levels, at every corner
+  and mode (own check), and skew and insertion across the hierarchy.
+- `make signoff`, `make own-checks`, and `make handoff` with its manifest
+  and the timing-model check.
 
-What is open (each stands in `signoff/pending` with its figure):
+What is open (each stands in `signoff/pending` with its figure; these own
+checks stand there under keys without a colon):
 
-- rsmp_top's setup: -2.6 ps at SS in mode func on scan_in[5] to
-  u_plane2's scan input. The ECO stage's time box ran out after its first
-  round, whose detailed routing took 55 minutes to clear the strips, so
-  the second round did not run.
-- rsmp_top's clock trunk: the ECO round rerouted the trunk and the other
-  wide clock nets at the minimum width on M3 and M5, so clock slew at SS
-  reaches 57.5 ps at clk_hub/A (own check; 5 pins over 45 ps) and the
-  trunk-layer check fails on 463 stretches. The clock nets' wires must be
-  held while the rounds route.
-- Flat timing of both levels: -27.9 ps at SS in mode func on the
-  partitions' scan inputs, whose paths run from the north edge to the
-  partitions' pins.
+- Flat timing of both levels: -19.0 ps at SS in mode func on the
+  partitions' scan inputs. The top times a partition by its view, which
+  leaves out the derating of the partition's path from its scan input pin
+  to its first flop; the top's sign-off reads +4.2 ps on the same path.
+- The clock-trunk layers: 377 stretches at the top (the hub's and
+  branches' short runs to their cells, and the nets that the ECO round
+  routed again) and 12 in the partition, beside its buffers.
 - The partition's starting utilization, which cannot meet 48% within one
-  point in the outline of the die goal. These own checks stand in
-  `signoff/pending` under keys without a colon.
+  point in the outline of the die goal.
 
 ## Building and testing
 
@@ -139,7 +141,9 @@ A stage runs again when the content of one of its inputs changes, and
 views, so the partition goes first. The `eco` stage repairs the routed
 database in time-boxed rounds and routes it again; the top runs up to two
 rounds, design repair in the first and repair by rule of the extracted
-transition misses in both (`flow/rsmp_top/eco.tcl`), and the partition's
+transition misses and of clock-tree pins over 42 ps in both, with the
+wide clock nets held as blockages while a round routes
+(`flow/rsmp_top/eco.tcl`), and the partition's
 stage only measures and passes the database on (see run R11). `make signoff-plane` and `make signoff-top` run each level's
 whole sign-off. `make own-checks` runs the project's own checks beside
 sign-off: clock slew at every clock-tree pin at every corner, clock trunk
@@ -156,7 +160,7 @@ views first, then the top with its four copies), runs `signoff run` on
 writes the top's abstract and timing models, and then runs the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
-    make handoff RUN=R30
+    make handoff RUN=R32
 
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
