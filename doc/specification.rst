@@ -980,6 +980,14 @@ corrected from the first placed top.
 +------------------+--------------+--------------------------------+
 | Outputs          | 60%          | 566 ps output delay            |
 +------------------+--------------+--------------------------------+
+| scan_in          | 35%          | 330 ps input delay, earliest   |
+|                  |              | arrival 80 ps                  |
++------------------+--------------+--------------------------------+
+
+Every other input arrives at the earliest at the mean clock arrival. The top
+delivers each scan input at least 132 ps after it (run R32, at FF), and the
+partition takes 80 ps of that, so that it needs no hold buffers behind those
+pins.
 
 11 Test
 =======
