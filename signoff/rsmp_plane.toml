@@ -24,7 +24,15 @@ sdc = ["constraints/rsmp_plane.shift.sdc"]
 
 # First split of the period with the top: 55% ahead of each input and
 # 60% after each output, corrected from the first placed top. The scan
-# ports keep the top's 35%.
+# ports keep the top's 35%. A scan input arrives 80 ps after the mean
+# clock arrival at the earliest (8.5% of the period in mode func), since
+# the top delivers it at least 132 ps after that at FF (run R32).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [8.5, 35.0]
+output_pct = [0.0, 35.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
