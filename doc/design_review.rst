@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-28 from runs R14 to R32) showed the faults in the
+records, L-14 to L-30 from runs R14 to R34) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -411,8 +411,28 @@ levels is the first that sign-off judges with them.
 |         |                                      |          | which adds to the trunk-layer    |                        |
 |         |                                      |          | stretches.                       |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-29    | Flat timing of both levels missed    | Serious  | The partition takes its scan     | The flat timing script |
+|         | setup by 19.0 ps at SS on the        |          | inputs' earliest arrival as 80   |                        |
+|         | partitions' scan inputs (run R32).   |          | ps after the mean clock arrival  |                        |
+|         | The partition put four hold buffers  |          | (10.3), of the 132 ps that the   |                        |
+|         | behind each scan input for an        |          | top delivers at FF (run R32).    |                        |
+|         | earliest arrival of 0, and the top,  |          | The top's hold check at the      |                        |
+|         | which times the partition by its     |          | partition's pins holds the top   |                        |
+|         | nominal view, read +4.2 ps on the    |          | to it. Run R34: flat setup +2.4  |                        |
+|         | same path.                           |          | ps, hold +8.3 ps at SS.          |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-30    | Short trunk nets between clock cells | Serious  | None yet. Routed alone first and | The trunk layer script |
+|         | that stand side by side are routed   |          | held as blockages, the trunk     |                        |
+|         | on M2 to M5 (run R32: 12 in the      |          | nets kept to their layers better |                        |
+|         | partition, 250 at the top), because  |          | (8 and 125 nets off), but        |                        |
+|         | the detailed router keeps to the     |          | sign-off found 775 and 6,223     |                        |
+|         | guides only by cost, in every pass.  |          | shorts and spacing markers       |                        |
+|         |                                      |          | between them and other nets,     |                        |
+|         |                                      |          | which the router had not counted |                        |
+|         |                                      |          | (trials R34a to R34g).           |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
-sign-off, and the clock slew script passes at both levels. The clock-trunk
-layers (L-28's rerouted nets among them) and flat timing on the
-partitions' scan inputs stay open.
+sign-off, and the clock slew script passes at both levels. L-29 is closed
+by run R34, in which flat timing passes. The clock-trunk layers (L-28's
+rerouted nets among them, L-30) stay open.

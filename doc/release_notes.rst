@@ -30,10 +30,17 @@ ECO stages of both levels and the top's stages after its own, so the
 partition's stages and the top's up to routing are R30's from a clean
 checkout. Commit 3e63e67 changes comments of the ECO script only, and
 both ECO stages run at 3e63e67 gave databases identical to R32's (run
-R33). The commits after 3e63e67 change the documents, run records,
-figures, committed hand-off views and signoff/pending only. The hand-off
-manifest names commit 23e5376, at which ``make handoff-only RUN=R32``
-ran, on R32's databases.
+R33). The commits after 3e63e67 up to 24a88c9, which is release 1.3,
+change the documents, run records, figures, committed hand-off views and
+signoff/pending only. The hand-off manifest names commit 23e5376, at which
+``make handoff-only RUN=R32`` ran, on R32's databases.
+
+Commit ca820e9 and the commits after it are not part of release 1.3. They
+give the partition's scan inputs an earliest arrival of 80 ps in its
+constraints and its sign-off configuration. Their clean rebuild, run R34,
+signs off the partition, but not the top, which has 8 scan-enable pins
+over the transition limit (its record in runs/: "R34 clean rebuild with
+the partition's scan input budget").
 
 2.1 Changes from release 1.2
 ----------------------------

@@ -172,6 +172,32 @@ stage does not produce yet.
 | R33 | 3e63e67    | ECO stages again on | ECO,          | +4.2   | 0    | +8.2   | --       | 0   | --     |
 |     |            | R32                 | identical     |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34a| ca820e9,   | rsmp_top, off-layer | Detailed      | --     | --   | --     | --       | 0   | --     |
+|     | changed    | trunk nets routed   | route, one    |        |      |        |          |     |        |
+|     |            | again on R32        | pass          |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34b| ca820e9,   | both levels, trunk  | Routing;      | --     | --   | --     | 0        | 0   | --     |
+|     | changed    | nets routed alone   | sign-off's    |        |      |        |          |     |        |
+|     |            | and held, from      | routing check |        |      |        |          |     |        |
+|     |            | R32's trees         | fails         |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34c| ca820e9,   | rsmp_top, ECO round | Detailed      | --     | --   | --     | --       |15052| --     |
+|     | changed    | with the trunk nets | route, first  |        |      |        |          |     |        |
+|     |            | held                | pass, stopped |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34d| ca820e9,   | rsmp_plane, trunk   | Detailed      | --     | --   | --     | --       | 0 to| --     |
+| to  | changed    | nets alone with     | route of the  |        |      |        |          | 61  |        |
+| R34g|            | blockages in their  | trunk nets    |        |      |        |          |     |        |
+|     |            | gaps                |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34 | ca820e9,   | make signoff from a | Both levels,  | +9.9   | 0    | +8.3   | 0        | 0   | 5045   |
+|     | 951818b,   | clean checkout      | sign-off      |        |      |        |          |     |        |
+|     | 576d1ec    |                     |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34i| 576d1ec,   | rsmp_top, the ECO's | Detailed      | --     | --   | --     | --       | 0   | --     |
+|     | changed    | marked nets routed  | route         |        |      |        |          |     |        |
+|     |            | again on R34        |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -199,3 +225,4 @@ The records below give the cause and the decision of each run.
    r29_clean_rebuild
    r30_clean_rebuild
    r31_held_wide_nets
+   r34_clean_rebuild

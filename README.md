@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R32): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R34): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,54 +19,50 @@ records are in `runs/`.
 
 ## Status
 
-Both levels pass `signoff run`: the partition, rsmp_plane, ends `SIGNOFF
-PASS`, and so does the top, rsmp_top, on the databases of run R32 (its
-record in `runs/`: "R31 and R32 the ECO rounds hold the wide clock nets").
-The block is not yet closed as a whole: three of the project's own checks
-fail, flat timing of both levels on the partitions' scan inputs (-19.0 ps
-at SS), the clock-trunk layers (377 short stretches at the top, 12 in the
-partition), and the partition's starting utilization, which cannot meet
-48% in the outline of the die goal.
+The clean rebuild R34 (`make signoff` from a clean checkout with an empty
+build folder, its record in `runs/`: "R34 clean rebuild with the
+partition's scan input budget") ran at commit ca820e9. On its databases
+the partition's sign-off was run again at commit 951818b, which allows the
+new scan input budget, and the top's at 576d1ec. The partition, rsmp_plane,
+ends `SIGNOFF PASS`. The top, rsmp_top, ends `SIGNOFF OPEN` and passes
+every check but one: 8 scan-enable pins into u_ingest.write_column_q_reg reach 78.1 ps at
+SS against 75 ps, which the ECO rounds could not repair. Flat timing of
+both levels now passes (+2.4 ps at SS), since the partition no longer puts
+hold buffers behind its scan inputs. Two of the project's own checks still
+fail: the clock-trunk layers (356 short stretches at the top, 13 in the
+partition) and the partition's starting utilization, which cannot meet 48%
+in the outline of the die goal.
 
-Run R32 is `make signoff` at commit e1c710e, followed by
-`make handoff-only RUN=R32`, in a copy of run R31's stage folders; R31 was `make
-signoff` at commit f5df461 in a copy of the clean rebuild R30's. Make
-reran what the changed ECO scripts reach: both levels' ECO stages (the
-partition's came out identical byte for byte, as in R30) and the top's
-stages from its ECO stage on. The top's stages up to routing, and all of
-the partition's, are R30's, from a clean checkout with an empty build
-folder. Commit 3e63e67 changed only comments in the ECO script; both ECO
-stages run at 3e63e67 gave databases identical to R32's (run R33). The
-top's sign-off was run again on R32's databases once its pending row for
-slack was removed (commit 23e5376, at which `make handoff-only RUN=R32`
-ran as well), and ended `SIGNOFF PASS`.
+Release 1.3 (commit 24a88c9) signed off both levels on the databases of
+run R32, and its hand-off views in `handoff/` are R32's. The commits since
+then change the partition's scan input budget (ca820e9, 951818b) and
+signoff/pending and the documents.
 
-The figures below come from run R32 at commit e1c710e, unless a row
-names another run. Timing is at the SS corner with 5% OCV and the 6%
-aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
-have typical-only timing views, derated by 10%, so every slack through a
-macro is an estimate.
+The figures below come from run R34, unless a row names another run.
+Timing is at the SS corner with 5% OCV and the 6% aging derate, 28 ps of
+setup and 8 ps of hold uncertainty. The memories have typical-only timing
+views, derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +9.5 ps at FF (passes); rsmp_top: setup +4.2 ps at SS in mode func (scan_in[5] to u_plane2), hold +13.4 ps at SS, +16.0 at TT, +8.2 at FF (passes; -2.6 ps in R30); flat timing of both levels -19.0 ps at SS in mode func on the partitions' scan inputs (own check fails; -27.9 ps in R30) | R32 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.3 ps, hold +9.6 ps at FF (passes); rsmp_top: setup +9.9 ps at SS, hold +8.3 ps at SS, +15.7 at TT, +8.6 at FF (passes); flat timing of both levels +2.4 ps at SS on scan_in[2] to u_plane1, hold +8.3 ps (passes; -19.0 ps in R32) | R34 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R32, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R32 |
-| Data transition at SS | 75 ps | both levels pass (rsmp_top worst 72.9 ps) | R32 |
-| Routing | no violation | both levels pass (25 spacing markers beside the wide trunk in R29) | R32 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: both levels pass, rsmp_top worst 41.8 ps at SS (57.5 ps in R30), rsmp_plane 42.3 ps | R32 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 482.7 to 542.6 ps and skew 59.9 ps at SS, 40.6 ps at TT, 43.4 ps at FF; ring_clk insertion 324.8 to 350.8 ps and skew 26.0 ps at SS (passes) | R32 |
-| Port-register skew | 47 ps | both levels pass sign-off | R32 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 11.0% of the final cells | R32 |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R32 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R32 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.29% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R32 |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.13 mW with its four partitions | R32 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 12 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 377 stretches, 39 of them over 3 um, longest 32.3 um on M4 on a branch net that the ECO round routed again; the trunk itself on M7 (fails; 463 in R30) | R32 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R32 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R32 |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R34, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R34 |
+| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 8 scan-enable pins of u_ingest.write_column_q_reg up to 78.1 ps, on one net that the ECO's repair by rule found no site to split (fails; 72.9 ps in R32) | R34 |
+| Routing | no violation | both levels pass sign-off's check (the ECO's router counted 103 markers between signal nets, which the check does not find) | R34 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: both levels pass, rsmp_top worst 40.9 ps at SS, rsmp_plane 42.6 ps | R34 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 485.9 to 538.5 ps and skew 52.6 ps at SS, 41.9 ps at TT, 44.2 ps at FF; ring_clk insertion 323.7 to 344.6 ps and skew 20.9 ps at SS (passes) | R34 |
+| Port-register skew | 47 ps | both levels pass sign-off | R34 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.9% of the final cells | R34 |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R34 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R34 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.28% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R34 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.18 mW with its four partitions | R34 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 13 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 356 stretches, 38 of them over 3 um, longest 31.5 um on M4 (clk_u_merge_u_credit2_u_gate_read) (fails; 377 in R32) | R34 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R34 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R34 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -81,30 +77,35 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R30 (identical to runs R17,
-  R22, R29, R31 and R32) in the outline of the die goal: setup +15.8 ps,
-  hold +9.5 ps, IR drop 0.46% at 14.04 mW, DRC and LVS clean.
-- rsmp_top, signed off on run R32's databases: setup, hold and mode shift
-  at every corner, routing, data transitions, clocks, port-register skew,
-  the die-area goal, IR drop, DRC and LVS. The ECO rounds hold the wide
-  clock nets as blockages of their own shapes while they route, repair by
-  rule the pins that extraction finds over the transition limit, and take
-  the drivers of clock-tree pins over 42 ps to a faster flavor.
-- The clock slew at every clock-tree pin of both levels, at every corner
-  and mode (own check), and skew and insertion across the hierarchy.
+- rsmp_plane, signed off in the clean rebuild R34 in the outline of the
+  die goal: setup +15.3 ps, hold +9.6 ps, IR drop 0.46% at 14.04 mW, DRC
+  and LVS clean. Its scan inputs arrive 80 ps after the mean clock arrival
+  at the earliest, so it puts no hold buffers behind them.
+- rsmp_top, signed off on run R32's databases (release 1.3). In R34 it
+  passes setup, hold and mode shift at every corner, routing, clocks,
+  port-register skew, the die-area goal, IR drop, DRC and LVS. The ECO
+  rounds hold the wide clock nets as blockages of their own shapes while
+  they route, repair by rule the pins that extraction finds over the
+  transition limit, and take the drivers of clock-tree pins over 42 ps to
+  a faster flavor.
+- Flat timing of both levels, with skew and insertion across the
+  hierarchy, and the clock slew at every clock-tree pin of both levels, at
+  every corner and mode (own checks).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
   and the timing-model check.
 
 What is open (each stands in `signoff/pending` with its figure; these own
 checks stand there under keys without a colon):
 
-- Flat timing of both levels: -19.0 ps at SS in mode func on the
-  partitions' scan inputs. The top times a partition by its view, which
-  leaves out the derating of the partition's path from its scan input pin
-  to its first flop; the top's sign-off reads +4.2 ps on the same path.
-- The clock-trunk layers: 377 stretches at the top (the hub's and
-  branches' short runs to their cells, and the nets that the ECO round
-  routed again) and 12 in the partition, beside its buffers.
+- The top's data transitions: 8 scan-enable pins up to 78.1 ps at SS in
+  R34, on one net that the ECO's repair by rule could not split.
+- The clock-trunk layers: 356 stretches at the top and 13 in the
+  partition, the short runs between clock cells that stand side by side
+  and the nets that the ECO rounds routed again. The detailed router keeps
+  to its guides only by cost. Routing the trunk nets alone first and
+  holding them as blockages kept more of them on their layers, but
+  sign-off then found shorts between them and other nets (trials R34a to
+  R34g); the flow routes them as before.
 - The partition's starting utilization, which cannot meet 48% within one
   point in the outline of the die goal.
 
