@@ -107,7 +107,12 @@ the repair by rule found neither a free site halfway nor a larger driver::
 
     [WARNING FLW-0088] net net30828 over the transition limit: no buffer site and no larger driver
 
-The second round changed nothing and the stage stopped on no gain. The
+The net is a scan-enable branch of 24 loads and 53.8 um of wire, driven by
+wire30828, a BUFx16f of the RVT flavor at (84.17, 144.05) um. Its two
+worst pins lie about 15 um from the driver, within the 20 um below which
+the rule does not split a net, and the driver has no larger size; a faster
+flavor of the same size, which the rule does not try for data nets, is
+left. The second round changed nothing and the stage stopped on no gain. The
 router ended both rounds with 103 markers between signal nets, which
 sign-off's routing check does not find; in trial R34i the 79 nets that
 the markers name were unrouted and routed again, and the router ended
