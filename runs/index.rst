@@ -198,6 +198,10 @@ stage does not produce yet.
 |     | changed    | marked nets routed  | route         |        |      |        |          |     |        |
 |     |            | again on R34        |               |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R34j| 576d1ec,   | rsmp_top, SE driver | Extraction,   | --     | --   | --     | --       | --  | --     |
+|     | changed    | to SLVT on R34      | 0 pins over   |        |      |        |          |     |        |
+|     |            |                     | 75 ps         |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 

@@ -10,7 +10,7 @@ Run R34 is ``make signoff`` from a clean checkout of commit ca820e9 with
 an empty build folder. It is the first clean rebuild since run R30, and
 the first with the ECO rounds of runs R31 and R32. Commit ca820e9 changes
 the partition's constraints only: each scan input arrives at the earliest
-80 ps after the mean clock arrival, where it was 0. Trials R34a to R34i
+80 ps after the mean clock arrival, where it was 0. Trials R34a to R34j
 ran beside it, on the databases of runs R32 and R34, to put the clock
 trunks on their layers. None of their scripts is committed.
 
@@ -112,7 +112,10 @@ wire30828, a BUFx16f of the RVT flavor at (84.17, 144.05) um. Its two
 worst pins lie about 15 um from the driver, within the 20 um below which
 the rule does not split a net, and the driver has no larger size; a faster
 flavor of the same size, which the rule does not try for data nets, is
-left. The second round changed nothing and the stage stopped on no gain. The
+left. In trial R34j, on R34's final top, wire30828 was taken to the SLVT
+flavor in a session of its own and the database extracted: the worst pin
+fell from 78.1 ps to 69.9 ps and no pin stayed over 75 ps at SS. The
+second round changed nothing and the stage stopped on no gain. The
 router ended both rounds with 103 markers between signal nets, which
 sign-off's routing check does not find; in trial R34i the 79 nets that
 the markers name were unrouted and routed again, and the router ended

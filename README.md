@@ -98,7 +98,9 @@ What is open (each stands in `signoff/pending` with its figure; these own
 checks stand there under keys without a colon):
 
 - The top's data transitions: 8 scan-enable pins up to 78.1 ps at SS in
-  R34, on one net that the ECO's repair by rule could not split.
+  R34, on one net that the ECO's repair by rule could not split. Its
+  driver at the SLVT flavor gave 69.9 ps on extraction (trial R34j); the
+  rule does not yet try a faster flavor for data nets.
 - The clock-trunk layers: 356 stretches at the top and 13 in the
   partition, the short runs between clock cells that stand side by side
   and the nets that the ECO rounds routed again. The detailed router keeps
