@@ -38,7 +38,9 @@ run R32, and its hand-off views in `handoff/` are R32's. The commits since
 then change the partition's scan input budget (ca820e9, 951818b) and
 signoff/pending and the documents.
 
-The figures below come from run R34, unless a row names another run.
+The figures below come from run R34 (stages at commit ca820e9, sign-off
+of the partition at 951818b and of the top at 576d1ec), unless a row names
+another run; CI rows come from the CI run of the newest commit.
 Timing is at the SS corner with 5% OCV and the 6% aging derate, 28 ps of
 setup and 8 ps of hold uncertainty. The memories have typical-only timing
 views, derated by 10%, so every slack through a macro is an estimate.
@@ -63,7 +65,7 @@ views, derated by 10%, so every slack through a macro is an estimate.
 | Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 13 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 356 stretches, 38 of them over 3 um, longest 31.5 um on M4 (clk_u_merge_u_credit2_u_gate_read) (fails; 377 in R32) | R34 |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R34 |
 | Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R34 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the survivors are named in the test plan | bench |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R34 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
