@@ -363,6 +363,7 @@ proc repair_extracted_slew {pin_names} {
     }
     set buffered 0
     set sized 0
+    set flavored 0
     dict for {net_name iterms} $nets {
         set net [$block findNet $net_name]
         set output [$net getFirstOutput]
@@ -423,16 +424,27 @@ proc repair_extracted_slew {pin_names} {
             incr buffered
             continue
         }
-        set step [size_step [[$driver getMaster] getName]]
+        set master_name [[$driver getMaster] getName]
+        set step [size_step $master_name]
         set master [expr {$step eq "" ? "NULL" : [[ord::get_db] findMaster $step]}]
         if {$master ne "NULL"} {
             $driver swapMaster $master
             incr sized
+            continue
+        }
+        # A driver at the top of its ladder goes to the next faster flavor
+        # of the same size, which keeps its place (run R34: a BUFx16f at
+        # RVT left 8 scan-enable pins at up to 78.1 ps; at SLVT, 69.9 ps)
+        set faster [faster_flavor $master_name]
+        set master [expr {$faster eq "" ? "NULL" : [[ord::get_db] findMaster $faster]}]
+        if {[regexp {^(BUF|INV)} $master_name] && $master ne "NULL"} {
+            $driver swapMaster $master
+            incr flavored
         } else {
-            utl::warn FLW 88 "net $net_name over the transition limit: no buffer site and no larger driver"
+            utl::warn FLW 88 "net $net_name over the transition limit: no buffer site, no larger driver and no faster flavor"
         }
     }
-    utl::info FLW 89 "pins over the transition limit on extraction: $buffered nets buffered, $sized drivers sized up"
+    utl::info FLW 89 "pins over the transition limit on extraction: $buffered nets buffered, $sized drivers sized up, $flavored drivers to a faster flavor"
 }
 
 # ---------------------------------------------------------------
