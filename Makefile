@@ -72,10 +72,13 @@ CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.t
                     $(FLOW_DIR)/$(LEVEL)/cts.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/repeaters.tcl) \
                     $(BLOCK_LATENCY) $(BUILD_DIR)/3_scan.odb
 ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
-                    $(FLOW_DIR)/common/settings_route.tcl $(FLOW_DIR)/common/settings_cts.tcl \
+                    $(FLOW_DIR)/common/trunk_layers.tcl $(FLOW_DIR)/common/detail_route.tcl \
+                    $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/settings_route.tcl \
+                    $(FLOW_DIR)/common/settings_cts.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \
                     $(BUILD_DIR)/4_cts.odb
 ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
+                    $(FLOW_DIR)/common/trunk_layers.tcl $(FLOW_DIR)/common/route_clean.tcl \
                     $(FLOW_DIR)/common/settings_eco.tcl $(FLOW_DIR)/common/settings_route.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/settings_final.tcl \
@@ -187,12 +190,20 @@ $(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sha
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,4_cts,$(OPENROAD_RUN) $(FLOW_DIR)/common/cts.tcl)
 
+# Global routing, repair and the clock trunks alone, then every other net
+# and then the nets left in markers, each in a session of its own, since
+# the router reads blockages and wires only when it first reads the
+# database
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,5_route,$(OPENROAD_RUN) $(FLOW_DIR)/common/route.tcl)
+	$(call run_stage,5_detail_route,$(OPENROAD_RUN) $(FLOW_DIR)/common/detail_route.tcl)
+	$(call run_stage,5_route_clean,CLEAN_STAGE=5_route $(OPENROAD_RUN) $(FLOW_DIR)/common/route_clean.tcl)
 
-# Repair of the routed database, routed again where it changed
+# Repair of the routed database, routed again where it changed, then the
+# nets left in markers
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_eco,$(OPENROAD_RUN) $(FLOW_DIR)/common/eco.tcl)
+	$(call run_stage,5_eco_clean,CLEAN_STAGE=5_eco $(OPENROAD_RUN) $(FLOW_DIR)/common/route_clean.tcl)
 
 # The final stage also writes the GDS, DEF, netlist and parasitics
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
@@ -296,7 +307,8 @@ clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports \
 	    $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_pdn.odb \
 	    $(BUILD_DIR)/3_gpl.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def \
-	    $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_eco.odb \
+	    $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_route_trunks.odb \
+	    $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_eco.odb \
 	    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v \
 	    $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(VIEW_DIR) \
 	    $(BUILD_DIR)/synth_abc.constr

@@ -173,107 +173,34 @@ set repaired_hold [sta::worst_slack -min]
 set antenna_violations [check_antennas -report_file $prefix.antenna.rpt]
 
 # ---------------------------------------------------------------
-# Detailed route
+# Clock trunks, routed alone
 # ---------------------------------------------------------------
 
-detailed_route \
-    -output_drc $prefix.drc.rpt \
+# The trunk nets are routed first and alone (trunk_layers.tcl); the other
+# nets route in a session of their own (detail_route.tcl), which reads
+# the trunk nets' wires from the database.
+source $flow_dir/common/trunk_layers.tcl
+set trunks [clock_trunk_nets]
+route_trunks_alone $trunks [list detailed_route \
+    -output_drc $prefix.trunk_drc.rpt \
     -droute_end_iter $route_end_iteration \
-    -verbose 1
-
-set drc_count 0
-if {[file exists $prefix.drc.rpt]} {
-    set stream [open $prefix.drc.rpt]
-    set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+    -verbose 1]
+set trunk_drc_count 0
+if {[file exists $prefix.trunk_drc.rpt]} {
+    set stream [open $prefix.trunk_drc.rpt]
+    set trunk_drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
     close $stream
 }
+set trunks_off_alone [llength [trunks_off_layer]]
+utl::info FLW 99 "trunk nets routed alone: $trunk_drc_count markers, [llength $trunks] nets, $trunks_off_alone off their layers"
 
-write_stage_db $build_dir/5_route.odb
-
-# ---------------------------------------------------------------
-# Reports
-# ---------------------------------------------------------------
-
-# Routed length on each layer, of every signal net and of the clock trunk
-proc layer_lengths {nets} {
-    set lengths [dict create]
-    set decoder [odb::dbWireDecoder]
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        $decoder begin $wire
-        set layer ""
-        set previous {}
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-                break
-            }
-            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                                 $::odb::dbWireDecoder_SHORT]} {
-                set layer [[$decoder getLayer] getName]
-                set previous {}
-            } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-                set layer [[$decoder getLayer] getName]
-            } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[llength $previous]} {
-                    dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $previous 0]) +
-                                                    abs([lindex $point 1] - [lindex $previous 1])}]
-                }
-                set previous $point
-            }
-        }
-    }
-    return $lengths
-}
-
-set signal_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        lappend signal_nets $net
-    }
-}
-set signal_lengths [layer_lengths $signal_nets]
-set trunk [trunk_nets clk]
-set trunk_lengths [layer_lengths $trunk]
-
-set wire_length 0
-set stream [open $prefix.wire_length.txt w]
-puts $stream [format "%-8s %12s %12s" layer signal_um trunk_um]
-foreach layer [lsort [dict keys $signal_lengths]] {
-    set length [dict get $signal_lengths $layer]
-    set trunk_length [expr {[dict exists $trunk_lengths $layer] ? [dict get $trunk_lengths $layer] : 0}]
-    puts $stream [format "%-8s %12.1f %12.1f" $layer [ord::dbu_to_microns $length] [ord::dbu_to_microns $trunk_length]]
-    incr wire_length $length
+# Figures of this session, for the detailed routing stage's summary
+set stream [open $prefix.global_figures.tcl w]
+puts $stream "# Written by route.tcl: figures of the global routing session"
+foreach name {grt_wns grt_hold first_overflow repaired_wns repaired_tns repaired_hold slew_violations
+              usage overflow antenna_violations trunk_drc_count trunks_off_alone} {
+    puts $stream [list set $name [set $name]]
 }
 close $stream
 
-set trunk_total 0
-set trunk_off 0
-dict for {layer length} $trunk_lengths {
-    incr trunk_total $length
-    if {$layer ni $trunk_layers} {
-        incr trunk_off $length
-    }
-}
-
-set stream [open $prefix.summary.txt w]
-puts $stream [format "%-24s %10.1f" grt_wns_ss_ps $grt_wns]
-puts $stream [format "%-24s %10.1f" grt_hold_ps $grt_hold]
-puts $stream [format "%-24s %10d" grt_overflow_first $first_overflow]
-puts $stream [format "%-24s %10.1f" repaired_wns_ss_ps $repaired_wns]
-puts $stream [format "%-24s %10.1f" repaired_tns_ss_ps $repaired_tns]
-puts $stream [format "%-24s %10.1f" repaired_hold_ps $repaired_hold]
-puts $stream [format "%-24s %10d" slew_violations $slew_violations]
-puts $stream [format "%-24s %10.1f" route_usage_pct $usage]
-puts $stream [format "%-24s %10d" route_overflow $overflow]
-puts $stream [format "%-24s %10d" antenna_violations $antenna_violations]
-puts $stream [format "%-24s %10d" drc_violations $drc_count]
-puts $stream [format "%-24s %10.1f" wire_length_um [ord::dbu_to_microns $wire_length]]
-puts $stream [format "%-24s %10d" trunk_nets [llength $trunk]]
-puts $stream [format "%-24s %10.1f" trunk_length_um [ord::dbu_to_microns $trunk_total]]
-puts $stream [format "%-24s %10.1f" trunk_off_layer_um [ord::dbu_to_microns $trunk_off]]
-close $stream
+write_stage_db $build_dir/5_route_trunks.odb

@@ -15,3 +15,15 @@ set route_slew_margin_pct  20
 
 # Detailed routing
 set route_end_iteration    64
+
+# Trunk nets routed alone: the layers below the trunk layers are blocked
+# between the pins of each trunk net whose pins' box, a micron wider on
+# each side, covers at most this area
+set trunk_gap_area_um2     400
+
+# Nets named in a stage's last markers, routed again in a session of
+# their own, with this many iterations
+set clean_end_iteration 20
+# and this many new starts after DRT-1231, each with the named pin's net
+# unrouted
+set clean_route_retries 6
