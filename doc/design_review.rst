@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-30 from runs R14 to R34) showed the faults in the
+records, L-14 to L-32 from runs R14 to R35) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -421,18 +421,44 @@ levels is the first that sign-off judges with them.
 |         | nominal view, read +4.2 ps on the    |          | to it. Run R34: flat setup +2.4  |                        |
 |         | same path.                           |          | ps, hold +8.3 ps at SS.          |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-30    | Short trunk nets between clock cells | Serious  | None yet. Routed alone first and | The trunk layer script |
-|         | that stand side by side are routed   |          | held as blockages, the trunk     |                        |
-|         | on M2 to M5 (run R32: 12 in the      |          | nets kept to their layers better |                        |
-|         | partition, 250 at the top), because  |          | (8 and 125 nets off), but        |                        |
-|         | the detailed router keeps to the     |          | sign-off found 775 and 6,223     |                        |
-|         | guides only by cost, in every pass.  |          | shorts and spacing markers       |                        |
-|         |                                      |          | between them and other nets,     |                        |
-|         |                                      |          | which the router had not counted |                        |
-|         |                                      |          | (trials R34a to R34g).           |                        |
+| L-30    | Short trunk nets between clock cells | Serious  | The routing stage routes the     | The trunk layer script |
+|         | that stand side by side are routed   |          | trunk nets first and alone, with |                        |
+|         | on M2 to M5 (run R32: 12 in the      |          | the layers below blocked between |                        |
+|         | partition, 250 at the top), because  |          | the pins of the short ones, and  |                        |
+|         | the detailed router keeps to the     |          | every other net in a session of  |                        |
+|         | guides only by cost, in every pass.  |          | its own with their wires in      |                        |
+|         |                                      |          | place. Trials R35j and R35g: 6   |                        |
+|         |                                      |          | partition nets off (10           |                        |
+|         |                                      |          | stretches, R34 13), 86 of 641 at |                        |
+|         |                                      |          | the top after the pass alone.    |                        |
+|         |                                      |          | Not closed.                      |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-31    | Held as blockages or as special      | Serious  | The trunk nets are not held: the | Trials R35a, R35d and  |
+|         | wiring while the other nets route,   |          | other nets route with the trunk  | R35j, sign-off's       |
+|         | the trunk nets keep the other nets   |          | nets' wires in place, in a       | routing check          |
+|         | at the kit's spacing only, not at    |          | session that reads them from the |                        |
+|         | its end-of-line and corner rules,    |          | database (detail_route.tcl).     |                        |
+|         | and the router counts none of those  |          | Trial R35j: the partition's      |                        |
+|         | markers (trials R35a, R35d: 26 and   |          | routing check passes.            |                        |
+|         | 37 in the partition's sign-off). The |          |                                  |                        |
+|         | router also reads blockages only     |          |                                  |                        |
+|         | when it first reads a session's      |          |                                  |                        |
+|         | database, which explains R34b's 775  |          |                                  |                        |
+|         | and 6,223 markers.                   |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-32    | The ECO's repair by rule left a      | Serious  | A driver at the top of its size  | Trial R35f, sign-off's |
+|         | scan-enable net at 78.1 ps at SS,    |          | ladder goes to a faster flavor   | electrical check       |
+|         | with its BUFx16f driver at the       |          | of the same size. Trial R35f:    |                        |
+|         | largest size and its far pins within |          | the ECO ended clean in one       |                        |
+|         | 20 um of it (run R34); its round's   |          | round; its router's markers are  |                        |
+|         | router ended with 103 markers, and   |          | routed again in a session of     |                        |
+|         | R35f's with 120, one of which        |          | their own (route_clean.tcl).     |                        |
+|         | sign-off found.                      |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
 by run R34, in which flat timing passes. The clock-trunk layers (L-28's
-rerouted nets among them, L-30) stay open.
+rerouted nets among them, L-30) stay open. L-31 and L-32 are fixed in
+the flow and judged by trials on R34's databases (run R35); the next
+clean rebuild is the first full run with them.

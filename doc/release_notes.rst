@@ -40,7 +40,10 @@ give the partition's scan inputs an earliest arrival of 80 ps in its
 constraints and its sign-off configuration. Their clean rebuild, run R34,
 signs off the partition, but not the top, which has 8 scan-enable pins
 over the transition limit (its record in runs/: "R34 clean rebuild with
-the partition's scan input budget").
+the partition's scan input budget"). Commit 8471b84 adds a faster flavor
+to the ECO's repair by rule, and commit 56197c4 routes the clock trunk
+nets first and alone; trials on R34's databases judge them (run R35),
+and no clean rebuild has run with them.
 
 2.1 Changes from release 1.2
 ----------------------------

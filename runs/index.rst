@@ -202,6 +202,25 @@ stage does not produce yet.
 |     | changed    | to SLVT on R34      | 0 pins over   |        |      |        |          |     |        |
 |     |            |                     | 75 ps         |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R35a| 041874e,   | rsmp_plane, trunk   | Sign-off's    | --     | --   | --     | 0        | 0   | --     |
+| to  | changed    | nets alone, then    | routing       |        |      |        |          |     |        |
+| R35e|            | held as blockages   | check, 26 and |        |      |        |          |     |        |
+|     |            | or special wiring   | 37 markers    |        |      |        |          |     |        |
+|     |            | on R34              |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R35f| 8471b84    | rsmp_top, ECO with  | Sign-off,     | +9.8   | 0    | +8.6   | --       | 120 | --     |
+|     |            | the faster-flavor   | electrical    |        |      |        |          |     |        |
+|     |            | rule on R34         | passes        |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R35j| 56197c4    | rsmp_plane, trunk   | Sign-off      | +12.5  | 0    | +10.1  | 0        | 0   | 3240   |
+|     |            | nets first, from    | PASS          |        |      |        |          |     |        |
+|     |            | R34's tree          |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R35i| 56197c4    | rsmp_top, trunk     | Sign-off,     | +13.6  | 0    | +9.7   | 0        | 0   | 5048   |
+|     |            | nets first, from    | every check   |        |      |        |          |     |        |
+|     |            | R34's tree          | passed over   |        |      |        |          |     |        |
+|     |            |                     | two runs      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -230,3 +249,4 @@ The records below give the cause and the decision of each run.
    r30_clean_rebuild
    r31_held_wide_nets
    r34_clean_rebuild
+   r35_trunk_routing

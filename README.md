@@ -27,20 +27,37 @@ new scan input budget, and the top's at 576d1ec. The partition, rsmp_plane,
 ends `SIGNOFF PASS`. The top, rsmp_top, ends `SIGNOFF OPEN` and passes
 every check but one: 8 scan-enable pins into u_ingest.write_column_q_reg reach 78.1 ps at
 SS against 75 ps, which the ECO rounds could not repair. Flat timing of
-both levels now passes (+2.4 ps at SS), since the partition no longer puts
-hold buffers behind its scan inputs. Two of the project's own checks still
+both levels passes (+2.4 ps at SS). Two of the project's own checks
 fail: the clock-trunk layers (356 short stretches at the top, 13 in the
 partition) and the partition's starting utilization, which cannot meet 48%
 in the outline of the die goal.
 
+After R34 the flow changed twice (commits 8471b84 and 56197c4): the
+ECO's repair by rule takes a driver at its largest size to a faster
+flavor, and the routing stage routes the clock trunk nets first and
+alone, then every other net with their wires in place, then the nets
+left in markers. Trials on R34's databases judged both (run R35, its
+record in `runs/`: "R35 clock trunks routed first, and the ECO's flavor
+rule"): on R34's routed top the ECO ended clean in one round and the
+top's sign-off passed electrical (R35f); the partition through the new
+routing stage passes its whole sign-off with 10 stretches off the trunk
+layers (R35j); and the top through the new routing and ECO stages passes
+every sign-off check, with 145 stretches off the trunk layers (R35i).
+That top was judged over two runs, not one: its whole sign-off failed
+only levels and record, because the trial's build folder lacked the
+partition's sign-off folder, and those passed once it was there. No
+clean rebuild has run with these changes yet.
+
 Release 1.3 (commit 24a88c9) signed off both levels on the databases of
 run R32, and its hand-off views in `handoff/` are R32's. The commits since
-then change the partition's scan input budget (ca820e9, 951818b) and
-signoff/pending and the documents.
+then change the partition's scan input budget (ca820e9, 951818b), the ECO
+stage (8471b84), the routing stage (56197c4), signoff/pending and the
+documents.
 
 The figures below come from run R34 (stages at commit ca820e9, sign-off
 of the partition at 951818b and of the top at 576d1ec), unless a row names
-another run; CI rows come from the CI run of the newest commit.
+another run; R35 rows come from its trials, at commits 8471b84 and
+56197c4. CI rows come from the CI run of the newest commit.
 Timing is at the SS corner with 5% OCV and the 6% aging derate, 28 ps of
 setup and 8 ps of hold uncertainty. The memories have typical-only timing
 views, derated by 10%, so every slack through a macro is an estimate.
@@ -52,8 +69,8 @@ views, derated by 10%, so every slack through a macro is an estimate.
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
 | Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R34, bench |
 | Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R34 |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 8 scan-enable pins of u_ingest.write_column_q_reg up to 78.1 ps, on one net that the ECO's repair by rule found no site to split (fails; 72.9 ps in R32) | R34 |
-| Routing | no violation | both levels pass sign-off's check (the ECO's router counted 103 markers between signal nets, which the check does not find) | R34 |
+| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 8 scan-enable pins of u_ingest.write_column_q_reg up to 78.1 ps in R34, on one net whose BUFx16f driver the ECO's repair by rule could not split from or size up (fails); with the faster-flavor rule the top's sign-off passes electrical (R35f) | R34, R35f |
+| Routing | no violation | both levels pass sign-off's check (the ECO's router counted 103 markers between signal nets, which the check does not find); with the new routing stage both pass (R35j, R35i), and the router ends every stage with no marker | R34, R35 |
 | Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: both levels pass, rsmp_top worst 40.9 ps at SS, rsmp_plane 42.6 ps | R34 |
 | Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 485.9 to 538.5 ps and skew 52.6 ps at SS, 41.9 ps at TT, 44.2 ps at FF; ring_clk insertion 323.7 to 344.6 ps and skew 20.9 ps at SS (passes) | R34 |
 | Port-register skew | 47 ps | both levels pass sign-off | R34 |
@@ -62,7 +79,7 @@ views, derated by 10%, so every slack through a macro is an estimate.
 | Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R34 |
 | Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.28% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R34 |
 | Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.18 mW with its four partitions | R34 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane: 13 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top: 356 stretches, 38 of them over 3 um, longest 31.5 um on M4 (clk_u_merge_u_credit2_u_gate_read) (fails; 377 in R32) | R34 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | R34: rsmp_plane 13 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top 356 stretches, 38 of them over 3 um, longest 31.5 um on M4 (fails). With the trunk nets routed first: rsmp_plane 10 stretches on 6 nets (R35j); rsmp_top 145 stretches on 92 nets, 15 of them over 3 um, longest 15.7 um on M5 (clk_repeat_21_net) (R35i) (fails) | R34, R35 |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R34 |
 | Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R34 |
 | Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R34 sign-off, bench |
@@ -96,20 +113,21 @@ What is closed:
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
   and the timing-model check.
 
-What is open (each stands in `signoff/pending` with its figure; these own
-checks stand there under keys without a colon):
+What is open (the first and the last stand in `signoff/pending` with their
+figures, under keys without a colon, since they are own checks):
 
-- The top's data transitions: 8 scan-enable pins up to 78.1 ps at SS in
-  R34, on one net that the ECO's repair by rule could not split. Its
-  driver at the SLVT flavor gave 69.9 ps on extraction (trial R34j); the
-  rule does not yet try a faster flavor for data nets.
-- The clock-trunk layers: 356 stretches at the top and 13 in the
+- The clock-trunk layers: in R34 356 stretches at the top and 13 in the
   partition, the short runs between clock cells that stand side by side
-  and the nets that the ECO rounds routed again. The detailed router keeps
-  to its guides only by cost. Routing the trunk nets alone first and
-  holding them as blockages kept more of them on their layers, but
-  sign-off then found shorts between them and other nets (trials R34a to
-  R34g); the flow routes them as before.
+  and the nets that the ECO rounds routed again; the detailed router keeps
+  to its guides only by cost. The routing stage now routes the trunk nets
+  first and alone, with the layers below blocked between the pins of the
+  short ones: 10 stretches on 6 nets in the partition (R35j), 145 on 92 nets
+  at the top (R35i), most of them among the packed clock cells in the bus channel
+  between x = 60 and 100 um. Holding the trunk nets while the other nets route kept more on
+  their layers but broke end-of-line and corner rules that the router did
+  not count (trials R35a and R35d).
+- A clean rebuild with the new ECO rule and routing stage, which the
+  closure needs.
 - The partition's starting utilization, which cannot meet 48% within one
   point in the outline of the die goal.
 
@@ -143,10 +161,16 @@ under `build/LEVEL/`:
 
 A stage runs again when the content of one of its inputs changes, and
 `build/` may be a link to a cache folder. The top reads the partition's
-views, so the partition goes first. The `eco` stage repairs the routed
+views, so the partition goes first. The `route` stage runs three
+sessions: global routing and repair with the clock trunk nets routed
+alone on their layers (`flow/common/route.tcl`, `trunk_layers.tcl`),
+every other net with the trunk nets' wires in place (`detail_route.tcl`),
+and the nets that the router's last markers name, routed again
+(`route_clean.tcl`, which also follows the `eco` stage). The `eco` stage repairs the routed
 database in time-boxed rounds and routes it again; the top runs up to two
 rounds, design repair in the first and repair by rule of the extracted
-transition misses and of clock-tree pins over 42 ps in both, with the
+transition misses (a driver at its largest size to a faster flavor) and
+of clock-tree pins over 42 ps in both, with the
 wide clock nets held as blockages while a round routes
 (`flow/rsmp_top/eco.tcl`), and the partition's
 stage only measures and passes the database on (see run R11). `make signoff-plane` and `make signoff-top` run each level's
