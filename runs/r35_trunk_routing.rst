@@ -198,6 +198,21 @@ the 86 nets that the pass alone left off are short nets, over which the
 blockages stood. The longest stretch, 15.7 um on M5 of
 clk_repeat_21_net towards u_plane3, runs along the partition's edge.
 
+The project's own checks ran on R35i's top with R34's partition
+(``make own-checks`` in the trial's build folder):
+
+- pass: clock slew at every clock-tree pin of both levels at every
+  corner and mode; scan shift; unknowns after reset; flat timing of both
+  levels (setup +5.3 ps at SS, hold +9.6 ps at FF, clk insertion 475.3 to
+  537.6 ps and skew 62.3 ps at SS, where R34 had 52.6 ps); IR drop with
+  the memories at the specified powers;
+- fail: the trunk layers (145 stretches at the top, and R34's 13 in the
+  partition, whose databases the folder held); the targets, on the
+  partition's starting utilization only (SLVT 16.9% and 10.9%, IR sum
+  1.72% VDD and 1.75% VSS pass);
+- cannot run, so failed: the timing models, since the trial wrote no
+  hand-off views.
+
 .. figure:: pictures/rsmp_top_final_r35i.png
 
    rsmp_top after trial R35i's final stage.
@@ -210,8 +225,9 @@ What was not run or not checked
   routing stage. R35j's partition stages were run again through ``make``
   at commit 56197c4 with the Makefile's 8 threads, from R34's clock-tree
   database, and its sign-off passed with the same figures.
-- The own checks other than the trunk-layer script were not run on the
-  trials' databases.
+- The own checks ran on R35i's top only (above), not on R35j's partition
+  with it: the partition's own checks read the partition's databases of
+  R34 there.
 - The hand-off views and manifest stay those of run R32.
 - The scripts of trials R35a, R35b, R35d, R35e, R35h and of the grown
   special copies are not committed.

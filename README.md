@@ -45,8 +45,10 @@ layers (R35j); and the top through the new routing and ECO stages passes
 every sign-off check, with 145 stretches off the trunk layers (R35i).
 That top was judged over two runs, not one: its whole sign-off failed
 only levels and record, because the trial's build folder lacked the
-partition's sign-off folder, and those passed once it was there. No
-clean rebuild has run with these changes yet.
+partition's sign-off folder, and those passed once it was there. On it
+flat timing of both levels passes (+5.3 ps at SS) and so does the clock
+slew at every clock-tree pin. No clean rebuild has run with these
+changes yet.
 
 Release 1.3 (commit 24a88c9) signed off both levels on the databases of
 run R32, and its hand-off views in `handoff/` are R32's. The commits since
