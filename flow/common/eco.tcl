@@ -733,6 +733,96 @@ while {![clean $figures]} {
 }
 
 # ---------------------------------------------------------------
+# Setup by flavor
+# ---------------------------------------------------------------
+
+# Setup repair can stop short on a path that it no longer shortens: the
+# clock gate enable of u_ingest.u_skid.u_gate_entry1 stayed at -2.3 ps
+# after both rounds of run R36. The cells on the worst paths then go to
+# the next faster flavor of their size, a step a pass. The flavors are
+# drawn alike, so no wire moves and the last extraction stays valid. A
+# pass that leaves hold worse than it found it below zero is taken back.
+proc path_cells {path_end} {
+    global block
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ICG|DLL|DHL|ASYNC)} $master_name] || [faster_flavor $master_name] eq ""} {
+            continue
+        }
+        dict set cells [$inst getName] $inst
+    }
+    return [dict values $cells]
+}
+
+proc repair_setup_by_flavor {} {
+    global eco_setup_target_ps eco_flavor_paths eco_flavor_passes
+    set db [ord::get_db]
+    set swapped 0
+    for {set pass 0} {$pass < $eco_flavor_passes} {incr pass} {
+        read_sdc $::env(SETUP_SDC_FILE)
+        set wns [sta::worst_slack -max]
+        if {$wns >= $eco_setup_target_ps} {
+            break
+        }
+        set step [dict create]
+        foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_flavor_paths \
+                              -endpoint_path_count 1 -slack_max $eco_setup_target_ps] {
+            foreach inst [path_cells $path_end] {
+                dict set step [$inst getName] $inst
+            }
+        }
+        read_sdc $::env(SDC_FILE)
+        set hold_before [sta::worst_slack -min]
+        if {![dict size $step]} {
+            break
+        }
+        set undo {}
+        dict for {name inst} $step {
+            set master [$inst getMaster]
+            lappend undo [list $inst $master]
+            $inst swapMaster [$db findMaster [faster_flavor [$master getName]]]
+        }
+        set hold [sta::worst_slack -min]
+        read_sdc $::env(SETUP_SDC_FILE)
+        set wns_after [sta::worst_slack -max]
+        read_sdc $::env(SDC_FILE)
+        if {$hold < min(0.0, $hold_before)} {
+            foreach item $undo {
+                lassign $item inst master
+                $inst swapMaster $master
+            }
+            utl::warn FLW 106 [format "flavor pass %d taken back: hold %.1f ps" [expr {$pass + 1}] $hold]
+            break
+        }
+        incr swapped [dict size $step]
+        utl::info FLW 107 [format "flavor pass %d: %d cells faster, setup %.1f to %.1f ps, hold %.1f ps" \
+            [expr {$pass + 1}] [dict size $step] $wns $wns_after $hold]
+    }
+    return $swapped
+}
+
+set flavor_cells 0
+if {[dict get $figures wns] < $eco_setup_target_ps} {
+    set flavor_cells [repair_setup_by_flavor]
+    read_sdc $::env(SETUP_SDC_FILE)
+    dict set figures wns [sta::worst_slack -max]
+    dict set figures tns [sta::total_negative_slack -max]
+    read_sdc $::env(SDC_FILE)
+    dict set figures hold [sta::worst_slack -min]
+    lappend round_lines [format "%s  cells %5d  by flavor" [figures_line flavor $figures] $flavor_cells]
+    utl::info FLW 84 [lindex $round_lines end]
+}
+
+# ---------------------------------------------------------------
 # Fill again, supplies and database
 # ---------------------------------------------------------------
 
@@ -795,6 +885,7 @@ puts $stream [format "%-24s %10d" rounds $rounds]
 puts $stream [format "%-24s %10s" stop_reason [string map {" " _} $stop_reason]]
 puts $stream [format "%-24s %10d" cells_added [expr {[llength [$block getInsts]] - $cells_first}]]
 puts $stream [format "%-24s %10d" fill_cells_replaced $fill_count]
+puts $stream [format "%-24s %10d" flavor_cells $flavor_cells]
 puts $stream [format "%-24s %10d" clock_wires_moved $clock_wires_moved]
 puts $stream [format "%-24s %10d" drc_violations $drc_count]
 puts $stream [format "%-24s %10d" run_time_s [expr {[clock seconds] - $start_time}]]

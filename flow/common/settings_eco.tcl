@@ -45,3 +45,8 @@ set eco_min_gain_ps        1.0
 
 # Detailed routing again after DRT-1231, with the named nets unrouted
 set eco_route_retries      2
+
+# Setup misses left after the rounds: cells on this many worst paths go
+# to a faster flavor, in at most this many passes
+set eco_flavor_paths       50
+set eco_flavor_passes      2
