@@ -18,9 +18,12 @@ set eco_max_rounds           2
 set eco_design_repair_rounds 1
 
 # Sign-off read the top's worst setup path 1.3 ps worse than the stage's
-# extraction (-2.6 against -1.3 ps, run R30), so a round repairs setup
-# until the stage reads 3 ps
-set eco_setup_target_ps 3.0
+# extraction (-2.6 against -1.3 ps, run R30), and flat timing of both
+# levels reads the paths into a partition up to 8.5 ps worse than the
+# top through the partition's view (run R37: -0.8 against +7.7 ps on
+# scan_in[2] into u_plane1), so setup is repaired until the stage reads
+# 10 ps
+set eco_setup_target_ps 10.0
 
 # The first round of run R30 took 68 minutes, 55 of them in detailed
 # routing that cleared the strips beside the wide wires, and the 60-minute
