@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-32 from runs R14 to R35) showed the faults in the
+records, L-14 to L-35 from runs R14 to R37) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -430,8 +430,8 @@ levels is the first that sign-off judges with them.
 |         |                                      |          | place. Trials R35j and R35g: 6   |                        |
 |         |                                      |          | partition nets off (10           |                        |
 |         |                                      |          | stretches, R34 13), 86 of 641 at |                        |
-|         |                                      |          | the top after the pass alone.    |                        |
-|         |                                      |          | Not closed.                      |                        |
+|         |                                      |          | the top after the pass alone;    |                        |
+|         |                                      |          | run R36: 6 and 135. Not closed.  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-31    | Held as blockages or as special      | Serious  | The trunk nets are not held: the | Trials R35a, R35d and  |
 |         | wiring while the other nets route,   |          | other nets route with the trunk  | R35j, sign-off's       |
@@ -455,10 +455,37 @@ levels is the first that sign-off judges with them.
 |         | R35f's with 120, one of which        |          | their own (route_clean.tcl).     |                        |
 |         | sign-off found.                      |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-33    | The top missed setup by 2.3 ps at    | Serious  | The ECO stage ends with a step   | Trial R36a, run R37's  |
+|         | SS on the enable of                  |          | that takes the cells on the 50   | sign-off               |
+|         | u_ingest.u_skid.u_gate_entry1, whose |          | worst failing paths to the next  |                        |
+|         | clock arrives 226 ps before the      |          | faster flavor of their size, a   |                        |
+|         | launching register's; setup repair   |          | step a pass, and takes back a    |                        |
+|         | found no gain in the ECO's second    |          | pass that breaks hold. R36a: 7   |                        |
+|         | round (run R36).                     |          | cells, setup +7.4 ps.            |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-34    | Two clock-tree pins of the top reach | Serious  | None yet. The ECO cannot resize  | Clock slew script      |
+|         | 50.6 ps at SS (clk_split_86/A), on   |          | a clock cell without changing    |                        |
+|         | clk_free_8, which a BUFx12 of the    |          | the tree. The fix belongs to the |                        |
+|         | SLVT flavor drives over 56 um, with  |          | clock tree stage: a larger       |                        |
+|         | 23.5 um of its wire off the trunk    |          | branch buffer or a split of the  |                        |
+|         | layers (run R36). Sign-off's check   |          | branch. Not closed.              |                        |
+|         | at TT passes; the own check reads    |          |                                  |                        |
+|         | 47.0 ps there.                       |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-35    | At the top, 163 of the 165 stretches | Serious  | Trial R36d moved every trunk     | Trial R36d             |
+|         | left off the trunk layers by the     |          | cell to every fourth row with    |                        |
+|         | pass alone lie in the keep-out of    |          | 0.8 um beside the next one: 29   |                        |
+|         | another net's trunk pin: the         |          | of 641 nets off after the pass   |                        |
+|         | balancing piles its delay chains and |          | alone (R36: 111), but skew rose  |                        |
+|         | branch buffers at the hub, where the |          | from 49.0 to 112.6 ps and clock  |                        |
+|         | keep-outs meet and leave lanes open  |          | slew to 127.1 ps at the tree     |                        |
+|         | on M2 to M5 (trial R35i's database). |          | stage. Not taken into the flow.  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
 by run R34, in which flat timing passes. The clock-trunk layers (L-28's
 rerouted nets among them, L-30) stay open. L-31 and L-32 are fixed in
-the flow and judged by trials on R34's databases (run R35); the next
-clean rebuild is the first full run with them.
+the flow, judged by trials on R34's databases (run R35) and run in full
+by the clean rebuild R36. L-33 is fixed by run R37. L-34 and L-35 are
+open.

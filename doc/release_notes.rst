@@ -42,8 +42,15 @@ signs off the partition, but not the top, which has 8 scan-enable pins
 over the transition limit (its record in runs/: "R34 clean rebuild with
 the partition's scan input budget"). Commit 8471b84 adds a faster flavor
 to the ECO's repair by rule, and commit 56197c4 routes the clock trunk
-nets first and alone; trials on R34's databases judge them (run R35),
-and no clean rebuild has run with them.
+nets first and alone; trials on R34's databases judge them (run R35).
+Their clean rebuild, run R36, signs off the partition, and the top misses
+setup by 2.3 ps. Commit 4583cf1 ends the ECO stage with a setup step by
+flavor, and run R37 from R36's stage folders signs off both levels. It
+fails the own checks of clock slew at the top (50.6 ps at SS), which R32
+passed, of flat timing (-0.8 ps, R32 -19.0 ps), of the trunk layers and
+of the starting utilization, so no release follows it (record in runs/:
+"R36 clean rebuild, and R37 from the ECO stage"). Commit abb9165 repairs
+the top's setup to 10 ps in the ECO stage, for the flat-timing miss.
 
 2.1 Changes from release 1.2
 ----------------------------

@@ -221,6 +221,26 @@ stage does not produce yet.
 |     |            | R34's tree          | passed over   |        |      |        |          |     |        |
 |     |            |                     | two runs      |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R36 | 76deb44    | make signoff from a | Both levels,  | -2.3   | -2   | +6.7   | 0        | 0   | 5052   |
+|     |            | clean checkout      | sign-off;     |        |      |        |          |     |        |
+|     |            |                     | rsmp_top      |        |      |        |          |     |        |
+|     |            |                     | fails setup   |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R36a| 4583cf1,   | rsmp_top, setup by  | ECO stage     | +7.4   | 0    | +0.4   | --       | --  | --     |
+|     | rounds off | flavor on R36's ECO |               |        |      |        |          |     |        |
+|     |            | database            |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R36b| 76deb44,   | rsmp_plane, trunk   | Routing, 6    | --     | --   | --     | 0        | 0   | --     |
+| and | changed    | cells apart, pin    | trunk nets    |        |      |        |          |     |        |
+| R36c|            | and pair blockages  | off           |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R36d| 76deb44,   | rsmp_top, trunk     | Trunk nets    | -19.0  | -19  | +4.1   | 0        | 3   | --     |
+|     | changed    | cells apart, one    | alone, 29 off |        |      |        |          |     |        |
+|     |            | union of blockages  |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R37 | 4583cf1    | make signoff from   | Both levels,  | +7.7   | 0    | +6.7   | 0        | 0   | 5052   |
+|     |            | R36's stage folders | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -250,3 +270,4 @@ The records below give the cause and the decision of each run.
    r31_held_wide_nets
    r34_clean_rebuild
    r35_trunk_routing
+   r36_clean_rebuild

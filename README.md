@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R34): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R37): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,72 +19,63 @@ records are in `runs/`.
 
 ## Status
 
-The clean rebuild R34 (`make signoff` from a clean checkout with an empty
-build folder, its record in `runs/`: "R34 clean rebuild with the
-partition's scan input budget") ran at commit ca820e9. On its databases
-the partition's sign-off was run again at commit 951818b, which allows the
-new scan input budget, and the top's at 576d1ec. The partition, rsmp_plane,
-ends `SIGNOFF PASS`. The top, rsmp_top, ends `SIGNOFF OPEN` and passes
-every check but one: 8 scan-enable pins into u_ingest.write_column_q_reg reach 78.1 ps at
-SS against 75 ps, which the ECO rounds could not repair. Flat timing of
-both levels passes (+2.4 ps at SS). Two of the project's own checks
-fail: the clock-trunk layers (356 short stretches at the top, 13 in the
-partition) and the partition's starting utilization, which cannot meet 48%
-in the outline of the die goal.
+The clean rebuild R36 (`make signoff` from a clean checkout of commit
+76deb44 with an empty build folder, its record in `runs/`: "R36 clean
+rebuild, and R37 from the ECO stage") is the first full run with the
+trunk nets routed first and the ECO's faster-flavor rule. It signed off
+the partition, rsmp_plane, and failed the top, rsmp_top, on one setup
+endpoint: the enable of a clock gate at -2.3 ps, where the ECO's setup
+repair found no gain. Commit 4583cf1 ends the ECO stage with a step that
+takes the cells on the worst failing paths to a faster flavor. Run R37
+is `make signoff` at 4583cf1 in a copy of R36's stage folders: make
+reran the ECO stages (the partition's gave R36's database again) and the
+top's stages after its own. In R37 both levels end `SIGNOFF PASS`.
 
-After R34 the flow changed twice (commits 8471b84 and 56197c4): the
-ECO's repair by rule takes a driver at its largest size to a faster
-flavor, and the routing stage routes the clock trunk nets first and
-alone, then every other net with their wires in place, then the nets
-left in markers. Trials on R34's databases judged both (run R35, its
-record in `runs/`: "R35 clock trunks routed first, and the ECO's flavor
-rule"): on R34's routed top the ECO ended clean in one round and the
-top's sign-off passed electrical (R35f); the partition through the new
-routing stage passes its whole sign-off with 10 stretches off the trunk
-layers (R35j); and the top through the new routing and ECO stages passes
-every sign-off check, with 145 stretches off the trunk layers (R35i).
-That top was judged over two runs, not one: its whole sign-off failed
-only levels and record, because the trial's build folder lacked the
-partition's sign-off folder, and those passed once it was there. On it
-flat timing of both levels passes (+5.3 ps at SS) and so does the clock
-slew at every clock-tree pin. No clean rebuild has run with these
-changes yet.
+The block is not signed off, since four of the project's own checks
+fail in R37: the clock slew at two pins of the top (50.6 ps at SS against
+45 ps, on a branch net that the clock tree stage leaves too long), flat
+timing of both levels (-0.8 ps at SS on a scan input path into
+u_plane1), the clock-trunk layers (10 stretches in the partition, 272 at
+the top), and the partition's starting utilization, which cannot meet
+48% in the outline of the die goal. Scan shift, unknowns after reset, the
+timing models and the IR drop at the specified memory powers pass.
 
 Release 1.3 (commit 24a88c9) signed off both levels on the databases of
-run R32, and its hand-off views in `handoff/` are R32's. The commits since
-then change the partition's scan input budget (ca820e9, 951818b), the ECO
-stage (8471b84), the routing stage (56197c4), signoff/pending and the
-documents.
+run R32, and its hand-off views in `handoff/` are R32's. R32 passes the
+clock slew check that R37 fails, so R37 is not a release. The commits
+since release 1.3 change the partition's scan input budget (ca820e9,
+951818b), the ECO stage (8471b84, 4583cf1, abb9165), the routing stage
+(56197c4), signoff/pending and the documents.
 
-The figures below come from run R34 (stages at commit ca820e9, sign-off
-of the partition at 951818b and of the top at 576d1ec), unless a row names
-another run; R35 rows come from its trials, at commits 8471b84 and
-56197c4. CI rows come from the CI run of the newest commit.
-Timing is at the SS corner with 5% OCV and the 6% aging derate, 28 ps of
-setup and 8 ps of hold uncertainty. The memories have typical-only timing
-views, derated by 10%, so every slack through a macro is an estimate.
+The figures below come from run R37 (commit 4583cf1: the partition's
+stages and the top's up to routing from the clean rebuild R36 at
+76deb44), unless a row names another run. CI rows come from the CI run
+of the newest commit. Timing is at the SS corner with 5% OCV and the 6%
+aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
+have typical-only timing views, derated by 10%, so every slack through a
+macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.3 ps, hold +9.6 ps at FF (passes); rsmp_top: setup +9.9 ps at SS, hold +8.3 ps at SS, +15.7 at TT, +8.6 at FF (passes); flat timing of both levels +2.4 ps at SS on scan_in[2] to u_plane1, hold +8.3 ps (passes; -19.0 ps in R32) | R34 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +12.5 ps, hold +10.1 ps at FF (passes); rsmp_top: setup +7.7 ps at SS, hold +6.7 ps at SS, +14.9 at TT, +8.2 at FF (passes); flat timing of both levels -0.8 ps at SS on scan_in[2] to u_plane1, hold +6.7 ps (fails) | R37 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R34, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R34 |
-| Data transition at SS | 75 ps | rsmp_plane passes; rsmp_top 8 scan-enable pins of u_ingest.write_column_q_reg up to 78.1 ps in R34, on one net whose BUFx16f driver the ECO's repair by rule could not split from or size up (fails); with the faster-flavor rule the top's sign-off passes electrical (R35f) | R34, R35f |
-| Routing | no violation | both levels pass sign-off's check (the ECO's router counted 103 markers between signal nets, which the check does not find); with the new routing stage both pass (R35j, R35i), and the router ends every stage with no marker | R34, R35 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: both levels pass, rsmp_top worst 40.9 ps at SS, rsmp_plane 42.6 ps | R34 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 485.9 to 538.5 ps and skew 52.6 ps at SS, 41.9 ps at TT, 44.2 ps at FF; ring_clk insertion 323.7 to 344.6 ps and skew 20.9 ps at SS (passes) | R34 |
-| Port-register skew | 47 ps | both levels pass sign-off | R34 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.9% of the final cells | R34 |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R34 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R34 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.463% VSS; rsmp_top 1.30% VDD, 1.28% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.74% VDD and 1.75% VSS (own check passes) | R34 |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.18 mW with its four partitions | R34 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | R34: rsmp_plane 13 stretches of up to 1.85 um on M2 and M4 beside its buffers; rsmp_top 356 stretches, 38 of them over 3 um, longest 31.5 um on M4 (fails). With the trunk nets routed first: rsmp_plane 10 stretches on 6 nets (R35j); rsmp_top 145 stretches on 92 nets, 15 of them over 3 um, longest 15.7 um on M5 (clk_repeat_21_net) (R35i) (fails) | R34, R35 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R34 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R34 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R34 sign-off, bench |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R37, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R37 |
+| Data transition at SS | 75 ps | rsmp_plane worst 67.7 ps, rsmp_top 74.1 ps (both pass) | R37 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R37 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 42.1 ps; rsmp_top 2 pins over at SS, worst 50.6 ps at clk_split_86/A on the branch net clk_free_8 (fails) | R37 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 481.3 to 545.3 ps and skew 64.0 ps at SS, 44.7 ps at TT, 44.9 ps at FF; ring_clk insertion 320.2 to 350.5 ps and skew 30.3 ps at SS (passes) | R37 |
+| Port-register skew | 47 ps | both levels pass sign-off | R37 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.8% of the final cells | R37 |
+| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R37 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R37 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.462% VSS; rsmp_top 1.304% VDD, 1.282% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.74% on each rail (own check passes) | R37 |
+| Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.22 mW with its four partitions | R37 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 10 stretches on 6 nets; rsmp_top 272 stretches on 135 nets, 30 of them over 3 um, longest 23.5 um on M4 (clk_free_8) (fails). Trunk cells moved apart at the clock tree stage left 29 top nets off after the pass alone, against 86 from the same placement, but broke the tree's balance (trial R36d) | R37, R36d |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R37 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R37 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R37 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
@@ -98,38 +89,45 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R34 in the outline of the
-  die goal: setup +15.3 ps, hold +9.6 ps, IR drop 0.46% at 14.04 mW, DRC
-  and LVS clean. Its scan inputs arrive 80 ps after the mean clock arrival
-  at the earliest, so it puts no hold buffers behind them.
-- rsmp_top, signed off on run R32's databases (release 1.3). In R34 it
-  passes setup, hold and mode shift at every corner, routing, clocks,
-  port-register skew, the die-area goal, IR drop, DRC and LVS. The ECO
-  rounds hold the wide clock nets as blockages of their own shapes while
-  they route, repair by rule the pins that extraction finds over the
-  transition limit, and take the drivers of clock-tree pins over 42 ps to
-  a faster flavor.
-- Flat timing of both levels, with skew and insertion across the
-  hierarchy, and the clock slew at every clock-tree pin of both levels, at
-  every corner and mode (own checks).
+- rsmp_plane, signed off in the clean rebuild R36 and again in R37, in
+  the outline of the die goal: setup +12.5 ps, hold +10.1 ps, IR drop
+  0.46% at 14.03 mW, DRC and LVS clean. Its scan inputs arrive 80 ps after
+  the mean clock arrival at the earliest, so it puts no hold buffers
+  behind them.
+- rsmp_top, signed off in R37 (and on run R32's databases, release 1.3):
+  setup, hold and mode shift at every corner, routing, clocks,
+  port-register skew, the die-area goal, IR drop, DRC and LVS. The routing
+  stage routes the clock trunk nets first and alone. The ECO rounds hold
+  the wide clock nets as blockages of their own shapes while they route,
+  repair by rule the pins that extraction finds over the transition limit,
+  take the drivers of clock-tree pins over 42 ps to a faster flavor, and
+  end by taking the cells of the worst setup paths that remain to a
+  faster flavor.
+- Skew and insertion across the hierarchy, scan shift, unknowns after
+  reset, the timing models and the IR drop at the specified memory powers
+  (own checks).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
   and the timing-model check.
 
-What is open (the first and the last stand in `signoff/pending` with their
-figures, under keys without a colon, since they are own checks):
+What is open (each stands in `signoff/pending` with its figures, under a
+key without a colon, since they are own checks):
 
-- The clock-trunk layers: in R34 356 stretches at the top and 13 in the
-  partition, the short runs between clock cells that stand side by side
-  and the nets that the ECO rounds routed again; the detailed router keeps
-  to its guides only by cost. The routing stage now routes the trunk nets
-  first and alone, with the layers below blocked between the pins of the
-  short ones: 10 stretches on 6 nets in the partition (R35j), 145 on 92 nets
-  at the top (R35i), most of them among the packed clock cells in the bus channel
-  between x = 60 and 100 um. Holding the trunk nets while the other nets route kept more on
-  their layers but broke end-of-line and corner rules that the router did
-  not count (trials R35a and R35d).
-- A clean rebuild with the new ECO rule and routing stage, which the
-  closure needs.
+- The clock-trunk layers: in R37 272 stretches on 135 nets at the top and
+  10 on 6 nets in the partition. The trunk nets route first and alone,
+  with the layers below blocked between the pins of the short ones, but
+  among the clock cells that the balancing piles at the hub the keep-outs
+  round neighbouring trunk pins leave lanes open on M2 to M5, which the
+  router takes (design review L-35). Moving those cells apart at the
+  clock tree stage left a third of the nets off after the pass alone, but
+  broke the tree's balance and slew (trial R36d); a move that keeps each
+  cell on its nets is the next step.
+- The clock slew at two pins of the top, 50.6 ps at SS on clk_free_8,
+  which a BUFx12 drives over 56 um (design review L-34). The clock tree
+  stage must give that branch a larger buffer or split it.
+- Flat timing of both levels, -0.8 ps at SS on scan_in[2] into u_plane1,
+  which the top's sign-off through the partition's view reads at +7.7 ps.
+  Commit abb9165 repairs the top's setup to 10 ps for it; no run has
+  judged that commit yet.
 - The partition's starting utilization, which cannot meet 48% within one
   point in the outline of the die goal.
 
