@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-35 from runs R14 to R37) showed the faults in the
+records, L-14 to L-36 from runs R14 to R38) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -481,11 +481,17 @@ levels is the first that sign-off judges with them.
 |         | keep-outs meet and leave lanes open  |          | slew to 127.1 ps at the tree     |                        |
 |         | on M2 to M5 (trial R35i's database). |          | stage. Not taken into the flow.  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-36    | Flat timing of both levels read the  | Serious  | The top's ECO repairs setup to   | Run R38's flat timing  |
+|         | path from scan_in[2] into u_plane1   |          | 10 ps, so that the flavor step   |                        |
+|         | at -0.8 ps at SS, which the top's    |          | takes these paths too. R38: top  |                        |
+|         | sign-off through the partition's     |          | +11.7 ps, flat timing +3.3 ps.   |                        |
+|         | view read at +7.7 ps (run R37).      |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
 by run R34, in which flat timing passes. The clock-trunk layers (L-28's
 rerouted nets among them, L-30) stay open. L-31 and L-32 are fixed in
 the flow, judged by trials on R34's databases (run R35) and run in full
-by the clean rebuild R36. L-33 is fixed by run R37. L-34 and L-35 are
-open.
+by the clean rebuild R36. L-33 is fixed by run R37 and L-36 by run R38.
+L-34 and L-35 are open.

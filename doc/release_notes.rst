@@ -50,7 +50,9 @@ fails the own checks of clock slew at the top (50.6 ps at SS), which R32
 passed, of flat timing (-0.8 ps, R32 -19.0 ps), of the trunk layers and
 of the starting utilization, so no release follows it (record in runs/:
 "R36 clean rebuild, and R37 from the ECO stage"). Commit abb9165 repairs
-the top's setup to 10 ps in the ECO stage, for the flat-timing miss.
+the top's setup to 10 ps in the ECO stage, for the flat-timing miss, and
+run R38 at abb9165 from R37's stage folders passes the top's sign-off
+and flat timing, with the clock slew miss unchanged.
 
 2.1 Changes from release 1.2
 ----------------------------

@@ -241,6 +241,10 @@ stage does not produce yet.
 | R37 | 4583cf1    | make signoff from   | Both levels,  | +7.7   | 0    | +6.7   | 0        | 0   | 5052   |
 |     |            | R36's stage folders | sign-off PASS |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R38 | abb9165    | rsmp_top, ECO and   | Sign-off      | +11.7  | 0    | +6.7   | 0        | 0   | 5052   |
+|     |            | final from R37's    | PASS, flat    |        |      |        |          |     |        |
+|     |            | stage folders       | timing passes |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 

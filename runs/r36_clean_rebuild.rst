@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. r36_clean_rebuild.rst       Runs R36 and R37, rebuild and setup ECO
+.. r36_clean_rebuild.rst       Runs R36 to R38, rebuild and setup ECO
 .. ---------------------------------------------------------------
 
 =====================================================
@@ -13,8 +13,10 @@ flavor rule of commit 8471b84. Run R37 is ``make signoff`` at commit
 4583cf1 in a copy of R36's stage folders: make reran the ECO stages of
 both levels, whose script had changed, and the top's stages after its
 own. The partition's ECO gave a database identical to R36's, so its final
-stage did not run again. Trials R36a to R36d ran beside them, each in a
-build folder of its own. Only R36a's change is committed.
+stage did not run again. Run R38 reran the top's ECO and final stages at
+commit abb9165 from R37's stage folders, with the top's sign-off and three
+own checks. Trials R36a to R36d ran beside them, each in a build folder
+of its own. Only R36a's change is committed.
 
 Results of R36
 ==============
@@ -39,8 +41,9 @@ figure::
     round 1  slew     0  cap    0  wns     -2.7  tns       -2.7  hold      0.4  clock slew   5  cells   171  unrouted   181  at 1217 s
     round 2  slew     0  cap    0  wns     -2.3  tns       -2.3  hold      0.4  clock slew   5  cells     1  unrouted     0  at 2045 s
 
-Of the project's own checks, scan shift and xprop pass. Flat timing fails
-on the same path (-2.3 ps at SS, hold +6.7 ps). Three more fail:
+Of the project's own checks, scan shift, xprop, the timing models and
+the IR drop at the specified memory powers pass. Flat timing fails on the
+same path (-2.3 ps at SS, hold +6.7 ps). Three more fail:
 
 - Clock slew: 2 clock-tree pins of the top over 45 ps at SS, worst 50.6 ps
   at clk_split_86/A (47.0 ps at TT, 46.6 ps at FF). Both are loads of
@@ -71,9 +74,8 @@ Results of R37
 ==============
 
 ``make signoff`` ran from 23:46 to 01:10 and ended with ``make signoff:
-failed: own-checks``. The ECO stage repeated R36's
-two rounds to the same figures, and its new step then took 7 cells to a
-faster flavor::
+failed: own-checks``. The ECO stage repeated R36's two rounds to the same
+figures, and its new step then took 7 cells to a faster flavor::
 
     [INFO FLW-0084] round 2  slew     0  cap    0  wns     -2.3  tns       -2.3  hold      0.4  clock slew   5  cells     1  unrouted     0  at 2015 s
     [INFO FLW-0107] flavor pass 1: 7 cells faster, setup -2.3 to 7.4 ps, hold 0.4 ps
@@ -137,7 +139,29 @@ through the partition's view read at +7.7 ps (to u_plane1/scan_in[0])::
 
 The ECO's rounds had run below their target of 3 ps in R36 and R37
 alike, so commit abb9165 raises the top's target to 10 ps, which changes
-only what the flavor step takes. No run has judged it yet.
+only what the flavor step takes.
+
+Setup to 10 ps at the top (run R38)
+===================================
+
+Run R38 ran at commit abb9165 in a copy of R37's stage folders, with the
+partition's sign-off folder of R37: ``make LEVEL=rsmp_top final``, then
+``make signoff-top``, then the own checks of flat timing, clock slew and
+trunk layers. Make reran the top's ECO stage and its final stage. The
+rounds repeated R36's, and the flavor step took 20 cells::
+
+    [INFO FLW-0107] flavor pass 1: 20 cells faster, setup -2.3 to 13.5 ps, hold 0.4 ps
+    SIGNOFF PASS rsmp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's setup is +11.7 ps at SS (scan_in[7] to u_plane3/scan_in[1]),
+and hold is unchanged at +6.7 ps at SS and +8.2 ps at FF. Flat timing of
+both levels passes with +3.3 ps at SS on scan_in[7] into
+u_plane3/u_interpolate.pixel_data_reg[17], hold +6.7 ps, skew 64.0 ps and
+insertion 481.3 to 545.3 ps. The clock slew check (50.6 ps at
+clk_split_86/A) and the trunk layers (282 failures) fail as in R37. The
+partition's sign-off, its stages and the own checks of scan shift,
+xprop, targets, timing models and IR at the specified memory powers were
+not run again in R38. The top's hand-off views were not written.
 
 Trunk cells apart (trials R36b to R36d)
 =======================================
@@ -204,7 +228,8 @@ is worth taking over with the next trial of the pass alone.
 What was not run
 ================
 
-- R37 is not a clean rebuild. Its partition stages and its top stages up
-  to routing are R36's.
+- R37 and R38 are not clean rebuilds. Their partition stages and their
+  top stages up to routing are R36's.
 - The clock slew miss at the top and the trunk layers are not fixed by
-  R37: a fix belongs to the clock tree stage, which R37 did not run again.
+  R37 or R38: a fix belongs to the clock tree stage, which neither ran
+  again.

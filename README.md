@@ -29,27 +29,34 @@ repair found no gain. Commit 4583cf1 ends the ECO stage with a step that
 takes the cells on the worst failing paths to a faster flavor. Run R37
 is `make signoff` at 4583cf1 in a copy of R36's stage folders: make
 reran the ECO stages (the partition's gave R36's database again) and the
-top's stages after its own. In R37 both levels end `SIGNOFF PASS`.
+top's stages after its own. In R37 both levels end `SIGNOFF PASS`, but
+flat timing of both levels missed setup by 0.8 ps on a scan input path
+into u_plane1, which the top's sign-off read at +7.7 ps through the
+partition's view. Commit abb9165 repairs the top's setup to 10 ps in the
+ECO stage. Run R38 reran the top's ECO and final stages at abb9165 from
+R37's stage folders: the top ends `SIGNOFF PASS` with setup +11.7 ps, and
+flat timing passes with +3.3 ps.
 
-The block is not signed off, since four of the project's own checks
-fail in R37: the clock slew at two pins of the top (50.6 ps at SS against
-45 ps, on a branch net that the clock tree stage leaves too long), flat
-timing of both levels (-0.8 ps at SS on a scan input path into
-u_plane1), the clock-trunk layers (10 stretches in the partition, 272 at
-the top), and the partition's starting utilization, which cannot meet
-48% in the outline of the die goal. Scan shift, unknowns after reset, the
-timing models and the IR drop at the specified memory powers pass.
+The block is not signed off, since three of the project's own checks
+fail in R37 and R38: the clock slew at two pins of the top (50.6 ps at SS
+against 45 ps, on a branch net that the clock tree stage leaves too
+long), the clock-trunk layers (10 stretches in the partition, 272 at the
+top), and the partition's starting utilization, which cannot meet 48% in
+the outline of the die goal. Scan shift, unknowns after reset, the
+timing models and the IR drop at the specified memory powers pass in
+R37, and flat timing in R38. No clean rebuild has run at abb9165.
 
 Release 1.3 (commit 24a88c9) signed off both levels on the databases of
 run R32, and its hand-off views in `handoff/` are R32's. R32 passes the
-clock slew check that R37 fails, so R37 is not a release. The commits
+clock slew check that R37 and R38 fail, so neither is a release. The commits
 since release 1.3 change the partition's scan input budget (ca820e9,
 951818b), the ECO stage (8471b84, 4583cf1, abb9165), the routing stage
 (56197c4), signoff/pending and the documents.
 
 The figures below come from run R37 (commit 4583cf1: the partition's
 stages and the top's up to routing from the clean rebuild R36 at
-76deb44), unless a row names another run. CI rows come from the CI run
+76deb44), unless a row names another run; the R38 figures come from
+commit abb9165 on the same stage folders. CI rows come from the CI run
 of the newest commit. Timing is at the SS corner with 5% OCV and the 6%
 aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
 have typical-only timing views, derated by 10%, so every slack through a
@@ -57,7 +64,7 @@ macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +12.5 ps, hold +10.1 ps at FF (passes); rsmp_top: setup +7.7 ps at SS, hold +6.7 ps at SS, +14.9 at TT, +8.2 at FF (passes); flat timing of both levels -0.8 ps at SS on scan_in[2] to u_plane1, hold +6.7 ps (fails) | R37 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +12.5 ps, hold +10.1 ps at FF (passes, R37); rsmp_top: setup +11.7 ps at SS, hold +6.7 ps at SS, +14.9 at TT, +8.2 at FF (passes); flat timing of both levels +3.3 ps at SS on scan_in[7] into u_plane3, hold +6.7 ps (passes; -0.8 ps in R37) | R38 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
 | Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R37, bench |
@@ -65,7 +72,7 @@ macro is an estimate.
 | Data transition at SS | 75 ps | rsmp_plane worst 67.7 ps, rsmp_top 74.1 ps (both pass) | R37 |
 | Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R37 |
 | Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 42.1 ps; rsmp_top 2 pins over at SS, worst 50.6 ps at clk_split_86/A on the branch net clk_free_8 (fails) | R37 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 481.3 to 545.3 ps and skew 64.0 ps at SS, 44.7 ps at TT, 44.9 ps at FF; ring_clk insertion 320.2 to 350.5 ps and skew 30.3 ps at SS (passes) | R37 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 481.3 to 545.3 ps and skew 64.0 ps at SS, 44.7 ps at TT, 44.9 ps at FF; ring_clk insertion 320.2 to 350.5 ps and skew 30.3 ps at SS (passes) | R37, R38 |
 | Port-register skew | 47 ps | both levels pass sign-off | R37 |
 | SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.8% of the final cells | R37 |
 | Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R37 |
@@ -94,7 +101,8 @@ What is closed:
   0.46% at 14.03 mW, DRC and LVS clean. Its scan inputs arrive 80 ps after
   the mean clock arrival at the earliest, so it puts no hold buffers
   behind them.
-- rsmp_top, signed off in R37 (and on run R32's databases, release 1.3):
+- rsmp_top, signed off in R37 and R38 (and on run R32's databases,
+  release 1.3):
   setup, hold and mode shift at every corner, routing, clocks,
   port-register skew, the die-area goal, IR drop, DRC and LVS. The routing
   stage routes the clock trunk nets first and alone. The ECO rounds hold
@@ -103,14 +111,14 @@ What is closed:
   take the drivers of clock-tree pins over 42 ps to a faster flavor, and
   end by taking the cells of the worst setup paths that remain to a
   faster flavor.
-- Skew and insertion across the hierarchy, scan shift, unknowns after
-  reset, the timing models and the IR drop at the specified memory powers
-  (own checks).
+- Flat timing of both levels with skew and insertion across the
+  hierarchy (R38), scan shift, unknowns after reset, the timing models and
+  the IR drop at the specified memory powers (R37) (own checks).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
   and the timing-model check.
 
-What is open (each stands in `signoff/pending` with its figures, under a
-key without a colon, since they are own checks):
+What is open (the own-check misses stand in `signoff/pending` with their
+figures, under keys without a colon):
 
 - The clock-trunk layers: in R37 272 stretches on 135 nets at the top and
   10 on 6 nets in the partition. The trunk nets route first and alone,
@@ -124,10 +132,8 @@ key without a colon, since they are own checks):
 - The clock slew at two pins of the top, 50.6 ps at SS on clk_free_8,
   which a BUFx12 drives over 56 um (design review L-34). The clock tree
   stage must give that branch a larger buffer or split it.
-- Flat timing of both levels, -0.8 ps at SS on scan_in[2] into u_plane1,
-  which the top's sign-off through the partition's view reads at +7.7 ps.
-  Commit abb9165 repairs the top's setup to 10 ps for it; no run has
-  judged that commit yet.
+- A clean rebuild at commit abb9165, which the closure needs: R37 and R38
+  start from R36's stage folders.
 - The partition's starting utilization, which cannot meet 48% within one
   point in the outline of the die goal.
 
