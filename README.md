@@ -75,7 +75,7 @@ macro is an estimate.
 | Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 481.3 to 545.3 ps and skew 64.0 ps at SS, 44.7 ps at TT, 44.9 ps at FF; ring_clk insertion 320.2 to 350.5 ps and skew 30.3 ps at SS (passes) | R37, R38 |
 | Port-register skew | 47 ps | both levels pass sign-off | R37 |
 | SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.8% of the final cells | R37 |
-| Partition utilization | 48% at the start | 49.0% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from (the own check allows one point and fails; the two targets cannot both hold with the RTL of commit 2f6cda0) | R37 |
+| Partition utilization | 48% at the start | 49.006% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from, 0.53 um2 of cells over the one point that the own check allows (fails); by the top floorplan's formula one site more of partition width adds about 0.17 um to the die width through the notch share, 48 um2 against the goal's 38 um2 of room (not run) | R37 |
 | Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R37 |
 | Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.462% VSS; rsmp_top 1.304% VDD, 1.282% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.74% on each rail (own check passes) | R37 |
 | Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.22 mW with its four partitions | R37 |
