@@ -442,6 +442,33 @@ estimate_parasitics -placement
 # Clock slew
 # ---------------------------------------------------------------
 
+# The slew target of a clock net. A net that reaches farther than
+# clock_slew_long_um from its driver aims at clock_slew_long_ps: routed,
+# such nets came out up to 1.55 times their estimate at the top (the hub's
+# net to the free branches, 29.3 ps estimated and 45.5 ps routed in run
+# R36), where the shorter ones kept within the level's target's margin.
+proc net_reach {net} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    lassign [centre_of [[$output getInst] getBBox]] x0 y0
+    set reach 0
+    foreach iterm [load_iterms $net] {
+        lassign [centre_of [$iterm getBBox]] x y
+        set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    }
+    return $reach
+}
+
+proc slew_target {net} {
+    global clock_slew_target_ps clock_slew_long_um clock_slew_long_ps
+    if {$clock_slew_long_um > 0 && [net_reach $net] > [ord::microns_to_dbu $clock_slew_long_um]} {
+        return [expr {min($clock_slew_target_ps, $clock_slew_long_ps)}]
+    }
+    return $clock_slew_target_ps
+}
+
 proc worst_load_slew {net} {
     set worst 0.0
     foreach iterm [load_iterms $net] {
@@ -651,12 +678,17 @@ proc repair_clock_slew {} {
     global db clock_port extra_clock_ports clock_slew_target_ps clock_upsize_cells clock_wide_nets
     global clock_splits no_copy_nets clock_gate_cells
     set ports [concat [list $clock_port] $extra_clock_ports]
-    for {set pass 0} {$pass < 6} {incr pass} {
+    for {set pass 0} {$pass < 10} {incr pass} {
+        # Each decision reads a new estimate: the slews of the tree's nets
+        # otherwise lagged behind their moved and reconnected pins, by up
+        # to 4 ps on clk_free_8 at the top (trial R39b), and a fresh
+        # estimate alone changed the balancing's choices
+        estimate_parasitics -placement
         set repairs 0
         foreach net [concat {*}[lmap port $ports {clock_nets $port}]] {
             set output [$net getFirstOutput]
             if {$output eq "NULL" || [$net getName] in $clock_wide_nets ||
-                [worst_load_slew $net] <= $clock_slew_target_ps} {
+                [worst_load_slew $net] <= [slew_target $net]} {
                 continue
             }
             set driver [$output getInst]
@@ -697,9 +729,16 @@ proc repair_clock_slew {} {
                     [$buffer findITerm Y] connect $buffer_net
                     incr repairs
                 } else {
+                    # A gate already beside its load stays: moved again
+                    # each pass, it had counted as a repair in every one,
+                    # so the passes ran out with long nets still over
+                    # their target (trial R39b)
                     lassign [centre_of [[lindex $loads 0] getBBox]] x y
-                    $driver setLocation $x $y
-                    incr repairs
+                    lassign [centre_of [$driver getBBox]] gate_x gate_y
+                    if {abs($gate_x - $x) + abs($gate_y - $y) > [ord::microns_to_dbu 2.0]} {
+                        $driver setLocation $x $y
+                        incr repairs
+                    }
                 }
                 continue
             }
@@ -724,6 +763,17 @@ proc repair_clock_slew {} {
         detailed_placement
         estimate_parasitics -placement
     }
+
+    # The nets left over their target, for the log
+    estimate_parasitics -placement
+    set left {}
+    foreach net [concat {*}[lmap port $ports {clock_nets $port}]] {
+        if {[$net getFirstOutput] ne "NULL" && [$net getName] ni $clock_wide_nets &&
+            [worst_load_slew $net] > [slew_target $net]} {
+            lappend left [format "%s %.1f/%.0f" [$net getName] [worst_load_slew $net] [slew_target $net]]
+        }
+    }
+    utl::info FLW 111 "clock slew repair: [expr {min($pass + 1, 10)}] passes, [llength $left] nets over their target: [join $left {, }]"
 }
 
 set clock_splits 0
@@ -752,14 +802,41 @@ proc branch_latency {name} {
     return [expr {$count ? $sum / $count + [dict get $branch_offset $name] : 0.0}]
 }
 
+# The first free site near the point at this fraction of the way between
+# two points, or the first point when none is free
+proc free_point_along {x0 y0 x1 y1 fraction} {
+    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+        set at [expr {$fraction + 0.05 * $step}]
+        if {$at <= 0.05 || $at >= 0.95} {
+            continue
+        }
+        set point [point_along $x0 $y0 $x1 $y1 1 $at]
+        if {[free_site {*}$point]} {
+            return $point
+        }
+    }
+    return [list $x0 $y0]
+}
+
 # Delay cells in series between the hub and a branch buffer
 proc set_branch_delay {name count} {
     global block branch_source clock_delay_cell clock_root_cell branch_buffer branch_chain clock_chain_far_um
+    global clock_chain_far_fraction clock_chain_far_split
     set hub_net [dict get $branch_source $name]
     set buffer [dict get $branch_buffer $name]
     set chain [dict get $branch_chain $name]
     if {[llength $chain] == $count} {
         return
+    }
+    # The chain starts on the net where the branch hangs now, since a
+    # split of the hub's net may have moved it to a copy of the hub. Put
+    # back on the hub instead, the branches left such a copy of the
+    # partition's hub with no load in trial R39a, whose routing then
+    # stopped on its output pin (DRT-0222).
+    set first [expr {[llength $chain] ? [lindex $chain 0] : $buffer}]
+    set current [[$first findITerm A] getNet]
+    if {$current ne "NULL"} {
+        set hub_net $current
     }
     foreach driver [with_copies $buffer] {
         [$driver findITerm A] disconnect
@@ -776,31 +853,41 @@ proc set_branch_delay {name count} {
     set chain {}
     set previous $hub_net
 
-    # A chain far from its source stands halfway, on the first free site
-    # near the middle of the way, so that neither its source's net nor its
-    # own last net is long. Beside the branch buffers, the own hub's net to
-    # the free branches reached 69 ps of slew at SS (run R14).
+    # A chain far from its source stands on the way, at the fraction
+    # clock_chain_far_fraction of it from the source (on the first free
+    # site near that point), so that neither its source's net nor its own
+    # last net is long. Beside the branch buffers, the own hub's net to the
+    # free branches reached 69 ps of slew at SS (run R14). The source's net
+    # has several loads and its last net one, so the level can put the
+    # chain nearer the source.
     lassign [[[$hub_net getFirstOutput] getInst] getLocation] source_x source_y
     set far [expr {abs($x - $source_x) + abs($y - $source_y) > [ord::microns_to_dbu $clock_chain_far_um]}]
-    if {$far} {
-        set place [list $source_x $source_y]
-        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
-            set point [point_along $source_x $source_y $x $y 1 $fraction]
-            if {[free_site {*}$point]} {
-                set place $point
-                break
-            }
-        }
-        lassign $place x y
-    }
-
-    # The last cell drives the branch buffer and its copies, which can
-    # stand far apart, so it is the hub's size when there are copies or
-    # the chain stands away from the branch buffer
+    set places [lrepeat $count [list $x $y]]
+    set masters {}
     set drivers [llength [with_copies $buffer]]
     for {set index 0} {$index < $count} {incr index} {
-        set master [expr {$index == $count - 1 && ($drivers > 1 || $far) ? $clock_root_cell : $clock_delay_cell}]
-        set cell [new_cell $master clk_delay_${name}_$index $x $y]
+        # The last cell drives the branch buffer and its copies, which can
+        # stand far apart, so it is the hub's size when there are copies
+        # or the chain stands away from the branch buffer
+        lappend masters [expr {$index == $count - 1 && ($drivers > 1 || $far) ? $clock_root_cell : $clock_delay_cell}]
+    }
+    if {$far} {
+        set near [free_point_along $source_x $source_y $x $y $clock_chain_far_fraction]
+        set places [lrepeat $count $near]
+
+        # With clock_chain_far_split, a chain of two cells or more ends
+        # halfway between that point and the branch buffer, its last two
+        # cells of the hub's size, so that no net of the chain spans more
+        # than about half of the way: with the chain at 0.3 of the way, its
+        # last net had reached 39 ps on the estimate at the top (trial R39b)
+        if {$clock_chain_far_split && $count >= 2} {
+            set far_point [free_point_along $source_x $source_y $x $y [expr {(1.0 + $clock_chain_far_fraction) / 2}]]
+            lset places end $far_point
+            lset masters end-1 $clock_root_cell
+        }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [new_cell [lindex $masters $index] clk_delay_${name}_$index {*}[lindex $places $index]]
         set net [new_net clk_delay_${name}_${index}_net]
         [$cell findITerm A] connect $previous
         [$cell findITerm Y] connect $net
@@ -840,6 +927,7 @@ proc balance_branches {pass} {
     # Coarse: every branch's delay count at once from its offset, then
     # one new estimate and legalization for the round
     for {set round 1} {$round <= $balance_rounds} {incr round} {
+        estimate_parasitics -placement
         set latencies [current_latencies]
         set target [balance_target $latencies]
         set changed 0
@@ -865,26 +953,36 @@ proc balance_branches {pass} {
     }
 
     # Fine: the branch buffer's size, timed for each candidate, with the
-    # delay cells left as they are
+    # delay cells left as they are. A size that breaks the slew target is
+    # kept only when none meets it, and then the one with the least slew:
+    # the size in place had been kept whatever its slew, and a branch
+    # buffer of run R36 stayed at 41 ps on its estimate, 50.6 ps once
+    # routed.
+    estimate_parasitics -placement
     set latencies [current_latencies]
     set target [balance_target $latencies]
     dict for {name latency} $latencies {
-        if {abs($target - $latency) <= $balance_tolerance_ps} {
-            continue
-        }
         set buffer [dict get $branch_buffer $name]
         set branch_net [[$buffer findITerm Y] getNet]
+        set best_slew [worst_load_slew $branch_net]
+        set target_slew [slew_target $branch_net]
+        set best_meets [expr {$best_slew <= $target_slew}]
+        if {abs($target - $latency) <= $balance_tolerance_ps && $best_meets} {
+            continue
+        }
         set best [[$buffer getMaster] getName]
         set best_error [expr {abs($latency - $target)}]
         foreach cell $clock_branch_cells {
             $buffer swapMaster [$db findMaster $cell]
-            if {[worst_load_slew $branch_net] > $clock_slew_target_ps} {
-                continue
-            }
+            set slew [worst_load_slew $branch_net]
+            set meets [expr {$slew <= $target_slew}]
             set error [expr {abs([branch_latency $name] - $target)}]
-            if {$error < $best_error} {
+            if {($meets && (!$best_meets || $error < $best_error)) ||
+                (!$meets && !$best_meets && $slew < $best_slew)} {
                 set best $cell
                 set best_error $error
+                set best_slew $slew
+                set best_meets $meets
             }
         }
         $buffer swapMaster [$db findMaster $best]

@@ -79,6 +79,72 @@ source $flow_dir/common/scan_swap.tcl
 repair_tie_fanout */$tie_lo_cell/L
 repair_tie_fanout */$tie_hi_cell/H
 
+# A macro's tied pins stand side by side on its pin edge, so neighbouring
+# pins share one tie cell in groups of tie_macro_group, the tie in the
+# middle of its group kept. One tie a pin had put 64 of them against each
+# memory's pin edge in the partition (512 cells, 22.4 um2, in the way of
+# the data and address pins' buffers) and the partition's starting
+# utilization 0.53 um2 of cells over its target (run R36).
+proc group_macro_ties {group_size tie_masters} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $tie_masters} {
+            continue
+        }
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] ||
+            ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set box [$load getBBox]
+        dict lappend groups "[[$load getInst] getName] $master" \
+            [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $load $inst]
+    }
+    set removed 0
+    set kept 0
+    dict for {key members} $groups {
+        set members [lsort -integer -index 1 [lsort -integer -index 0 $members]]
+        for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+            set group [lrange $members $first [expr {$first + $group_size - 1}]]
+            set keeper [lindex $group [expr {[llength $group] / 2}] 3]
+            set keeper_net [[lindex $group [expr {[llength $group] / 2}] 2] getNet]
+            foreach member $group {
+                lassign $member y x load tie
+                if {$tie eq $keeper} {
+                    continue
+                }
+                set net [$load getNet]
+                $load disconnect
+                $load connect $keeper_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            incr kept
+        }
+    }
+    utl::info FLW 108 "tied macro pins share $kept tie cells in groups of up to $group_size, $removed tie cells removed"
+}
+group_macro_ties $tie_macro_group [list $tie_lo_cell $tie_hi_cell]
+
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------

@@ -8,6 +8,11 @@ set clock_branch_cell    BUFx8_ASAP7_75t_L
 set clock_delay_cell     BUFx2_ASAP7_75t_L
 set clock_delay_step_ps  22.0
 set clock_chain_far_um   40.0
+# A delay chain farther than clock_chain_far_um from its source stands at
+# this fraction of the way to its branch buffer; with the split, its last
+# cell stands halfway between there and the branch buffer
+set clock_chain_far_fraction 0.5
+set clock_chain_far_split    0
 set clock_macro_cell     BUFx12_ASAP7_75t_L
 
 # Clock pins of the kit's memories. The tree builder would give them a
@@ -55,6 +60,11 @@ set cts_cluster_diameter 30
 # Clock nets over this transition at SS get a larger driver, or are split
 # when theirs is the largest
 set clock_slew_target_ps 38.0
+
+# Clock nets that reach farther than this from their driver aim at the
+# lower target below (0 for none)
+set clock_slew_long_um   0
+set clock_slew_long_ps   38.0
 set clock_upsize_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                           BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_cells     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L

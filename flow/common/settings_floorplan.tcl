@@ -16,6 +16,9 @@ set outline_x_grid       0.432
 # Taps
 set tap_distance         25.0
 
+# Neighbouring tied pins of one macro that share a tie cell
+set tie_macro_group      8
+
 # Scan flops: plain flop pattern and its scan twin
 set scan_enable_port     scan_en
 set scan_flop_pattern    {^DFFHQNx(\d+)_ASAP7_75t_(L|R|SL)$}

@@ -182,3 +182,15 @@ set clock_wide_reach_um  60.0
 # slew (ring_clk's root net 54.3 ps at SS against 38, run R18c), so the
 # tree aims lower here than in the partition
 set clock_slew_target_ps 30.0
+
+# Nets that reach over 40 um, most of them from the hub or along the
+# channels, came out up to 1.55 times their estimate once routed: the
+# own hub's net to the free branches 45.5 ps at SS against 29.3 estimated,
+# clk_free_8 50.6 ps against 41.4 (run R36). They aim at 26 ps, and the
+# delay chains of far branches stand 0.3 of the way from their
+# own hub, whose net has six loads, where the chain's last net has one;
+# such a chain ends halfway between there and its branch buffer.
+set clock_slew_long_um   40.0
+set clock_slew_long_ps   26.0
+set clock_chain_far_fraction 0.3
+set clock_chain_far_split    1
