@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-36 from runs R14 to R38) showed the faults in the
+records, L-14 to L-38 from runs R14 to R39) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -463,29 +463,48 @@ levels is the first that sign-off judges with them.
 |         | found no gain in the ECO's second    |          | pass that breaks hold. R36a: 7   |                        |
 |         | round (run R36).                     |          | cells, setup +7.4 ps.            |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-34    | Two clock-tree pins of the top reach | Serious  | None yet. The ECO cannot resize  | Clock slew script      |
-|         | 50.6 ps at SS (clk_split_86/A), on   |          | a clock cell without changing    |                        |
-|         | clk_free_8, which a BUFx12 of the    |          | the tree. The fix belongs to the |                        |
-|         | SLVT flavor drives over 56 um, with  |          | clock tree stage: a larger       |                        |
-|         | 23.5 um of its wire off the trunk    |          | branch buffer or a split of the  |                        |
-|         | layers (run R36). Sign-off's check   |          | branch. Not closed.              |                        |
-|         | at TT passes; the own check reads    |          |                                  |                        |
-|         | 47.0 ps there.                       |          |                                  |                        |
+| L-34    | Two clock-tree pins of the top reach | Serious  | The tree stage starts each       | Clock slew script,     |
+|         | 50.6 ps at SS (clk_split_86/A), on   |          | repair pass and balancing round  | run R39                |
+|         | clk_free_8, which a BUFx12 of the    |          | from a new estimate, its fine    |                        |
+|         | SLVT flavor drives over 56 um, with  |          | step keeps to the slew target,   |                        |
+|         | 23.5 um of its wire off the trunk    |          | and at the top nets over 40 um   |                        |
+|         | layers (run R36). Sign-off's check   |          | aim at 26 ps with far chains 0.3 |                        |
+|         | at TT passes; the own check reads    |          | of the way from their own hub    |                        |
+|         | 47.0 ps there. The tree stage had    |          | (commit 56ef076). R39: worst     |                        |
+|         | left clk_free_8 at 41.4 ps on its    |          | 38.4 ps at SS at the top, 39.8   |                        |
+|         | estimate (trial R39b).               |          | ps in the partition.             |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
-| L-35    | At the top, 163 of the 165 stretches | Serious  | Trial R36d moved every trunk     | Trial R36d             |
-|         | left off the trunk layers by the     |          | cell to every fourth row with    |                        |
-|         | pass alone lie in the keep-out of    |          | 0.8 um beside the next one: 29   |                        |
-|         | another net's trunk pin: the         |          | of 641 nets off after the pass   |                        |
-|         | balancing piles its delay chains and |          | alone (R36: 111), but skew rose  |                        |
-|         | branch buffers at the hub, where the |          | from 49.0 to 112.6 ps and clock  |                        |
-|         | keep-outs meet and leave lanes open  |          | slew to 127.1 ps at the tree     |                        |
-|         | on M2 to M5 (trial R35i's database). |          | stage. Not taken into the flow.  |                        |
+| L-35    | At the top, 163 of the 165 stretches | Serious  | Trial R36d moved every trunk     | Trials R36d, R39c,     |
+|         | left off the trunk layers by the     |          | cell apart after the balancing,  | R39d; run R39's trunk  |
+|         | pass alone lie in the keep-out of    |          | and R39c the crowded ones with   | layer script           |
+|         | another net's trunk pin: the         |          | the last balancing after the     |                        |
+|         | balancing piles its delay chains and |          | move: both broke the tree (skew  |                        |
+|         | branch buffers at the hub, where the |          | 112.6 and 197.4 ps). R39d moved  |                        |
+|         | keep-outs meet and leave lanes open  |          | the branch buffers from the hub  |                        |
+|         | on M2 to M5 (trial R35i's database). |          | toward their sinks before the    |                        |
+|         | In R39, 112 of the top's 134         |          | tree builder: 67 nets off after  |                        |
+|         | stretches start within 20 um of the  |          | routing against R39's 90, with   |                        |
+|         | hub.                                 |          | the tree unchanged. Not taken    |                        |
+|         |                                      |          | into the flow yet. Open.         |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-36    | Flat timing of both levels read the  | Serious  | The top's ECO repairs setup to   | Run R38's flat timing  |
 |         | path from scan_in[2] into u_plane1   |          | 10 ps, so that the flavor step   |                        |
 |         | at -0.8 ps at SS, which the top's    |          | takes these paths too. R38: top  |                        |
 |         | sign-off through the partition's     |          | +11.7 ps, flat timing +3.3 ps.   |                        |
 |         | view read at +7.7 ps (run R37).      |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-37    | The partition started at 49.006%,    | Minor    | Neighbouring tied pins of one    | Targets script, trial  |
+|         | 0.53 um2 of cells over 48% within    |          | macro share a tie, eight a tie   | R39a, run R39          |
+|         | one point: one tie cell a tied pin   |          | (commit 56ef076): 48.8% at the   |                        |
+|         | put 512 TIEHIx1 cells (22.4 um2)     |          | start.                           |                        |
+|         | against the banks' write-mask pins   |          |                                  |                        |
+|         | (run R36).                           |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-38    | Flat timing passes by 0.7 ps on the  | Minor    | None yet; the top's ECO repairs  | Run R39's flat timing  |
+|         | path from scan_in[5] into u_plane2,  |          | setup to 10 ps through the       |                        |
+|         | which the top's sign-off reads at    |          | views. Not read further.         |                        |
+|         | +11.4 ps through the partition's     |          |                                  |                        |
+|         | view (run R39), 10.7 ps apart.       |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
@@ -494,4 +513,6 @@ by run R34, in which flat timing passes. The clock-trunk layers (L-28's
 rerouted nets among them, L-30) stay open. L-31 and L-32 are fixed in
 the flow, judged by trials on R34's databases (run R35) and run in full
 by the clean rebuild R36. L-33 is fixed by run R37 and L-36 by run R38.
-L-34 and L-35 are open.
+L-34 and L-37 are fixed by the clean rebuild R39, which passes the clock
+slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
+margin that R39 passes.

@@ -18,7 +18,90 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 is the commit that first holds these notes under this title.
+Its figures come from run R39: ``make signoff`` from a clean checkout of
+commit 56ef076 with an empty build folder, and ``make handoff-only
+RUN=R39`` in R39's folder at the same commit (record in runs/: "R39 clean
+rebuild with grouped ties and tree fixes"). The commits after 56ef076 up
+to release 1.4 change the documents, run records, pictures, committed
+hand-off views and signoff/pending only.
+
+2.1 Changes from release 1.3
+----------------------------
+
+- The partition's scan inputs arrive 80 ps after the mean clock arrival
+  at the earliest, in its constraints and its sign-off configuration
+  (commits ca820e9, 951818b).
+- The ECO's repair by rule takes a driver at its largest size to a faster
+  flavor (8471b84), the ECO stage ends with a step that takes the cells on
+  the worst setup paths to a faster flavor (4583cf1), and the top repairs
+  setup to 10 ps there (abb9165).
+- The routing stage routes the clock trunk nets first and alone (56197c4).
+- Neighbouring tied pins of one memory share a tie cell, eight to a tie
+  (56ef076): the partition starts at 48.8%.
+- The clock tree stage starts each slew repair pass and balancing round
+  from a new estimate, its fine balancing step keeps to the slew target,
+  at the top nets that reach over 40 um aim at 26 ps and far delay chains
+  stand 0.3 of the way from their own hub, and a branch stays on the copy
+  of the hub that a split moved it to (56ef076).
+
+2.2 What is signed off
+----------------------
+
+Both levels end ``SIGNOFF PASS`` in the clean rebuild R39: rsmp_plane
+with 27 checks passed, rsmp_top with 29. The figures of record are given
+in the following table.
+
++------------------------------+----------------------+----------------------+
+| Figure                       | rsmp_plane           | rsmp_top             |
++==============================+======================+======================+
+| Setup at SS, derated         | +15.8 ps             | +10.2 ps             |
++------------------------------+----------------------+----------------------+
+| Hold at SS / TT / FF         | +8.8 ps at FF        | +13.3 / +16.3 / +8.1 |
+|                              |                      | ps                   |
++------------------------------+----------------------+----------------------+
+| Data transition at SS        | 67.0 ps worst        | 74.1 ps worst        |
++------------------------------+----------------------+----------------------+
+| Static IR drop, VDD / VSS    | 0.447% / 0.529%,     | 1.30% / 1.28%, limit |
+|                              | limit 0.6%           | 1.4%                 |
++------------------------------+----------------------+----------------------+
+| Power, workload at TT        | 14.03 mW             | 82.26 mW             |
++------------------------------+----------------------+----------------------+
+| Outline                      | 78.192 x 120.96 um   | 263.52 x 286.74 um,  |
+|                              |                      | 75,562 um2           |
++------------------------------+----------------------+----------------------+
+
+The own checks of clock slew at every clock-tree pin (worst 38.4 ps at
+SS at the top, 39.8 ps in the partition), flat timing of both levels
+(setup +0.7 ps at SS, hold +8.1 ps at FF, clk skew 74.8 ps, insertion
+460.4 to 535.2 ps), the starting utilization (48.8%), the channels, the
+SLVT share, the IR sum (1.75% VDD, 1.81% VSS), scan shift, unknowns after
+reset, the timing models and the IR drop with the memories at the
+specification's powers pass.
+
+2.3 Open items
+--------------
+
+Every open item stands in signoff/pending with its figure and reason.
+
++------------------------------+---------------------------------------------+
+| Item                         | Figure in run R39                           |
++==============================+=============================================+
+| Clock trunk layers           | rsmp_top 134 stretches off M6 and M7 on 91  |
+|                              | nets, 5 over 3 um, longest 7.7 um;          |
+|                              | rsmp_plane 9 stretches on 8 nets            |
++------------------------------+---------------------------------------------+
+
+Flat timing passes by 0.7 ps on the path from scan_in[5] into u_plane2,
+which the top's sign-off reads at +11.4 ps through the partition's view.
+Against release 1.3, flat timing (-19.0 ps there), the starting
+utilization and the clock slew at SS pass, and the top's trunk stretches
+fell from 377 to 134.
+
+3 Release 1.3
 =============
 
 Release 1.3 is the commit that first holds these notes under this title.
@@ -54,7 +137,7 @@ the top's setup to 10 ps in the ECO stage, for the flat-timing miss, and
 run R38 at abb9165 from R37's stage folders passes the top's sign-off
 and flat timing, with the clock slew miss unchanged.
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 - The ECO rounds no longer put strips of blockage beside the wide clock
@@ -68,7 +151,7 @@ and flat timing, with the clock slew miss unchanged.
   clock slew target (42 ps at the top) to the next faster flavor of the
   same size.
 
-2.2 What is signed off
+3.2 What is signed off
 ----------------------
 
 Both levels are signed off. The partition rsmp_plane's sign-off run ends
@@ -101,7 +184,7 @@ SS at the top, 42.3 ps in the partition), scan shift, unknowns after
 reset, the timing models, the SLVT share, the channels, the IR sum and
 the IR drop with the memories at the specification's powers pass.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -123,7 +206,7 @@ Every open item stands in signoff/pending with its figure and reason.
 Against release 1.2, the top passes sign-off (setup -2.6 ps there), its
 clock trunk runs on M7 again, and the clock slew check passes.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is the commit that first held these notes under its title.
@@ -136,7 +219,7 @@ scripts, while the top was in routing. The commits after 582611e change
 the documents, run records, figures, committed hand-off views and
 signoff/pending only.
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 - The top's wide clock rule keeps the kit's 0.072 um beside its wires,
@@ -146,7 +229,7 @@ signoff/pending only.
   transition limit, and keep a strip beside each wide wire free while
   they route; the top runs up to two rounds, design repair in the first.
 
-3.2 What is signed off
+4.2 What is signed off
 ----------------------
 
 The partition rsmp_plane is signed off. Its sign-off run in R30 ends
@@ -175,7 +258,7 @@ DRC, LVS, the bench, mutants and coverage. Its routing and electrical
 checks failed only because their pending rows had nothing left under
 them; the rows are removed.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -209,7 +292,7 @@ its setup misses where release 1.1's passed, and its clock trunk runs on
 M3 and M5 instead of M7, with the longer insertion and the clock slew
 above.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is the commit that first held these notes under its title.
@@ -221,7 +304,7 @@ only stage that cd71f66 changes. The commits after cd71f66 change the
 documents, run records, figures, committed hand-off views and
 signoff/pending only.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 - u_setup, its reset copy and the reset synchronizers into clk are fixed
@@ -233,7 +316,7 @@ signoff/pending only.
 - The top's ECO stage runs one round, each repair only for a class that
   fails.
 
-4.2 What is signed off
+5.2 What is signed off
 ----------------------
 
 The partition rsmp_plane is signed off. Its sign-off run in R29 ends
@@ -260,7 +343,7 @@ at FF), the die-area goal (75,562 um2), the clocks, IR drop (1.30% VDD,
 1.29% VSS against 1.4%), DRC, LVS, the bench, mutants and coverage. The
 open and failed checks are given in section 3.3.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Every open item stands in signoff/pending with its figure and reason.
@@ -297,10 +380,10 @@ The own checks of scan shift, unknowns after reset, the SLVT share and
 the IR sum pass. The timing-model check and the IR drop with the memories
 at the specification's powers are given in the run record of R29.
 
-5 Hand-off
+6 Hand-off
 ==========
 
-``make handoff RUN=R32`` writes the views of both levels to
+``make handoff RUN=R39`` writes the views of both levels to
 build/handoff/: the GDS, the LEF abstract, Liberty timing models at SS with
 the long-life derates, at TT and at FF unaged, the Verilog netlist, SPEF of
 each corner, the SDC of each mode and the long-life set-up script.
@@ -310,7 +393,7 @@ GDS, netlists and SPEF are rebuilt by the command and named in the
 manifest by their checksums. The integration notes give the outline, pins,
 port budgets, clocks, power and bumps, and the restrictions on use.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 came from run R22 at commit 7d912fe. Its partition is

@@ -245,6 +245,22 @@ stage does not produce yet.
 |     |            | final from R37's    | PASS, flat    |        |      |        |          |     |        |
 |     |            | stage folders       | timing passes |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R39a| 267a960,   | rsmp_plane, ties by | Sign-off PASS | +13.1  | 0    | +8.9   | 0        | 0   | 3226   |
+|     | changed    | eight, tree fixes   |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R39b| 267a960,   | rsmp_top tree stage | Clock tree    | -1.4   | --   | +10.7  | --       | --  | --     |
+|     | changed    | on R36's placement  |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R39c| 267a960,   | rsmp_top, crowded   | Clock tree,   | -100.8 | --   | +10.9  | --       | --  | --     |
+|     | changed    | trunk cells apart   | skew 197.4 ps |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R39 | 56ef076    | make signoff from a | Both levels,  | +10.2  | 0    | +8.1   | 0        | 0   | 5018   |
+|     |            | clean checkout      | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R39d| 56ef076,   | rsmp_top, branch    | Detailed      | +12.7  | --   | --     | 0        | 0   | --     |
+|     | changed    | buffers toward      | routing, 67   |        |      |        |          |     |        |
+|     |            | their sinks         | trunk nets off|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -275,3 +291,4 @@ The records below give the cause and the decision of each run.
    r34_clean_rebuild
    r35_trunk_routing
    r36_clean_rebuild
+   r39_clean_rebuild

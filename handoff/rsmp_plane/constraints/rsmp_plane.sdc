@@ -61,6 +61,15 @@ set_output_delay {*}$core_clock -min 0 $plane_outputs
 
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# The top brings each chain's scan input from its north edge through at
+# least 132 ps of repeaters after its mean clock arrival at FF (run R32).
+# At an earliest arrival of 0 the partition put four hold buffers behind
+# each scan input, and across the hierarchy these cost the chain's first
+# path 19.0 ps of setup at SS. The top's hold check at the partition's
+# pins holds it to this figure.
+set scan_in_min_ps 80
+set_input_delay {*}$core_clock -min $scan_in_min_ps [get_ports scan_in*]
 set_output_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

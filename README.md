@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R37): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R39): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,70 +19,57 @@ records are in `runs/`.
 
 ## Status
 
-The clean rebuild R36 (`make signoff` from a clean checkout of commit
-76deb44 with an empty build folder, its record in `runs/`: "R36 clean
-rebuild, and R37 from the ECO stage") is the first full run with the
-trunk nets routed first and the ECO's faster-flavor rule. It signed off
-the partition, rsmp_plane, and failed the top, rsmp_top, on one setup
-endpoint: the enable of a clock gate at -2.3 ps, where the ECO's setup
-repair found no gain. Commit 4583cf1 ends the ECO stage with a step that
-takes the cells on the worst failing paths to a faster flavor. Run R37
-is `make signoff` at 4583cf1 in a copy of R36's stage folders: make
-reran the ECO stages (the partition's gave R36's database again) and the
-top's stages after its own. In R37 both levels end `SIGNOFF PASS`, but
-flat timing of both levels missed setup by 0.8 ps on a scan input path
-into u_plane1, which the top's sign-off read at +7.7 ps through the
-partition's view. Commit abb9165 repairs the top's setup to 10 ps in the
-ECO stage. Run R38 reran the top's ECO and final stages at abb9165 from
-R37's stage folders: the top ends `SIGNOFF PASS` with setup +11.7 ps, and
-flat timing passes with +3.3 ps.
+Run R39 is `make signoff` from a clean checkout of commit 56ef076 with an
+empty build folder (its record in `runs/`: "R39 clean rebuild with grouped
+ties and tree fixes"). Both levels end `SIGNOFF PASS`: the partition,
+rsmp_plane, and the top, rsmp_top, with its four copies. Seven of the
+project's eight own checks pass, among them clock slew at every clock-tree
+pin (worst 38.4 ps at SS at the top, 50.6 ps in run R36), flat timing of
+both levels and the targets, where the partition now starts at 48.8%. The
+one own check that fails is the clock-trunk layers: 9 stretches off the
+trunk layers in the partition and 134 at the top, most of them near the
+top's hub. So the block is not signed off, and `make signoff` ends with
+`failed: own-checks`.
 
-The block is not signed off, since three of the project's own checks
-fail in R37 and R38: the clock slew at two pins of the top (50.6 ps at SS
-against 45 ps, on a branch net that the clock tree stage leaves too
-long), the clock-trunk layers (10 stretches in the partition, 272 at the
-top), and the partition's starting utilization, which cannot meet 48% in
-the outline of the die goal. Scan shift, unknowns after reset, the
-timing models and the IR drop at the specified memory powers pass in
-R37, and flat timing in R38. No clean rebuild has run at abb9165.
+Commit 56ef076 groups the partition's tie cells eight to a tie on each
+memory's tied pins (one tie a pin had put the partition 0.53 um2 of cells
+over its starting target), and changes the clock tree stage: fresh
+estimates at every repair and balancing decision, a fine balancing step
+that keeps to the slew target, a lower target for long nets at the top,
+far delay chains nearer their own hub, and a branch kept on the copy of
+the hub that a split moved it to.
 
-Release 1.3 (commit 24a88c9) signed off both levels on the databases of
-run R32, and its hand-off views in `handoff/` are R32's. R32 passes the
-clock slew check that R37 and R38 fail, so neither is a release. The commits
-since release 1.3 change the partition's scan input budget (ca820e9,
-951818b), the ECO stage (8471b84, 4583cf1, abb9165), the routing stage
-(56197c4), signoff/pending and the documents.
+Release 1.4 is R39's: its hand-off views in `handoff/` come from R39's
+databases (`make handoff-only RUN=R39` at commit 56ef076), and its notes
+are in `doc/release_notes.rst`. Release 1.3 was run R32's.
 
-The figures below come from run R37 (commit 4583cf1: the partition's
-stages and the top's up to routing from the clean rebuild R36 at
-76deb44), unless a row names another run; the R38 figures come from
-commit abb9165 on the same stage folders. CI rows come from the CI run
-of the newest commit. Timing is at the SS corner with 5% OCV and the 6%
-aging derate, 28 ps of setup and 8 ps of hold uncertainty. The memories
-have typical-only timing views, derated by 10%, so every slack through a
-macro is an estimate.
+The figures below come from run R39 at commit 56ef076 unless a row names
+another run. CI rows come from the CI run of the newest commit. Timing is
+at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
+8 ps of hold uncertainty. The memories have typical-only timing views,
+derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +12.5 ps, hold +10.1 ps at FF (passes, R37); rsmp_top: setup +11.7 ps at SS, hold +6.7 ps at SS, +14.9 at TT, +8.2 at FF (passes); flat timing of both levels +3.3 ps at SS on scan_in[7] into u_plane3, hold +6.7 ps (passes; -0.8 ps in R37) | R38 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +8.8 ps at FF; rsmp_top: setup +10.2 ps at SS (to scan_out[5]), hold +13.3 ps at SS, +16.3 at TT, +8.1 at FF; flat timing of both levels +0.7 ps at SS on scan_in[5] into u_plane2, hold +8.1 ps at FF (all pass) | R39 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R37, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R37 |
-| Data transition at SS | 75 ps | rsmp_plane worst 67.7 ps, rsmp_top 74.1 ps (both pass) | R37 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R37 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 42.1 ps; rsmp_top 2 pins over at SS, worst 50.6 ps at clk_split_86/A on the branch net clk_free_8 (fails) | R37 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 481.3 to 545.3 ps and skew 64.0 ps at SS, 44.7 ps at TT, 44.9 ps at FF; ring_clk insertion 320.2 to 350.5 ps and skew 30.3 ps at SS (passes) | R37, R38 |
-| Port-register skew | 47 ps | both levels pass sign-off | R37 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.9%, rsmp_top 10.8% of the final cells | R37 |
-| Partition utilization | 48% at the start | 49.006% at the floorplan in the outline of 78.192 x 120.96 um that the die goal was derived from, 0.53 um2 of cells over the one point that the own check allows (fails); by the top floorplan's formula one site more of partition width adds about 0.17 um to the die width through the notch share, 48 um2 against the goal's 38 um2 of room (not run) | R37 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R37 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.434% VDD, 0.462% VSS; rsmp_top 1.304% VDD, 1.282% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.74% on each rail (own check passes) | R37 |
-| Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.22 mW with its four partitions | R37 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 10 stretches on 6 nets; rsmp_top 272 stretches on 135 nets, 30 of them over 3 um, longest 23.5 um on M4 (clk_free_8) (fails). Trunk cells moved apart at the clock tree stage left 29 top nets off after the pass alone, against 86 from the same placement, but broke the tree's balance (trial R36d) | R37, R36d |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R37 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R37 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R37 sign-off, bench |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R39, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R39 |
+| Data transition at SS | 75 ps | rsmp_plane worst 67.0 ps, rsmp_top 74.1 ps (both pass) | R39 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R39 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 39.8 ps, rsmp_top 38.4 ps at clk_split_97/A, both at SS (passes) | R39 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 460.4 to 535.2 ps and skew 74.8 ps at SS, 52.0 ps at TT, 48.7 ps at FF; ring_clk insertion 304.5 to 347.2 ps and skew 42.7 ps at SS (passes) | R39 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 28.7 ps at SS) | R39 |
+| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.2% of the final cells | R39 |
+| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R39 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R39 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.447% VDD, 0.529% VSS; rsmp_top 1.303% VDD, 1.277% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.75% VDD, 1.81% VSS (own check passes) | R39 |
+| Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.26 mW with its four partitions | R39 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 9 stretches on 8 nets, longest 5.3 um; rsmp_top 134 stretches on 91 nets, 5 of them over 3 um, longest 7.7 um on M4 (fails; R36: 272 on 135 nets, longest 23.5 um). Branch buffers moved from the hub toward their sinks left 67 top nets off after routing, against R39's 90 (trial R39d, not in the flow) | R39, R39d |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R39 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R39 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R39 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
@@ -96,46 +83,43 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R36 and again in R37, in
-  the outline of the die goal: setup +12.5 ps, hold +10.1 ps, IR drop
-  0.46% at 14.03 mW, DRC and LVS clean. Its scan inputs arrive 80 ps after
-  the mean clock arrival at the earliest, so it puts no hold buffers
-  behind them.
-- rsmp_top, signed off in R37 and R38 (and on run R32's databases,
-  release 1.3):
-  setup, hold and mode shift at every corner, routing, clocks,
-  port-register skew, the die-area goal, IR drop, DRC and LVS. The routing
-  stage routes the clock trunk nets first and alone. The ECO rounds hold
-  the wide clock nets as blockages of their own shapes while they route,
-  repair by rule the pins that extraction finds over the transition limit,
-  take the drivers of clock-tree pins over 42 ps to a faster flavor, and
-  end by taking the cells of the worst setup paths that remain to a
-  faster flavor.
-- Flat timing of both levels with skew and insertion across the
-  hierarchy (R38), scan shift, unknowns after reset, the timing models and
-  the IR drop at the specified memory powers (R37) (own checks).
+- rsmp_plane, signed off in the clean rebuild R39 in the outline of the
+  die goal: setup +15.8 ps, hold +8.8 ps, IR drop 0.53% at 14.03 mW,
+  DRC and LVS clean, starting at 48.8%. Its scan inputs arrive 80 ps
+  after the mean clock arrival at the earliest, so it puts no hold
+  buffers behind them.
+- rsmp_top, signed off in the clean rebuild R39: setup, hold and mode
+  shift at every corner, routing, clocks, port-register skew, the
+  die-area goal, IR drop, DRC and LVS. The routing stage routes the clock
+  trunk nets first and alone. The ECO rounds hold the wide clock nets as
+  blockages of their own shapes while they route, repair by rule the pins
+  that extraction finds over the transition limit, take the drivers of
+  clock-tree pins over 42 ps to a faster flavor, and end by taking the
+  cells of the worst setup paths that remain to a faster flavor.
+- The own checks of clock slew at every clock-tree pin, flat timing of both
+  levels with skew and insertion across the hierarchy, the utilization,
+  channel, SLVT and IR-sum targets, scan shift, unknowns after reset, the
+  timing models and the IR drop at the specified memory powers (R39).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
-  and the timing-model check.
+  and the timing-model check; release 1.4 from R39.
 
-What is open (the own-check misses stand in `signoff/pending` with their
-figures, under keys without a colon):
+What is open (the own-check miss stands in `signoff/pending` with its
+figures, under a key without a colon):
 
-- The clock-trunk layers: in R37 272 stretches on 135 nets at the top and
-  10 on 6 nets in the partition. The trunk nets route first and alone,
-  with the layers below blocked between the pins of the short ones, but
-  among the clock cells that the balancing piles at the hub the keep-outs
+- The clock-trunk layers: in R39 134 stretches on 91 nets at the top and 9
+  on 8 nets in the partition. The trunk nets route first and alone, with
+  the layers below blocked between the pins of the short ones, but among
+  the clock cells that stand side by side near the top's hub the keep-outs
   round neighbouring trunk pins leave lanes open on M2 to M5, which the
-  router takes (design review L-35). Moving those cells apart at the
-  clock tree stage left a third of the nets off after the pass alone, but
-  broke the tree's balance and slew (trial R36d); a move that keeps each
-  cell on its nets is the next step.
-- The clock slew at two pins of the top, 50.6 ps at SS on clk_free_8,
-  which a BUFx12 drives over 56 um (design review L-34). The clock tree
-  stage must give that branch a larger buffer or split it.
-- A clean rebuild at commit abb9165, which the closure needs: R37 and R38
-  start from R36's stage folders.
-- The partition's starting utilization, which cannot meet 48% within one
-  point in the outline of the die goal.
+  router takes (design review L-35): 112 of the top's 134 stretches start
+  within 20 um of the hub. Moving trunk cells apart after the balancing
+  broke the tree twice (trials R36d and R39c); moving the branch buffers
+  toward their sinks before the tree builder runs kept the tree and cut
+  the routed top's off nets from 90 to 67 (trial R39d), and is the next
+  step, with a way to keep the remaining cells at the hub apart.
+- Flat timing passes by 0.7 ps on one scan input path into u_plane2, which
+  the top reads at +11.4 ps through the partition's view (design review
+  L-38): a thin margin that a change in either level can take away.
 
 ## Building and testing
 
@@ -195,7 +179,7 @@ views first, then the top with its four copies), runs `signoff run` on
 writes the top's abstract and timing models, and then runs the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
-    make handoff RUN=R32
+    make handoff RUN=R39
 
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
