@@ -253,4 +253,8 @@ pass alone held 33.9 GB); the figures above are from its second.
 Detailed routing (4 threads, 34 minutes) then ended with no marker and
 67 trunk nets off their layers, against R39's 90 (the tree builder's
 nets count as well: 619 trunk nets in R39d, 587 in R39, since moved
-branch buffers give the tree builder other roots). Not committed: it helps, but leaves most of the off nets.
+branch buffers give the tree builder other roots). The trunk layer script
+on the routing stages' databases (before the ECO) counts 77 stretches on
+67 nets in R39d, none over 3 um and the longest 2.65 um, against 132 in
+R39; 32 of R39d's 77 start within 20 um of the hub, where 112 of R39's
+final 134 do. Not committed: it helps, but leaves most of the off nets.
