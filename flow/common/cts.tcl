@@ -388,6 +388,139 @@ foreach port $extra_clock_ports {
 }
 
 # ---------------------------------------------------------------
+# Free sites
+# ---------------------------------------------------------------
+
+# A point on a row and off every macro, and points along the way
+set row_boxes {}
+set macro_boxes {}
+proc free_site {x y} {
+    global block row_boxes macro_boxes
+    if {![llength $row_boxes]} {
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return 0
+        }
+    }
+    foreach box $row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc point_along {x0 y0 x1 y1 horizontal_first fraction} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set distance [expr {$fraction * (abs($dx) + abs($dy))}]
+    set first  [expr {$horizontal_first ? abs($dx) : abs($dy)}]
+    if {$distance <= $first} {
+        set x [expr {$horizontal_first ? $x0 + ($dx < 0 ? -1 : 1) * $distance : $x0}]
+        set y [expr {$horizontal_first ? $y0 : $y0 + ($dy < 0 ? -1 : 1) * $distance}]
+    } else {
+        set rest [expr {$distance - $first}]
+        set x [expr {$horizontal_first ? $x1 : $x0 + ($dx < 0 ? -1 : 1) * $rest}]
+        set y [expr {$horizontal_first ? $y0 + ($dy < 0 ? -1 : 1) * $rest : $y1}]
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# The first free site near the point at this fraction of the way between
+# two points, or the first point when none is free
+proc free_point_along {x0 y0 x1 y1 fraction} {
+    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+        set at [expr {$fraction + 0.05 * $step}]
+        if {$at <= 0.05 || $at >= 0.95} {
+            continue
+        }
+        set point [point_along $x0 $y0 $x1 $y1 1 $at]
+        if {[free_site {*}$point]} {
+            return $point
+        }
+    }
+    return [list $x0 $y0]
+}
+
+# ---------------------------------------------------------------
+# Branch buffers toward their sinks
+# ---------------------------------------------------------------
+
+# Every branch buffer starts in a grid at the hub, and its delay chain
+# stands beside it, so the branch buffers and the chains piled up there:
+# 112 of run R39's 134 trunk stretches off their layers start within 20
+# um of the hub, and legalization pushed one branch buffer 70 um east of
+# the hub and 50 um east of its sinks. With clock_branch_reach_um set,
+# each branch buffer that starts within 10 um of the hub moves toward the
+# centre of its sinks, by half the way and at most that far, before the
+# tree builder runs. Buffers that land on the same micron share a grid
+# of 1.5 by 1.08 um there. In trial R39d (15 um) the densest 4 by 4 um
+# square at the hub held 23 clock cells where it had held 50, with the
+# same skew and clock slew on the tree stage's estimate.
+proc move_branches_out {} {
+    global block branch_buffer hub_x hub_y clock_branch_reach_um
+    if {$clock_branch_reach_um <= 0} {
+        return
+    }
+    set reach [ord::microns_to_dbu $clock_branch_reach_um]
+    set places [dict create]
+    set moved 0
+    set total 0
+    dict for {name buffer} $branch_buffer {
+        lassign [$buffer getLocation] bx by
+        if {abs($bx - $hub_x) + abs($by - $hub_y) > [ord::microns_to_dbu 10.0]} {
+            continue
+        }
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [load_iterms [[$buffer findITerm Y] getNet]] {
+            lassign [centre_of [$iterm getBBox]] x y
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+        if {!$count} {
+            continue
+        }
+        set cx [expr {$xs / $count}]
+        set cy [expr {$ys / $count}]
+        set distance [expr {abs($cx - $hub_x) + abs($cy - $hub_y)}]
+        if {$distance < 2 * [ord::microns_to_dbu 1.0]} {
+            continue
+        }
+        set way [expr {min($reach, $distance / 2)}]
+        set point [free_point_along $hub_x $hub_y $cx $cy [expr {double($way) / $distance}]]
+        lassign $point px py
+        set key "[expr {$px / 1000}] [expr {$py / 1000}]"
+        set index [expr {[dict exists $places $key] ? [dict get $places $key] : 0}]
+        dict set places $key [expr {$index + 1}]
+        set px [expr {$px + ($index % 4 - 2) * [ord::microns_to_dbu 1.5]}]
+        set py [expr {$py + ($index / 4) * [ord::microns_to_dbu 1.08]}]
+        $buffer setLocation $px $py
+        incr moved
+        set total [expr {$total + abs($px - $bx) + abs($py - $by)}]
+    }
+    utl::info FLW 112 [format "%d branch buffers moved toward their sinks, %.1f um on average" \
+        $moved [expr {$moved ? [ord::dbu_to_microns $total] / $moved : 0.0}]]
+}
+move_branches_out
+
+# ---------------------------------------------------------------
 # Subtrees
 # ---------------------------------------------------------------
 
@@ -569,54 +702,6 @@ proc forget_copies {inst} {
 # repeater; a load gets at most clock_repeats_per_load of them when that
 # is set.
 set repeats [dict create]
-set row_boxes {}
-set macro_boxes {}
-proc free_site {x y} {
-    global block row_boxes macro_boxes
-    if {![llength $row_boxes]} {
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    set margin [ord::microns_to_dbu 1.0]
-    foreach box $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
-            return 0
-        }
-    }
-    foreach box $row_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc point_along {x0 y0 x1 y1 horizontal_first fraction} {
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    set distance [expr {$fraction * (abs($dx) + abs($dy))}]
-    set first  [expr {$horizontal_first ? abs($dx) : abs($dy)}]
-    if {$distance <= $first} {
-        set x [expr {$horizontal_first ? $x0 + ($dx < 0 ? -1 : 1) * $distance : $x0}]
-        set y [expr {$horizontal_first ? $y0 : $y0 + ($dy < 0 ? -1 : 1) * $distance}]
-    } else {
-        set rest [expr {$distance - $first}]
-        set x [expr {$horizontal_first ? $x1 : $x0 + ($dx < 0 ? -1 : 1) * $rest}]
-        set y [expr {$horizontal_first ? $y0 + ($dy < 0 ? -1 : 1) * $rest : $y1}]
-    }
-    return [list [expr {round($x)}] [expr {round($y)}]]
-}
-
 proc add_repeater {net} {
     global block clock_splits clock_branch_cell clock_repeats_per_load repeats
     set driver [[$net getFirstOutput] getInst]
@@ -800,22 +885,6 @@ proc branch_latency {name} {
         }
     }
     return [expr {$count ? $sum / $count + [dict get $branch_offset $name] : 0.0}]
-}
-
-# The first free site near the point at this fraction of the way between
-# two points, or the first point when none is free
-proc free_point_along {x0 y0 x1 y1 fraction} {
-    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
-        set at [expr {$fraction + 0.05 * $step}]
-        if {$at <= 0.05 || $at >= 0.95} {
-            continue
-        }
-        set point [point_along $x0 $y0 $x1 $y1 1 $at]
-        if {[free_site {*}$point]} {
-            return $point
-        }
-    }
-    return [list $x0 $y0]
 }
 
 # Delay cells in series between the hub and a branch buffer

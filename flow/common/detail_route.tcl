@@ -137,5 +137,7 @@ puts $stream [format "%-24s %10.1f" trunk_length_um [ord::dbu_to_microns $trunk_
 puts $stream [format "%-24s %10.1f" trunk_off_layer_um [ord::dbu_to_microns $trunk_off]]
 puts $stream [format "%-24s %10d" trunk_alone_drc $trunk_drc_count]
 puts $stream [format "%-24s %10d" trunk_nets_off_alone $trunks_off_alone]
+puts $stream [format "%-24s %10d" trunk_nets_off_repaired $trunks_off_repaired]
+puts $stream [format "%-24s %10d" trunk_repair_drc $trunk_repair_drc_count]
 puts $stream [format "%-24s %10d" trunk_nets_off_routed $trunks_off_routed]
 close $stream

@@ -194,11 +194,28 @@ if {[file exists $prefix.trunk_drc.rpt]} {
 set trunks_off_alone [llength [trunks_off_layer]]
 utl::info FLW 99 "trunk nets routed alone: $trunk_drc_count markers, [llength $trunks] nets, $trunks_off_alone off their layers"
 
+# The nets left off, routed again with the others in place
+set trunk_repair_drc_count 0
+set trunks_off_repaired $trunks_off_alone
+if {$trunk_repair_rounds > 0 && $trunks_off_alone > 0} {
+    set trunks_off_repaired [reroute_off_trunks [list detailed_route \
+        -output_drc $prefix.trunk_repair_drc.rpt \
+        -droute_end_iter $trunk_repair_end_iteration \
+        -verbose 1]]
+    if {[file exists $prefix.trunk_repair_drc.rpt]} {
+        set stream [open $prefix.trunk_repair_drc.rpt]
+        set trunk_repair_drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+        close $stream
+    }
+}
+utl::info FLW 115 "trunk repair: $trunks_off_alone trunk nets off their layers before, $trunks_off_repaired after, $trunk_repair_drc_count markers"
+
 # Figures of this session, for the detailed routing stage's summary
 set stream [open $prefix.global_figures.tcl w]
 puts $stream "# Written by route.tcl: figures of the global routing session"
 foreach name {grt_wns grt_hold first_overflow repaired_wns repaired_tns repaired_hold slew_violations
-              usage overflow antenna_violations trunk_drc_count trunks_off_alone} {
+              usage overflow antenna_violations trunk_drc_count trunks_off_alone
+              trunks_off_repaired trunk_repair_drc_count} {
     puts $stream [list set $name [set $name]]
 }
 close $stream

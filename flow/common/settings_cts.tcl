@@ -93,3 +93,8 @@ set cts_slew_margin_pct  20
 # tree took more than 6,000 buffers in a trial and stopped at the default
 # share of a fifth.
 set hold_buffer_pct      40
+
+# Branch buffers that start at the hub move toward their sinks by half the
+# way and at most this far before the tree builder runs (cts.tcl); 0
+# leaves them at the hub
+set clock_branch_reach_um 0

@@ -27,3 +27,12 @@ set clean_end_iteration 20
 # and this many new starts after DRT-1231, each with the named pin's net
 # unrouted
 set clean_route_retries 6
+
+# Trunk nets off their layers after the pass alone are routed again
+# (trunk_layers.tcl): this many rounds of this many iterations, with
+# blockages cut round their own pins by the keep-out and round the wires
+# in place by the margin (trial R39e)
+set trunk_repair_rounds       1
+set trunk_repair_end_iteration 8
+set trunk_repair_keep_out_um  0.3
+set trunk_repair_margin_um    0.1

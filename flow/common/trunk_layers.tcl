@@ -461,3 +461,185 @@ proc route_trunks_alone {trunks route_command} {
         error $message
     }
 }
+
+# ---------------------------------------------------------------
+# Trunk nets left off their layers, routed again
+# ---------------------------------------------------------------
+
+# Most trunk nets that the pass alone leaves off their layers join two
+# pins of a delay chain among the clock cells that stand side by side
+# near a hub: the keep-outs round the neighbouring cells' trunk pins leave
+# a lane open below the trunk layers, and the net takes it (trial R39d: 64
+# nets, nearly every stretch within 2 um of one of its pins). After the
+# pass alone, each such net loses its wire and is routed again with the
+# other trunk nets' wires in place and every other net's pins off, as in
+# the pass alone. Below the trunk layers its blockages are cut only round
+# its own pins and round the wires already there, so that the lanes
+# between the neighbours' pins are closed. One round of 8 iterations on
+# R39d's pass alone left 30 of the 64 off, with 36 markers for the
+# detailed routing to clear (trial R39e). On a fully routed database the
+# same blockages stood against the other nets' wires: 1,609 markers in the
+# partition and 28,867 at the top after the first iteration (trials R39f
+# and R39g), so the repair runs only here.
+
+# Boxes of a net's wire shapes that have a layer below the trunk layers,
+# widened by a margin
+proc wire_boxes_below {net lowest margin} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] >= $lowest} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getRoutingLevel] >= $lowest} {
+                continue
+            }
+            lappend boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        }
+    }
+    return $boxes
+}
+
+# Regions blocked for a net: its pins' box a micron wider when that covers
+# at most the area limit, else each pin's box 1.5 um wider
+proc trunk_regions {net area_limit} {
+    set margin [ord::microns_to_dbu 1.0]
+    set boxes [net_pin_boxes $net]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    lassign $region rx0 ry0 rx1 ry1
+    if {double($rx1 - $rx0) * ($ry1 - $ry0) <= $area_limit} {
+        return [list $region]
+    }
+    set reach [ord::microns_to_dbu 1.5]
+    return [lmap box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]
+    }]
+}
+
+proc boxes_meet {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# The trunk nets off their layers after the pass alone, unrouted and
+# routed again together, up to trunk_repair_rounds times; returns the
+# count left off
+proc reroute_off_trunks {route_command} {
+    global block trunk_layers trunk_gap_area_um2 trunk_repair_rounds
+    global trunk_repair_keep_out_um trunk_repair_margin_um
+    set tech [[ord::get_db] getTech]
+    set lowest [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    set layers {}
+    for {set level 2} {$level < $lowest} {incr level} {
+        lappend layers [$tech findRoutingLayer $level]
+    }
+    set area_limit [expr {$trunk_gap_area_um2 * [ord::microns_to_dbu 1.0] ** 2}]
+    set keep_out [ord::microns_to_dbu $trunk_repair_keep_out_um]
+    set margin [ord::microns_to_dbu $trunk_repair_margin_um]
+
+    for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
+        set off [lmap item [trunks_off_layer] {lindex $item 0}]
+        if {![llength $off]} {
+            break
+        }
+        set names [dict create]
+        set regions {}
+        set cuts {}
+        foreach net $off {
+            dict set names [$net getName] 1
+            odb::dbWire_destroy [$net getWire]
+            trunk_guides $net
+            lappend regions {*}[trunk_regions $net $area_limit]
+            foreach box [net_pin_boxes $net] {
+                lassign $box x0 y0 x1 y1
+                lappend cuts [list [expr {$x0 - $keep_out}] [expr {$y0 - $keep_out}] \
+                    [expr {$x1 + $keep_out}] [expr {$y1 + $keep_out}]]
+            }
+        }
+
+        # Every net without a wire but these has its pins taken off; the
+        # routed ones (trunk nets and nets with a port) hold their place
+        set detached {}
+        foreach net [$block getNets] {
+            if {[dict exists $names [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                foreach box [wire_boxes_below $net $lowest $margin] {
+                    foreach region $regions {
+                        if {[boxes_meet $box $region]} {
+                            lappend cuts $box
+                            break
+                        }
+                    }
+                }
+                continue
+            }
+            set iterms [$net getITerms]
+            if {[llength $iterms] < 2 || [llength [$net getBTerms]]} {
+                continue
+            }
+            set touched [lift_marks [concat [list $net] [lmap iterm $iterms {$iterm getInst}]]]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            lappend detached [list $net $iterms $touched]
+        }
+
+        set obstructions {}
+        foreach region $regions {
+            set rects [list $region]
+            foreach cut $cuts {
+                if {[boxes_meet $cut $region]} {
+                    set rects [subtract_box $rects $cut]
+                }
+            }
+            foreach rect $rects {
+                lassign $rect x0 y0 x1 y1
+                foreach layer $layers {
+                    set obstruction [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+                    $obstruction setEffectiveWidth [$layer getWidth]
+                    lappend obstructions $obstruction
+                }
+            }
+        }
+        utl::info FLW 113 "trunk repair round $round: [llength $off] trunk nets off their layers routed again, pins of [llength $detached] other nets off, [llength $obstructions] blockages"
+        set failed [catch {uplevel #0 $route_command} message]
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
+        foreach item $detached {
+            lassign $item net iterms
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+        }
+        foreach item $detached {
+            foreach object [lindex $item 2] {
+                $object setDoNotTouch 1
+            }
+        }
+        if {$failed} {
+            error $message
+        }
+    }
+    return [llength [trunks_off_layer]]
+}

@@ -194,3 +194,9 @@ set clock_slew_long_um   40.0
 set clock_slew_long_ps   26.0
 set clock_chain_far_fraction 0.3
 set clock_chain_far_split    1
+
+# The top's branch buffers and their delay chains piled up at the hub,
+# where 112 of run R39's 134 trunk stretches off their layers start; each
+# moves up to 15 um toward its sinks (trial R39d: 77 stretches after
+# routing, none over 3 um, against 132)
+set clock_branch_reach_um 15.0
