@@ -18,6 +18,23 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
+Release 1.5
+===========
+
+Release 1.5 is the commit that first holds this section. Its hand-off
+views come from run R40: ``make signoff`` from a clean checkout of commit
+23600e4 with an empty build folder, and ``make handoff-only RUN=R40`` in
+R40's folder at the same commit (record in runs/: "R40 clean rebuild with
+branch buffers out and trunk repair"). Both levels end SIGNOFF PASS
+(rsmp_plane setup +16.9 ps, hold +8.9 ps; rsmp_top setup +25.6 ps, hold
++8.8 ps at FF), flat timing passes at +12.5 ps, and the timing models are
+within 3 ps of their databases. The block is still not signed off: the
+clock-trunk layer script fails with 56 stretches on 44 nets at the top and
+13 on 8 nets in the partition (signoff/pending). Commit 0f5e721, after
+R40, changes the top's tree stage and has not run in a clean rebuild; the
+views in handoff/ do not come from it. The sections below describe
+release 1.4 and hold where this section does not say otherwise.
+
 2 Release 1.4
 =============
 

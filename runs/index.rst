@@ -261,6 +261,13 @@ stage does not produce yet.
 |     | changed    | buffers toward      | routing, 67   |        |      |        |          |     |        |
 |     |            | their sinks         | trunk nets off|        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R40 | 23600e4    | make signoff from a | Both levels,  | +25.6  | 0    | +8.8   | 0        | 0   | --     |
+|     |            | clean checkout      | sign-off PASS |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R40a| 23600e4,   | rsmp_top, clock     | Detailed      | --     | --   | --     | 0        | 0   | --     |
+|     | changed    | cells padded        | routing, 19   |        |      |        |          |     |        |
+|     |            |                     | trunk nets off|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -292,3 +299,4 @@ The records below give the cause and the decision of each run.
    r35_trunk_routing
    r36_clean_rebuild
    r39_clean_rebuild
+   r40_clean_rebuild

@@ -19,32 +19,33 @@ records are in `runs/`.
 
 ## Status
 
-Run R39 is `make signoff` from a clean checkout of commit 56ef076 with an
-empty build folder (its record in `runs/`: "R39 clean rebuild with grouped
-ties and tree fixes"). Both levels end `SIGNOFF PASS`: the partition,
-rsmp_plane, and the top, rsmp_top, with its four copies. Seven of the
-project's eight own checks pass, among them clock slew at every clock-tree
-pin (worst 38.4 ps at SS at the top, 50.6 ps in run R36), flat timing of
-both levels and the targets, where the partition now starts at 48.8%. The
-one own check that fails is the clock-trunk layers: 9 stretches off the
-trunk layers in the partition and 134 at the top, most of them near the
-top's hub. So the block is not signed off, and `make signoff` ends with
-`failed: own-checks`.
+Run R40 is `make signoff` from a clean checkout of commit 23600e4 with an
+empty build folder, 08:21 to 11:34 (its record in `runs/`: "R40 clean
+rebuild with branch buffers out and trunk repair"). Both levels end
+`SIGNOFF PASS`: rsmp_plane (setup +16.9 ps at SS, hold +8.9 ps at FF) and
+rsmp_top with its four copies (setup +25.6 ps, hold +8.8 ps at FF). Seven
+of the project's eight own checks pass, among them clock slew (worst 38.1
+ps at SS at the top, 40.8 ps in the partition) and flat timing (+12.5 ps at
+SS, where R39 had +0.7 ps). The clock-trunk layers still fail: 56
+stretches on 44 nets at the top (R39: 134 on 91), none over 3 um, and 13
+on 8 nets in the partition. So the block is not signed off, and `make
+signoff` ends with `failed: own-checks`.
 
-Commit 56ef076 groups the partition's tie cells eight to a tie on each
-memory's tied pins (one tie a pin had put the partition 0.53 um2 of cells
-over its starting target), and changes the clock tree stage: fresh
-estimates at every repair and balancing decision, a fine balancing step
-that keeps to the slew target, a lower target for long nets at the top,
-far delay chains nearer their own hub, and a branch kept on the copy of
-the hub that a split moved it to.
+Commit 23600e4 moves the top's branch buffers from the hub toward their
+sinks before the tree builder runs, and routes the trunk nets that the
+pass alone leaves off their layers once more with the others in place
+(56 to 42 at the top, 4 to 4 in the partition). Commit 0f5e721, after
+R40 and not yet in a clean rebuild, pads the top's clock cells by 8 sites
+in the tree stage's legalization (trial R40a: 19 top trunk nets off after
+detailed routing, against R40's 43).
 
-Release 1.4 is R39's: its hand-off views in `handoff/` come from R39's
-databases (`make handoff-only RUN=R39` at commit 56ef076), and its notes
-are in `doc/release_notes.rst`. Release 1.3 was run R32's.
+Release 1.5 is R40's: its hand-off views in `handoff/` come from R40's
+databases (`make handoff-only RUN=R40` at commit 23600e4). Release 1.4
+was run R39's.
 
-The figures below come from run R39 at commit 56ef076 unless a row names
-another run. CI rows come from the CI run of the newest commit. Timing is
+The table below holds run R39's figures at commit 56ef076 unless a row
+names another run; R40's main figures are in the status above and in its
+record. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
@@ -106,20 +107,20 @@ What is closed:
 What is open (the own-check miss stands in `signoff/pending` with its
 figures, under a key without a colon):
 
-- The clock-trunk layers: in R39 134 stretches on 91 nets at the top and 9
-  on 8 nets in the partition. The trunk nets route first and alone, with
+- The clock-trunk layers: in R40 56 stretches on 44 nets at the top (R39:
+  134 on 91) and 13 on 8 nets in the partition. The trunk nets route first and alone, with
   the layers below blocked between the pins of the short ones, but among
   the clock cells that stand side by side near the top's hub the keep-outs
   round neighbouring trunk pins leave lanes open on M2 to M5, which the
   router takes (design review L-35): 112 of the top's 134 stretches start
   within 20 um of the hub. Moving trunk cells apart after the balancing
   broke the tree twice (trials R36d and R39c); moving the branch buffers
-  toward their sinks before the tree builder runs kept the tree and cut
-  the routed top's off nets from 90 to 67 (trial R39d), and is the next
-  step, with a way to keep the remaining cells at the hub apart.
-- Flat timing passes by 0.7 ps on one scan input path into u_plane2, which
-  the top reads at +11.4 ps through the partition's view (design review
-  L-38): a thin margin that a change in either level can take away.
+  toward their sinks (in the flow since 23600e4) kept the tree, and so did
+  padding the top's clock cells in the tree stage (0f5e721, trial R40a);
+  a clean rebuild with the padding is the next step. Cells in rows above
+  and below still leave vertical lanes, which padding does not close.
+- The top's port-register skew passes sign-off at 44.9 ps at SS against
+  47.2 ps in R40 (R39: 28.7 ps): a thin margin, not read further.
 
 ## Building and testing
 
