@@ -84,12 +84,13 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R39 in the outline of the
-  die goal: setup +15.8 ps, hold +8.8 ps, IR drop 0.53% at 14.03 mW,
+- rsmp_plane, signed off in the clean rebuild R40 (as in R39) in the
+  outline of the die goal: setup +16.9 ps, hold +8.9 ps, IR drop 0.53% at
+  14.03 mW,
   DRC and LVS clean, starting at 48.8%. Its scan inputs arrive 80 ps
   after the mean clock arrival at the earliest, so it puts no hold
   buffers behind them.
-- rsmp_top, signed off in the clean rebuild R39: setup, hold and mode
+- rsmp_top, signed off in the clean rebuild R40 (as in R39): setup, hold and mode
   shift at every corner, routing, clocks, port-register skew, the
   die-area goal, IR drop, DRC and LVS. The routing stage routes the clock
   trunk nets first and alone. The ECO rounds hold the wide clock nets as
@@ -100,9 +101,10 @@ What is closed:
 - The own checks of clock slew at every clock-tree pin, flat timing of both
   levels with skew and insertion across the hierarchy, the utilization,
   channel, SLVT and IR-sum targets, scan shift, unknowns after reset, the
-  timing models and the IR drop at the specified memory powers (R39).
+  timing models and the IR drop at the specified memory powers (R40, as
+  in R39).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
-  and the timing-model check; release 1.4 from R39.
+  and the timing-model check; release 1.5 from R40.
 
 What is open (the own-check miss stands in `signoff/pending` with its
 figures, under a key without a colon):
