@@ -388,46 +388,6 @@ foreach port $extra_clock_ports {
 }
 
 # ---------------------------------------------------------------
-# Clock cells apart
-# ---------------------------------------------------------------
-
-# Legalization put the tree's cells side by side, and the router joined
-# the pins of two neighbours below the trunk layers through the lane that
-# their keep-outs leave (trunk_layers.tcl). With clock_cell_pad_sites set,
-# every cell with a pin on a trunk net keeps that many free sites on each
-# side in each legalization of this stage, but for the root buffers, the
-# trunk repeaters and the partitions' clock buffers (clk_root*,
-# clk_trunk*, clk_repeat*, clk_block*), which stand in the channels and
-# the north strip, and for cells that are not merely placed: padded, the
-# trunk repeater found no place (DPL-0036). Trial R40a (8 sites at the top):
-# 23 trunk nets off after the pass alone where run R40 left 56, 17 after
-# the repair where R40 left 42, with the tree stage's skew at 50.7 ps and
-# its worst clock pin at 37.0 ps.
-source $flow_dir/common/trunk_layers.tcl
-proc pad_clock_cells {} {
-    global clock_cell_pad_sites
-    if {$clock_cell_pad_sites <= 0} {
-        return
-    }
-    set padded [dict create]
-    foreach net [clock_trunk_nets] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {[[$inst getMaster] isBlock] || [dict exists $padded $name] ||
-                [$inst getPlacementStatus] ne "PLACED" ||
-                [string match clk_trunk* $name] || [string match clk_repeat* $name] ||
-                [string match clk_block* $name] || [string match clk_root* $name]} {
-                continue
-            }
-            dict set padded $name 1
-            dpl::set_padding_inst $inst $clock_cell_pad_sites $clock_cell_pad_sites
-        }
-    }
-    utl::info FLW 117 "[dict size $padded] clock cells padded by $clock_cell_pad_sites sites"
-}
-
-# ---------------------------------------------------------------
 # Free sites
 # ---------------------------------------------------------------
 
@@ -605,7 +565,6 @@ foreach macro [block_macros] {
 }
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
-pad_clock_cells
 detailed_placement
 
 set ::clock_tree_built 1
@@ -886,7 +845,6 @@ proc repair_clock_slew {} {
         if {!$repairs} {
             break
         }
-        pad_clock_cells
         detailed_placement
         estimate_parasitics -placement
     }
@@ -1059,7 +1017,6 @@ proc balance_branches {pass} {
         if {!$changed} {
             break
         }
-        pad_clock_cells
         detailed_placement
         estimate_parasitics -placement
     }
@@ -1156,7 +1113,6 @@ set shared_delays 0
 if {[llength $block_pins]} {
     set shared_delays 1
     set_shared_delay $shared_delays
-    pad_clock_cells
     detailed_placement
     estimate_parasitics -placement
 }
@@ -1305,7 +1261,6 @@ proc balance_extra_trees {} {
             if {!$changed} {
                 break
             }
-            pad_clock_cells
             detailed_placement
             estimate_parasitics -placement
         }
@@ -1350,8 +1305,6 @@ if {[info exists ::env(CTS_HOLD_DB)]} {
     write_db $::env(CTS_HOLD_DB)
 }
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
-
-pad_clock_cells
 
 detailed_placement
 optimize_mirroring

@@ -98,7 +98,3 @@ set hold_buffer_pct      40
 # way and at most this far before the tree builder runs (cts.tcl); 0
 # leaves them at the hub
 set clock_branch_reach_um 0
-
-# Free sites kept on each side of every clock tree cell in the tree
-# stage's legalization (cts.tcl); 0 pads none beyond the global padding
-set clock_cell_pad_sites 0

@@ -200,7 +200,3 @@ set clock_chain_far_split    1
 # moves up to 15 um toward its sinks (trial R39d: 77 stretches after
 # routing, none over 3 um, against 132)
 set clock_branch_reach_um 15.0
-
-# Clock cells of the top 8 sites (0.43 um) apart on each side (trial
-# R40a: 23 trunk nets off after the pass alone, against 56 without)
-set clock_cell_pad_sites 8
