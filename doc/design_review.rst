@@ -475,17 +475,18 @@ levels is the first that sign-off judges with them.
 |         | estimate (trial R39b).               |          | ps in the partition.             |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-35    | At the top, 163 of the 165 stretches | Serious  | Trial R36d moved every trunk     | Trials R36d, R39c,     |
-|         | left off the trunk layers by the     |          | cell apart after the balancing,  | R39d; run R39's trunk  |
-|         | pass alone lie in the keep-out of    |          | and R39c the crowded ones with   | layer script           |
-|         | another net's trunk pin: the         |          | the last balancing after the     |                        |
+|         | left off the trunk layers by the     |          | cell apart after the balancing,  | R39d, R41a to R41j;    |
+|         | pass alone lie in the keep-out of    |          | and R39c the crowded ones with   | runs R40 and R41's     |
+|         | another net's trunk pin: the         |          | the last balancing after the     | trunk layer script     |
 |         | balancing piles its delay chains and |          | move: both broke the tree (skew  |                        |
-|         | branch buffers at the hub, where the |          | 112.6 and 197.4 ps). R39d moved  |                        |
-|         | keep-outs meet and leave lanes open  |          | the branch buffers from the hub  |                        |
-|         | on M2 to M5 (trial R35i's database). |          | toward their sinks before the    |                        |
-|         | In R39, 112 of the top's 134         |          | tree builder: 67 nets off after  |                        |
-|         | stretches start within 20 um of the  |          | routing against R39's 90, with   |                        |
-|         | hub.                                 |          | the tree unchanged. Not taken    |                        |
-|         |                                      |          | into the flow yet. Open.         |                        |
+|         | branch buffers at the hub, where the |          | 112.6 and 197.4 ps). Commit      |                        |
+|         | keep-outs meet and leave lanes open  |          | 23600e4 moves the branch buffers |                        |
+|         | on M2 to M5 (trial R35i's database). |          | from the hub toward their sinks  |                        |
+|         | In R39, 112 of the top's 134         |          | before the tree builder (R40: 56 |                        |
+|         | stretches start within 20 um of the  |          | top stretches against R39's      |                        |
+|         | hub.                                 |          | 134). Padding the top's clock    |                        |
+|         |                                      |          | cells (run R41) broke the top's  |                        |
+|         |                                      |          | routing and was reverted. Open.  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-36    | Flat timing of both levels read the  | Serious  | The top's ECO repairs setup to   | Run R38's flat timing  |
 |         | path from scan_in[2] into u_plane1   |          | 10 ps, so that the flavor step   |                        |

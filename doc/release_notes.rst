@@ -31,8 +31,11 @@ branch buffers out and trunk repair"). Both levels end SIGNOFF PASS
 within 3 ps of their databases. The block is still not signed off: the
 clock-trunk layer script fails with 56 stretches on 44 nets at the top and
 13 on 8 nets in the partition (signoff/pending). Commit 0f5e721, after
-R40, changes the top's tree stage and has not run in a clean rebuild; the
-views in handoff/ do not come from it. The sections below describe
+R40, padded the top's clock cells in the tree stage. Its clean rebuild,
+run R41, failed the top's sign-off on routing, DRC and data transition
+(record in runs/: "R41 clean rebuild with padded clock cells"), and
+commit 38e07cb reverts it, so the flow is again the one that built the
+views in handoff/. The sections below describe
 release 1.4 and hold where this section does not say otherwise.
 
 2 Release 1.4

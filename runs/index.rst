@@ -268,6 +268,15 @@ stage does not produce yet.
 |     | changed    | cells padded        | routing, 19   |        |      |        |          |     |        |
 |     |            |                     | trunk nets off|        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R41 | 0b5de8e    | make signoff from a | rsmp_plane    | +14.2  | 0    | +9.4   | 0        | 0   | --     |
+|     |            | clean checkout,     | PASS, rsmp_top|        |      |        |          |     |        |
+|     |            | clock cells padded  | FAIL; padding |        |      |        |          |     |        |
+|     |            |                     | reverted      |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R41e| 0b5de8e,   | rsmp_plane, trunk   | Detailed      | --     | --   | --     | --       | 0   | --     |
+|     | changed    | nets and their      | routing, 11   |        |      |        |          |     |        |
+|     |            | neighbours rerouted | trunk nets off|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -300,3 +309,4 @@ The records below give the cause and the decision of each run.
    r36_clean_rebuild
    r39_clean_rebuild
    r40_clean_rebuild
+   r41_clean_rebuild

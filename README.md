@@ -34,10 +34,16 @@ signoff` ends with `failed: own-checks`.
 Commit 23600e4 moves the top's branch buffers from the hub toward their
 sinks before the tree builder runs, and routes the trunk nets that the
 pass alone leaves off their layers once more with the others in place
-(56 to 42 at the top, 4 to 4 in the partition). Commit 0f5e721, after
-R40 and not yet in a clean rebuild, pads the top's clock cells by 8 sites
-in the tree stage's legalization (trial R40a: 19 top trunk nets off after
-detailed routing, against R40's 43).
+(56 to 42 at the top, 4 to 4 in the partition).
+
+Run R41 is `make signoff` from a clean checkout of commit 0b5de8e, whose
+flow is R40's with commit 0f5e721 added: the top's clock cells padded by
+8 sites in the tree stage's legalization. Its partition repeated R40's figures exactly, but
+its top failed sign-off: 113 spacing and shape markers on M6 and M7
+beside two clock nets with the wide rule, 2 DRC markers on one of them,
+and 5 data pins up to 88.2 ps at SS. Its trunk stretches at the top were
+79 on 24 nets. Commit 38e07cb reverts the padding, so the flow at the newest
+commit is R40's again (record "R41 clean rebuild with padded clock cells").
 
 Release 1.5 is R40's: its hand-off views in `handoff/` come from R40's
 databases (`make handoff-only RUN=R40` at commit 23600e4). Release 1.4
@@ -112,17 +118,22 @@ figures, under a key without a colon):
 - The clock-trunk layers: in R40 56 stretches on 44 nets at the top (R39:
   134 on 91) and 13 on 8 nets in the partition. The trunk nets route first and alone, with
   the layers below blocked between the pins of the short ones, but among
-  the clock cells that stand side by side near the top's hub the keep-outs
-  round neighbouring trunk pins leave lanes open on M2 to M5, which the
-  router takes (design review L-35): 112 of the top's 134 stretches start
-  within 20 um of the hub. Moving trunk cells apart after the balancing
+  the clock cells that stand side by side near the hubs the trunk wires
+  that come down to neighbouring pins, the supply straps and the
+  keep-outs round neighbouring trunk pins leave lanes open on M2 to M5,
+  which the router takes (design review L-35). Detailed routing of the
+  other nets then routes a few trunk nets again, by their cheapest path
+  below the trunk layers. Moving trunk cells apart after the balancing
   broke the tree twice (trials R36d and R39c); moving the branch buffers
-  toward their sinks (in the flow since 23600e4) kept the tree, and so did
-  padding the top's clock cells in the tree stage (0f5e721, trial R40a);
-  a clean rebuild with the padding is the next step. Cells in rows above
-  and below still leave vertical lanes, which padding does not close.
+  toward their sinks (in the flow since 23600e4) kept the tree. Padding
+  the top's clock cells (run R41) left fewer nets off after the pass alone
+  but more after detailed routing, and broke the top's routing beside the
+  wide clock nets; it was reverted. Delay cells of double delay, wider
+  trunk guides, less signal capacity on the trunk layers near trunk pins
+  and a repair on the routed database did not help (R41's trials).
 - The top's port-register skew passes sign-off at 44.9 ps at SS against
-  47.2 ps in R40 (R39: 28.7 ps): a thin margin, not read further.
+  47.2 ps in R40 (R39: 28.7 ps, R41: 27.1 ps): a thin margin, not read
+  further.
 
 ## Building and testing
 
