@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R39): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R40): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -49,34 +49,33 @@ Release 1.5 is R40's: its hand-off views in `handoff/` come from R40's
 databases (`make handoff-only RUN=R40` at commit 23600e4). Release 1.4
 was run R39's.
 
-The table below holds run R39's figures at commit 56ef076 unless a row
-names another run; R40's main figures are in the status above and in its
-record. CI rows come from the CI run of the newest commit. Timing is
+The table below holds run R40's figures at commit 23600e4 unless a row
+names another run. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +15.8 ps, hold +8.8 ps at FF; rsmp_top: setup +10.2 ps at SS (to scan_out[5]), hold +13.3 ps at SS, +16.3 at TT, +8.1 at FF; flat timing of both levels +0.7 ps at SS on scan_in[5] into u_plane2, hold +8.1 ps at FF (all pass) | R39 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +16.9 ps, hold +8.9 ps at FF; rsmp_top: setup +21.6 ps at SS (u_plane2/scan_out[1] to scan_out[5]; +25.6 ps into registers), hold +13.4 ps at SS, +15.9 at TT, +8.8 at FF; flat timing of both levels +12.5 ps at SS, hold +8.8 ps at FF (all pass) | R40 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R39, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R39 |
-| Data transition at SS | 75 ps | rsmp_plane worst 67.0 ps, rsmp_top 74.1 ps (both pass) | R39 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R39 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 39.8 ps, rsmp_top 38.4 ps at clk_split_97/A, both at SS (passes) | R39 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 460.4 to 535.2 ps and skew 74.8 ps at SS, 52.0 ps at TT, 48.7 ps at FF; ring_clk insertion 304.5 to 347.2 ps and skew 42.7 ps at SS (passes) | R39 |
-| Port-register skew | 47 ps | both levels pass sign-off (top 28.7 ps at SS) | R39 |
-| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.2% of the final cells | R39 |
-| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R39 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R39 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.447% VDD, 0.529% VSS; rsmp_top 1.303% VDD, 1.277% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.75% VDD, 1.81% VSS (own check passes) | R39 |
-| Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.26 mW with its four partitions | R39 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 9 stretches on 8 nets, longest 5.3 um; rsmp_top 134 stretches on 91 nets, 5 of them over 3 um, longest 7.7 um on M4 (fails; R36: 272 on 135 nets, longest 23.5 um). Branch buffers moved from the hub toward their sinks left 67 top nets off after routing, against R39's 90 (trial R39d, not in the flow) | R39, R39d |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R39 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R39 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R39 sign-off, bench |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R40, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R40 |
+| Data transition at SS | 75 ps | rsmp_plane worst 67.0 ps, rsmp_top 71.2 ps (both pass) | R40 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R40 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 40.8 ps, rsmp_top 38.1 ps at u_ingest.g_copy[0].u_gate_copy.u_gate/CLK, both at SS (passes) | R40 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 462.7 to 545.5 ps and skew 82.8 ps at SS, 51.3 ps at TT, 45.2 ps at FF; ring_clk insertion 309.9 to 348.3 ps and skew 38.4 ps at SS (passes) | R40 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 44.9 ps at SS against 47.15 ps, partition 14.1 ps) | R40 |
+| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.1% of the final cells | R40 |
+| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R40 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R40 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.448% VDD, 0.529% VSS; rsmp_top 1.303% VDD, 1.281% VSS, with each partition at its own 14.03 mW (sign-off passes both); sum 1.75% VDD, 1.81% VSS (own check passes) | R40 |
+| Power, workload | none stated | rsmp_plane 14.03 mW; rsmp_top 82.00 mW with its four partitions | R40 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 13 stretches on 8 nets, longest 4.52 um on M4; rsmp_top 56 stretches on 44 nets, none over 3 um (fails; R39: 134 on 91). Padding the top's clock cells (R41, reverted) left 79 on 24 nets and failed the top's sign-off | R40, R41 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R40 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R40 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R40 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
