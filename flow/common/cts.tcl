@@ -1275,6 +1275,237 @@ dict for {name latency} [current_latencies] {
         $latency]
 }
 
+
+# ---------------------------------------------------------------
+# Delay chains in strings
+# ---------------------------------------------------------------
+
+# Every cell of a delay chain starts at one point and legalization
+# scatters the chain round it, so that two cells next to each other in
+# the chain can stand a micron or two apart, in neighbouring rows, among
+# the other clock cells of a hub. Each link between them is a trunk net
+# of its own, which then needs a via stack from each pin to the trunk
+# layers through the crowded hub, and the links made most of the trunk
+# nets that routing left off their layers (run R40: 56 at the top, 4 in
+# the partition after the pass alone). A delay line is a string of cells
+# side by side in one row, in their order, so that each output pin faces
+# the next cell's input. With clock_chain_strings set, every run of clock
+# cells in which each drives the next alone, within a few microns, moves
+# into such a string near its centre: a delay chain with its branch
+# buffer, or a clock gate with the buffer that starts its subtree. Each
+# string stands on the nearest row segment that holds no other clock
+# cell, no fixed cell and no macro, two padding widths between cells.
+# Other cells in the way are legalized round the strings, which are held
+# in place meanwhile.
+
+# The next cell of a string: the single load of a clock cell's output,
+# when it is a buffer's input within clock_chain_string_reach_um and
+# neither cell is held in place by the level. Such a
+# link is a delay chain's, a chain's last cell into its branch buffer, or
+# a clock gate into the one buffer that starts its subtree.
+proc chain_next {inst} {
+    global clock_chain_string_reach_um
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        return ""
+    }
+    set loads [load_iterms [$output getNet]]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set next [[lindex $loads 0] getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$next getPlacementStatus] ne "PLACED"} {
+        return ""
+    }
+    if {[[$next getMaster] isBlock] || [$next findITerm Y] eq "NULL" ||
+        [[lindex $loads 0] getMTerm] ne [[$next getMaster] findMTerm A]} {
+        return ""
+    }
+    lassign [$inst getLocation] x0 y0
+    lassign [$next getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu $clock_chain_string_reach_um]} {
+        return ""
+    }
+    return $next
+}
+
+proc chain_strings {} {
+    global block
+    set next_of [dict create]
+    set has_previous [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set next [chain_next $inst]
+        if {$next ne ""} {
+            dict set next_of [$inst getName] $next
+            dict set has_previous [$next getName] 1
+        }
+    }
+    set strings {}
+    dict for {name next} $next_of {
+        if {[dict exists $has_previous $name]} {
+            continue
+        }
+        set string [list [$block findInst $name]]
+        set current $name
+        while {[dict exists $next_of $current]} {
+            set cell [dict get $next_of $current]
+            lappend string $cell
+            set current [$cell getName]
+        }
+        lappend strings $string
+    }
+    return $strings
+}
+
+# Intervals of a row that a string may not take: fixed cells, clock cells
+# outside the strings and the strings already placed, each with the
+# padding on both sides
+proc string_obstacles {strung padding} {
+    global block
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $strung [$inst getName]]} {
+            continue
+        }
+        set output [clock_output $inst]
+        set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" &&
+                              [[$output getNet] getSigType] eq "CLOCK"}]
+        if {!$clock_cell && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [expr {[$box xMin] - $padding}] [expr {[$box xMax] + $padding}]]
+    }
+    return $taken
+}
+
+proc place_chain_strings {} {
+    global block place_pad_sites
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
+    }
+    set macros {}
+    set margin [ord::microns_to_dbu 0.5]
+    foreach inst [block_macros] {
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set strings [chain_strings]
+    set strung [dict create]
+    foreach string $strings {
+        foreach cell $string {
+            dict set strung [$cell getName] 1
+        }
+    }
+    set site [lindex $rows 0 4]
+    set padding [expr {$place_pad_sites * $site}]
+    set taken [string_obstacles $strung $padding]
+    set reach [ord::microns_to_dbu 6.0]
+    set moved 0
+    set unplaced 0
+    set displacement 0
+    foreach string $strings {
+        set width [expr {2 * $padding * ([llength $string] - 1)}]
+        set sum_x 0
+        set sum_y 0
+        foreach cell $string {
+            set box [$cell getBBox]
+            incr width [$box getDX]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set centre_x [expr {$sum_x / [llength $string]}]
+        set centre_y [expr {$sum_y / [llength $string]}]
+
+        # Candidate rows by distance from the centre, and in each the
+        # start nearest the centre that meets no obstacle
+        set best {}
+        set best_cost {}
+        foreach row $rows {
+            lassign $row row_y row_x0 row_x1 orient - row_y1
+            set dy [expr {abs($row_y - $centre_y)}]
+            if {$dy > $reach} {
+                continue
+            }
+            set want [expr {$row_x0 + round(double($centre_x - $width / 2 - $row_x0) / $site) * $site}]
+            foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 11 -11 15 -15 20 -20 26 -26 33 -33 40 -40 50 -50 60 -60} {
+                set x0 [expr {$want + $step * $site}]
+                set x1 [expr {$x0 + $width}]
+                set cost [expr {abs($x0 + $width / 2 - $centre_x) + $dy}]
+                if {$best_cost ne {} && $cost >= $best_cost} {
+                    continue
+                }
+                if {$x0 < $row_x0 + $padding || $x1 > $row_x1 - $padding} {
+                    continue
+                }
+                set clear 1
+                foreach box $macros {
+                    lassign $box mx0 my0 mx1 my1
+                    if {$x0 < $mx1 && $x1 > $mx0 && $row_y < $my1 && $row_y1 > $my0} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear && [dict exists $taken $row_y]} {
+                    foreach span [dict get $taken $row_y] {
+                        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                }
+                if {$clear} {
+                    set best [list $x0 $row_y $orient]
+                    set best_cost $cost
+                }
+            }
+        }
+        if {![llength $best]} {
+            incr unplaced
+            continue
+        }
+        lassign $best x y orient
+        set start $x
+        foreach cell $string {
+            lassign [$cell getLocation] old_x old_y
+            $cell setOrient $orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+            incr displacement [expr {abs($x - $old_x) + abs($y - $old_y)}]
+            incr moved
+            set x [expr {$x + [[$cell getMaster] getWidth] + 2 * $padding}]
+        }
+        dict lappend taken $y [list [expr {$start - $padding}] [expr {$x - $padding}]]
+    }
+    detailed_placement
+    foreach string $strings {
+        foreach cell $string {
+            if {[$cell getPlacementStatus] eq "FIRM"} {
+                $cell setPlacementStatus PLACED
+            }
+        }
+    }
+    utl::info FLW 120 "[llength $strings] delay chains in strings: $moved cells moved by [format %.1f [expr {$moved ? [ord::dbu_to_microns $displacement] / $moved : 0}]] um on average, $unplaced chains without room"
+    return [list [llength $strings] $moved $unplaced]
+}
+
+set chain_string_counts {0 0 0}
+if {$clock_chain_strings} {
+    set chain_string_counts [place_chain_strings]
+    estimate_parasitics -placement
+    dict for {name latency} [current_latencies] {
+        lappend balance_log [format "%-5s %-24s %5d %-20s %9.1f" strung $name \
+            [llength [dict get $branch_chain $name]] [[[dict get $branch_buffer $name] getMaster] getName] \
+            $latency]
+    }
+}
+
 # ---------------------------------------------------------------
 # Repair with the tree
 # ---------------------------------------------------------------
@@ -1420,6 +1651,9 @@ puts $stream [format "%-24s %10.1f" clock_slew_max_ps $clock_slew]
 puts $stream [format "%-24s %10d" clock_cells $clock_cells]
 puts $stream [format "%-24s %10d" clock_splits $clock_splits]
 puts $stream [format "%-24s %10d" shared_delays $shared_delays]
+puts $stream [format "%-24s %10d" chain_strings [lindex $chain_string_counts 0]]
+puts $stream [format "%-24s %10d" chain_string_cells [lindex $chain_string_counts 1]]
+puts $stream [format "%-24s %10d" chain_strings_unplaced [lindex $chain_string_counts 2]]
 puts $stream [format "%-24s %10.1f" block_latency_ps $block_latency_ps]
 puts $stream [format "%-24s %10s" utilization_pct $utilization]
 puts $stream [format "%-24s %10d" instances [llength [$block getInsts]]]

@@ -94,6 +94,12 @@ set cts_slew_margin_pct  20
 # share of a fifth.
 set hold_buffer_pct      40
 
+# Delay chains moved into strings of cells side by side, in their order
+# (cts.tcl), and the reach within which two cells of a chain count as
+# neighbours
+set clock_chain_strings          1
+set clock_chain_string_reach_um  5.0
+
 # Branch buffers that start at the hub move toward their sinks by half the
 # way and at most this far before the tree builder runs (cts.tcl); 0
 # leaves them at the hub
