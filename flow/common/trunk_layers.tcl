@@ -481,6 +481,16 @@ proc route_trunks_alone {trunks route_command} {
 # same blockages stood against the other nets' wires: 1,609 markers in the
 # partition and 28,867 at the top after the first iteration (trials R39f
 # and R39g), so the repair runs only here.
+#
+# Note that the router reads blockages only at its first run in a
+# session, so the repair, which runs in the pass alone's session, routes
+# against the pass alone's blockages and not against the ones made here.
+# In run R42's partition a repaired net's M2 jog crosses one of the
+# repair's blockages, which the router's check flags as a short in a
+# fresh session (trial R42a). Run in a session of its own, where its
+# blockages are read, the same repair left 13 of the partition's trunk
+# nets off their layers where this leaves 4, because the router moved
+# other trunk nets too.
 
 # Boxes of a net's wire shapes that have a layer below the trunk layers,
 # widened by a margin
