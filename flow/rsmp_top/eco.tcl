@@ -19,11 +19,13 @@ set eco_design_repair_rounds 1
 
 # Sign-off read the top's worst setup path 1.3 ps worse than the stage's
 # extraction (-2.6 against -1.3 ps, run R30), and flat timing of both
-# levels reads the paths into a partition up to 8.5 ps worse than the
-# top through the partition's view (run R37: -0.8 against +7.7 ps on
-# scan_in[2] into u_plane1), so setup is repaired until the stage reads
-# 10 ps
-set eco_setup_target_ps 10.0
+# levels reads the paths into a partition worse than the top does through
+# the partition's view, whose arcs carry no derate: 8.5 ps worse in run
+# R37 and 18.4 ps in run R43 (-10.1 against +8.3 ps on scan_in[4] into
+# u_plane2, where the stage read +10.4 ps). Setup is therefore repaired
+# until the stage reads 25 ps. In R43 only 7 endpoints of the top were
+# under 25 ps at sign-off.
+set eco_setup_target_ps 25.0
 
 # The first round of run R30 took 68 minutes, 55 of them in detailed
 # routing that cleared the strips beside the wide wires, and the 60-minute
