@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-38 from runs R14 to R39) showed the faults in the
+records, L-14 to L-40 from runs R14 to R43) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -475,10 +475,10 @@ levels is the first that sign-off judges with them.
 |         | estimate (trial R39b).               |          | ps in the partition.             |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-35    | At the top, 163 of the 165 stretches | Serious  | Trial R36d moved every trunk     | Trials R36d, R39c,     |
-|         | left off the trunk layers by the     |          | cell apart after the balancing,  | R39d, R41a to R41j;    |
-|         | pass alone lie in the keep-out of    |          | and R39c the crowded ones with   | runs R40 and R41's     |
-|         | another net's trunk pin: the         |          | the last balancing after the     | trunk layer script     |
-|         | balancing piles its delay chains and |          | move: both broke the tree (skew  |                        |
+|         | left off the trunk layers by the     |          | cell apart after the balancing,  | R39d, R41a to R41j,    |
+|         | pass alone lie in the keep-out of    |          | and R39c the crowded ones with   | R42b to R42f; runs     |
+|         | another net's trunk pin: the         |          | the last balancing after the     | R40, R41 and R43's     |
+|         | balancing piles its delay chains and |          | move: both broke the tree (skew  | trunk layer script     |
 |         | branch buffers at the hub, where the |          | 112.6 and 197.4 ps). Commit      |                        |
 |         | keep-outs meet and leave lanes open  |          | 23600e4 moves the branch buffers |                        |
 |         | on M2 to M5 (trial R35i's database). |          | from the hub toward their sinks  |                        |
@@ -486,7 +486,13 @@ levels is the first that sign-off judges with them.
 |         | stretches start within 20 um of the  |          | top stretches against R39's      |                        |
 |         | hub.                                 |          | 134). Padding the top's clock    |                        |
 |         |                                      |          | cells (run R41) broke the top's  |                        |
-|         |                                      |          | routing and was reverted. Open.  |                        |
+|         |                                      |          | routing and was reverted. Commit |                        |
+|         |                                      |          | 3d0d325 stands each delay chain, |                        |
+|         |                                      |          | and each run of clock cells that |                        |
+|         |                                      |          | drive one another alone, as a    |                        |
+|         |                                      |          | string side by side (R43: 39 top |                        |
+|         |                                      |          | stretches on 30 nets, 6 on 5 in  |                        |
+|         |                                      |          | the partition). Open.            |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
 | L-36    | Flat timing of both levels read the  | Serious  | The top's ECO repairs setup to   | Run R38's flat timing  |
 |         | path from scan_in[2] into u_plane1   |          | 10 ps, so that the flavor step   |                        |
@@ -507,6 +513,26 @@ levels is the first that sign-off judges with them.
 |         | +11.4 ps through the partition's     |          |                                  |                        |
 |         | view (run R39), 10.7 ps apart.       |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-39    | The trunk repair runs in the pass    | Minor    | None. In a session of its own    | Trial R42a             |
+|         | alone's session, and the router      |          | the same repair left 13 of the   |                        |
+|         | reads blockages only at its first    |          | partition's trunk nets off,      |                        |
+|         | run in a session, so the repair      |          | against 4. The flow's comment    |                        |
+|         | routes against the pass alone's      |          | says what the router does        |                        |
+|         | blockages. In run R42's partition a  |          | (commit 3c35a00).                |                        |
+|         | repaired net's M2 jog crosses one of |          |                                  |                        |
+|         | the repair's own blockages, which    |          |                                  |                        |
+|         | the router's check flags as a short  |          |                                  |                        |
+|         | in a fresh session (trial R42a).     |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-40    | Flat timing of both levels failed by | Serious  | The top's ECO repairs setup      | Trial R43a, run R44's  |
+|         | 10.1 ps at SS on scan_in[4] into     |          | until its extraction reads 25 ps | flat timing            |
+|         | u_plane2, which the top's sign-off   |          | (commit 07ad048). R43a: top      |                        |
+|         | read at +8.3 ps through the          |          | +30.3 ps, the path +58.5 ps,     |                        |
+|         | partition's view (run R43). The      |          | flat timing +5.1 ps on the       |                        |
+|         | view's arcs carry no derate, and the |          | partition's own path.            |                        |
+|         | gap grew from 8.5 ps (R37) to 18.4   |          |                                  |                        |
+|         | ps.                                  |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
@@ -516,4 +542,5 @@ the flow, judged by trials on R34's databases (run R35) and run in full
 by the clean rebuild R36. L-33 is fixed by run R37 and L-36 by run R38.
 L-34 and L-37 are fixed by the clean rebuild R39, which passes the clock
 slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
-margin that R39 passes.
+margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow and
+judged by trial R43a.

@@ -277,6 +277,17 @@ stage does not produce yet.
 |     | changed    | nets and their      | routing, 11   |        |      |        |          |     |        |
 |     |            | neighbours rerouted | trunk nets off|        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R42e| 2c7efc3,   | rsmp_top, clock     | Routing, 19   | +9.8   | --   | +10.7  | 0        | 16  | --     |
+|     | changed    | strings             | trunk nets off|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R43 | 3d0d325    | make signoff from a | Both levels,  | +8.3   | 0    | +10.1  | 0        | 0   | --     |
+|     |            | clean checkout,     | sign-off PASS;|        |      |        |          |     |        |
+|     |            | clock strings       | flat -10.1    |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R43a| 07ad048    | rsmp_top, ECO setup | Top sign-off  | +30.3  | 0    | +10.1  | 0        | 0   | --     |
+|     |            | target 25 ps on     | PASS, flat    |        |      |        |          |     |        |
+|     |            | R43's routed top    | +5.1          |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -310,3 +321,4 @@ The records below give the cause and the decision of each run.
    r39_clean_rebuild
    r40_clean_rebuild
    r41_clean_rebuild
+   r43_clean_rebuild
