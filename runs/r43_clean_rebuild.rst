@@ -155,7 +155,9 @@ count.
 What was not run
 ================
 
-- R43's own sign-off runs left runs/signoff.csv as it was. Its top rows
-  hold R43a's figures, written by the top's second sign-off run.
+- R43's own sign-off runs left runs/signoff.csv as it was. Its rows now
+  hold the figures of a second whole sign-off run with ``--record`` of
+  each level, the partition on R43's databases (SIGNOFF PASS) and the top
+  on R43a's.
 - The partition's lower setup margin (+5.1 ps against +16.9) was not
   read further.

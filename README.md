@@ -38,8 +38,9 @@ raises the top ECO's setup target from 10 to 25 ps for it. Trial R43a ran
 that commit's ECO and final stages on a copy of R43's build folder: the top
 signs off with setup +30.3 ps (the path at +58.5 ps), and flat timing passes
 at +5.1 ps, the partition's own path. The trunk layers still fail, so the
-block is not signed off. `runs/signoff.csv` holds R43a's figures for the
-top, written by its sign-off with `--record`.
+block is not signed off. `runs/signoff.csv` holds the partition's figures from
+R43's databases and the top's from R43a's, each written by a second whole
+sign-off run of that level with `--record`.
 
 Release 1.5 is R40's: its hand-off views in `handoff/` come from R40's
 databases (`make handoff-only RUN=R40` at commit 23600e4).
