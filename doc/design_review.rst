@@ -542,5 +542,6 @@ the flow, judged by trials on R34's databases (run R35) and run in full
 by the clean rebuild R36. L-33 is fixed by run R37 and L-36 by run R38.
 L-34 and L-37 are fixed by the clean rebuild R39, which passes the clock
 slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
-margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow and
-judged by trial R43a.
+margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow, judged
+by trial R43a and closed by the clean rebuild R44, in which flat timing
+passes.

@@ -18,6 +18,37 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
 
+Release 1.6
+===========
+
+Release 1.6 is the commit that first holds this section. Its hand-off
+views come from run R44: ``make signoff`` from a clean checkout of commit
+07ad048 with an empty build folder, and ``make handoff-only RUN=R44`` in
+R44's folder at commit d18ad81, which differs from 07ad048 in documents,
+run records and the sign-off record only (record in runs/: "R44 clean
+rebuild with the new ECO target"). Both levels end SIGNOFF PASS
+(rsmp_plane setup +5.1 ps, hold +8.6 ps at FF; rsmp_top setup +30.3 ps,
+hold +10.1 ps at FF), flat timing of both levels passes at +5.1 ps, and
+the timing models are within 3 ps of their databases. The block is still
+not signed off: the clock-trunk layer script fails with 39 stretches on
+30 nets at the top and 6 on 5 nets in the partition (signoff/pending).
+
+Changes from release 1.5:
+
+- The clock tree stage stands each delay chain, and each run of clock
+  cells that drive one another alone, as a string of cells side by side
+  (commit 3d0d325). The clock skew across the hierarchy fell from 82.8 to
+  53.2 ps at SS, the partition's latency at SS is 255.8 to 279.8 ps on the
+  tree stage's estimate, and the partition's setup margin fell from +16.9
+  to +5.1 ps.
+- The top's ECO repairs setup until its extraction reads 25 ps, where it
+  read 10 ps (commit 07ad048), because the partition's views carry no
+  derate and flat timing read a path into u_plane2 18.4 ps worse than the
+  top did (run R43).
+
+The section on release 1.5 below holds where this section does not say
+otherwise.
+
 Release 1.5
 ===========
 

@@ -288,6 +288,10 @@ stage does not produce yet.
 |     |            | target 25 ps on     | PASS, flat    |        |      |        |          |     |        |
 |     |            | R43's routed top    | +5.1          |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R44 | 07ad048    | make signoff from a | Both levels,  | +30.3  | 0    | +10.1  | 0        | 0   | --     |
+|     |            | clean checkout, ECO | sign-off PASS;|        |      |        |          |     |        |
+|     |            | setup target 25 ps  | flat +5.1     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -322,3 +326,4 @@ The records below give the cause and the decision of each run.
    r40_clean_rebuild
    r41_clean_rebuild
    r43_clean_rebuild
+   r44_clean_rebuild

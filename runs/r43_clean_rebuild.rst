@@ -90,6 +90,10 @@ detailed routing. At the top 28 of the 39 stretches lie within the box
 from (55, 125) to (80, 150) um round the hub, between the cells of the
 delay chains and clock gates there, on M2 to M5 and each under 3.2 um.
 One long stretch of 14.4 um on M5 is on clknet_0_u_merge.output_clk.
+Read one by one on the final database, 16 of the top's 30 nets are
+two-pin nets of a delay chain, and 11 of those join the chain's last cell
+to the branch buffer that it feeds, 1 to 3 um away. The strings keep the
+chains' cells together, but not the branch buffer at the end.
 In the partition, 4 of the 5 nets are long tree nets (clknet_0_data_clk,
 clknet_0_read_clk, clknet_0_address_clk, coord_clk) that detailed routing
 routed again with an M3 or M4 bridge, and the fifth is the hub copy

@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R43): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R44): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,59 +19,57 @@ records are in `runs/`.
 
 ## Status
 
-Run R43 is `make signoff` from a clean checkout of commit 3d0d325 with an
-empty build folder, started at 21:37 (its record in `runs/`: "R43 clean
-rebuild with clock strings"). The session ended during its own checks, and
-the four that had not run were run afterwards on the same build folder.
-Both levels end `SIGNOFF PASS`: rsmp_plane (setup +5.1 ps at SS, hold +8.6
-ps at FF) and rsmp_top with its four copies (setup +8.3 ps at SS, hold
-+10.1 ps at FF). Commit 3d0d325 stands the clock tree's delay chains as
-strings of cells side by side, which cut the trunk stretches to 39 on 30
-nets at the top (R40: 56 on 44) and 6 on 5 nets in the partition (R40: 13
-on 8), and the clock skew across the hierarchy to 53.2 ps at SS (R40: 82.8
-ps).
+Run R44 is `make signoff` from a clean checkout of commit 07ad048 with an
+empty build folder, 01:50 to 06:10 (its record in `runs/`: "R44
+clean rebuild with the new ECO target"). Both levels end `SIGNOFF PASS`:
+rsmp_plane (setup +5.1 ps at SS, hold +8.6 ps at FF) and rsmp_top with its
+four copies (setup +30.3 ps at SS, hold +10.1 ps at FF). Seven of the
+eight own checks pass, among them flat timing of both levels (+5.1 ps at
+SS) and clock slew (worst 40.0 ps at the top, 41.5 ps in the partition).
+The clock-trunk layers still fail, with 39 stretches on 30 nets at the top
+and 6 on 5 nets in the partition, so the block is not signed off and
+`make signoff` ends with `failed: own-checks`.
 
-Six of R43's eight own checks pass. Flat timing failed by 10.1 ps at SS
-on scan_in[4] into u_plane2, which the top's sign-off read at +8.3 ps
-through the partition's view, whose arcs carry no derate. Commit 07ad048
-raises the top ECO's setup target from 10 to 25 ps for it. Trial R43a ran
-that commit's ECO and final stages on a copy of R43's build folder: the top
-signs off with setup +30.3 ps (the path at +58.5 ps), and flat timing passes
-at +5.1 ps, the partition's own path. The trunk layers still fail, so the
-block is not signed off. `runs/signoff.csv` holds the partition's figures from
-R43's databases and the top's from R43a's, each written by a second whole
-sign-off run of that level with `--record`.
+Commit 3d0d325 stands the clock tree's delay chains as strings of cells
+side by side. Its clean rebuild R43 cut the trunk stretches by a third
+(R40: 56 on 44 nets at the top, 13 on 8 in the partition) and the clock
+skew across the hierarchy from 82.8 to 53.2 ps at SS, but flat timing
+failed by 10.1 ps on scan_in[4] into u_plane2, which the top's sign-off
+read at +8.3 ps through the partition's view. The views' arcs carry no
+derate, so commit 07ad048 raises the top ECO's setup target from 10 to 25
+ps (record "R43 clean rebuild with clock strings"). R44 repeats R43's
+partition and the top's stages up to the ECO exactly.
 
-Release 1.5 is R40's: its hand-off views in `handoff/` come from R40's
-databases (`make handoff-only RUN=R40` at commit 23600e4).
+Release 1.6 is R44's: its hand-off views in `handoff/` come from R44's
+databases (`make handoff-only RUN=R44` in R44's folder). Release 1.5 was
+run R40's.
 
-The table below holds run R43's figures at commit 3d0d325 unless a row
-names another run. R43a's figures are at commit 07ad048. CI rows come from the CI run of the newest commit. Timing is
+The table below holds run R44's figures at commit 07ad048. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +5.1 ps, hold +8.6 ps at FF; rsmp_top: setup +8.3 ps at SS (scan_in[4] into u_plane2) in R43 and +30.3 ps in R43a, hold +22.3 ps at SS, +17.7 at TT, +10.1 at FF; flat timing of both levels -10.1 ps at SS in R43 (fails) and +5.1 ps in R43a (passes), hold +8.6 ps at FF | R43, R43a |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +5.1 ps, hold +8.6 ps at FF; rsmp_top: setup +30.3 ps at SS (coef_data[28] into u_coef.u_input), hold +22.3 ps at SS, +17.7 at TT, +10.1 at FF; flat timing of both levels +5.1 ps at SS (the partition's own path), hold +8.6 ps at FF (all pass). R43 at 3d0d325, with the ECO's old target: top +8.3 ps, flat timing -10.1 ps | R44 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R43, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R43 |
-| Data transition at SS | 75 ps | rsmp_plane worst 65.8 ps, rsmp_top 74.0 ps (both pass) | R43 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R43 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 41.5 ps at u_address.group_tag_reg[1]/CLK, rsmp_top 40.0 ps at clk_delay_free_3_0/A, both at SS (passes) | R43 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 464.1 to 517.3 ps and skew 53.2 ps at SS, 50.1 ps at TT, 50.2 ps at FF; ring_clk insertion 299.2 to 347.5 ps and skew 48.3 ps at SS (passes) | R43 |
-| Port-register skew | 47 ps | both levels pass sign-off (top 30.4 ps at SS against 47.15 ps, partition 12.8 ps) | R43 |
-| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.3% of the final cells | R43 |
-| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R43 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R43 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.348% VDD, 0.376% VSS; rsmp_top 1.304% VDD, 1.285% VSS, with each partition at its own 14.02 mW (sign-off passes both); sum 1.65% VDD, 1.66% VSS (own check passes) | R43 |
-| Power, workload | none stated | rsmp_plane 14.02 mW; rsmp_top 81.91 mW with its four partitions | R43 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 6 stretches on 5 nets, longest 6.66 um in 4 segments on M4; rsmp_top 39 stretches on 30 nets, 28 of them round the hub, all but two at most 3.2 um (fails; R40: 13 on 8 and 56 on 44) | R43 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R43 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R43 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R43 sign-off, bench |
+| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R44, bench |
+| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R44 |
+| Data transition at SS | 75 ps | rsmp_plane worst 65.8 ps, rsmp_top 74.0 ps (both pass) | R44 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R44 |
+| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 41.5 ps at u_address.group_tag_reg[1]/CLK, rsmp_top 40.0 ps at clk_delay_free_3_0/A, both at SS (passes) | R44 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 464.1 to 517.3 ps and skew 53.2 ps at SS, 50.1 ps at TT, 50.2 ps at FF; ring_clk insertion 299.2 to 347.5 ps and skew 48.3 ps at SS (passes) | R44 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 30.4 ps at SS against 47.15 ps, partition 12.8 ps) | R44 |
+| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.4% of the final cells | R44 |
+| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R44 |
+| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R44 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.348% VDD, 0.376% VSS; rsmp_top 1.304% VDD, 1.285% VSS, with each partition at its own 14.02 mW (sign-off passes both); sum 1.65% VDD, 1.66% VSS (own check passes) | R44 |
+| Power, workload | none stated | rsmp_plane 14.02 mW; rsmp_top 81.91 mW with its four partitions | R44 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 6 stretches on 5 nets, longest 6.66 um in 4 segments on M4; rsmp_top 39 stretches on 30 nets, 28 of them round the hub, all but two at most 3.2 um (fails; R40: 13 on 8 and 56 on 44) | R44 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R44 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R44 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R44 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
 What is closed:
@@ -85,12 +83,12 @@ What is closed:
   counters split into bytes, and every memory clock gated by its enable. The
   self-checking testbench of twelve runs, written from the specification,
   passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R43 (as in R39 and R40) in
+- rsmp_plane, signed off in the clean rebuild R44 (as in R39, R40 and R43) in
   the outline of the die goal: setup +5.1 ps, hold +8.6 ps, IR drop 0.38%
   at 14.02 mW, DRC and LVS clean, starting at 48.8%. Its scan inputs
   arrive 80 ps after the mean clock arrival at the earliest, so it puts no
   hold buffers behind them.
-- rsmp_top, signed off in the clean rebuild R43 (as in R39 and R40):
+- rsmp_top, signed off in the clean rebuild R44 (as in R39, R40 and R43):
   setup, hold and mode shift at every corner, routing, clocks,
   port-register skew, the die-area goal, IR drop, DRC and LVS. The
   routing stage routes the clock trunk nets first and alone. The ECO
@@ -101,16 +99,16 @@ What is closed:
   under 25 ps to a faster flavor.
 - The own checks of clock slew at every clock-tree pin, the utilization,
   channel, SLVT and IR-sum targets, scan shift, unknowns after reset, the
-  timing models and the IR drop at the specified memory powers (R43), and
-  flat timing of both levels with skew and insertion across the hierarchy
-  (R43a).
+  timing models, the IR drop at the specified memory powers, and flat
+  timing of both levels with skew and insertion across the hierarchy
+  (R44).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest
-  and the timing-model check; release 1.5 from R40.
+  and the timing-model check; release 1.6 from R44.
 
-What is open (the own-check misses stand in `signoff/pending` with their
-figures, under keys without a colon):
+What is open (the own-check miss stands in `signoff/pending` with its
+figures, under a key without a colon):
 
-- The clock-trunk layers: in R43 39 stretches on 30 nets at the top and
+- The clock-trunk layers: in R44, as in R43, 39 stretches on 30 nets at the top and
   6 on 5 nets in the partition. The trunk nets route first and alone,
   with the layers below blocked between the pins of the short ones, but
   among the clock cells that stand side by side near the hubs the trunk
@@ -121,12 +119,11 @@ figures, under keys without a colon):
   path below the trunk layers. Moving trunk cells apart after the
   balancing broke the tree twice (trials R36d and R39c), and padding the
   top's clock cells broke its routing (run R41). Strings of clock cells
-  side by side (commit 3d0d325) cut the stretches by a third. Putting the
+  side by side (commit 3d0d325) cut the stretches by a third. Of the
+  top's 30 nets, 11 join a delay chain's last cell to the branch buffer
+  that it feeds, 1 to 3 um away, which the strings do not take in. Putting the
   trunk nets' wires back on the routed partition and routing the nets
   round them again left more nets off (trial R42c).
-- Flat timing at commit 07ad048 has passed only in trial R43a, which ran
-  the ECO and later stages on R43's routed databases, not in a clean
-  rebuild.
 - The trunk repair routes against the pass alone's blockages, since the
   router reads blockages once a session (design review L-39).
 - The partition's setup margin fell from +16.9 ps (R40) to +5.1 ps with
