@@ -46,6 +46,10 @@ SLVT share at the top           11.3%       11.4%
 Trunk stretches, top            39          39
 ==============================  ==========  ==========
 
+.. figure:: pictures/rsmp_top_final.png
+
+   rsmp_top after the final stage of run R44.
+
 Decision
 ========
 
