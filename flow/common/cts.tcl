@@ -1295,9 +1295,8 @@ dict for {name latency} [current_latencies] {
 # buffer, or a clock gate with the buffer that starts its subtree. Each
 # string stands on the nearest row segment that holds no other clock
 # cell, no fixed cell and no macro, two padding widths between cells.
-# Other cells in the way are legalized round the strings, which stay
-# held in place through the repair that follows and again through the
-# repair after global routing (clock_nets.tcl).
+# Other cells in the way are legalized round the strings, which are held
+# in place meanwhile.
 
 # The next cell of a string: the single load of a clock cell's output,
 # when it is a buffer's input within clock_chain_string_reach_um and
@@ -1357,64 +1356,6 @@ proc chain_strings {} {
             set current [$cell getName]
         }
         lappend strings $string
-    }
-    return [join_strings $strings]
-}
-
-# A chain whose cells legalization had scattered farther than the reach
-# came out as two strings, each placed near its own centre, and in trial
-# R45a two such strings of one chain stood five rows apart, 2 um, with
-# their link off the trunk layers. A string whose last cell drives only
-# the first cell of another, within twice the reach centre to centre,
-# takes that string in. A chain split on purpose stands farther apart
-# (clock_chain_far_split: at least 14 um at the top).
-proc string_centre {string} {
-    set sum_x 0
-    set sum_y 0
-    foreach cell $string {
-        lassign [$cell getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $string]}] [expr {$sum_y / [llength $string]}]]
-}
-
-proc join_strings {strings} {
-    global clock_chain_string_reach_um
-    set limit [ord::microns_to_dbu [expr {2 * $clock_chain_string_reach_um}]]
-    set joined 1
-    while {$joined} {
-        set joined 0
-        set first_of [dict create]
-        set index 0
-        foreach string $strings {
-            dict set first_of [[lindex $string 0] getName] $index
-            incr index
-        }
-        set index 0
-        foreach string $strings {
-            set output [clock_output [lindex $string end]]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                set loads [load_iterms [$output getNet]]
-                if {[llength $loads] == 1} {
-                    set next [[lindex $loads 0] getInst]
-                    set other [expr {[dict exists $first_of [$next getName]] ?
-                                     [dict get $first_of [$next getName]] : -1}]
-                    if {$other >= 0 && $other != $index &&
-                        [[lindex $loads 0] getMTerm] eq [[$next getMaster] findMTerm A]} {
-                        lassign [string_centre $string] x0 y0
-                        lassign [string_centre [lindex $strings $other]] x1 y1
-                        if {abs($x1 - $x0) + abs($y1 - $y0) <= $limit} {
-                            lset strings $index [concat $string [lindex $strings $other]]
-                            set strings [lreplace $strings $other $other]
-                            set joined 1
-                            break
-                        }
-                    }
-                }
-            }
-            incr index
-        }
     }
     return $strings
 }
@@ -1536,16 +1477,20 @@ proc place_chain_strings {} {
             $cell setOrient $orient
             $cell setLocation $x $y
             $cell setPlacementStatus FIRM
-            mark_chain_string $cell
             incr displacement [expr {abs($x - $old_x) + abs($y - $old_y)}]
             incr moved
             set x [expr {$x + [[$cell getMaster] getWidth] + 2 * $padding}]
         }
         dict lappend taken $y [list [expr {$start - $padding}] [expr {$x - $padding}]]
     }
-    # The strings stay fixed until the stage's database is written, and
-    # the global routing stage holds them again for its repair
     detailed_placement
+    foreach string $strings {
+        foreach cell $string {
+            if {[$cell getPlacementStatus] eq "FIRM"} {
+                $cell setPlacementStatus PLACED
+            }
+        }
+    }
     utl::info FLW 120 "[llength $strings] delay chains in strings: $moved cells moved by [format %.1f [expr {$moved ? [ord::dbu_to_microns $displacement] / $moved : 0}]] um on average, $unplaced chains without room"
     return [list [llength $strings] $moved $unplaced]
 }
@@ -1594,9 +1539,6 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 
 detailed_placement
 optimize_mirroring
-set chain_links_broken [broken_chain_links]
-release_chain_strings
-utl::info FLW 123 "$chain_links_broken links of the delay chains' strings no longer side by side after repair"
 estimate_parasitics -placement
 
 set prefix $build_dir/reports/4_cts
@@ -1712,7 +1654,6 @@ puts $stream [format "%-24s %10d" shared_delays $shared_delays]
 puts $stream [format "%-24s %10d" chain_strings [lindex $chain_string_counts 0]]
 puts $stream [format "%-24s %10d" chain_string_cells [lindex $chain_string_counts 1]]
 puts $stream [format "%-24s %10d" chain_strings_unplaced [lindex $chain_string_counts 2]]
-puts $stream [format "%-24s %10d" chain_links_broken $chain_links_broken]
 puts $stream [format "%-24s %10.1f" block_latency_ps $block_latency_ps]
 puts $stream [format "%-24s %10s" utilization_pct $utilization]
 puts $stream [format "%-24s %10d" instances [llength [$block getInsts]]]

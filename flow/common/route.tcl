@@ -114,10 +114,6 @@ set grt_hold [sta::worst_slack -min]
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 
-# The delay chains' strings stay where the tree stage put them
-# (clock_nets.tcl) while repair legalizes round them
-set chain_cells_held [hold_chain_strings]
-
 # A level may leave repair after global routing out, and go to detailed
 # routing with the repair of the clock tree stage
 if {$route_repair} {
@@ -159,9 +155,6 @@ if {$route_repair} {
     set usage $first_usage
     set overflow $first_overflow
 }
-set chain_links_broken [broken_chain_links]
-release_chain_strings
-utl::info FLW 124 "$chain_cells_held string cells held in repair, $chain_links_broken links no longer side by side"
 set slew_violations [sta::max_slew_violation_count]
 read_sdc $::env(SETUP_SDC_FILE)
 report_checks -path_delay max -group_path_count $path_report_count \
