@@ -122,8 +122,10 @@ module rsmp_gather_address #(
       .sum      (biased[p])
     );
 
+    // d counts from -512 to 2^14 - 513, so bands longer than 2^13
+    // columns still clamp at F only just before it
     assign distance[p] = {~biased[p][19], biased[p][18:6]};
-    assign negative[p] = ~biased[p][19];
+    assign negative[p] = ~biased[p][19] & (&biased[p][18:15]);
     assign fraction_x_next[p] = biased[p][5:0];
 
     // wrap of x + OFFSET_X, then cx < F
