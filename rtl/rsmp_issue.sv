@@ -133,8 +133,10 @@ module rsmp_issue #(
 
   logic [13:0] column_origin;
   logic [13:0] column_back;
+  logic [13:0] back_distance;
+  logic [13:0] last_distance;
   logic        back_below_first;
-  logic [12:0] back_unused;
+  logic        back_beyond_last;
   logic [13:0] column_mark;
   logic [2:0]  column_timer_q;
   logic [13:0] column_mark_q;
@@ -142,11 +144,16 @@ module rsmp_issue #(
   logic        tracking_q;
   logic [13:0] low_mark_q;
 
-  // max(F, X0 - 6) in modular order
+  // max(F, min(X0 - 6, L)) as distances from F, which run from -512
+  // to 2^14 - 513. The mark stops at L once L is known, because groups
+  // past the band still read column L through the clamp.
   assign column_origin = cand_coord[19:6];
   assign column_back = column_origin - LOW_BACK;
-  assign {back_below_first, back_unused} = column_back - first_col_q;
-  assign column_mark = back_below_first ? first_col_q : column_back;
+  assign back_distance = column_back - first_col_q;
+  assign last_distance = band_end_col - first_col_q;
+  assign back_below_first = &back_distance[13:9];
+  assign back_beyond_last = band_end_valid & (back_distance > last_distance);
+  assign column_mark = back_below_first ? first_col_q : (back_beyond_last ? band_end_col : column_back);
 
   // Both marks wait until the group that set them has passed its SRAM
   // read. If the band end is still unknown then, low_mark follows the
