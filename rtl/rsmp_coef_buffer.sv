@@ -54,10 +54,12 @@ module rsmp_coef_buffer (
   logic [1:0]      half_band_end_q;
   logic            word_final;
 
-  // A half goes to the warp when full or at the band's last word. A
+  // The warp may read each column of a half as soon as its eight words
+  // are in. A half is closed when full or at the band's last word, and a
   // partial last column still counts, so that a band never ends without
-  // its last group.
-  assign word_take = word_valid & !half_full_q[write_half_q];
+  // its last group. The macro has one port, so a write waits while the
+  // warp reads the same half.
+  assign word_take = word_valid & !half_full_q[write_half_q] & !(read_valid & (read_half == write_half_q));
   assign word_final = word[64] | (write_count_q == 8'd255);
 
   always_ff @(posedge clk) begin
@@ -69,16 +71,20 @@ module rsmp_coef_buffer (
       half_band_end_q <= 2'b00;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (half_release[h])
+        if (half_release[h]) begin
           half_full_q[h] <= 1'b0;
+          half_columns_q[h] <= 6'd0;
+        end
       end
 
       if (word_take)
         write_count_q <= word_final ? 8'd0 : write_count_q + 8'd1;
 
+      if (word_take & (word_final | (write_count_q[2:0] == 3'd7)))
+        half_columns_q[write_half_q] <= {1'b0, write_count_q[7:3]} + 6'd1;
+
       if (word_take & word_final) begin
         half_full_q[write_half_q] <= 1'b1;
-        half_columns_q[write_half_q] <= {1'b0, write_count_q[7:3]} + 6'd1;
         half_band_end_q[write_half_q] <= word[64];
         write_half_q <= !write_half_q;
       end
@@ -93,8 +99,8 @@ module rsmp_coef_buffer (
   // SRAM pin registers
   // ---------------------------------------------------------------
 
-  // The fill writes only a half that the warp does not own and the warp
-  // reads only the halves it owns, so one half never sees both.
+  // A write and a read never meet on one half in one cycle, because the
+  // write waits.
   logic [1:0]       access_write;
   logic [1:0]       access_read;
   logic [1:0]       chip_enable_q;

@@ -83,8 +83,10 @@ module rsmp_warp (
   logic       fetch_column_last;
   logic       slot_arrival;
 
-  assign fetch_start = !slot_busy_q & !slot_full_q & !fetch_axis_q & half_full[fetch_half_q];
-  assign fetch_column_last = ({1'b0, fetch_column_q} + 6'd1) == half_columns[fetch_half_q];
+  // A column can be fetched once its words are in the half, and it is
+  // the half's last only once the half is closed.
+  assign fetch_start = !slot_busy_q & !slot_full_q & !fetch_axis_q & ({1'b0, fetch_column_q} < half_columns[fetch_half_q]);
+  assign fetch_column_last = half_full[fetch_half_q] & (({1'b0, fetch_column_q} + 6'd1) == half_columns[fetch_half_q]);
   assign slot_arrival = read_data_valid & return_axis_q;
 
   // Word 8k + j of a half is column k, segment j / 2, axis j mod 2
