@@ -8,9 +8,10 @@ SHELL       := /bin/bash
 
 LEVEL    ?= rsmp_plane
 # Threads pinned by level, since a run repeats exactly only at a fixed
-# count. The top takes fewer, so that both levels can run side by side.
+# count. make signoff builds the levels one after the other, and the
+# top, which routes longest, takes more of the machine.
 THREADS_rsmp_plane := 8
-THREADS_rsmp_top   := 6
+THREADS_rsmp_top   := 10
 THREADS  := $(or $(THREADS_$(LEVEL)),8)
 PYTHON   ?= $(or $(PYTHON_EXE),python3)
 YOSYS    ?= yosys
