@@ -357,11 +357,12 @@ RUN         ?=
 HANDOFF_DIR := build/handoff
 HANDOFF_LOG := $(HANDOFF_DIR)/logs
 
-# The top's views, by the partition's script, one session a view. Its
-# abstract is then cut to the L outline, so the notch stays free.
-HANDOFF_TOP_VIEWS = LEVEL=rsmp_top BUILD_DIR=build/rsmp_top THREADS=$(THREADS_rsmp_top) \
-                    SDC_FILE=constraints/rsmp_top.sdc VIEW_SOURCE=build/rsmp_top/6_final.odb \
-                    VIEW_DIR=$(HANDOFF_DIR)/rsmp_top $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/common/write_views.tcl
+# Views of one level for the hand-off, by the views stage's script with
+# the derated models, one session a view. The partition's own views in
+# build/rsmp_plane/views stay as the top's flow reads them.
+handoff_views = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS_$(1)) SDC_FILE=constraints/$(1).sdc \
+                VIEW_SOURCE=build/$(1)/6_final.odb VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_DERATED=1 \
+                $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/common/write_views.tcl
 
 .PHONY: handoff handoff-only handoff-views
 handoff:
@@ -370,30 +371,41 @@ handoff:
 	$(MAKE) LEVEL=rsmp_top final
 	$(MAKE) handoff-only RUN=$(RUN)
 
-# The top's abstract and timing models, which the own check of the
-# timing models reads as well, so make signoff writes them before it
+# Abstracts and derated timing models of both levels, which the own check
+# of the timing models reads as well, so make signoff writes them before
+# it. The top's abstract is then cut to the L outline, so the notch stays
+# free.
 handoff-views:
 	@mkdir -p $(HANDOFF_LOG)
 	@for view in lef ss tt ff; do \
+	    echo "== hand-off: rsmp_plane view $$view"; \
+	    VIEW=$$view $(call handoff_views,rsmp_plane) > $(HANDOFF_LOG)/views_rsmp_plane_$$view.log 2>&1 || \
+	        { tail -n 20 $(HANDOFF_LOG)/views_rsmp_plane_$$view.log; exit 1; }; \
 	    echo "== hand-off: rsmp_top view $$view"; \
-	    VIEW=$$view $(HANDOFF_TOP_VIEWS) > $(HANDOFF_LOG)/views_$$view.log 2>&1 || \
-	        { tail -n 20 $(HANDOFF_LOG)/views_$$view.log; exit 1; }; \
+	    VIEW=$$view $(call handoff_views,rsmp_top) > $(HANDOFF_LOG)/views_rsmp_top_$$view.log 2>&1 || \
+	        { tail -n 20 $(HANDOFF_LOG)/views_rsmp_top_$$view.log; exit 1; }; \
 	done
 
-# The model check runs before the manifest, which records its verdict,
-# and a failed check fails the target once the manifest is written.
+# The constraints are read with the models of each level in OpenSTA, and
+# the models are compared with their databases. Both checks run before
+# the manifest, which records their verdicts, and a failed check fails
+# the target once the manifest is written.
 handoff-only: handoff-views
 	@test -n "$(RUN)" || { echo "name the run that made the databases: make handoff-only RUN=R10"; exit 1; }
 	@$(PYTHON) scripts/handoff_lef.py --def build/rsmp_top/6_final.def $(HANDOFF_DIR)/rsmp_top/rsmp_top.lef
-	@for level in rsmp_plane rsmp_top; do \
-	    $(PYTHON) scripts/handoff_sdc.py --signoff build/signoff/$$level --source build/$$level/6_final.odb \
-	        --run $(RUN) $(HANDOFF_DIR)/$$level/constraints/signoff_sdc.tcl > $(HANDOFF_LOG)/sdc_$$level.log || \
-	        { cat $(HANDOFF_LOG)/sdc_$$level.log; exit 1; }; \
-	done
-	@echo "== hand-off: timing models against their databases"
-	@TIMING_MODEL_BUILD=$(HANDOFF_LOG)/timing_model \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_timing_model.tcl > $(HANDOFF_LOG)/timing_model.log 2>&1; \
-	status=$$?; \
+	@status=0; \
+	for level in rsmp_plane rsmp_top; do \
+	    echo "== hand-off: $$level constraints read with its models"; \
+	    $(PYTHON) scripts/handoff_sdc.py --level $$level --views $(HANDOFF_DIR)/$$level --sta $(STA) \
+	        --source build/$$level/6_final.odb --run $(RUN) > $(HANDOFF_LOG)/sdc_$$level.log 2>&1 || status=1; \
+	    grep '^CHECK' $(HANDOFF_LOG)/sdc_$$level.log || \
+	        { tail -n 5 $(HANDOFF_LOG)/sdc_$$level.log; echo "no verdict, see $(HANDOFF_LOG)/sdc_$$level.log"; }; \
+	done; \
+	echo "== hand-off: timing models against their databases"; \
+	TIMING_MODEL_BUILD=$(HANDOFF_LOG)/timing_model \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_timing_model.tcl > $(HANDOFF_LOG)/timing_model.log 2>&1 || \
+	    status=1; \
 	grep '^CHECK' $(HANDOFF_LOG)/timing_model.log || echo "no verdict, see $(HANDOFF_LOG)/timing_model.log"; \
 	$(PYTHON) scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF_DIR) \
-	    --model-check $(HANDOFF_LOG)/timing_model.log && exit $$status
+	    --model-check $(HANDOFF_LOG)/timing_model.log \
+	    --sdc-check $(HANDOFF_LOG)/sdc_rsmp_plane.log --sdc-check $(HANDOFF_LOG)/sdc_rsmp_top.log && exit $$status

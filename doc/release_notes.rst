@@ -435,14 +435,28 @@ at the specification's powers are given in the run record of R29.
 ==========
 
 ``make handoff RUN=R39`` writes the views of both levels to
-build/handoff/: the GDS, the LEF abstract, Liberty timing models at SS with
-the long-life derates, at TT and at FF unaged, the Verilog netlist, SPEF of
-each corner, the SDC of each mode and the long-life set-up script.
-handoff/MANIFEST.rst lists every view with its size and SHA-256. The
-abstracts, timing models and constraints are committed in handoff/; the
-GDS, netlists and SPEF are rebuilt by the command and named in the
-manifest by their checksums. The integration notes give the outline, pins,
-port budgets, clocks, power and bumps, and the restrictions on use.
+build/handoff/: the GDS, the LEF abstract, two Liberty timing models at
+each of SS, TT and FF, the latency views, a wrapper netlist for the
+models, the Verilog netlist, SPEF of each corner, the SDC of each mode and
+the long-life set-up script. The timing models carry the long-life
+derates: NAME_CORNER_late.lib, read with -max, holds the setup and hold
+arcs and the late clock-to-output arrival, and NAME_CORNER_early.lib, read
+with -min, the same setup and hold arcs and the early arrival. At SS cells
+take 0.95 early and 1.11 late and nets 0.95 and 1.05, and at TT and FF
+(unaged) cells and nets take 0.95 and 1.05. A session that reads the
+models takes the cell derate off the model's own cell, as the hand-off
+constraints do. Those constraints refer every port budget to the clock
+pin plus the block's mean register arrival from its latency view, so they
+read with the models. ``make handoff`` reads them with the models of each
+level in both modes at every corner in OpenSTA and compares both models
+with the derated timing of their databases, and fails on either.
+handoff/MANIFEST.rst lists every view with its size and SHA-256 and the
+verdicts of both checks. The abstracts, timing models, wrappers and
+constraints are committed in handoff/; the GDS, netlists and SPEF are
+rebuilt by the command and named in the manifest by their checksums. The
+integration notes give the outline, pins, port budgets, clocks, power and
+bumps, the recipe for timing the block through its models, and the
+restrictions on use.
 
 7 Release 1.0
 =============

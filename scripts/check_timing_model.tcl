@@ -8,12 +8,13 @@
 # and TIMING_MODEL_CORNERS in the environment. Each corner is timed in a
 # session of its own, as the views are written.
 #
-# The models are nominal, because write_timing_model leaves the derates
-# out. A consumer must source the level's SDC, which sources the long-life
-# set-up (longlife.tcl), and that derates the model cell's delay arcs as
-# it derates every other cell. Setup and hold arcs of a model are timing
-# checks, which the set-up's cell delay derate does not touch. The full
-# timing is therefore compared without derates.
+# The hand-off models of a corner carry the long-life derates: NAME_ss_late.lib
+# (read with -max) and NAME_ss_early.lib (read with -min) at SS, and so on.
+# Both hold the same setup and hold arcs. Their clock-to-output arcs hold
+# the late and the early arrival. Every arc of either model is compared
+# with the full timing of the database under the level's constraints,
+# derates included, so a consumer must take the cell derate off the
+# model's own cell.
 #
 # An arc agrees when it lies within 3 ps of the full timing. Both sides
 # come from the same timer, so only the model's linear interpolation
@@ -42,9 +43,9 @@ set build_dir       [env_or TIMING_MODEL_BUILD build/own_checks/timing_model]
 set flow_dir        flow
 set self            [info script]
 
-# Models by level: the partition's come from its views stage, the top's
-# from the hand-off
-set model_dirs {rsmp_plane build/rsmp_plane/views rsmp_top build/handoff/rsmp_top}
+# Derated models of both levels come from the hand-off. The top's full
+# timing reads the partition's nominal views, as its flow and sign-off do.
+set model_dirs {rsmp_plane build/handoff/rsmp_plane rsmp_top build/handoff/rsmp_top}
 set partition_model_dir [env_or PARTITION_MODEL_DIR build/rsmp_plane/views]
 
 # ---------------------------------------------------------------
@@ -90,9 +91,6 @@ proc run_session {level corner odb_file spef_file out_file} {
     read_sdc constraints/$level.sdc
     set_load $output_load_ff [all_outputs]
     read_spef $spef_file
-
-    # Nominal, as write_timing_model writes the models
-    unset_timing_derate
 
     set stream [open $out_file w]
     set found [dict create]
@@ -165,9 +163,14 @@ proc run_session {level corner odb_file spef_file out_file} {
     foreach port $outputs {
         set name [get_full_name $port]
         foreach edge {rise fall} {
-            foreach end [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1] {
+            foreach end [find_timing_paths -${edge}_to $port -path_delay min_max -group_path_count 1] {
                 set clock [get_name [get_property $end endpoint_clock]]
-                keep [list $name $clock $edge unloaded] [expr {[$end data_arrival_time] * 1e12}] 1
+                set arrival [expr {[$end data_arrival_time] * 1e12}]
+                if {[$end min_max] eq "max"} {
+                    keep [list $name $clock $edge unloaded] $arrival 1
+                } else {
+                    keep [list $name $clock $edge early_unloaded] $arrival 0
+                }
             }
         }
     }
@@ -197,7 +200,8 @@ proc fail {message} {
 }
 
 # Returns {cell name, pin {direction capacitance}, arc {value}}, where an
-# arc key is {pin clock edge kind} and an output arc holds {index values}
+# arc key is {pin clock edge kind} and an output arc (kind delay) holds
+# {index values}
 proc read_model {path} {
     set stream [open $path]
     set text [read $stream]
@@ -236,10 +240,10 @@ proc read_model {path} {
         } elseif {$table ne "" && [regexp {^\s*values\s*\(\s*"([^"]*)"} $line -> numbers]} {
             set values [split [string map {" " ""} $numbers] ,]
             set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
-            set kinds {setup_rising setup hold_rising hold rising_edge late}
+            set kinds {setup_rising setup hold_rising hold rising_edge delay}
             set kind [expr {[dict exists $kinds $type] ? [dict get $kinds $type] : ""}]
             if {$kind eq ""} {
-            } elseif {$kind eq "late"} {
+            } elseif {$kind eq "delay"} {
                 dict set arcs [list $pin $related $edge $kind] [list $index $values]
             } else {
                 dict set arcs [list $pin $related $edge $kind] [lindex $values 0]
@@ -267,20 +271,34 @@ proc lookup {table load} {
 # Comparison of one level
 # ---------------------------------------------------------------
 
-proc check_corner {level corner odb_file spef_file model_file} {
+proc check_corner {level corner odb_file spef_file model_base} {
     global build_dir tolerance_ps output_load_ff self
     set label "$level $corner"
-    if {![file exists $model_file]} {
-        fail "$label cannot run: missing $model_file"
-        return
+
+    # Both models of the corner, with the same pins and arcs
+    set models [dict create]
+    foreach side {late early} {
+        set model_file ${model_base}_$side.lib
+        if {![file exists $model_file]} {
+            fail "$label cannot run: missing $model_file"
+            return
+        }
+        if {[catch {read_model $model_file} model]} {
+            fail "$label cannot run: $model"
+            return
+        }
+        lassign $model cell pins arcs
+        if {$cell ne $level} {
+            fail "$label: $model_file models cell $cell"
+            return
+        }
+        dict set models $side [list $pins $arcs]
     }
-    if {[catch {read_model $model_file} model]} {
-        fail "$label cannot run: $model"
-        return
-    }
-    lassign $model cell pins arcs
-    if {$cell ne $level} {
-        fail "$label: $model_file models cell $cell"
+    lassign [dict get $models late] pins late_arcs
+    lassign [dict get $models early] early_pins early_arcs
+    if {[lsort [dict keys $pins]] ne [lsort [dict keys $early_pins]] ||
+        [lsort [dict keys $late_arcs]] ne [lsort [dict keys $early_arcs]]} {
+        fail "$label: the early and late models differ in their pins or arcs"
         return
     }
 
@@ -331,109 +349,126 @@ proc check_corner {level corner odb_file spef_file model_file} {
         }
     }
 
-    # Every arc of either side, in port order. An output's arc is read at
-    # the constraints' load and again at none.
-    set keys [lsort -unique [concat [dict keys $full] [dict keys $arcs]]]
+    # Each figure of the full timing against the model that carries it:
+    # setup and hold in both models, and the clock-to-output arrival with
+    # and without external load in the late and the early model
+    set figures {
+        setup          {late setup  0}   setup          {early setup 0}
+        hold           {late hold   0}   hold           {early hold  0}
+        late           {late delay  1}   unloaded       {late delay  0}
+        early          {early delay 1}   early_unloaded {early delay 0}
+    }
+    set keys {}
+    foreach key [concat [dict keys $full] [dict keys $late_arcs]] {
+        lassign $key port clock edge kind
+        if {$kind eq "delay"} {
+            foreach output_kind {late unloaded early early_unloaded} {
+                lappend keys [list $port $clock $edge $output_kind]
+            }
+        } else {
+            lappend keys $key
+        }
+    }
     set compared 0
-    set worst 0.0
-    set worst_label ""
+    set worst [dict create late 0.0 early 0.0]
+    set worst_label [dict create late "" early ""]
     set exceptions 0
     set exception_worst 0.0
     set exception_label ""
-    set early_gap 0.0
-    set early_label ""
-    foreach key $keys {
+    foreach key [lsort -unique $keys] {
         lassign $key port clock edge kind
-        if {$kind eq "early"} {
-            continue
-        }
-        set arc_label "$kind $port $clock $edge"
-        set model_key [expr {$kind eq "unloaded" ? [lreplace $key 3 3 late] : $key}]
-        if {![dict exists $arcs $model_key]} {
-            if {[dict exists $bounded $port]} {
+        foreach {figure_kind model_side} $figures {
+            if {$figure_kind ne $kind} {
                 continue
             }
-            fail "$label $arc_label: [format %.2f [dict get $full $key]] ps in the database, no arc in the model"
-            continue
-        }
-        if {$kind in {late unloaded}} {
-            set external [expr {$kind eq "late" ? $output_load_ff : 0.0}]
-            set load [expr {$external + [dict get $pins $port capacitance]}]
-            set model_value [lookup [dict get $arcs $model_key] $load]
-        } else {
-            set model_value [dict get $arcs $key]
-        }
-        if {![dict exists $full $key]} {
-            if {[dict exists $bounded $port]} {
-                puts [format "skip  %s %s: model %.2f ps, asynchronous input bounded by set_max_delay" \
-                    $label $arc_label $model_value]
-                continue
-            }
-            fail [format "%s %s: model %.2f ps, no path in the database" $label $arc_label $model_value]
-            continue
-        }
-        set full_value [dict get $full $key]
-        set off [expr {$model_value - $full_value}]
-        incr compared
-        puts [format "arc   %s %-38s model %9.2f  full %9.2f  off %7.2f ps" $label $arc_label $model_value $full_value $off]
-
-        # A late arc that agrees without external load, and is slower in
-        # the database with it, has a resistive wire to its port
-        set unloaded_key [lreplace $key 3 3 unloaded]
-        if {$kind eq "late" && ![dict exists $full $unloaded_key]} {
-            fail "$label $arc_label: no arrival without external load in the session"
-        }
-        if {$kind eq "late" && abs($off) > $tolerance_ps && $off < 0 && [dict exists $full $unloaded_key]} {
-            set unloaded_model [lookup [dict get $arcs $key] [dict get $pins $port capacitance]]
-            set unloaded_off [expr {$unloaded_model - [dict get $full $unloaded_key]}]
-            if {abs($unloaded_off) <= $tolerance_ps} {
-                set wire 0.0
-                set driver "its driver"
-                if {[dict exists $wires [lrange $key 0 2]]} {
-                    lassign [dict get $wires [lrange $key 0 2]] wire driver
+            lassign $model_side side model_kind loaded
+            set arcs [lindex [dict get $models $side] 1]
+            set model_key [list $port $clock $edge $model_kind]
+            set side_label [expr {$kind in {setup hold} ? "$kind $side" : $kind}]
+            set arc_label "$side_label $port $clock $edge"
+            if {![dict exists $arcs $model_key]} {
+                if {[dict exists $bounded $port]} {
+                    continue
                 }
-                puts [format "exception %s %s: model %.2f ps, full timing %.2f ps, off by %.2f ps at %.1f fF\
-                    external load, %.2f ps without it" \
-                    $label $arc_label $model_value $full_value $off $output_load_ff $unloaded_off]
-                puts [format "          the wire from %s to the port takes %.2f ps and adds its resistance to\
-                    the external load, which a model held on its driver's table cannot represent" $driver $wire]
-                incr exceptions
-                incr ::exception_count
-                if {$off < $exception_worst} {
-                    set exception_worst $off
-                    set exception_label $arc_label
+                if {[dict exists $full $key]} {
+                    fail "$label $arc_label: [format %.2f [dict get $full $key]] ps in the database, no arc in the model"
                 }
                 continue
             }
-        }
-        if {abs($off) > abs($worst)} {
-            set worst $off
-            set worst_label $arc_label
-        }
-        if {abs($off) > $tolerance_ps} {
-            fail [format "%s %s: model %.2f ps, full timing %.2f ps, off by %.2f ps" \
+            if {$model_kind eq "delay"} {
+                set external [expr {$loaded ? $output_load_ff : 0.0}]
+                set load [expr {$external + [dict get $pins $port capacitance]}]
+                set model_value [lookup [dict get $arcs $model_key] $load]
+            } else {
+                set model_value [dict get $arcs $model_key]
+            }
+            if {![dict exists $full $key]} {
+                if {[dict exists $bounded $port]} {
+                    puts [format "skip  %s %s: model %.2f ps, asynchronous input bounded by set_max_delay" \
+                        $label $arc_label $model_value]
+                    continue
+                }
+                fail [format "%s %s: model %.2f ps, no path in the database" $label $arc_label $model_value]
+                continue
+            }
+            set full_value [dict get $full $key]
+            set off [expr {$model_value - $full_value}]
+            incr compared
+            puts [format "arc   %s %-44s model %9.2f  full %9.2f  off %7.2f ps" \
                 $label $arc_label $model_value $full_value $off]
-        }
-        set early_key [lreplace $key 3 3 early]
-        if {$kind eq "late" && [dict exists $full $early_key]} {
-            set gap [expr {$model_value - [dict get $full $early_key]}]
-            if {$gap > $early_gap} {
-                set early_gap $gap
-                set early_label $arc_label
+
+            # A loaded arc that agrees without external load, and is slower
+            # in the database with it, has a resistive wire to its port
+            if {$model_kind eq "delay" && $loaded} {
+                set unloaded_key [lreplace $key 3 3 [expr {$side eq "late" ? "unloaded" : "early_unloaded"}]]
+                if {![dict exists $full $unloaded_key]} {
+                    fail "$label $arc_label: no arrival without external load in the session"
+                } elseif {abs($off) > $tolerance_ps && $off < 0} {
+                    set unloaded_model [lookup [dict get $arcs $model_key] [dict get $pins $port capacitance]]
+                    set unloaded_off [expr {$unloaded_model - [dict get $full $unloaded_key]}]
+                    if {abs($unloaded_off) <= $tolerance_ps} {
+                        set wire 0.0
+                        set driver "its driver"
+                        if {[dict exists $wires [lrange $key 0 2]]} {
+                            lassign [dict get $wires [lrange $key 0 2]] wire driver
+                        }
+                        puts [format "exception %s %s: model %.2f ps, full timing %.2f ps, off by %.2f ps at %.1f fF\
+                            external load, %.2f ps without it" \
+                            $label $arc_label $model_value $full_value $off $output_load_ff $unloaded_off]
+                        puts [format "          the wire from %s to the port takes %.2f ps late and adds its\
+                            resistance to the external load, which a model held on its driver's table cannot\
+                            represent" $driver $wire]
+                        incr exceptions
+                        incr ::exception_count
+                        if {$off < $exception_worst} {
+                            set exception_worst $off
+                            set exception_label $arc_label
+                        }
+                        continue
+                    }
+                }
+            }
+            if {abs($off) > abs([dict get $worst $side])} {
+                dict set worst $side $off
+                dict set worst_label $side $arc_label
+            }
+            if {abs($off) > $tolerance_ps} {
+                fail [format "%s %s: model %.2f ps, full timing %.2f ps, off by %.2f ps" \
+                    $label $arc_label $model_value $full_value $off]
             }
         }
     }
     if {$compared == 0} {
         fail "$label: no arc compared"
     }
-    puts [format "read  %s: %d arcs compared, worst off %.2f ps at %s" $label $compared $worst $worst_label]
+    foreach side {late early} {
+        puts [format "read  %s %s model: worst off %.2f ps at %s" \
+            $label $side [dict get $worst $side] [dict get $worst_label $side]]
+    }
+    puts [format "read  %s: %d arcs compared" $label $compared]
     if {$exceptions > 0} {
         puts [format "read  %s: %d wire exceptions, worst off %.2f ps at %s" \
             $label $exceptions $exception_worst $exception_label]
-    }
-    if {$early_label ne ""} {
-        puts [format "note  %s: the model holds one clock-to-output value, %.2f ps above the early arrival at %s" \
-            $label $early_gap $early_label]
     }
 }
 
@@ -459,15 +494,14 @@ proc check_level {level} {
         }
     }
     foreach corner $corners {
-        check_corner $level $corner $odb_file $spef_file $model_dir/${level}_[string tolower $corner].lib
+        check_corner $level $corner $odb_file $spef_file $model_dir/${level}_[string tolower $corner]
     }
 }
 
 file mkdir $build_dir
 set levels [env_or LEVELS {rsmp_plane rsmp_top}]
-puts "note  the models are nominal and are compared with the full timing without derates"
-puts "note  a consumer derates the delay arcs as cells by sourcing the level's SDC, which sources longlife.tcl"
-puts "note  setup and hold arcs are timing checks, which that cell delay derate leaves nominal"
+puts "note  the models carry the long-life derates and are compared with the derated full timing"
+puts "note  setup and hold in both models, clock-to-output late in NAME_CORNER_late.lib, early in NAME_CORNER_early.lib"
 foreach level $levels {
     if {![dict exists $model_dirs $level]} {
         fail "$level: no such level"

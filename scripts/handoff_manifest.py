@@ -13,10 +13,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("rsmp_top", "rsmp_plane")
 CORNERS = ("ss", "tt", "ff")
+SIDES = ("late", "early")
 MODES = ("func", "shift")
 
 # Views small enough to review go into the committed folder as well
-REVIEWED_SUFFIXES = (".lef", ".lib", ".latency", ".sdc", ".tcl")
+REVIEWED_SUFFIXES = (".lef", ".lib", ".latency", ".sdc", ".tcl", "_wrapper.v")
 
 
 def fail(message):
@@ -72,32 +73,47 @@ def collect(level, out_dir, view_dir):
         copy(signoff / "parasitics" / f"{corner.upper()}.spef", target)
         add(target, f"SPEF {corner.upper()}", "signoff (extraction)")
 
-    # Abstract and timing models
+    # Abstract, derated timing models, latency and the models' wrapper
     source_dir = view_dir if view_dir.is_absolute() else ROOT / view_dir
-    for name, view in [(f"{level}.lef", "LEF abstract")] + \
-            [(f"{level}_{corner}.{kind}", f"{label} {corner.upper()}")
-             for corner in CORNERS for kind, label in (("lib", "Liberty"), ("latency", "Mean clock arrival"))]:
+    views = [(f"{level}.lef", "LEF abstract", "flow/common/write_views.tcl")]
+    for corner in CORNERS:
+        for side in SIDES:
+            views.append((f"{level}_{corner}_{side}.lib", f"Liberty {corner.upper()} {side}",
+                          "flow/common/write_views.tcl"))
+        views.append((f"{level}_{corner}.latency", f"Mean clock arrival {corner.upper()}",
+                      "flow/common/write_views.tcl"))
+    views.append((f"{level}_wrapper.v", "Wrapper of the model", "scripts/handoff_sdc.py"))
+    for name, view, writer in views:
         target = level_dir / name
         if source_dir.resolve() != level_dir.resolve():
             copy(source_dir / name, target)
         elif not target.exists():
             fail(f"missing {target}")
-        writer = "flow/common/write_views.tcl"
         if level == "rsmp_top" and name.endswith(".lef"):
             writer += ", scripts/handoff_lef.py"
         add(target, view, writer)
 
-    # Constraints by mode, what they source, and the helper's hand-off copy
-    for name in [f"{level}.{mode}.sdc" for mode in MODES] + [f"{level}.sdc", "longlife.tcl"]:
+    # Constraints by mode and what they source, as scripts/handoff_sdc.py
+    # wrote them for the models
+    for name, view, writer in [(f"{level}.{mode}.sdc", f"SDC {mode}", "(source file)") for mode in MODES] + [
+            (f"{level}.sdc", "Constraints sourced", "scripts/handoff_sdc.py"),
+            ("longlife.tcl", "Constraints sourced", "scripts/longlife_setup.py"),
+            ("signoff_sdc.tcl", "Budget reference", "scripts/handoff_sdc.py")]:
         target = level_dir / "constraints" / name
-        copy(ROOT / "constraints" / name, target)
-        view = "SDC " + name.split(".")[1] if name.count(".") == 2 else "Constraints sourced"
-        add(target, view, "scripts/longlife_setup.py" if name == "longlife.tcl" else "(source file)")
-    helper = level_dir / "constraints" / "signoff_sdc.tcl"
-    if not helper.exists():
-        fail(f"missing {helper}: run scripts/handoff_sdc.py first")
-    add(helper, "Reference pins", "scripts/handoff_sdc.py")
+        if not target.exists():
+            fail(f"missing {target}: run scripts/handoff_sdc.py first")
+        add(target, view, writer)
     return rows
+
+
+def verdict(log, prefixes):
+    """Summary lines of a check's log and its verdict."""
+    if not log.exists():
+        fail(f"missing {log}")
+    lines = log.read_text().splitlines()
+    checks = [line.strip() for line in lines if line.startswith("CHECK")]
+    summary = [line.strip() for line in lines if line.startswith(prefixes)]
+    return summary + [checks[-1] if checks else f"no verdict in {log}"]
 
 
 def table(header, rows):
@@ -116,11 +132,13 @@ def main():
     parser.add_argument("--view-dir", action="append", default=[], metavar="LEVEL=DIR",
                         help="folder of a level's LEF and Liberty views")
     parser.add_argument("--model-check", help="log of scripts/check_timing_model.tcl")
+    parser.add_argument("--sdc-check", action="append", default=[],
+                        help="log of scripts/handoff_sdc.py, once for each level")
     arguments = parser.parse_args()
 
     out_dir = (ROOT / arguments.out).resolve()
     committed = (ROOT / arguments.committed).resolve()
-    view_dirs = {"rsmp_plane": Path("build/rsmp_plane/views"), "rsmp_top": out_dir / "rsmp_top"}
+    view_dirs = {level: out_dir / level for level in LEVELS}
     for entry in arguments.view_dir:
         level, _, folder = entry.partition("=")
         if level not in LEVELS or not folder:
@@ -147,23 +165,22 @@ def main():
         row["size"] = row["path"].stat().st_size
         row["sha"] = sha256(row["path"])
         row["name"] = str(row["path"].relative_to(out_dir))
-        row["committed"] = row["level"] is not None and row["path"].suffix in REVIEWED_SUFFIXES
+        row["committed"] = row["level"] is not None and row["path"].name.endswith(REVIEWED_SUFFIXES)
         if row["committed"]:
             copy(row["path"], committed / row["name"])
 
     spef_shas = {level: {row["sha"] for row in rows if row["level"] == level and row["view"].startswith("SPEF")}
                  for level in LEVELS}
 
-    # Summary lines and verdict of the model check
+    # Summary lines and verdicts of the checks
     summary = ["not run"]
     if arguments.model_check:
-        log = Path(arguments.model_check)
-        if not log.exists():
-            fail(f"missing {log}")
-        lines = log.read_text().splitlines()
-        checks = [line.strip() for line in lines if line.startswith("CHECK")]
-        summary = [line.strip() for line in lines if line.startswith(("read  ", "note  ", "exception "))]
-        summary.append(checks[-1] if checks else f"no verdict in {log}")
+        summary = verdict(Path(arguments.model_check), ("read  ", "exception "))
+    sdc_summary = ["not run"]
+    if arguments.sdc_check:
+        sdc_summary = []
+        for log in arguments.sdc_check:
+            sdc_summary += verdict(Path(log), ("read  rsmp", "FAIL  "))
 
     lines = [
         ".. Generated by scripts/handoff_manifest.py; run make handoff again, do not edit.",
@@ -200,26 +217,45 @@ def main():
     if all(len(shas) == 1 for shas in spef_shas.values()):
         lines.append("The kit has one extraction corner, so the three SPEF files of each level are identical.")
     lines += [
-        "The LEF abstracts and the Liberty models are written by the views stage in one session per corner,",
-        "with the port drivers left out. The abstract of rsmp_top blocks every layer over the L outline only,",
-        "so the notch stays free. Its SIZE is the bounding box, because the kit's technology LEF defines no",
-        "OVERLAP layer. The latency files give the mean clock arrival at the registers, which the parent's",
-        "clock tree adds to the arrival at the block's clock pin.",
+        "The LEF abstracts and the Liberty models are written by the views stage's script in one session",
+        "per corner, with the port drivers of the partition left out. The abstract of rsmp_top blocks every",
+        "layer over the L outline only, so the notch stays free. Its SIZE is the bounding box, because the",
+        "kit's technology LEF defines no OVERLAP layer. The latency files give the mean clock arrival at the",
+        "registers, which the parent's clock tree adds to the arrival at the block's clock pin, and for each",
+        "clock the mean arrival midway between early and late, to which the port budgets refer.",
+        "",
+        "The models carry the long-life derates. NAME_CORNER_late.lib is read with read_liberty -max and",
+        "NAME_CORNER_early.lib with read_liberty -min. Both hold the same setup and hold arcs, and their",
+        "clock-to-output arcs hold the late and the early arrival. The cell derate of the set-up must not",
+        "be applied to the model's own cell again. NAME_wrapper.v instantiates the model under a module",
+        "with the block's ports, so that the model can be linked and timed alone.",
         "",
         "3 Constraints",
         "=============",
         "",
         "Each mode has its own file (NAME.func.sdc and NAME.shift.sdc), which sources NAME.sdc, the",
-        "long-life set-up longlife.tcl and signoff_sdc.tcl. In the repository, signoff_sdc.tcl finds the",
-        "sign-off command's helper, which chooses the register clock pin nearest the mean clock arrival.",
-        "The copy in this folder replaces it with the pins that sign-off used on this database, as its",
-        "effective SDC of each mode and corner records them. The constraints can therefore be read in",
-        "OpenROAD or OpenSTA without the command, once the corner is set.",
+        "long-life set-up longlife.tcl and signoff_sdc.tcl. In the repository, the port budgets count from",
+        "the register clock pin nearest the mean clock arrival, which the sign-off command's helper chooses.",
+        "In this folder, NAME.sdc refers each budget to the clock port and adds the mean arrival of its",
+        "clock at the corner, which signoff_sdc.tcl holds, and signoff_sdc.tcl takes the set-up's cell",
+        "derate off the model. The constraints are read with the models of each mode and corner in",
+        "OpenSTA, and any error or object not found fails the hand-off.",
         "",
         "::",
         "",
+        "    read_liberty asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+        "    read_liberty -max rsmp_top/rsmp_top_ss_late.lib",
+        "    read_liberty -min rsmp_top/rsmp_top_ss_early.lib",
+        "    read_verilog rsmp_top/rsmp_top_wrapper.v",
+        "    link_design rsmp_top_wrapper",
         "    set ::rsmp_corner SS",
         "    read_sdc rsmp_top/constraints/rsmp_top.func.sdc",
+        "",
+        "The verdicts of this read for this hand-off follow.",
+        "",
+        "::",
+        "",
+    ] + [f"    {line}" for line in sdc_summary] + [
         "",
         "4 Long-life set-up",
         "==================",
@@ -239,13 +275,13 @@ def main():
         "5 Timing-model check",
         "====================",
         "",
-        "The Liberty models are nominal. A consumer sources the level's SDC, whose long-life set-up derates",
-        "the model cell's clock-to-output arcs as it derates every other cell. The setup and hold arcs are",
-        "timing checks, which that derate leaves nominal.",
-        "scripts/check_timing_model.tcl compares every arc of each model with the full timing of its",
-        "database at the same corner, under the same constraints and without derates. A clock-to-output arc",
-        "whose port lies at the end of a long wire is listed as an exception with its figure, because the",
-        "model follows the external load by its driver's table only. Its verdict for this hand-off follows.",
+        "scripts/check_timing_model.tcl compares every arc of both models of each corner with the full",
+        "timing of the database at that corner, under the same constraints and with the derates: setup and",
+        "hold in both, and the clock-to-output arrival in the late model against the late arrival and in the",
+        "early model against the early one, at the constraints' load and without external load. A",
+        "clock-to-output arc whose port lies at the end of a long wire is listed as an exception with its",
+        "figure, because the model follows the external load by its driver's table only. Its verdict for",
+        "this hand-off follows.",
         "",
         "::",
         "",

@@ -8,7 +8,7 @@
 # flow's and sign-off's final files and can be pointed elsewhere:
 # PLANE_ODB, PLANE_SPEF_DIR, PLANE_NETLIST, PLANE_CHAINS, TOP_NETLIST,
 # PARTITION_NETLIST, TOP_SPEF_DIR, PARTITION_SPEF_DIR, TOP_FLOORPLAN,
-# PLANE_SPEF, PLANE_VIEWS, PLANE_SIGNOFF.
+# PLANE_SPEF, PLANE_MODELS, PLANE_SIGNOFF.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,7 +27,7 @@ top_spef_dir=${TOP_SPEF_DIR:-build/signoff/rsmp_top/parasitics}
 partition_spef_dir=${PARTITION_SPEF_DIR:-build/signoff/rsmp_plane/parasitics}
 top_floorplan=${TOP_FLOORPLAN:-build/rsmp_top/2_floorplan.odb}
 plane_spef=${PLANE_SPEF:-build/rsmp_plane/6_final.spef}
-plane_views=${PLANE_VIEWS:-build/rsmp_plane/views}
+plane_models=${PLANE_MODELS:-build/handoff/rsmp_plane}
 plane_signoff=${PLANE_SIGNOFF:-build/signoff/rsmp_plane}
 
 passed=0
@@ -153,26 +153,29 @@ if need "$top_floorplan"; then
 fi
 
 # ---------------------------------------------------------------
-# Timing model: setup arcs of another run, fast outputs, no model
+# Timing model: setup arcs of another run, fast outputs, early arcs
+# with the late values, no model
 # ---------------------------------------------------------------
 
 name=timing_model_shifted_arcs
-if need "$plane_odb" "$plane_spef" "$plane_views/rsmp_plane_ss.lib"; then
+if need "$plane_odb" "$plane_spef" "$plane_models/rsmp_plane_ss_late.lib" "$plane_models/rsmp_plane_ss_early.lib"; then
     mkdir -p $out/$name
-    awk -f $cases/$name/damage.awk "$plane_views/rsmp_plane_ss.lib" > $out/$name/rsmp_plane_ss.lib
+    awk -f $cases/$name/damage.awk "$plane_models/rsmp_plane_ss_late.lib" > $out/$name/rsmp_plane_ss_late.lib
+    cp "$plane_models/rsmp_plane_ss_early.lib" $out/$name/
     LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
         TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
         > $out/$name.log 2>&1
     expect $? $out/$name.log \
-        "FAIL  rsmp_plane SS setup coord_data\[0\] clk rise: model -?[0-9.]+ ps, full timing -?[0-9.]+ ps, off by -(199|200)\." \
+        "FAIL  rsmp_plane SS setup late coord_data\[0\] clk rise: model -?[0-9.]+ ps, full timing -?[0-9.]+ ps, off by -(199|200)\." \
         "CHECK FAIL: timing model"
 fi
 
 # Outputs too fast at every load must fail, not pass as wire exceptions
 name=timing_model_fast_outputs
-if need "$plane_odb" "$plane_spef" "$plane_views/rsmp_plane_ss.lib"; then
+if need "$plane_odb" "$plane_spef" "$plane_models/rsmp_plane_ss_late.lib" "$plane_models/rsmp_plane_ss_early.lib"; then
     mkdir -p $out/$name
-    awk -f $cases/$name/damage.awk "$plane_views/rsmp_plane_ss.lib" > $out/$name/rsmp_plane_ss.lib
+    awk -f $cases/$name/damage.awk "$plane_models/rsmp_plane_ss_late.lib" > $out/$name/rsmp_plane_ss_late.lib
+    cp "$plane_models/rsmp_plane_ss_early.lib" $out/$name/
     LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
         TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
         > $out/$name.log 2>&1
@@ -182,13 +185,29 @@ if need "$plane_odb" "$plane_spef" "$plane_views/rsmp_plane_ss.lib"; then
         "CHECK FAIL: timing model, [0-9]+ failures on rsmp_plane \(tolerance 3.0 ps\), 0 wire exceptions"
 fi
 
+# An early model that holds the late arrivals is optimistic for hold
+name=timing_model_early_gap
+if need "$plane_odb" "$plane_spef" "$plane_models/rsmp_plane_ss_late.lib" "$plane_models/rsmp_plane_ss_early.lib"; then
+    mkdir -p $out/$name
+    cp "$plane_models/rsmp_plane_ss_late.lib" $out/$name/
+    awk -f $cases/$name/damage.awk "$plane_models/rsmp_plane_ss_late.lib" "$plane_models/rsmp_plane_ss_early.lib" \
+        > $out/$name/rsmp_plane_ss_early.lib
+    LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
+        TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
+        > $out/$name.log 2>&1
+    expect $? $out/$name.log \
+        "FAIL  rsmp_plane SS early pix_valid clk rise: model [0-9.]+ ps, full timing [0-9.]+ ps, off by [1-9][0-9]+\.[0-9]+ ps" \
+        "FAIL  rsmp_plane SS early_unloaded pix_valid clk rise: model [0-9.]+ ps, full timing [0-9.]+ ps, off by [1-9][0-9]+\.[0-9]+ ps" \
+        "CHECK FAIL: timing model, [0-9]+ failures on rsmp_plane \(tolerance 3.0 ps\)"
+fi
+
 name=timing_model_missing
 if need "$plane_odb" "$plane_spef"; then
     mkdir -p $out/$name
     LEVELS=rsmp_plane ODB=$plane_odb SPEF=$plane_spef MODEL_DIR=$out/$name TIMING_MODEL_CORNERS=SS \
         TIMING_MODEL_BUILD=$out/$name/check openroad -no_init -no_splash -exit scripts/check_timing_model.tcl \
         > $out/$name.log 2>&1
-    expect $? $out/$name.log "FAIL  rsmp_plane SS cannot run: missing .*rsmp_plane_ss\.lib" "CHECK FAIL: timing model"
+    expect $? $out/$name.log "FAIL  rsmp_plane SS cannot run: missing .*rsmp_plane_ss_late\.lib" "CHECK FAIL: timing model"
 fi
 
 # ---------------------------------------------------------------
