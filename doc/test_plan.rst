@@ -26,7 +26,12 @@ comes from a register, no sample depends on the order of events at a rising
 edge.
 
 The test cases are read with ``$readmemh`` from tests/cases/NAME/, in the
-format that the reference model writes. Three streams run independently of
+format that the reference model writes. For the long_band, band_rate and
+band_lengths cases the sixth line of counts.hex is 1, swath.hex holds no
+beat, and the testbench makes each swath beat from the model's test byte of
+every ink, column and row, because the swath file of the long band would hold
+about 9 MB. swath_last is then set on beat 15 of each band's last column
+from bands.hex. Three streams run independently of
 each other: swath beats, coefficient words and the halftone consumer, each
 with its own pattern of gaps or stalls. A host sequence writes the setup
 over the ring, opens each band's coefficients as the commit rules allow
@@ -69,8 +74,8 @@ the checks of the run itself.
 |                         | and STATUS reads only 0, 1 or 3                            |
 +-------------------------+------------------------------------------------------------+
 | Ingest window           | Beat 2 of source column c is taken only while c is below   |
-|                         | LOW + 32, with LOW bounded from above at the port          |
-|                         | (section 3)                                                |
+|                         | LOW + 32, with LOW = max(F, min(X0 - 6, L)) bounded from   |
+|                         | above at the port (section 3)                              |
 +-------------------------+------------------------------------------------------------+
 | Counters                | CLAMP_COUNT[0..3] and BAND_COUNT equal the case's          |
 |                         | status.hex after each case                                 |
@@ -100,22 +105,31 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |               | and coef_valid. No beat lost, repeated or           |            |
 |                          |               | reordered, and the held beat stays on the port      |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
-| +test=band_end           | band_end      | A gap of 50 to 200 cycles between bands, each band's| DR-1,      |
-|                          |               | inputs only after the earlier band's last beat, so  | DR-6       |
-|                          |               | each band ends with no successor. half_last on each |            |
-|                          |               | band's last beat. First-beat bound and one beat a   |            |
-|                          |               | cycle for each band (section 3)                     |            |
+| +test=band_end           | band_end,     | A gap of 50 to 200 cycles between bands, each       | DR-1,      |
+|                          | band_rate,    | band's inputs only after the earlier band's last    | DR-6,      |
+|                          | band_lengths  | beat, so each band ends with no successor.          | rate at    |
+|                          |               | half_last on each band's last beat. First-beat      | band       |
+|                          |               | bound and one beat a cycle for each band (section   | changes    |
+|                          |               | 3). Then, after a core reset, bands of 33 output    |            |
+|                          |               | columns and then of 34, 100, 32 and 41, every input |            |
+|                          |               | at full rate. Every beat, and at least 3.6 Gpixel/s |            |
+|                          |               | per ink over each case and each run of bands of one |            |
+|                          |               | length (section 2.1)                                |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=seam               | seam          | Two bands with y offsets of +1.5 and -1.5 lines.    | DR-2       |
 |                          |               | Every beat, and rows 0 to 3 and 116 to 119 of every |            |
 |                          |               | column counted on their own                         |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
-| +test=window             | window        | 250 columns with 0.2% stretch and offsets of -4,    | DR-5       |
-|                          |               | +4 and a saturated +16 columns. Swath first, until  |            |
-|                          |               | the ingest stops at 32 columns, coefficients 600    |            |
-|                          |               | cycles later, a 3,000-cycle half_ready stall with   |            |
-|                          |               | the swath offered throughout, then a starved        |            |
-|                          |               | ingest. Every pixel, and the ingest window check    |            |
+| +test=window             | window,       | 250 columns with 0.2% stretch and offsets of -4, +4 | DR-5,      |
+|                          | last_column,  | and a saturated +16 columns. Swath first, until the | column L,  |
+|                          | long_band     | ingest stops at 32 columns, coefficients 600 cycles | long bands |
+|                          |               | later, a 3,000-cycle half_ready stall with the      |            |
+|                          |               | swath offered throughout, then a starved ingest.    |            |
+|                          |               | Every pixel, and the ingest window check. Then,     |            |
+|                          |               | after a core reset, bands whose X0 lies seven       |            |
+|                          |               | columns past their last column, with an output      |            |
+|                          |               | stall in each band, and after another a band of     |            |
+|                          |               | 8,216 source columns. Every beat (section 2.1)      |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=clamp              | clamp,        | Groups wider than the window, rows and columns at   | clamp      |
 |                          | scatter,      | the band edges, and groups whose rows span three    | rules,     |
@@ -194,6 +208,45 @@ workload case gives CLAMP_COUNT 111, 130, 106 and 130 for inks 0 to 3, of
 4,800 pixels each, and the within_column case, whose x bows by up to 0.56
 of a column inside one source column with offsets of whole columns, gives 0
 for every ink.
+
+2.1 Band limits and band changes
+--------------------------------
+
+Four cases drive the limits of a band in the interface reference (sections
+3.1, 3.4, 3.5 and 4.2) and the rate of requirement 5 across band changes.
+In each of them x is constant down every output column, y of row r is
+r + 4.5 and every offset is 0.
+
+The last_column case, in the window run, holds four bands. Band 0 spans
+source columns 0 to 6, and its X0 reaches L + 7 at output column 3. Band 2
+spans columns 129 to 131 with X0 at L + 7 (138) in all six of its output
+columns, so every pixel of both bands is clamped to column L. Bands 1 and 3
+have X0 rising four columns a column from F + 7 and F + 6. Both streams are
+offered every cycle, and half_ready is held 0 for 1,500 cycles once the
+first 60 beats of each band have transferred. During the stall the ingest
+runs as far ahead as LOW lets it, into the next band, while the stalled
+groups still read column L. Every beat must equal the model, which reads
+the band's own column L, and the ingest window check holds LOW to
+max(F, min(X0 - 6, L)).
+
+The long_band case, also in the window run, holds one band of 8,216 source
+columns (F = 0, L = 8,215) whose output column k has X0 = 4k, so X0 passes
+F + 8,192 at output column 2,048, then a band of eight columns. Every
+stream runs at full rate with half_ready held 1. Every beat of the 2,058
+output columns must equal the model, in which the distance of a column from
+F is read from -512 to 15,871.
+
+The band_rate case, in the band_end run, holds ten bands of 33 output
+columns, so that each band's coefficients end in a half that holds one
+column. The band_lengths case holds three bands of 34 output columns, two
+of 100, three of 32 and three of 41. Each band has three source columns
+more than output columns, and X0 rises one column a column from F + 1. The
+swath runs 24 columns ahead before the first coefficient word is offered,
+and from then on both streams are offered every cycle with half_ready held
+1. Every beat must equal the model, and the rate, four pixels times the
+beats over the cycles and the period from the first beat to the last, must
+be at least 3.6 Gpixel/s per ink over each case and over each run of bands
+of one length.
 
 3 Bounds
 ========
@@ -356,6 +409,9 @@ script covers are named.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.
+* Bands longer than the 8,216 source columns of the long_band case, up to
+  the longest that the distance range of the interface reference, section
+  3.5, allows. Each further column costs 16 cycles.
 * The wrap of the source column count at 16,384 columns, CLAMP_COUNT
   saturating at 0xFFFF and BAND_COUNT wrapping. Each needs far more than the
   run time allows. The two branches that only the first reaches are listed

@@ -208,7 +208,7 @@ def check_limits(band_columns, first_column, last_column, offsets, previous_x0, 
             xs = [x for x, _ in coordinates[4 * group:4 * group + 4]]
             reach = min((min(xs) >> 6) + model.GATHER_COLUMNS + 4, last_column)
             if group > 0:
-                low = max(first_column, x0 - 6)
+                low = max(first_column, min(x0 - 6, last_column))
             if reach - low > 31:
                 raise ValueError("group waits for a column outside the window")
             if not spread_clamps and max(xs) - min(xs) >= 64:
@@ -539,6 +539,51 @@ def within_column_case():
     return [Band(setup, build)]
 
 
+def straight_words(x0_columns, x_fraction=16):
+    """Words of output columns whose x is constant down the column and y is r + 4.5."""
+    columns = []
+    for x0 in x0_columns:
+        x_word = model.pack_coefficient_word(x0 * 64 + x_fraction, 0, 0, 0)
+        words = []
+        for start in SEGMENT_STARTS:
+            words.append(x_word)
+            words.append(model.pack_coefficient_word((start + 4) * 64 + 32, 1 << 12, 0, 0))
+        columns.append(words)
+    return columns
+
+
+def straight_band(x0_steps, source_columns, spread_clamps=False):
+    """Band whose X0 lies x0_steps[n] columns after F in output column n."""
+    return Band(ZERO_SETUP, lambda first: straight_words([first + step for step in x0_steps]),
+                source_columns=source_columns, spread_clamps=spread_clamps, encoded=True)
+
+
+def last_column_case():
+    # From output column 3 of band 0 and all through band 2, X0 lies seven
+    # columns past the band's last column, so every pixel reads column L.
+    return [straight_band((1, 5, 9, 13, 13, 13), 7, spread_clamps=True),
+            straight_band(range(7, 123, 4), 122),
+            straight_band((9,) * 6, 3, spread_clamps=True),
+            straight_band(range(6, 46, 4), 40, spread_clamps=True)]
+
+
+def long_band_case():
+    # X0 passes F + 8,192 at output column 2,048
+    return [straight_band(range(0, 4 * 2054, 4), 4 * 2054),
+            straight_band((2, 3, 4, 5), 8)]
+
+
+def band_rate_case():
+    return [straight_band(range(1, 34), 36) for _ in range(10)]
+
+
+def band_lengths_case():
+    bands = []
+    for columns, count in ((34, 3), (100, 2), (32, 3), (41, 3)):
+        bands.extend(straight_band(range(1, columns + 1), columns + 3) for _ in range(count))
+    return bands
+
+
 CASES = {
     "workload": workload_case,
     "short": short_case,
@@ -549,7 +594,15 @@ CASES = {
     "commit": commit_case,
     "scatter": scatter_case,
     "within_column": within_column_case,
+    "last_column": last_column_case,
+    "long_band": long_band_case,
+    "band_rate": band_rate_case,
+    "band_lengths": band_lengths_case,
 }
+
+# The bench makes the swath of these cases from source_byte, since the
+# long band's would fill about 9 MB.
+GENERATED_SWATH = ("long_band", "band_rate", "band_lengths")
 
 
 # ---------------------------------------------------------------
@@ -610,9 +663,12 @@ def write_case(name, folder):
 
     os.makedirs(folder, exist_ok=True)
     expect = [(beat.last << 161) | (beat.first << 160) | beat.data for beat in result.beats]
+    generated = name in GENERATED_SWATH
     write_lines(os.path.join(folder, "counts.hex"),
-                [len(swath_beats), len(coefficient_words), len(expect), len(bands), 8 * len(bands)], 8)
-    write_lines(os.path.join(folder, "swath.hex"), [(last << 256) | data for data, last in swath_beats], 65)
+                [len(swath_beats), len(coefficient_words), len(expect), len(bands), 8 * len(bands),
+                 int(generated)], 8)
+    swath_lines = [] if generated else [(last << 256) | data for data, last in swath_beats]
+    write_lines(os.path.join(folder, "swath.hex"), swath_lines, 65)
     write_lines(os.path.join(folder, "coef.hex"), [(last << 64) | word for word, last in coefficient_words], 17)
     write_lines(os.path.join(folder, "expect.hex"), expect, 41)
     write_lines(os.path.join(folder, "setup.hex"), [value for setup in setups for value in setup], 4)

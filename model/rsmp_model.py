@@ -16,6 +16,7 @@ BEATS_PER_COLUMN = BAND_ROWS // 8
 WINDOW_ROWS = 16
 
 COLUMN_BITS = 14
+DISTANCE_BEFORE_FIRST = 512
 COORDINATE_BITS = 20
 STATE_BITS = 34
 FRACTION_BITS = 6
@@ -237,10 +238,18 @@ def source_rows(ys):
     return clamp(row, 0, BAND_ROWS - 1), clamp(row + 1, 0, BAND_ROWS - 1), ys & 63
 
 
+def column_distance(column, first_column):
+    """Distance of a column from F, read from -512 to 16383 - 512."""
+    d = (column - first_column) & ((1 << COLUMN_BITS) - 1)
+    if d >= (1 << COLUMN_BITS) - DISTANCE_BEFORE_FIRST:
+        d -= 1 << COLUMN_BITS
+    return d
+
+
 def source_columns(xs, first_column, last_column):
     """Columns k0 and k1 relative to the band's first column, and fx."""
     column_mask = (1 << COLUMN_BITS) - 1
-    d = signed((xs >> FRACTION_BITS) - first_column, COLUMN_BITS)
+    d = column_distance(xs >> FRACTION_BITS, first_column)
     e = (last_column - first_column) & column_mask
     return clamp(d, 0, e), clamp(d + 1, 0, e), xs & 63
 

@@ -77,6 +77,22 @@ def test_column_clamp_at_band_edges():
     assert model.source_columns(16379 * 64, 16380, 5) == (0, 0, 0)
 
 
+def test_column_distance_range():
+    assert model.column_distance(100 + 15871, 100) == 15871
+    assert model.column_distance(100 + 15872, 100) == -512
+    assert model.column_distance(99, 100) == -1
+
+    # A band longer than 8,192 columns reads its own columns
+    assert model.source_columns(8300 * 64 + 8, 0, 8599) == (8300, 8301, 8)
+    first = 16000
+    last = (first + 9000) % 16384
+    assert model.source_columns(((first + 8500) % 16384) * 64, first, last) == (8500, 8501, 0)
+
+    # Up to 512 columns before F the column is F, and further back it is L
+    assert model.source_columns(((first - 512) % 16384) * 64, first, last) == (0, 0, 0)
+    assert model.source_columns(((first - 513) % 16384) * 64, first, last) == (9000, 9000, 0)
+
+
 def test_offset_wraps_below_column_zero():
     xs, ys = model.offset_coordinate(64, 5 * 64, -256, 0)
     assert xs == (1 << 20) - 192
@@ -277,6 +293,28 @@ def test_unclamped_pixels_match_direct_interpolation():
                 corners = [model.source_byte(ink, cx + dx, ry + dy) for dy in (0, 1) for dx in (0, 1)]
                 expected = model.interpolate(*corners, fx, fy)
                 assert (beat.data >> (40 * ink + 10 * (row % 4))) & 0x3FF == expected
+
+
+def test_last_column_case_reads_column_l():
+    bands = gen_cases.last_column_case()
+    swath, coefficients, setups, _ = gen_cases.build_streams(bands)
+    result = model.run(swath, coefficients, setups)
+    first_column, last_column = result.band_columns[2]
+    assert (first_column, last_column) == (129, 131)
+    words = [word for word, _ in coefficients]
+    start = result.band_first_beats[2]
+    for index in range(start, result.band_first_beats[3]):
+        column = index // 30
+        coordinates = model.warp_coordinates(words[8 * column:8 * column + 8])
+        assert coordinates[0][0] >> 6 == last_column + 7
+        for p in range(4):
+            x, y = coordinates[4 * (index % 30) + p]
+            ry, fy = y >> 6, y & 63
+            for ink in range(4):
+                top = model.source_byte(ink, last_column, ry)
+                bottom = model.source_byte(ink, last_column, ry + 1)
+                expected = model.interpolate(top, top, bottom, bottom, x & 63, fy)
+                assert (result.beats[index].data >> (40 * ink + 10 * p)) & 0x3FF == expected
 
 
 def test_committed_cases_match_generator():

@@ -12,8 +12,8 @@ module rsmp_tb;
   // ---------------------------------------------------------------
 
   localparam int SWATH_MAX = 8192;
-  localparam int COEF_MAX = 4096;
-  localparam int EXPECT_MAX = 16384;
+  localparam int COEF_MAX = 20480;
+  localparam int EXPECT_MAX = 65536;
   localparam int BAND_MAX = 16;
 
   localparam int GROUPS = 30;
@@ -56,6 +56,14 @@ module rsmp_tb;
   // groups. Any group left behind reaches the port well within 32 cycles.
   localparam real SLOW_PERIOD_NS = 20.0;
   localparam int DRAIN_CYCLES = 32;
+
+  // A band's output stall in the last_column case, and the rate that the
+  // band_rate cases must reach (Gpixel/s per ink, from the first beat to
+  // the last).
+  localparam int BAND_STALL_BEATS = 60;
+  localparam int BAND_STALL_CYCLES = 1500;
+  localparam int RATE_LEAD_COLUMNS = 24;
+  localparam real RATE_FLOOR = 3.6;
 
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int MIRROR_NS = 3000;
@@ -211,7 +219,7 @@ module rsmp_tb;
   logic [259:0] swath_mem [SWATH_MAX];
   logic [67:0] coef_mem [COEF_MAX];
   logic [163:0] expect_mem [EXPECT_MAX];
-  logic [31:0] counts_mem [5];
+  logic [31:0] counts_mem [6];
   logic [15:0] setup_mem [BAND_MAX * 8];
   logic [31:0] bands_mem [BAND_MAX * 3];
   logic [15:0] status_mem [5];
@@ -221,6 +229,7 @@ module rsmp_tb;
   int n_coef = 0;
   int n_expect = 0;
   int n_bands = 0;
+  bit swath_generated = 1'b0;
   int band_swath0 [BAND_MAX];
   int band_coef0 [BAND_MAX];
   int band_beat0 [BAND_MAX];
@@ -244,6 +253,35 @@ module rsmp_tb;
     return 0;
   endfunction
 
+  // Source bytes of the generated swath, as the reference model makes them
+  function automatic logic [7:0] source_byte(int ink, int column, int row);
+    logic [31:0] mixed;
+    mixed = (32'(ink) << 12) | (32'(column & 31) << 7) | 32'(row);
+    mixed = mixed * 32'h9E3779B1;
+    mixed = mixed ^ (mixed >> 15);
+    mixed = mixed * 32'h85EBCA77;
+    mixed = mixed ^ (mixed >> 13);
+    return 8'(mixed + 32'(157 * (column >> 5)));
+  endfunction
+
+  function automatic logic [256:0] swath_beat(int index);
+    logic [256:0] beat;
+    int column;
+    int word;
+    if (!swath_generated)
+      return swath_mem[index][256:0];
+    column = index / BEATS_PER_COLUMN;
+    word = index % BEATS_PER_COLUMN;
+    for (int ink = 0; ink < 4; ink++)
+      for (int j = 0; j < 8; j++)
+        beat[64 * ink + 8 * j +: 8] = source_byte(ink, column, 8 * word + j);
+    beat[256] = 1'b0;
+    for (int b = 0; b < n_bands; b++)
+      if (index == swath_end_of(b) - 1)
+        beat[256] = 1'b1;
+    return beat;
+  endfunction
+
   function automatic logic [15:0] setup_value(int band, int register);
     return setup_mem[band * 8 + register];
   endfunction
@@ -265,18 +303,19 @@ module rsmp_tb;
   task automatic load_case(string name);
     string dir;
     dir = {case_root, "/", name, "/"};
-    for (int i = 0; i < 5; i++) begin
-      counts_mem[i] = '1;
+    for (int i = 0; i < 5; i++)
       status_mem[i] = '1;
-    end
+    for (int i = 0; i < 6; i++)
+      counts_mem[i] = '1;
     $readmemh({dir, "counts.hex"}, counts_mem);
-    if (counts_mem[4] === '1)
+    if (counts_mem[5] === '1 || counts_mem[5] > 1)
       fatal($sformatf("case %s: %scounts.hex is missing or short", name, dir));
     n_swath = int'(counts_mem[0]);
     n_coef = int'(counts_mem[1]);
     n_expect = int'(counts_mem[2]);
     n_bands = int'(counts_mem[3]);
-    if (n_swath > SWATH_MAX || n_coef > COEF_MAX || n_expect > EXPECT_MAX || n_bands > BAND_MAX || n_bands < 1)
+    swath_generated = counts_mem[5][0];
+    if ((n_swath > SWATH_MAX && !swath_generated) || n_coef > COEF_MAX || n_expect > EXPECT_MAX || n_bands > BAND_MAX || n_bands < 1)
       fatal($sformatf("case %s: sizes %0d/%0d/%0d/%0d exceed the bench arrays", name, n_swath, n_coef, n_expect, n_bands));
     if (int'(counts_mem[4]) != 8 * n_bands)
       fatal($sformatf("case %s: %0d setup lines for %0d bands", name, counts_mem[4], n_bands));
@@ -284,7 +323,8 @@ module rsmp_tb;
       fatal($sformatf("case %s: counts %0d/%0d/%0d are not whole columns", name, n_swath, n_coef, n_expect));
     for (int i = 0; i < BAND_MAX * 3; i++)
       bands_mem[i] = '1;
-    $readmemh({dir, "swath.hex"}, swath_mem, 0, n_swath - 1);
+    if (!swath_generated)
+      $readmemh({dir, "swath.hex"}, swath_mem, 0, n_swath - 1);
     $readmemh({dir, "coef.hex"}, coef_mem, 0, n_coef - 1);
     $readmemh({dir, "expect.hex"}, expect_mem, 0, n_expect - 1);
     $readmemh({dir, "setup.hex"}, setup_mem, 0, 8 * n_bands - 1);
@@ -300,6 +340,8 @@ module rsmp_tb;
     loaded_case = name;
     note($sformatf("case %s: %0d source columns, %0d output columns, %0d beats, %0d bands",
              name, n_swath / BEATS_PER_COLUMN, n_coef / WORDS_PER_COLUMN, n_expect, n_bands));
+    if (swath_generated)
+      note($sformatf("case %s: swath made from the source byte rule", name));
   endtask
 
   // ---------------------------------------------------------------
@@ -318,6 +360,8 @@ module rsmp_tb;
   // swath stream
   int sw_next = 0;
   int sw_limit = 0;
+  int sw_cached = -1;
+  logic [256:0] sw_beat = '0;
   int sw_gap = 0;
   int sw_gap_mode = 0;
   int sw_stall = 0;
@@ -351,6 +395,7 @@ module rsmp_tb;
   longint last_beat_cycle = -1;
   longint prev_beat_cycle = -1;
   longint band_first_cycle [BAND_MAX];
+  longint band_last_cycle [BAND_MAX];
   bit latency_armed [BAND_MAX];
   bit gapless [BAND_MAX];
   bit gap_reported [BAND_MAX];
@@ -366,6 +411,7 @@ module rsmp_tb;
     for (int b = 0; b < BAND_MAX; b++) begin
       band_coef_done[b] = -1;
       band_first_cycle[b] = -1;
+      band_last_cycle[b] = -1;
       latency_armed[b] = 1'b0;
       gapless[b] = 1'b0;
       gap_reported[b] = 1'b0;
@@ -459,9 +505,13 @@ module rsmp_tb;
         sw_hold = 1'b1;
     end
     if (sw_hold) begin
+      if (sw_cached != sw_next || !swath_generated) begin
+        sw_beat = swath_beat(sw_next);
+        sw_cached = sw_next;
+      end
       swath_valid = 1'b1;
-      swath_data = swath_mem[sw_next][255:0];
-      swath_last = swath_mem[sw_next][256];
+      swath_data = sw_beat[255:0];
+      swath_last = sw_beat[256];
     end else begin
       swath_valid = 1'b0;
       swath_data = junk256();
@@ -613,6 +663,8 @@ module rsmp_tb;
     band = band_of_beat(exp_next);
     first = ((exp_next - band_beat0[band]) % GROUPS) == 0;
     last = exp_next == beat_end_of(band) - 1;
+    if (last)
+      band_last_cycle[band] = cycle;
     if (beat[160] != first || beat[161] != last) begin
       flag_mismatches++;
       if (flag_mismatches <= 3)
@@ -648,7 +700,8 @@ module rsmp_tb;
     exp_next++;
   endfunction
 
-  // The ingest may take column c only while c - 32 is below LOW (4.2).
+  // The ingest may take column c only while c - 32 is below LOW (4.2),
+  // LOW = max(F, min(X0 - 6, L)) once the band's last column L is known.
   // The bound used here is LOW for the output column LEAD_GROUPS groups
   // past the beat count, which no group still before its bank read can
   // be older than. Beats 0 and 1 of a column may sit in the skid buffer.
@@ -658,6 +711,7 @@ module rsmp_tb;
     int out_column;
     int band;
     int first_column;
+    int last_column;
     int x0;
     int low;
     if (!exp_check || (beat % BEATS_PER_COLUMN) != 2)
@@ -671,8 +725,11 @@ module rsmp_tb;
       return;
     band = band_of_beat(index);
     first_column = band_swath0[band] / BEATS_PER_COLUMN;
+    last_column = swath_end_of(band) / BEATS_PER_COLUMN - 1;
     x0 = int'(coef_mem[out_column * WORDS_PER_COLUMN][19:6]);
-    low = (x0 - 6 > first_column) ? x0 - 6 : first_column;
+    low = (x0 - 6 < last_column) ? x0 - 6 : last_column;
+    if (low < first_column)
+      low = first_column;
     lead_checks++;
     if (column >= low + WINDOW)
       fail($sformatf("ingest: column %0d taken while output column %0d (X0 %0d, band start %0d) allows columns below %0d",
@@ -1125,6 +1182,7 @@ module rsmp_tb;
       sw_next = 0;
       sw_limit = 0;
       sw_gap = 0;
+      sw_cached = -1;
       cf_hold = 1'b0;
       cf_next = 0;
       cf_limit = 0;
@@ -1141,6 +1199,7 @@ module rsmp_tb;
       sw_gap = 0;
       sw_stall = 0;
       sw_first_cycle = -1;
+      sw_cached = -1;
       cf_hold = 1'b0;
       cf_next = 0;
       cf_limit = 0;
@@ -1380,6 +1439,11 @@ module rsmp_tb;
       for (int b = 0; b < n_bands; b++)
         if (band_first_cycle[b] < 0)
           fail($sformatf("band_end: band %0d never started", b));
+
+      // band changes at full rate
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      band_rate_phase();
     endtask
 
     static task automatic run_seam();
@@ -1470,6 +1534,128 @@ module rsmp_tb;
       else
         fail($sformatf("window: %0d of %0d beats differ from the model", beat_mismatches, n_expect));
       expect_case_counters("window: status");
+
+      // groups on column L while the ingest runs ahead
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      last_column_phase();
+
+      // a band longer than half the column count
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      long_band_phase();
+    endtask
+
+    // ---------------------------------------------------------------
+    // Band limits
+    // ---------------------------------------------------------------
+
+    // Every input at full rate, but half_ready held 0 for 1,500 cycles
+    // after the first two output columns of each band, so that the ingest
+    // runs as far ahead as LOW lets it while groups still read column L.
+    static task automatic last_column_phase();
+      load_case("last_column");
+      fork
+        stream_case(plain_opts(), "last_column");
+        for (int b = 0; b < n_bands; b++) begin
+          wait_beats(band_beat0[b] + BAND_STALL_BEATS, $sformatf("last_column: band %0d", b));
+          half_force_low = 1'b1;
+          wait_clk(BAND_STALL_CYCLES);
+          half_force_low = 1'b0;
+        end
+      join
+    endtask
+
+    // One band of 8,216 source columns, whose X0 passes F + 8,192 at
+    // output column 2,048, then a short band. Every stream at full rate.
+    static task automatic long_band_phase();
+      load_case("long_band");
+      stream_case(plain_opts(), "long_band");
+    endtask
+
+    static task automatic run_last_column();
+      reset_both_initial();
+      last_column_phase();
+    endtask
+
+    static task automatic run_long_band();
+      reset_both_initial();
+      long_band_phase();
+    endtask
+
+    // ---------------------------------------------------------------
+    // Rate across band changes
+    // ---------------------------------------------------------------
+
+    static function automatic real beat_rate(longint first_cycle, longint last_cycle, int beats);
+      return 4.0 * real'(beats) / real'(last_cycle - first_cycle + 1) / period_ns;
+    endfunction
+
+    // The swath runs 24 columns ahead before the coefficients start, then
+    // every input runs at full rate with half_ready held 1. The rate counts
+    // from the first beat to the last, over the case and over each run of
+    // bands of one length.
+    static task automatic rate_case(input string name);
+      longint start;
+      int first_band;
+      int columns;
+      real rate;
+      load_case(name);
+      arm_streams();
+      commit_and_wait(0, $sformatf("%s: setup", name));
+      sw_gap_mode = 0;
+      cf_gap_mode = 0;
+      half_mode = 0;
+      sw_limit = n_swath;
+      start = cycle;
+      while (sw_next < RATE_LEAD_COLUMNS * BEATS_PER_COLUMN) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+          fatal($sformatf("%s: the swath does not reach %0d columns ahead", name, RATE_LEAD_COLUMNS));
+      end
+      cf_limit = n_coef;
+      wait_beats(n_expect, $sformatf("%s: all beats", name));
+      wait_clk(100);
+      if (beat_mismatches == 0 && flag_mismatches == 0)
+        pass($sformatf("%s: %0d beats equal the model, half_first and half_last in place", name, n_expect));
+      else
+        fail($sformatf("%s: %0d of %0d beats differ from the model, %0d with misplaced flags",
+                       name, beat_mismatches, n_expect, flag_mismatches));
+      expect_case_counters($sformatf("%s: status", name));
+
+      first_band = 0;
+      for (int b = 1; b <= n_bands; b++) begin
+        if (b < n_bands && beat_end_of(b) - band_beat0[b] == beat_end_of(first_band) - band_beat0[first_band])
+          continue;
+        columns = (beat_end_of(first_band) - band_beat0[first_band]) / GROUPS;
+        rate = beat_rate(band_first_cycle[first_band], band_last_cycle[b - 1], beat_end_of(b - 1) - band_beat0[first_band]);
+        if (rate >= RATE_FLOOR)
+          pass($sformatf("%s: bands %0d to %0d of %0d output columns at %0.3f Gpixel/s per ink, floor %0.1f",
+                         name, first_band, b - 1, columns, rate, RATE_FLOOR));
+        else
+          fail($sformatf("%s: bands %0d to %0d of %0d output columns at %0.3f Gpixel/s per ink, below %0.1f",
+                         name, first_band, b - 1, columns, rate, RATE_FLOOR));
+        first_band = b;
+      end
+      rate = beat_rate(first_beat_cycle, last_beat_cycle, n_expect);
+      if (rate >= RATE_FLOOR)
+        pass($sformatf("%s: %0d beats in %0d cycles, %0.3f Gpixel/s per ink, floor %0.1f",
+                       name, n_expect, last_beat_cycle - first_beat_cycle + 1, rate, RATE_FLOOR));
+      else
+        fail($sformatf("%s: %0d beats in %0d cycles, %0.3f Gpixel/s per ink, below %0.1f",
+                       name, n_expect, last_beat_cycle - first_beat_cycle + 1, rate, RATE_FLOOR));
+    endtask
+
+    static task automatic band_rate_phase();
+      rate_case("band_rate");
+      core_reset_pulse(core_reset_cycles);
+      wait_clk(10);
+      rate_case("band_lengths");
+    endtask
+
+    static task automatic run_band_rate();
+      reset_both_initial();
+      band_rate_phase();
     endtask
 
     // ---------------------------------------------------------------
@@ -2314,6 +2500,9 @@ module rsmp_tb;
       "reset_core": host::run_reset_core();
       "reset_ring": host::run_reset_ring();
       "reset_both": host::run_reset_both();
+      "last_column": host::run_last_column();
+      "long_band": host::run_long_band();
+      "band_rate": host::run_band_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
