@@ -181,20 +181,22 @@ coordinates.
 3.4 Coordinate limits
 ---------------------
 
-The host must keep the warp within the limits below. The limits on x keep the
-column window and the issue test working, and outside them the output pixels
-are not specified and the block may stall until it is reset. The limits on y,
-on the spread of a group and on the band are those of correct printing, and
-outside them the pixels are still exactly as 3.5 defines them, clamped.
+The host must keep the warp within the limits below. The limits on x in a
+column, on X0 and on the length of a band keep the column window, the issue
+test and the column distance of 3.5 working, and outside them the output
+pixels are not specified and the block may stall until it is reset. The
+limits on y, on the spread of a group and on x within the band's columns are
+those of correct printing, and outside them the pixels are still exactly as
+3.5 defines them, clamped.
 
 +------------------------------+----------------------------------------------------+
 | Quantity                     | Limit                                              |
 +==============================+====================================================+
 | x in one output column       | From X0 - 2 to X0 + 12, where X0 is the column's   |
-|                              | x at row 0                                         |
+|                              | x at row 0 rounded down                            |
 +------------------------------+----------------------------------------------------+
-| X0 of successive columns     | Never decreasing, and rising by at most 4 from one |
-|                              | column to the next                                 |
+| X0 of successive columns of  | Never decreasing, and rising by at most 4 from one |
+| one band                     | column to the next                                 |
 +------------------------------+----------------------------------------------------+
 | X0 of a band's first column  | From F - 2 to F + 12, where F is the band's first  |
 |                              | column                                             |
@@ -206,8 +208,11 @@ outside them the pixels are still exactly as 3.5 defines them, clamped.
 |                              | offset, within G - 2 = 0 of each other (one        |
 |                              | column), or clamped                                |
 +------------------------------+----------------------------------------------------+
-| x of a band                  | Within the band's first and last columns, or       |
-|                              | clamped                                            |
+| x of a band                  | Within the band's first and last columns (F and    |
+|                              | L), or clamped. X0 at most L + 496, so that no     |
+|                              | pixel lies more than 512 columns past L after the  |
+|                              | offset, and the band at most 15,360 columns long,  |
+|                              | so that d of 3.5 stays within its range            |
 +------------------------------+----------------------------------------------------+
 | Differences of one segment   | The word format's ranges: D1 within +-32, D2       |
 |                              | within +-1/8 and D3 within +-1/512 per row         |
@@ -226,9 +231,11 @@ The coordinate of pixel p of a group (p = 0 to 3 for rows 4g to 4g+3) is
 Rows are clamped to the band, so the two source rows are r0 = clamp(ry, 0,
 127) and r1 = clamp(ry + 1, 0, 127). Columns are clamped to the band's first
 column F and to L, which is the band's last column once that column is
-complete and until then the newest complete column. With d = (cx - F) modulo 2^14 read as a
-signed 14-bit number and e = (L - F) modulo 2^14, the relative columns are
-k0 = clamp(d, 0, e) and k1 = clamp(d + 1, 0, e).
+complete and until then the newest complete column. The column distance d =
+(cx - F) modulo 2^14 is read as a number from -512 to 15,871, so a value of
+15,872 or more stands for that value minus 16,384. With e = (L - F) modulo
+2^14, the relative columns are k0 = clamp(d, 0, e) and k1 = clamp(d + 1, 0,
+e).
 
 The group then reads a window of G consecutive columns and two consecutive row
 words, which always fall in distinct banks. The window starts at column B =
@@ -283,17 +290,23 @@ The ingest writes a source column into slot (column modulo 32). It accepts the
 first beat of column c only when c - 32 is below the lowest column that any
 group still to be issued or not yet past its SRAM read can read. That bound is
 
-* LOW = max(F, X0 - 6),
+* LOW = max(F, min(X0 - 6, L)),
 
-taken over the oldest output column that has a group before its SRAM read,
-where F is that column's band's first column, X0 its x at row 0 rounded down,
-and 6 the sum of the backward travel of 2 columns and the offset of 4. LOW
-takes a column's value six cycles after the column's first group is issued,
-and a band's F six cycles after the band's last group is issued, and it is 0
-after reset. The limits of 3.4 on X0 keep every group that is still to be
-issued at or above LOW and within reach of the ingest, which can run up to
-column LOW + 31. A column
-is complete once its 16th beat has been written to the banks of every ink.
+taken over the oldest output column that has a group before its SRAM read. F
+is that column's band's first column, X0 is as in 3.4, and 6 is the sum of the
+backward travel of 2 columns and the offset of 4. L is the band's last column,
+which enters the bound once the band's last column is complete. Until
+then the bound is max(F, X0 - 6). Columns are compared as distances from F,
+read as in 3.5. LOW takes a column's value six cycles after the column's first
+group is issued, and a band's F six cycles after the band's last group is
+issued, and it is 0 after reset. The limits of 3.4 on X0 keep every group that
+is still to be issued at or above LOW and within reach of the ingest, which
+can run up to column LOW + 31. LOW never passes L. Before the band's end is
+known, a column's first group issues only when the columns up to X0 + 4 are
+complete, so X0 - 6 then lies below L. The ingest therefore writes no column
+beyond L + 31, and a group that reads column L through the clamp of 3.5 finds
+it in its slot. A column is complete once its 16th beat has been written to
+the banks of every ink.
 
 Because of these two rules no bank read meets a write on one address, and a
 group reads only complete columns of its own band.
@@ -328,8 +341,8 @@ resource in one cycle.
 | COMMIT in the cycle in which a pending | The shadows go straight to the staging      |
 | commit finishes, nothing held          | copy, so STATUS bit 1 is not seen           |
 +----------------------------------------+---------------------------------------------+
-| COMMIT while the ring side sees the    | Dropped, as the rest of the handshake       |
-| core in reset                          |                                             |
+| COMMIT while the ring side sees the    | Dropped, at the ring_clk edges that 7.1     |
+| core in reset                          | gives                                       |
 +----------------------------------------+---------------------------------------------+
 
 5 Ring
@@ -391,7 +404,7 @@ A write to an offset takes the 16-bit data as a signed number and saturates
 it to the register's range, so a write of 0x0400 (16 columns) to OFFSET_X
 stores 256. OFFSET_X and OFFSET_Y read back the shadow value, sign-extended
 to 16 bits. CLAMP_COUNT and BAND_COUNT are read from a mirror that follows
-the core within about 1 us.
+the core within 1 us.
 
 6 Setup
 =======
@@ -420,13 +433,15 @@ the core loads is exactly a set of shadow values that the host committed.
 
 The core loads a pending commit only before the first group of a band is
 issued, and only once every group of the earlier band has left the gather
-pipeline. The first group of that band waits for the load. Every band
-therefore uses one setup throughout. The commit request reaches the core
-within two ring_clk cycles and three clk cycles of the COMMIT data word. A
-commit whose request has reached the core when a band's first group is
-ready to issue applies to that band, and one that arrives later applies to
-the next band, so a host that needs a given band to change writes COMMIT at
-least 40 ns before that band's first coefficient word.
+pipeline. The first group of that band waits for the load. Between bands, a
+commit is loaded as soon as its request reaches the core and the earlier
+band has left the gather pipeline, without waiting for the next band's
+coefficients. Every band therefore uses one setup throughout. The commit
+request reaches the core within two ring_clk cycles and three clk cycles of
+the COMMIT data word. A commit whose request has reached the core before a
+band's first group is issued applies to that band, and one that arrives
+later applies to the next band, so a host that needs a given band to change
+writes COMMIT at least 40 ns before that band's first coefficient word.
 
 7 Reset
 =======
@@ -445,8 +460,11 @@ While the core is in reset it holds swath_ready, coef_ready and half_valid at 0
 and discards all its state: the column count, the coefficient buffers, the
 warp, the credits, the pipeline, the output queue, the setup registers and
 the status counters. A commit that is pending or held is dropped, and
-STATUS reads 0 once the ring side has seen the reset. The ring station keeps
-its shadows and goes on forwarding words.
+STATUS reads 0 once the ring side has seen the reset. A COMMIT whose data
+word arrives at a ring_clk edge from the second after rst_n falls to the
+first after it rises is dropped, and a later one is taken (one edge later
+where rst_n changes close to a ring_clk edge). The ring station keeps its
+shadows and goes on forwarding words.
 
 7.2 Ring reset
 --------------
@@ -455,9 +473,12 @@ ring_rst_n is sampled by a two-stage synchronizer on ring_clk, so the
 station enters reset at the second ring_clk edge after ring_rst_n falls and
 leaves it at the second edge after ring_rst_n rises. While the station is in
 reset it drops arriving words, sends idle words and clears its shadows, its
-staging and held copies, its status mirror and STATUS. The core keeps its
-setup registers and goes on processing. A handshake in progress is abandoned
-on both sides.
+staging and held copies, its status mirror and STATUS. ring_out_data and
+ring_out_frame carry idle words from the third ring_clk edge after
+ring_rst_n falls to the second edge after it rises. The core keeps its setup
+registers and goes on processing. A handshake in progress is abandoned on
+both sides. A commit that the core has not loaded by the third clk edge
+after ring_rst_n falls is dropped.
 
 7.3 Minimum length
 ------------------
@@ -465,7 +486,9 @@ on both sides.
 Each reset must be held for at least 80 ns, which is eight ring_clk cycles,
 so that it reaches the synchronizers of both clock domains and clears both
 sides of every handshake. The resets may be asserted alone or together, in
-any order and in any cycle.
+any order and in any cycle. Both clocks must run while a reset is asserted.
+Outside reset either clock may stop, and the block goes on from where it
+stopped when it runs again.
 
 8 Scan
 ======

@@ -210,6 +210,16 @@ window column is j = (q - Bs[1:0]) mod 4 with Bs = (F + B) mod 32. The bank is
 read when j < G, at address {slot[4:2], word[3:1]} of slot Bs + j and of
 whichever of the row words W and W + 1 has word[0] = r.
 
+The column part d of that difference is read as a number from -512 to 15,871,
+so a difference of 15,872 or more modulo 2^14 stands for a column before F.
+The low mark (section 4.2) reads column distances from F over the same
+range. Within the limits of the interface reference, section 3.4, a
+pixel reaches no lower than F - 8 (X0 at least F - 2, x at least X0 - 2 and an
+offset of at least -4 columns), far inside the range. It reaches no higher
+than L + 512 (X0 at most L + 496, x at most X0 + 12 and an offset of at most 4
+columns), so d stays at or below 15,871 while L - F is at most 15,359. A band
+therefore holds at most 15,360 columns.
+
 Stages 6 and 7 form the 48-to-16 byte crossbar. Row t (0 to 15) of window
 column j is byte (t & 7) of the data register of bank q = (Bs + j) mod 4,
 r = (W + (t >> 3)) mod 2.
@@ -271,8 +281,16 @@ group only when u_issue takes the candidate.
 
 The warp reads word 8k + j of the coefficient half that it owns, for output
 column k of that half, and frees the half after its last column. A half is
-handed to the warp when 256 words have been written or coef_last arrives,
-together with its column count (words / 8) and a band-end flag. Eight words
+handed to the warp column by column, as the eight words of each column are
+written, so the warp may read a column of a half that is still being filled.
+The column that ends with coef_last also marks the band's end. Each half is a
+one-port macro, so a write to a half waits in any cycle in which the warp
+reads that half. A band's words start in a fresh half, which the warp frees
+while it still works on the earlier band's last half. The warp needs 30
+cycles for a column and the next band's first column is written in 8, so
+with every input at full rate a band change costs one cycle, whatever the
+band lengths. Ten bands of 33 output columns, whose coefficients end in a
+half of one column, take 9,909 cycles for their 9,900 beats. Eight words
 serve the 30 groups of an output column, so the coefficient interface needs
 little more than a quarter of its rate.
 
@@ -384,7 +402,9 @@ implemented as follows.
   not complete. It is updated two cycles after a column's 16th beat leaves
   the bank-write register. The columns test passes when (c0 + G + 4) <
   complete_count in arithmetic modulo 2^14, or when the head of the band-end
-  FIFO is valid and that column is complete.
+  FIFO is valid and that column is complete. The two never lie more than a
+  few dozen columns apart, so the modular compare holds in bands of any
+  length.
 * The setup gate is described in section 12.
 
 With the group the broadcast registers carry F (coord_first_col) and L
@@ -411,7 +431,10 @@ read. u_issue keeps it as follows.
   keeps that value until the first group of the next band has issued, so it
   is F while that band's first coefficients have not arrived.
 * Six cycles after the first group of an output column issues, low_mark
-  takes max(F, X0 - 6) of that column in modular compare.
+  takes max(F, min(X0 - 6, L)) of that column, where L is the band's last
+  column once that column is complete. Until then it
+  takes max(F, X0 - 6). The columns are compared as distances from F over
+  the range of section 2.1.
 
 Six cycles cover the SRAM read, which a group completes at the end of cycle 4,
 so every group of the earlier column has passed its read by then.
@@ -448,10 +471,19 @@ belongs to the column before. The following table gives that case for G = 2.
 +--------------------------------------------------+------------------+
 
 At a band's start low_mark is F and the first column's X0 is at most F + 12,
-so its groups need at most column F + 30, which the ingest may write. A
-group reads columns from c0 - 4 upward, which is never below low_mark, so
-the 32 slots hold every column that any group can still read. For G = 4, the
-largest setting, the same table ends at 30 and 31, which still fits.
+so its groups need at most column F + 30, which the ingest may write. For
+G = 4, the largest setting, the same table ends at 30 and 31, which still
+fits. Once low_mark is held at L, the band's last column is complete and the
+issue test waits only for columns up to L, so the groups of a column whose
+X0 lies further past L still issue.
+
+A group reads column max(F, min(c, L)) for each column c from c0 - 4 upward.
+c0 - 4 is at least X0 - 6, so no column that the group reads lies below
+low_mark. low_mark never passes L, because before the band's end is known a
+column's first group issues only when the columns up to X0 + 4 are complete.
+The ingest therefore writes no column beyond L + 31, and slot L mod 32 holds
+column L for every group that reads it through the clamp. The 32 slots hold
+every column that any group can still read.
 
 4.4 Credit buffer
 -----------------
@@ -1036,15 +1068,17 @@ held copy moves to the staging copy when the pending commit finishes. The
 core loads only a set of values that the host committed as one.
 
 u_setup reports commit_waiting while the synchronized request differs from its
-acknowledge. When the candidate is a band's first group and a commit is
-waiting, u_issue waits until the earlier band has left the gather, that is
-until no group has issued for 10 cycles or none is in flight. It then pulses
-setup_load for one cycle and issues again from the next cycle on. u_setup
-loads the staging copy into its setup registers and toggles the acknowledge.
-The setup registers drive cfg_offset_x and cfg_offset_y through at most one
-register copy beside each partition, and the partition registers them at its
-pins, so the band's first group meets the new values in stage 3. Each band is
-thus processed with one setup.
+acknowledge. Between bands, from the issue of a band's last group (or from
+reset) to the issue of the next band's first group, a waiting commit stops the
+issue. u_issue waits until the earlier band has left the gather, that is until
+no group has issued for 10 cycles or none is in flight, whether or not the
+next band's first group is ready. It then pulses setup_load for one cycle and
+issues again from the next cycle on. u_setup loads the staging copy into its
+setup registers and toggles the acknowledge. The setup registers drive
+cfg_offset_x and cfg_offset_y through at most one register copy beside each
+partition, and the partition registers them at its pins, so the band's first
+group meets the new values in stage 3. Each band is thus processed with one
+setup.
 
 A continuous snapshot handshake keeps the status mirror current. When the
 synchronized snapshot request differs from its acknowledge, u_setup copies
@@ -1055,7 +1089,7 @@ request again. CLAMP_COUNT saturates at 0xFFFF and BAND_COUNT wraps.
 Each counter is held as a low and a high byte with a registered carry, so
 that no adder spans a whole counter in the cycle after an event. The snapshot
 therefore holds the exact count of one clk cycle before the copy. This lag
-lies well inside the mirror's bound of about 1 us, and once the block is idle
+lies well inside the mirror's bound of 1 us, and once the block is idle
 the mirror shows the exact counts.
 
 13 Verification
@@ -1135,8 +1169,8 @@ where each is defined.
 | rules                    | apron, columns F to L, window      |                    |
 |                          | limits counted                     |                    |
 +--------------------------+------------------------------------+--------------------+
-| Window and credits       | 32 slots, LOW = max(F, X0 - 6), 32 | 4.2 to 4.4         |
-|                          | credits                            |                    |
+| Window and credits       | 32 slots, LOW = max(F, min(X0 - 6, | 4.2 to 4.4         |
+|                          | L)), 32 credits                    |                    |
 +--------------------------+------------------------------------+--------------------+
 | Reset length             | 80 ns for each reset, alone or     | 8.3                |
 |                          | together                           |                    |

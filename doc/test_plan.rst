@@ -283,7 +283,7 @@ and the specification as given in the following table.
 |                          |          | output queue and the output register hold. Beats 0 |
 |                          |          | and 1 of a column may wait in the skid buffer      |
 +--------------------------+----------+----------------------------------------------------+
-| Status mirror            | 3 us     | The mirror follows the core within about 1 us      |
+| Status mirror            | 3 us     | The mirror follows the core within 1 us            |
 +--------------------------+----------+----------------------------------------------------+
 
 The first-beat and one-beat-a-cycle bounds apply to each band that fits the
@@ -517,9 +517,9 @@ would also hold about 17 MB.
 | Line                        | Branch        | Taken when                         |
 +=============================+===============+====================================+
 | rtl/rsmp_gather_address.sv: | band_wraps    | L has passed the wrap and F has    |
-| 188                         | is 1          | not, so L is below F               |
+| 190                         | is 1          | not, so L is below F               |
 +-----------------------------+---------------+------------------------------------+
 | rtl/rsmp_gather_address.sv: | before_first  | The pixel's column has passed the  |
-| 189                         | is 1          | wrap and F has not, so the column  |
-|                             |               | lies more than 8,192 below F       |
+| 191                         | is 1          | wrap and F has not, so its count   |
+|                             |               | lies more than 512 below F         |
 +-----------------------------+---------------+------------------------------------+

@@ -68,7 +68,7 @@ derated by 10%, so every slack through a macro is an estimate.
 | Power, workload | none stated | rsmp_plane 14.02 mW; rsmp_top 81.91 mW with its four partitions | R44 |
 | Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 6 stretches on 5 nets, longest 6.66 um in 4 segments on M4; rsmp_top 39 stretches on 30 nets, 28 of them round the hub, all but two at most 3.2 um (fails; R40: 13 on 8 and 56 on 44) | R44 |
 | DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R44 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | both pass on the final netlists (own checks) | R44 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R44 |
 | Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R44 sign-off, bench |
 | Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
 
@@ -145,8 +145,9 @@ It runs the model's tests, holds the generated cases and the long-life
 set-up to their generators, checks the locked limits, runs the
 issue-to-beat latency check on a copy of the RTL and on a mutant with one
 more stage (`tests/latency_check_fails.sh`), runs the bench and the
-mutants on both levels and the coverage (`signoff run --only
-lock,design,bench,mutants,coverage`), takes `rsmp_plane` through global
+coverage on both levels and the mutants on `rsmp_top` only (`signoff run
+--only lock,design,bench,coverage` for `rsmp_plane`, with `mutants` added
+for `rsmp_top`), takes `rsmp_plane` through global
 placement (`make ci-flow`) and detailed placement, runs `signoff run
 --early` on both levels and the floorplan and scan check, and ends with a
 count of passed and failed checks.
