@@ -545,3 +545,43 @@ slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
 margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow, judged
 by trial R43a and closed by the clean rebuild R44, in which flat timing
 passes.
+
+4 Cases at the ports after the layout
+=====================================
+
+A reading of the interface reference against the RTL, with concrete
+inputs run on the bench, found the three faults in the following table,
+and the hand-off views did not carry what exit criterion 3 asks for. Each
+fault is mended where it occurs, and each failing case is now a bench
+case that fails on the RTL before the mend.
+
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| Finding | Failing case                         | Severity | Fix                              | Covered by             |
++=========+======================================+==========+==================================+========================+
+| P-1     | A band of columns 129 to 131 whose   | Serious  | A column's low mark is           | window run, case       |
+|         | X0 lies at L + 7, with the output    |          | max(F, min(X0 - 6, L)) once the  | last_column            |
+|         | stalled for 1,500 cycles. The low    |          | band's last column is complete   |                        |
+|         | mark passed L, so the ingest wrote   |          | (4.2, 4.3).                      |                        |
+|         | the next band's column 163 into slot |          |                                  |                        |
+|         | 3 while the band still read column   |          |                                  |                        |
+|         | 131 through the clamp.               |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| P-2     | A band of 8,592 columns. From X0 = F | Serious  | Distances from F are read from   | window run, case       |
+|         | + 8,192 on, the low mark fell back   |          | -512 to 15,871 in the low mark   | long_band              |
+|         | to F and the gather clamped every    |          | and the gather, and a band holds |                        |
+|         | column to F, whose slot had long     |          | at most 15,360 columns (2.1,     |                        |
+|         | been rewritten.                      |          | 4.2).                            |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| P-3     | Ten bands of 33 output columns at    | Serious  | A coefficient half is handed to  | band_end run, cases    |
+|         | full rate. Each band's next half     |          | the warp column by column, and a | band_rate and          |
+|         | reached the warp only when full, 256 |          | write waits while the warp reads | band_lengths           |
+|         | cycles after its first word, so the  |          | the same half (2.2). A band      |                        |
+|         | output stopped 222 cycles at each    |          | change costs one cycle.          |                        |
+|         | band change (3.53 Gpixel/s per ink). |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| P-4     | The hand-off timing models were      | Minor    | Late and early models per corner | make handoff-only, the |
+|         | nominal, up to 39.9 ps optimistic in |          | with the derated delays, and     | timing-model own check |
+|         | setup at SS, and the hand-off        |          | port budgets from the clock port |                        |
+|         | constraints named internal register  |          | plus the block's mean register   |                        |
+|         | pins, which a model does not have.   |          | arrival (integration notes 7).   |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
