@@ -436,18 +436,18 @@ lock,design,bench,mutants`` catches 27 of the 30 and 18 of the 20. The
 command did not try the survivors for equivalence, since the design is too
 large for that analysis. None of the survivors can change a port, for the
 reasons below, and all stay listed as survivors. They are given in the
-following table, with the RTL lines of that run. Mutants 102 and 104 belong
+following table, with the RTL lines of that run. Mutants 103 and 105 belong
 to the control group.
 
 +--------+-------------------------------+---------------------------+--------------------------------------------+
 | Mutant | Place                         | Change                    | Why no run fails                           |
 +========+===============================+===========================+============================================+
-| 0      | rtl/rsmp_issue.sv:155,        | Reset value 4 instead     | The timer runs out three cycles after the  |
+| 0      | rtl/rsmp_issue.sv:162,        | Reset value 4 instead     | The timer runs out three cycles after the  |
 |        | u_issue.close_timer_q         | of 0                      | reset and loads low_mark with F. Both are  |
 |        |                               |                           | still 0 from the reset then, since no      |
 |        |                               |                           | group can issue that soon. Equivalent      |
 +--------+-------------------------------+---------------------------+--------------------------------------------+
-| 2      | rtl/rsmp_prefix_compare.sv:30,| propagate_1[4] stuck at 0 | Only bit 19 of the carry tree is used, and |
+| 1      | rtl/rsmp_prefix_compare.sv:30,| propagate_1[4] stuck at 0 | Only bit 19 of the carry tree is used, and |
 |        | u_plane0.u_address.           |                           | it combines bits 4 and 3 through           |
 |        | g_column[3].u_offset_carry    |                           | propagate_1[5] and the span of bits 3 to   |
 |        |                               |                           | 0, never through propagate_1[4]. A Yosys   |
@@ -459,7 +459,7 @@ to the control group.
 |        | g_second[3].g_pair.           | (propagate_3 << 8) stuck  | Equivalent                                 |
 |        | u_coord_order                 | at 1                      |                                            |
 +--------+-------------------------------+---------------------------+--------------------------------------------+
-| 102    | rtl/rsmp_issue.sv:116,        | Reset value 8 instead of  | The setup gate needs two more quiet cycles |
+| 103    | rtl/rsmp_issue.sv:116,        | Reset value 8 instead of  | The setup gate needs two more quiet cycles |
 |        | u_issue.quiet_q               | 10                        | after a core reset. A commit reaches the   |
 |        |                               |                           | gate that early only if the ring side sees |
 |        |                               |                           | the release first, which needs a clk many  |
@@ -468,7 +468,7 @@ to the control group.
 |        |                               |                           | same setup, and the interface reference    |
 |        |                               |                           | does not fix that cycle                    |
 +--------+-------------------------------+---------------------------+--------------------------------------------+
-| 104    | rtl/rsmp_coef_buffer.sv:124,  | chip_enable_q[0] stuck    | Half 0 is read in every cycle at the       |
+| 105    | rtl/rsmp_coef_buffer.sv:130,  | chip_enable_q[0] stuck    | Half 0 is read in every cycle at the       |
 |        | u_coef.chip_enable_q[0]       | at 1                      | address of its last access. Its read data  |
 |        |                               |                           | are used only in the cycle after a read    |
 |        |                               |                           | access, which reads the same word either   |
@@ -489,7 +489,7 @@ lock,design,bench,coverage`` gives the figures in the following table.
 +============+======================+======================+
 | rsmp_plane | 119 of 120 (99.2%)   | 24 of 26 (92.3%)     |
 +------------+----------------------+----------------------+
-| rsmp_top   | 625 of 630 (99.2%)   | 231 of 242 (95.5%)   |
+| rsmp_top   | 628 of 632 (99.4%)   | 236 of 246 (95.9%)   |
 +------------+----------------------+----------------------+
 
 The partition's configuration leaves out the two else arms of the
