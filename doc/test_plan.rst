@@ -135,16 +135,20 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          | scatter,      | the band edges, and groups whose rows span three    | rules,     |
 |                          | within_column | row words (y rising four lines a row over one       | gather     |
 |                          |               | segment), so that a first row is limited to row 15  |            |
-|                          |               | of the window. Every beat and non-zero clamp        |            |
-|                          |               | counts. Then, after a core reset, six bands of      |            |
-|                          |               | random cubic segments on both axes with random      |            |
-|                          |               | offsets per band, some at the bit boundaries of the |            |
-|                          |               | sums and some beyond the range. Groups cross the    |            |
-|                          |               | band's first column at every slope, some over bands |            |
-|                          |               | of three columns, and turn inside a group on either |            |
-|                          |               | axis. Every beat and the clamp counts. Last, after  |            |
-|                          |               | a core reset, a band whose x bows inside one source |            |
-|                          |               | column, with CLAMP_COUNT 0 for every ink            |            |
+|                          |               | of the window, and two columns that cross L at half |            |
+|                          |               | a column a row, so that for every ink one group has |            |
+|                          |               | only its first pixel, and one only its last, two    |            |
+|                          |               | columns before L while another pixel reaches L.     |            |
+|                          |               | Every beat and non-zero clamp counts. Then, after a |            |
+|                          |               | core reset, six bands of random cubic segments on   |            |
+|                          |               | both axes with random offsets per band, some at the |            |
+|                          |               | bit boundaries of the sums and some beyond the      |            |
+|                          |               | range. Groups cross the band's first column at      |            |
+|                          |               | every slope, some over bands of three columns, and  |            |
+|                          |               | turn inside a group on either axis. Every beat and  |            |
+|                          |               | the clamp counts. Last, after a core reset, a band  |            |
+|                          |               | whose x bows inside one source column, with         |            |
+|                          |               | CLAMP_COUNT 0 for every ink                         |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=commit             | commit,       | Band 0 held by an output stall while its successor's| DR-4       |
 |                          | short         | set is committed (STATUS 1), a shadow is changed    |            |
@@ -414,8 +418,8 @@ script covers are named.
   3.5, allows. Each further column costs 16 cycles.
 * The wrap of the source column count at 16,384 columns, CLAMP_COUNT
   saturating at 0xFFFF and BAND_COUNT wrapping. Each needs far more than the
-  run time allows. The two branches that only the first reaches are listed
-  in section 7.
+  run time allows. The branch that only the first reaches is given in
+  section 7.
 * Warps outside the limits of the interface reference, section 3.4, beyond
   the clamp case. The block must not hang there, and this is not exercised.
 * The value read from COMMIT, which the register map does not give.
@@ -477,6 +481,42 @@ to the control group.
 |        |                               |                           | analysis can finish                        |
 +--------+-------------------------------+---------------------------+--------------------------------------------+
 
+At the partition, ``signoff run signoff/rsmp_plane.toml --only
+design,bench,coverage,mutants`` catches 28 of its own 30 mutants and 18 of
+its 20. Survivor 30 lies in the column clamp and is given in the following
+table. The clamp case holds a group for each ink in which only pixel 0, and
+one in which only pixel 3, lies two columns before L, so the same mutant on
+either of those pixels fails the clamp run on CLAMP_COUNT.
+
++--------+---------------------------------+---------------------------+------------------------------------------+
+| Mutant | Place                           | Change                    | Why no run fails                         |
++========+=================================+===========================+==========================================+
+| 30     | rtl/rsmp_gather_address.sv:192, | span_reaches[2] &         | The mutant changes a port only where no  |
+|        | u_address.headroom[2][2]        | ~negative[2] stuck at 0,  | pixel lies before F, pixel 2 alone lies  |
+|        |                                 | so pixel 2 never counts   | two or more columns before L, and        |
+|        |                                 | in column_room[2]         | another pixel lies two or more columns   |
+|        |                                 |                           | past pixel 2. The x of rows 4g+1 and     |
+|        |                                 |                           | 4g+3 must then both exceed that of row   |
+|        |                                 |                           | 4g+2, and one of the other three rows    |
+|        |                                 |                           | must lie more than a column past it,     |
+|        |                                 |                           | which needs a second difference of x     |
+|        |                                 |                           | above a third of a column. The word      |
+|        |                                 |                           | format of section 3.3 of the interface   |
+|        |                                 |                           | reference keeps it below 0.22 of a       |
+|        |                                 |                           | column, counting the D3 steps within a   |
+|        |                                 |                           | segment and the rounding of the          |
+|        |                                 |                           | coordinates. A Yosys SAT proof of        |
+|        |                                 |                           | rsmp_gather_address against its mutant,  |
+|        |                                 |                           | with the x of the four rows held to that |
+|        |                                 |                           | bound and to the limits of section 3.4,  |
+|        |                                 |                           | finds no difference in groups that lie   |
+|        |                                 |                           | wholly on one side of column F + 8,192.  |
+|        |                                 |                           | Equivalent there. A group that straddles |
+|        |                                 |                           | that column is not ordered by its        |
+|        |                                 |                           | distance from F in the unmutated block   |
+|        |                                 |                           | either, and no case holds one            |
++--------+---------------------------------+---------------------------+------------------------------------------+
+
 7 Coverage
 ==========
 
@@ -487,7 +527,7 @@ lock,design,bench,coverage`` gives the figures in the following table.
 +------------+----------------------+----------------------+
 | Level      | Lines                | Branches             |
 +============+======================+======================+
-| rsmp_plane | 119 of 120 (99.2%)   | 24 of 26 (92.3%)     |
+| rsmp_plane | 120 of 120 (100%)    | 25 of 26 (96.2%)     |
 +------------+----------------------+----------------------+
 | rsmp_top   | 628 of 632 (99.4%)   | 236 of 246 (95.9%)   |
 +------------+----------------------+----------------------+
@@ -502,24 +542,13 @@ window's first word and is limited to row 15 of the window, which no other
 case reaches. A copy of the RTL that limits that row to 14 passes the clamp
 run without this segment and fails it at beats 46 to 48 with it.
 
-Two branches of rsmp_gather_address are not reached at either level. They
-are listed in the following table. Both are taken only in a band that spans
-the wrap of the source column count, with F before the wrap and L or the
-pixel's column after it. The interface reference allows such a band, so the
-branches are not excluded. Reaching the wrap takes 16,384 columns, which
-are 262,144 swath beats and about 250 us of simulated time. At the measured
-speeds of 80 to 150 us/s on the RTL and 13 to 35 us/s on the netlists, that
-is 2 to 3 s on the RTL and 7 to 19 s in each of the eight gate simulations
-of the run, against 40 s for all runs together. Its swath file
-would also hold about 17 MB.
-
-+-----------------------------+---------------+------------------------------------+
-| Line                        | Branch        | Taken when                         |
-+=============================+===============+====================================+
-| rtl/rsmp_gather_address.sv: | band_wraps    | L has passed the wrap and F has    |
-| 190                         | is 1          | not, so L is below F               |
-+-----------------------------+---------------+------------------------------------+
-| rtl/rsmp_gather_address.sv: | before_first  | The pixel's column has passed the  |
-| 191                         | is 1          | wrap and F has not, so its count   |
-|                             |               | lies more than 512 below F         |
-+-----------------------------+---------------+------------------------------------+
+One branch of rsmp_gather_address is not reached at either level, the then
+arm of line 191, where before_first is 1. It is taken only in a band that
+spans the wrap of the source column count, with F before the wrap and the
+pixel's column after it, so that its count lies more than 512 below F. The
+interface reference allows such a band, so the branch is not excluded.
+Reaching the wrap takes 16,384 columns, which are 262,144 swath beats and
+about 250 us of simulated time. At the measured speeds of 80 to 150 us/s on
+the RTL and 13 to 35 us/s on the netlists, that is 2 to 3 s on the RTL and 7
+to 19 s in each of the eight gate simulations of the run, against 40 s for
+all runs together. Its swath file would also hold about 17 MB.

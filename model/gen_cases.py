@@ -487,6 +487,15 @@ def clamp_case():
         rise = [line(x0, 0.05, 0), line(x0 + 3.0, 0.1, 32), line(x0 + 6.0, 0.05, 64),
                 line(x0 + 8.0, 8.0 / 23, 96)]
         columns.append((rise, straight))
+
+        # Half a column a row across L, so that for every ink one group
+        # has only its first pixel and one only its last pixel two
+        # columns before L, while another pixel of the group reaches L
+        fall = [line(first + 8.0, 0.02, 0), line(first + 9.0, 0.02, 32),
+                line(first + 10.0, 0.02, 64), line(first + 18.25, -0.5, 96)]
+        climb = [line(first + 9.0, 0.02, 0), line(first + 10.0, 0.02, 32),
+                 line(first + 11.0, 0.02, 64), line(first + 8.75, 0.5, 96)]
+        columns.extend([(fall, straight), (climb, straight)])
         return columns
 
     return [Band(setup, first_band, spread_clamps=True),
