@@ -561,6 +561,19 @@ def straight_words(x0_columns, x_fraction=16):
     return columns
 
 
+def sloped_words(x0_columns, slope=410):
+    """Words of output columns whose x rises slope / 4096 columns a row from X0 + 0.25."""
+    columns = []
+    for x0 in x0_columns:
+        words = []
+        for start in SEGMENT_STARTS:
+            x_start = x0 * 64 + 16 + (start * slope * 64) // 4096
+            words.append(model.pack_coefficient_word(x_start % (1 << 20), slope, 0, 0))
+            words.append(model.pack_coefficient_word((start + 4) * 64 + 32, 1 << 12, 0, 0))
+        columns.append(words)
+    return columns
+
+
 def straight_band(x0_steps, source_columns, spread_clamps=False):
     """Band whose X0 lies x0_steps[n] columns after F in output column n."""
     return Band(ZERO_SETUP, lambda first: straight_words([first + step for step in x0_steps]),
@@ -577,8 +590,10 @@ def last_column_case():
 
 
 def long_band_case():
-    # X0 passes F + 8,192 at output column 2,048
-    return [straight_band(range(0, 4 * 2054, 4), 4 * 2054),
+    # X0 passes F + 8,192 at output column 2,048, and x rises 0.1 column a
+    # row, so groups of columns 2,045 to 2,047 straddle F + 8,192
+    return [Band(ZERO_SETUP, lambda first: sloped_words([first + 4 * k for k in range(2054)]),
+                 source_columns=4 * 2054 + 14, encoded=True),
             straight_band((2, 3, 4, 5), 8)]
 
 

@@ -37,6 +37,7 @@ module rsmp_gather_address #(
   // ---------------------------------------------------------------
 
   logic [19:0]           offset_x_wide;
+  logic [5:0]            first_high;
   logic [20:0]           first_biased;
   logic [22:0]           last_scaled;
   logic [13:0]           span;
@@ -46,9 +47,12 @@ module rsmp_gather_address #(
 
   assign offset_x_wide = {{10{offset_x[9]}}, offset_x};
 
-  // 2^20 + 2^19 - 64 F - 1, so that the sum below holds the signed
-  // column distance with its sign bit inverted
-  assign first_biased = {~first_column[13], first_column[13], ~first_column[12:0], 6'h3f};
+  // 2^20 + 2^15 - 64 F - 1, so that the sum below holds the column
+  // distance plus 512. Its wrap count then steps only outside the range of
+  // the distance, from -512 to 2^14 - 513, and the pairwise order holds
+  // across the whole band.
+  assign first_high = {1'b0, ~first_column[13:9]} + 6'd1;
+  assign first_biased = {first_high, ~first_column[8:0], 6'h3f};
 
   // 64 (-L - 1) in 23 bits
   assign last_scaled = {3'b111, ~last_column, 6'd0};
@@ -122,10 +126,8 @@ module rsmp_gather_address #(
       .sum      (biased[p])
     );
 
-    // d counts from -512 to 2^14 - 513, so bands longer than 2^13
-    // columns still clamp at F only just before it
-    assign distance[p] = {~biased[p][19], biased[p][18:6]};
-    assign negative[p] = ~biased[p][19] & (&biased[p][18:15]);
+    assign distance[p] = {biased[p][19:15] - 5'd1, biased[p][14:6]};
+    assign negative[p] = biased[p][19:15] == 5'd0;
     assign fraction_x_next[p] = biased[p][5:0];
 
     // wrap of x + OFFSET_X, then cx < F
