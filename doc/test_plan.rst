@@ -129,7 +129,7 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |               | after a core reset, bands whose X0 lies seven       |            |
 |                          |               | columns past their last column, with an output      |            |
 |                          |               | stall in each band, and after another a band of     |            |
-|                          |               | 8,216 source columns. Every beat (section 2.1)      |            |
+|                          |               | 11,786 source columns. Every beat (section 2.1)     |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=clamp              | clamp,        | Groups wider than the window, rows and columns at   | clamp      |
 |                          | scatter,      | the band edges, and groups whose rows span three    | rules,     |
@@ -233,12 +233,15 @@ groups still read column L. Every beat must equal the model, which reads
 the band's own column L, and the ingest window check holds LOW to
 max(F, min(X0 - 6, L)).
 
-The long_band case, also in the window run, holds one band of 8,216 source
-columns (F = 0, L = 8,215) whose output column k has X0 = 4k, so X0 passes
-F + 8,192 at output column 2,048, then a band of eight columns. Every
-stream runs at full rate with half_ready held 1. Every beat of the 2,058
-output columns must equal the model, in which the distance of a column from
-F is read from -512 to 15,871.
+The long_band case, also in the window run, holds one band of 11,786
+source columns (F = 0, L = 11,785) whose output column k has X0 = 4k and x
+rising 0.1 column a row, so X0 passes F + 8,192 at output column 2,048 and
+the groups of output columns 2,045 to 2,047 straddle that column. A band
+of eight columns follows, whose F (11,786) has bits 9 to 11 and 13 set and
+whose first columns lie before F. Every stream runs at full rate with
+half_ready held 1. Every beat of the 2,948 output columns must equal the
+model, in which the distance of a column from F is read from -512 to
+15,871.
 
 The band_rate case, in the band_end run, holds ten bands of 33 output
 columns, so that each band's coefficients end in a half that holds one
@@ -413,7 +416,7 @@ script covers are named.
 * A bank read on an incomplete or overwritten slot as such. It shows only
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.
-* Bands longer than the 8,216 source columns of the long_band case, up to
+* Bands longer than the 11,786 source columns of the long_band case, up to
   the longest that the distance range of the interface reference, section
   3.5, allows. Each further column costs 16 cycles.
 * The wrap of the source column count at 16,384 columns, CLAMP_COUNT
@@ -484,14 +487,17 @@ to the control group.
 At the partition, ``signoff run signoff/rsmp_plane.toml --only
 design,bench,coverage,mutants`` catches 28 of its own 30 mutants and 18 of
 its 20. Survivor 30 lies in the column clamp and is given in the following
-table. The clamp case holds a group for each ink in which only pixel 0, and
+table. Survivors 20 (a test_sum bit of the pairwise column difference of
+pixels 2 and 3 stuck at 0), 93 and 112 (u_address.rst_n stuck at 1 for
+the valid_read and valid_horizontal registers) have neither a test that
+catches them nor a reason here yet. The clamp case holds a group for each ink in which only pixel 0, and
 one in which only pixel 3, lies two columns before L, so the same mutant on
 either of those pixels fails the clamp run on CLAMP_COUNT.
 
 +--------+---------------------------------+---------------------------+------------------------------------------+
 | Mutant | Place                           | Change                    | Why no run fails                         |
 +========+=================================+===========================+==========================================+
-| 30     | rtl/rsmp_gather_address.sv:192, | span_reaches[2] &         | The mutant changes a port only where no  |
+| 30     | rtl/rsmp_gather_address.sv:194, | span_reaches[2] &         | The mutant changes a port only where no  |
 |        | u_address.headroom[2][2]        | ~negative[2] stuck at 0,  | pixel lies before F, pixel 2 alone lies  |
 |        |                                 | so pixel 2 never counts   | two or more columns before L, and        |
 |        |                                 | in column_room[2]         | another pixel lies two or more columns   |
@@ -509,12 +515,9 @@ either of those pixels fails the clamp run on CLAMP_COUNT.
 |        |                                 |                           | rsmp_gather_address against its mutant,  |
 |        |                                 |                           | with the x of the four rows held to that |
 |        |                                 |                           | bound and to the limits of section 3.4,  |
-|        |                                 |                           | finds no difference in groups that lie   |
-|        |                                 |                           | wholly on one side of column F + 8,192.  |
-|        |                                 |                           | Equivalent there. A group that straddles |
-|        |                                 |                           | that column is not ordered by its        |
-|        |                                 |                           | distance from F in the unmutated block   |
-|        |                                 |                           | either, and no case holds one            |
+|        |                                 |                           | finds no difference, and the same proof  |
+|        |                                 |                           | with the bound at a whole column finds   |
+|        |                                 |                           | one. Equivalent                          |
 +--------+---------------------------------+---------------------------+------------------------------------------+
 
 7 Coverage
@@ -543,7 +546,7 @@ case reaches. A copy of the RTL that limits that row to 14 passes the clamp
 run without this segment and fails it at beats 46 to 48 with it.
 
 One branch of rsmp_gather_address is not reached at either level, the then
-arm of line 191, where before_first is 1. It is taken only in a band that
+arm of line 193, where before_first is 1. It is taken only in a band that
 spans the wrap of the source column count, with F before the wrap and the
 pixel's column after it, so that its count lies more than 512 below F. The
 interface reference allows such a band, so the branch is not excluded.

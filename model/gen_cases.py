@@ -591,10 +591,12 @@ def last_column_case():
 
 def long_band_case():
     # X0 passes F + 8,192 at output column 2,048, and x rises 0.1 column a
-    # row, so groups of columns 2,045 to 2,047 straddle F + 8,192
-    return [Band(ZERO_SETUP, lambda first: sloped_words([first + 4 * k for k in range(2054)]),
-                 source_columns=4 * 2054 + 14, encoded=True),
-            straight_band((2, 3, 4, 5), 8)]
+    # row, so groups of columns 2,045 to 2,047 straddle F + 8,192. The band
+    # runs on to column 11,785, so that the next band's F has bits 9 to 11
+    # and 13 set, and that band starts two columns before its F.
+    return [Band(ZERO_SETUP, lambda first: sloped_words([first + 4 * k for k in range(2944)]),
+                 source_columns=4 * 2943 + 14, encoded=True),
+            straight_band((-2, -1, 0, 1), 8, spread_clamps=True)]
 
 
 def band_rate_case():

@@ -12,8 +12,8 @@ module rsmp_tb;
   // ---------------------------------------------------------------
 
   localparam int SWATH_MAX = 8192;
-  localparam int COEF_MAX = 20480;
-  localparam int EXPECT_MAX = 65536;
+  localparam int COEF_MAX = 32768;
+  localparam int EXPECT_MAX = 131072;
   localparam int BAND_MAX = 16;
 
   localparam int GROUPS = 30;
