@@ -98,18 +98,18 @@ block's origin at its southwest corner.
 +----------------------------+----------------------------------------+
 | Item                       | Value                                  |
 +============================+========================================+
-| Bounding box               | 263.52 x 286.74                        |
+| Bounding box               | 264.816 x 286.74                       |
 +----------------------------+----------------------------------------+
-| Notch                      | x from 171.072 to 263.52 and y from    |
-|                            | 171.99 to 286.74, 92.448 x 114.75      |
+| Notch                      | x from 171.936 to 264.816 and y from   |
+|                            | 171.99 to 286.74, 92.88 x 114.75       |
 |                            | (35.1% of the width, 40.0% of the      |
 |                            | height)                                |
 +----------------------------+----------------------------------------+
-| Area inside the L          | 64,953 um2                             |
+| Area inside the L          | 65,275 um2                             |
 +----------------------------+----------------------------------------+
-| Outline corners            | (0, 0), (0, 286.74), (171.072,         |
-|                            | 286.74), (171.072, 171.99), (263.52,   |
-|                            | 171.99), (263.52, 0)                   |
+| Outline corners            | (0, 0), (0, 286.74), (171.936,         |
+|                            | 286.74), (171.936, 171.99), (264.816,  |
+|                            | 171.99), (264.816, 0)                  |
 +----------------------------+----------------------------------------+
 
 The block uses every metal layer over its L, M1 to M7 for signals and M8
@@ -247,12 +247,12 @@ inside the L. That gives the 40 bumps below, 20 of each net.
 +----------------------------+--------------------------------------------------------+
 | Item                       | Value                                                  |
 +============================+========================================================+
-| Lattice                    | Columns at x = 11.76 + 40k um, rows at y = 23.37 + 40k |
-|                            | um, VDD at (11.76, 23.37)                              |
+| Lattice                    | Columns at x = 12.408 + 40k um, rows at y = 23.37 +    |
+|                            | 40k um, VDD at (12.408, 23.37)                         |
 +----------------------------+--------------------------------------------------------+
-| Bumps                      | Seven rows in the four columns from x = 11.76 to       |
-|                            | 131.76, and four rows (y up to 143.37) in the three    |
-|                            | columns from 171.76 to 251.76                          |
+| Bumps                      | Seven rows in the four columns from x = 12.408 to      |
+|                            | 132.408, and four rows (y up to 143.37) in the three   |
+|                            | columns from 172.408 to 252.408                        |
 +----------------------------+--------------------------------------------------------+
 | Pad                        | 16 um square                                           |
 +----------------------------+--------------------------------------------------------+

@@ -16,7 +16,43 @@ bilinearly interpolates four output pixels per ink per cycle in four copies
 of the hardened partition rsmp_plane, and returns one 160-bit beat per
 cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
-aging derate, in an L outline of 263.52 x 286.74 um with 38 SRAM macros.
+aging derate, in an L outline of 264.816 x 286.74 um with 38 SRAM macros.
+
+Release 1.7
+===========
+
+Release 1.7 is the commit that first holds this section. Its hand-off
+views come from run R46, the layout of the RTL with the three port-level
+faults of design review P-1 to P-3 mended (record in runs/: "R46 layout of
+the mended RTL"), written by ``make handoff-only RUN=R46`` in R46's
+folder. rsmp_plane ends SIGNOFF PASS (setup +22.5 ps at SS, hold +9.3 ps
+at FF). rsmp_top ends SIGNOFF OPEN (setup +27.6 ps at SS, hold +8.3 ps at
+FF, 81.97 mW), because its die is 75,933 um2 against the goal of at most
+75,600 um2 (signoff/pending). The block is not signed off.
+
+Changes from release 1.6:
+
+- The low mark of an output column is held at the band's last column,
+  distances from F run from -512 to 15,871 in the low mark and the gather,
+  and a coefficient half is handed to the warp column by column, so a band
+  change costs one cycle (specification 2.1, 2.2, 4.2 and 4.3). A band
+  holds at most 15,360 columns (interface reference 3.4).
+- The timing models are derated, a late and an early model for each
+  corner, and the hand-off constraints read with them (section 6 below).
+- The partition is 0.648 um wider, and the die 1.296 um wider, than in
+  release 1.6.
+
+Known faults of this release: R46's partition predates commit 1c0e9d2,
+which mends the order and clamp of groups that straddle F + 8,192 in a band
+longer than 8,192 columns, and of columns 8,192 to 15,871 from F in a band
+across the wrap of the column count. Such groups give wrong pixels in this
+release's layout. The timing-model check fails on ten hold arcs of
+ring_in_data[1] and ring_in_data[8] of rsmp_top, where the model's hold
+value lies up to 12.97 ps below the routed database's (SS, falling
+ring_clk edge).
+
+The section on release 1.6 below holds where this section does not say
+otherwise.
 
 Release 1.6
 ===========

@@ -292,6 +292,10 @@ stage does not produce yet.
 |     |            | clean checkout, ECO | sign-off PASS;|        |      |        |          |     |        |
 |     |            | setup target 25 ps  | flat +5.1     |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R46 | 4cf1c42    | both levels from    | Plane PASS,   | +27.6  | 0    | +8.3   | 0        | 0   | 4984   |
+|     |            | the mended RTL,     | top OPEN on   |        |      |        |          |     |        |
+|     |            | top at 10 threads   | the die goal  |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -327,3 +331,4 @@ The records below give the cause and the decision of each run.
    r41_clean_rebuild
    r43_clean_rebuild
    r44_clean_rebuild
+   r46_mended_rtl
