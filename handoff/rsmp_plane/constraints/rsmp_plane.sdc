@@ -50,18 +50,18 @@ set core_clock [at_mean_arrival clk]
 # each output.
 set plane_inputs [get_ports {rst_n coord_* bank_wr_* cfg_offset_*}]
 set plane_outputs [get_ports {pix_*}]
-set_input_delay {*}$core_clock -max [expr {$input_share * $clk_period}] $plane_inputs
-set_input_delay {*}$core_clock -min 0 $plane_inputs
-set_output_delay {*}$core_clock -max [expr {$output_share * $clk_period}] $plane_outputs
-set_output_delay {*}$core_clock -min 0 $plane_outputs
+set_input_delay {*}$core_clock -max [expr {($input_share * $clk_period) + [mean_arrival clk]}] $plane_inputs
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $plane_inputs
+set_output_delay {*}$core_clock -max [expr {($output_share * $clk_period) - [mean_arrival clk]}] $plane_outputs
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] $plane_outputs
 
 # ---------------------------------------------------------------
 # Scan, south
 # ---------------------------------------------------------------
 
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $scan_inputs
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max [expr {($scan_share * $clk_period) + [mean_arrival clk]}] $scan_inputs
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] [get_ports scan_en]
 
 # The top brings each chain's scan input from its north edge through at
 # least 132 ps of repeaters after its mean clock arrival at FF (run R32).
@@ -70,6 +70,6 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 # path 19.0 ps of setup at SS. The top's hold check at the partition's
 # pins holds it to this figure.
 set scan_in_min_ps 80
-set_input_delay {*}$core_clock -min $scan_in_min_ps [get_ports scan_in*]
-set_output_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_clock -min [expr {$scan_in_min_ps + [mean_arrival clk]}] [get_ports scan_in*]
+set_output_delay {*}$core_clock -max [expr {($scan_share * $clk_period) - [mean_arrival clk]}] [get_ports scan_out*]
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports scan_out*]

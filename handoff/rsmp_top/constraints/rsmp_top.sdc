@@ -45,30 +45,30 @@ set ring_clock [at_mean_arrival ring_clk]
 # ---------------------------------------------------------------
 
 set swath_inputs [get_ports {swath_valid swath_data* swath_last}]
-set_input_delay {*}$core_clock -max 380 $swath_inputs
-set_input_delay {*}$core_clock -min 0 $swath_inputs
-set_output_delay {*}$core_clock -max 380 [get_ports swath_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports swath_ready]
+set_input_delay {*}$core_clock -max [expr {380 + [mean_arrival clk]}] $swath_inputs
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $swath_inputs
+set_output_delay {*}$core_clock -max [expr {380 - [mean_arrival clk]}] [get_ports swath_ready]
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports swath_ready]
 
 # ---------------------------------------------------------------
 # clk: coefficient input, west
 # ---------------------------------------------------------------
 
 set coef_inputs [get_ports {coef_valid coef_data* coef_last}]
-set_input_delay {*}$core_clock -max 515 $coef_inputs
-set_input_delay {*}$core_clock -min 0 $coef_inputs
-set_output_delay {*}$core_clock -max 515 [get_ports coef_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports coef_ready]
+set_input_delay {*}$core_clock -max [expr {515 + [mean_arrival clk]}] $coef_inputs
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $coef_inputs
+set_output_delay {*}$core_clock -max [expr {515 - [mean_arrival clk]}] [get_ports coef_ready]
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports coef_ready]
 
 # ---------------------------------------------------------------
 # clk: halftone output, south
 # ---------------------------------------------------------------
 
 set half_outputs [get_ports {half_valid half_data* half_first half_last}]
-set_output_delay {*}$core_clock -max 425 $half_outputs
-set_output_delay {*}$core_clock -min 0 $half_outputs
-set_input_delay {*}$core_clock -max 425 [get_ports half_ready]
-set_input_delay {*}$core_clock -min 0 [get_ports half_ready]
+set_output_delay {*}$core_clock -max [expr {425 - [mean_arrival clk]}] $half_outputs
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] $half_outputs
+set_input_delay {*}$core_clock -max [expr {425 + [mean_arrival clk]}] [get_ports half_ready]
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] [get_ports half_ready]
 
 # ---------------------------------------------------------------
 # ring_clk: register ring, north
@@ -76,10 +76,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports half_ready]
 
 set ring_inputs [get_ports {ring_in_data* ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data* ring_out_frame}]
-set_input_delay {*}$ring_clock -max 3500 $ring_inputs
-set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 3500 $ring_outputs
-set_output_delay {*}$ring_clock -min 0 $ring_outputs
+set_input_delay {*}$ring_clock -max [expr {3500 + [mean_arrival ring_clk]}] $ring_inputs
+set_input_delay {*}$ring_clock -min [expr {0 + [mean_arrival ring_clk]}] $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {3500 - [mean_arrival ring_clk]}] $ring_outputs
+set_output_delay {*}$ring_clock -min [expr {0 - [mean_arrival ring_clk]}] $ring_outputs
 
 # ---------------------------------------------------------------
 # Scan, north
@@ -97,20 +97,20 @@ set core_scan_out [get_ports $core_scan_out]
 set ring_scan_in [get_ports {scan_in[15]}]
 set ring_scan_out [get_ports {scan_out[15]}]
 
-set_input_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $core_scan_out
-set_output_delay {*}$core_clock -min 0 $core_scan_out
-set_input_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] $ring_scan_in
-set_input_delay {*}$ring_clock -min 0 $ring_scan_in
-set_output_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] $ring_scan_out
-set_output_delay {*}$ring_clock -min 0 $ring_scan_out
+set_input_delay {*}$core_clock -max [expr {($scan_share * $clk_period) + [mean_arrival clk]}] $core_scan_in
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $core_scan_in
+set_output_delay {*}$core_clock -max [expr {($scan_share * $clk_period) - [mean_arrival clk]}] $core_scan_out
+set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] $core_scan_out
+set_input_delay {*}$ring_clock -max [expr {($scan_share * $ring_period) + [mean_arrival ring_clk]}] $ring_scan_in
+set_input_delay {*}$ring_clock -min [expr {0 + [mean_arrival ring_clk]}] $ring_scan_in
+set_output_delay {*}$ring_clock -max [expr {($scan_share * $ring_period) - [mean_arrival ring_clk]}] $ring_scan_out
+set_output_delay {*}$ring_clock -min [expr {0 - [mean_arrival ring_clk]}] $ring_scan_out
 
 # scan_en reaches the registers of both clocks
-set_input_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_clock -max [expr {($scan_share * $clk_period) + [mean_arrival clk]}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] [get_ports scan_en]
+set_input_delay {*}$ring_clock -max [expr {($scan_share * $ring_period) + [mean_arrival ring_clk]}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min [expr {0 + [mean_arrival ring_clk]}] -add_delay [get_ports scan_en]
 
 # Only the flow sees scan_en switch. Its delay on each clock is meant for
 # that clock's registers alone, so the cross pairs are cut.

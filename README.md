@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R44): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R46): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,115 +19,110 @@ records are in `runs/`.
 
 ## Status
 
-Run R44 is `make signoff` from a clean checkout of commit 07ad048 with an
-empty build folder, 01:50 to 06:10 (its record in `runs/`: "R44
-clean rebuild with the new ECO target"). Both levels end `SIGNOFF PASS`:
-rsmp_plane (setup +5.1 ps at SS, hold +8.6 ps at FF) and rsmp_top with its
-four copies (setup +30.3 ps at SS, hold +10.1 ps at FF). Seven of the
-eight own checks pass, among them flat timing of both levels (+5.1 ps at
-SS) and clock slew (worst 40.0 ps at the top, 41.5 ps in the partition).
-The clock-trunk layers still fail, with 39 stretches on 30 nets at the top
-and 6 on 5 nets in the partition, so the block is not signed off and
-`make signoff` ends with `failed: own-checks`.
+Run R46 lays out both levels from the RTL with three faults at the ports
+mended (design review P-1 to P-3; record in `runs/`: "R46 layout of the
+mended RTL"). Its stages ran from clean checkouts in an empty build
+folder, the partition at commit dfce97f and the top at 096c6cf, and
+sign-off, the hand-off and the own checks ran at commit 974a202 with the
+die-area row of `signoff/pending`. No RTL, constraint or stage script
+differs between those commits except the views script, which wrote the
+partition's views byte for byte as before. The steps of `make signoff` ran
+by hand, not as one command.
 
-Commit 3d0d325 stands the clock tree's delay chains as strings of cells
-side by side. Its clean rebuild R43 cut the trunk stretches by a third
-(R40: 56 on 44 nets at the top, 13 on 8 in the partition) and the clock
-skew across the hierarchy from 82.8 to 53.2 ps at SS, but flat timing
-failed by 10.1 ps on scan_in[4] into u_plane2, which the top's sign-off
-read at +8.3 ps through the partition's view. The views' arcs carry no
-derate, so commit 07ad048 raises the top ECO's setup target from 10 to 25
-ps (record "R43 clean rebuild with clock strings"). R44 repeats R43's
-partition and the top's stages up to the ECO exactly.
+- rsmp_plane: `SIGNOFF PASS` (setup +22.5 ps at SS, hold +9.3 ps at FF).
+- rsmp_top: `SIGNOFF OPEN`, 28 checks passed (setup +27.6 ps at SS, hold
+  +8.3 ps at FF, 81.97 mW). The open check is the die-area goal: the die
+  is 264.816 x 286.74 um, 75,933 um2 against at most 75,600 um2, because
+  the mended gather added about 140 cells to the partition and the
+  floorplan keeps its starting utilization.
+- Own checks: five of the eight pass (scan shift, unknowns after reset, flat timing of both levels at +22.5 ps, the targets and the IR drop at the specified memory powers). Three fail and stand in `signoff/pending`: the clock-trunk layers (45 stretches on 32 nets at the top, 4 on 3 in the partition), clock slew (rsmp_top clk_split_91/A at 54.6 ps at SS, on a net that runs 78 um below the trunk layers) and the timing models (10 hold arcs of ring_in_data at the top up to 12.97 ps below the routed database).
 
-Release 1.6 is R44's: its hand-off views in `handoff/` come from R44's
-databases (`make handoff-only RUN=R44` in R44's folder). Release 1.5 was
-run R40's.
+Commit 1c0e9d2, after R46, mends a fourth fault in the gather: groups that
+straddle F + 8,192 in a band longer than 8,192 columns, and columns 8,192
+to 15,871 from F in a band across the wrap of the column count, were
+ordered and clamped wrongly. R46's partition does not hold it, so the
+layout of the current RTL has not been built, and the block is not signed
+off.
 
-The table below holds run R44's figures at commit 07ad048. CI rows come from the CI run of the newest commit. Timing is
+Release 1.7 is R46's: its hand-off views in `handoff/` come from R46's
+databases (`make handoff-only RUN=R46` in R46's folder), with late and
+early timing models of each corner. Release 1.6 was run R44's.
+
+The table below holds run R46's figures. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +5.1 ps, hold +8.6 ps at FF; rsmp_top: setup +30.3 ps at SS (coef_data[28] into u_coef.u_input), hold +22.3 ps at SS, +17.7 at TT, +10.1 at FF; flat timing of both levels +5.1 ps at SS (the partition's own path), hold +8.6 ps at FF (all pass). R43 at 3d0d325, with the ECO's old target: top +8.3 ps, flat timing -10.1 ps | R44 |
-| Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles) | bench workload |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +22.5 ps at SS (u_interpolate.horizontal_fraction_y_reg[14] into pixel_data_reg[29]), hold +9.3 ps at FF; rsmp_top: setup +27.6 ps at SS (u_issue.g_broadcast[0].valid_q_reg to scan_out[8]; +29.8 ps inside, u_warp.cand_coord_q_reg[7] into u_issue.column_mark_q_reg[2]), hold +13.5 ps at SS, +8.3 ps at FF; flat timing of both levels +22.5 ps at SS (the partition's own path), hold +8.3 ps at FF (all pass) | R46 |
+| Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles); across band changes at full rate 4.238 Gpixel/s for ten bands of 33 output columns (9,900 beats in 9,909 cycles) and 4.239 to 4.241 for bands of 34, 100, 32 and 41 | bench workload, band_end |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,156 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R44, bench |
-| Die area (goal) | at most 75,600 um2 | 75,562 um2 (263.52 x 286.74 um), with the partition in the outline that the goal was derived from (passes) | R44 |
-| Data transition at SS | 75 ps | rsmp_plane worst 65.8 ps, rsmp_top 74.0 ps (both pass) | R44 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R44 |
-| Clock transition | 45 ps | sign-off at TT: both levels pass; own check at every clock-tree pin, mode and corner: rsmp_plane worst 41.5 ps at u_address.group_tag_reg[1]/CLK, rsmp_top 40.0 ps at clk_delay_free_3_0/A, both at SS (passes) | R44 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 464.1 to 517.3 ps and skew 53.2 ps at SS, 50.1 ps at TT, 50.2 ps at FF; ring_clk insertion 299.2 to 347.5 ps and skew 48.3 ps at SS (passes) | R44 |
-| Port-register skew | 47 ps | both levels pass sign-off (top 30.4 ps at SS against 47.15 ps, partition 12.8 ps) | R44 |
-| SLVT share | at most 32% of cells | rsmp_plane 17.1%, rsmp_top 11.4% of the final cells | R44 |
-| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2660 um2, macros 1873 um2, core 9289 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R44 |
-| Plain channels | at most 12 um | 10.368 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R44 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.348% VDD, 0.376% VSS; rsmp_top 1.304% VDD, 1.285% VSS, with each partition at its own 14.02 mW (sign-off passes both); sum 1.65% VDD, 1.66% VSS (own check passes) | R44 |
-| Power, workload | none stated | rsmp_plane 14.02 mW; rsmp_top 81.91 mW with its four partitions | R44 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 6 stretches on 5 nets, longest 6.66 um in 4 segments on M4; rsmp_top 39 stretches on 30 nets, 28 of them round the hub, all but two at most 3.2 um (fails; R40: 13 on 8 and 56 on 44) | R44 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R44 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R44 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan | R44 sign-off, bench |
-| Coverage | 90% of lines and branches | rsmp_plane 99.2% lines, 92.3% branches; rsmp_top 99.2%, 95.5% (in CI) | bench |
+| Partition size | about 22,000 cells | 23,293 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R46, bench |
+| Die area (goal) | at most 75,600 um2 | 75,933 um2 (264.816 x 286.74 um); the partition, sized at its starting utilization, is 0.648 um wider than the outline that the goal was derived from (fails, in `signoff/pending`) | R46 |
+| Data transition at SS | 75 ps | rsmp_plane worst 67.1 ps, rsmp_top 67.9 ps (both pass) | R46 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R46 |
+| Clock transition | 45 ps | sign-off at TT: rsmp_plane 37.7 ps, rsmp_top 27.5 ps (pass); own check at every clock-tree pin, mode and corner: rsmp_plane worst 40.5 ps at valid_input_reg/CLK (passes), rsmp_top 54.6 ps at clk_split_91/A at SS, 51.7 at TT, 51.5 at FF, one pin over (fails) | R46 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 439.0 to 508.4 ps and skew 69.4 ps at SS, 50.7 ps at TT, 46.2 ps at FF; ring_clk insertion 299.2 to 346.6 ps and skew 47.4 ps at SS (passes) | R46 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 19.7 ps at SS against 47.15 ps, partition 11.9 ps) | R46 |
+| SLVT share | at most 32% of cells | rsmp_plane 16.1%, rsmp_top 8.0% of the final cells | R46 |
+| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2682 um2, macros 1873 um2, core 9341 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R46 |
+| Plain channels | at most 12 um | 10.37 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R46 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.418% VDD, 0.310% VSS; rsmp_top 1.288% VDD, 1.318% VSS, with each partition at its own 14.08 mW (sign-off passes both); sum 1.71% VDD, 1.63% VSS (own check passes) | R46 |
+| Power, workload | none stated | rsmp_plane 14.08 mW; rsmp_top 81.97 mW with its four partitions | R46 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 4 stretches on 3 nets, longest 2.61 um on M4 (coord_clk); rsmp_top 45 stretches on 32 nets, most of them 1 to 3 um round the hub, the longest clk_split_89_net with 78 um in 60 segments on M2 to M5 (fails; R44: 6 on 5 and 39 on 30) | R46 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R46 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R46 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan, three of the partition's without a test or reason yet | R46 sign-off, bench |
+| Coverage | 90% of lines and branches | rsmp_plane 100% lines, 96.2% branches; rsmp_top 99.4%, 95.9% (in CI) | bench |
+| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF; the hand-off constraints read with them in OpenSTA in every mode and corner (pass); the model check against the routed databases fails on 10 hold arcs of rsmp_top's ring_in_data[1] and [8], the model up to 12.97 ps below (SS, falling ring_clk edge) | R46 hand-off |
 
 What is closed:
 
 - The specification with the insertion budget and the GATHER_COLUMNS clamp
   counts, the interface reference, the design review table with the
-  findings of the layout passes, the integration notes, and a bit-exact
-  Python reference model with its generated cases.
-- The RTL at full size (38 macros), changed after its freeze by commit
-  2f6cda0 for runs R8 and R9: a reset register for every unit, the status
-  counters split into bytes, and every memory clock gated by its enable. The
-  self-checking testbench of twelve runs, written from the specification,
-  passes at both levels with mutants and coverage.
-- rsmp_plane, signed off in the clean rebuild R44 (as in R39, R40 and R43) in
-  the outline of the die goal: setup +5.1 ps, hold +8.6 ps, IR drop 0.38%
-  at 14.02 mW, DRC and LVS clean, starting at 48.8%. Its scan inputs
-  arrive 80 ps after the mean clock arrival at the earliest, so it puts no
-  hold buffers behind them.
-- rsmp_top, signed off in the clean rebuild R44 (as in R39, R40 and R43):
+  findings of the layout passes and of the ports, the integration notes,
+  and a bit-exact Python reference model with its generated cases.
+- The RTL at full size (38 macros), changed after its freeze for runs R8
+  and R9 (commit 2f6cda0) and for the four faults at the ports (commits
+  dfce97f, 79c4afd, 4cf1c42 and 1c0e9d2). The self-checking testbench of
+  twelve runs, written from the specification, passes at both levels with
+  mutants and coverage, and its cases for the four faults fail on the RTL
+  before each mend.
+- rsmp_plane, signed off in run R46 (as in R39 to R44): setup +22.5 ps,
+  hold +9.3 ps, IR drop 0.42% at 14.08 mW, DRC and LVS clean, starting at
+  48.8%.
+- rsmp_top in run R46: every sign-off check but the die-area goal, that is
   setup, hold and mode shift at every corner, routing, clocks,
-  port-register skew, the die-area goal, IR drop, DRC and LVS. The
-  routing stage routes the clock trunk nets first and alone. The ECO
-  rounds hold the wide clock nets as blockages of their own shapes while
-  they route, repair by rule the pins that extraction finds over the
-  transition limit, take the drivers of clock-tree pins over 42 ps to a
-  faster flavor, and end by taking the cells of the worst setup paths
-  under 25 ps to a faster flavor.
-- The own checks of clock slew at every clock-tree pin, the utilization,
-  channel, SLVT and IR-sum targets, scan shift, unknowns after reset, the
-  timing models, the IR drop at the specified memory powers, and flat
-  timing of both levels with skew and insertion across the hierarchy
-  (R44).
-- `make signoff`, `make own-checks`, and `make handoff` with its manifest
-  and the timing-model check; release 1.6 from R44.
+  port-register skew, IR drop, DRC and LVS. The routing stage routes the
+  clock trunk nets first and alone, and the ECO ends by taking the cells of
+  the worst setup paths under 25 ps to a faster flavor.
+- The own checks of scan shift, unknowns after reset, flat timing of both levels with skew and insertion across the hierarchy, the utilization, channel, SLVT and IR-sum targets, and the IR drop at the specified memory powers (R46).
+- `make signoff`, `make own-checks`, and `make handoff` with its manifest,
+  the read of the hand-off constraints with the models and the
+  timing-model check; release 1.7 from R46.
 
-What is open (the own-check miss stands in `signoff/pending` with its
-figures, under a key without a colon):
+What is open (each miss stands in `signoff/pending` with its figures; the
+project's own checks under a key without a colon):
 
-- The clock-trunk layers: in R44, as in R43, 39 stretches on 30 nets at the top and
-  6 on 5 nets in the partition. The trunk nets route first and alone,
-  with the layers below blocked between the pins of the short ones, but
+- A layout of the current RTL. R46's partition predates commit 1c0e9d2.
+- The die-area goal: 75,933 um2 against 75,600 um2 in R46. Meeting it with
+  the partition's 48% starting utilization needs one of the two locked
+  limits to change.
+- The clock-trunk layers: 45 stretches on 32 nets at the top and 4 on 3
+  nets in the partition in R46. The trunk nets route first and alone, but
   among the clock cells that stand side by side near the hubs the trunk
   wires that come down to neighbouring pins, the supply straps and the
   keep-outs round neighbouring trunk pins leave lanes open on M2 to M5,
-  which the router takes (design review L-35). Detailed routing of the
-  other nets then routes a few long tree nets again, by their cheapest
-  path below the trunk layers. Moving trunk cells apart after the
-  balancing broke the tree twice (trials R36d and R39c), and padding the
-  top's clock cells broke its routing (run R41). Strings of clock cells
-  side by side (commit 3d0d325) cut the stretches by a third. Of the
-  top's 30 nets, 11 join a delay chain's last cell to the branch buffer
-  that it feeds, 1 to 3 um away, which the strings do not take in. Putting the
-  trunk nets' wires back on the routed partition and routing the nets
-  round them again left more nets off (trial R42c).
+  which the router takes (design review L-35), and detailed routing of
+  the other nets routes a few long tree nets again below the trunk layers.
+- Clock slew: one pin of the top's tree, clk_split_91/A, at 54.6 ps at SS
+  against 45 ps, because its net runs 78 um below the trunk layers.
+- The timing-model check: 10 hold arcs of rsmp_top's ring_in_data[1] and
+  ring_in_data[8] lie up to 12.97 ps below the routed database's in the
+  models of R46. The cause is not known.
 - The trunk repair routes against the pass alone's blockages, since the
   router reads blockages once a session (design review L-39).
-- The partition's setup margin fell from +16.9 ps (R40) to +5.1 ps with
-  the clock strings; not read further.
 
 ## Building and testing
 
@@ -185,25 +180,31 @@ at the specification's powers.
 rebuilds every level from a clean checkout to GDS (the partition with its
 views first, then the top with its four copies), runs `signoff run` on
 `rsmp_plane` and then on `rsmp_top`, in every mode at every corner,
-writes the top's abstract and timing models, and then runs the own checks. Each step runs even when one before it fails, and the
+writes the abstracts and the derated timing models of both levels, and then runs the own checks. Each step runs even when one before it fails, and the
 target fails when any of them did. It runs outside CI.
 
     make handoff RUN=R39
 
-collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF of each corner, SDC of each mode, the long-life
-set-up) into `build/handoff/`, checks each timing model against its
-database, and writes `handoff/MANIFEST.rst` with each view's size and
-SHA-256.
+collects the hand-off views of both levels (GDS, LEF, a late and an early
+Liberty model at each of SS, TT and FF, the latency views, netlist, SPEF of
+each corner, SDC of each mode, the long-life set-up) into
+`build/handoff/`, reads the hand-off constraints with the models in
+OpenSTA, checks each timing model against its database on the late and the
+early side, and writes `handoff/MANIFEST.rst` with each view's size and
+SHA-256 and both verdicts.
 
 ## RTL freeze
 
 The RTL (`rtl/`) and the memory models (`models/`) were frozen at commit
 60d04d9. Commit 2f6cda0 changed the RTL after it, with runs R8 and R9 as
 its reasons: a reset register for each unit of the core, the status
-counters split into bytes, and every memory clock gated by its enable. A
-further RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit message.
+counters split into bytes, and every memory clock gated by its enable.
+Commits dfce97f, 79c4afd, 4cf1c42 and 1c0e9d2 changed it for the faults
+at the ports of design review P-1 to P-3 (the low mark at the band's last
+column, distances from F over the whole count, and the column-by-column
+hand-over of a coefficient half), each with a bench case that fails
+before it. A further RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message.
 
 ## Repository
 
