@@ -94,7 +94,7 @@ def rewrite_budgets(source, arrivals):
     return "\n".join(lines) + "\n", changed
 
 
-def helper(level, arrivals, source, run):
+def constraints_script(level, arrivals, source, run):
     clocks = sorted({clock for found in arrivals.values() for clock in found})
     width = max(len(clock) for clock in clocks)
     lines = [
@@ -266,7 +266,7 @@ def main():
         shutil.copyfile(constraints / name, out_dir / name)
     text, changed = rewrite_budgets(constraints / f"{level}.sdc", arrivals)
     (out_dir / f"{level}.sdc").write_text(text)
-    (out_dir / "signoff_sdc.tcl").write_text(helper(level, arrivals, arguments.source, arguments.run))
+    (out_dir / "signoff_sdc.tcl").write_text(constraints_script(level, arrivals, arguments.source, arguments.run))
     for corner, clocks in arrivals.items():
         print(f"read  {corner} " + ", ".join(f"{clock} {value:.1f} ps" for clock, value in clocks.items()))
     print(f"handoff_sdc: {changed} budgets of {level}.sdc moved to the clock ports in {out_dir}")
