@@ -184,31 +184,59 @@ def line(value, slope, start):
 # Warp limits (host side)
 # ---------------------------------------------------------------
 
+COLUMN_COUNT = 1 << model.COLUMN_BITS
+COORDINATE_MASK = (1 << model.COORDINATE_BITS) - 1
+BAND_COLUMNS_MAX = 15360
+X0_PAST_LAST = 496
+
+
+def relative_x(x, first_column):
+    """x less 64 F, its column read from -512 on as the column distance is."""
+    return model.column_distance(x >> 6, first_column) * 64 + (x & 63)
+
+
 def check_limits(band_columns, first_column, last_column, offsets, previous_x0, spread_clamps):
     """Raise if a band's coordinates leave the limits that the case keeps.
 
-    band_columns holds the exact coordinates of each output column. Every
-    case keeps the x range, the order of X0 and the column window. All cases
-    but clamp also keep the y range, a group spread below one column (so the
-    G-column window never limits) and the band's columns for every ink.
+    band_columns holds the exact coordinates of each output column, and
+    previous_x0 the X0 of the output column before them in the same band,
+    or None if they start the band. Every case keeps the x range, the
+    limits on X0 and on the band's length and the column window. All cases
+    but clamp also keep the y range, a group spread below one column (so
+    the G-column window never limits) and the band's columns for every ink.
+    Columns are taken as distances from F, so a band may cross the wrap of
+    the column count.
     """
     offsets_x, offsets_y = offsets
-    low = first_column
+    span = last_column - first_column
+    if span >= BAND_COLUMNS_MAX:
+        raise ValueError("band longer than 15,360 columns")
+
+    low = 0
+    previous = None
+    if previous_x0 is not None:
+        previous = model.column_distance(previous_x0, first_column)
+        low = max(0, min(previous - 6, span))
     for coordinates in band_columns:
-        x0 = coordinates[0][0] >> 6
-        if previous_x0 is not None and x0 < previous_x0:
-            raise ValueError("X0 decreases")
-        previous_x0 = x0
-        for x, y in coordinates:
+        relative = [(relative_x(x, first_column), y) for x, y in coordinates]
+        x0 = relative[0][0] >> 6
+        if previous is None and not -2 <= x0 <= 12:
+            raise ValueError("X0 of the band's first column leaves F - 2 to F + 12")
+        if previous is not None and not 0 <= x0 - previous <= 4:
+            raise ValueError("X0 decreases or rises by more than 4")
+        if x0 > span + X0_PAST_LAST:
+            raise ValueError("X0 lies more than 496 columns past L")
+        previous = x0
+        for x, y in relative:
             if not (x0 - 2) * 64 <= x <= (x0 + 16) * 64:
                 raise ValueError("x leaves X0 - 2 to X0 + 16")
 
         # The first group may still see the previous column's low mark
         for group in range(model.GROUPS_PER_COLUMN):
-            xs = [x for x, _ in coordinates[4 * group:4 * group + 4]]
-            reach = min((min(xs) >> 6) + model.GATHER_COLUMNS + 4, last_column)
+            xs = [x for x, _ in relative[4 * group:4 * group + 4]]
+            reach = min((min(xs) >> 6) + model.GATHER_COLUMNS + 4, span)
             if group > 0:
-                low = max(first_column, min(x0 - 6, last_column))
+                low = max(0, min(x0 - 6, span))
             if reach - low > 31:
                 raise ValueError("group waits for a column outside the window")
             if not spread_clamps and max(xs) - min(xs) >= 64:
@@ -220,12 +248,12 @@ def check_limits(band_columns, first_column, last_column, offsets, previous_x0, 
             if not (row + 1) * 64 <= y <= (row + 7) * 64:
                 raise ValueError("y leaves r + 1 to r + 7")
             for offset_x in offsets_x:
-                column = (x + offset_x) >> 6
-                if column < first_column or column + 1 > last_column:
+                column = relative_x((x + offset_x) & COORDINATE_MASK, first_column) >> 6
+                if column < 0 or column + 1 > span:
                     raise ValueError("x leaves the band's columns")
-    if last_column - low > 31:
+    if span - low > 31:
         raise ValueError("band's last column lies outside the window")
-    return previous_x0
+    return None if previous is None else (first_column + previous) % COLUMN_COUNT
 
 
 def check_last_column_freedom(band_columns, first_column, last_column, offsets):
@@ -236,28 +264,32 @@ def check_last_column_freedom(band_columns, first_column, last_column, offsets):
     and the expected pixels must not depend on that.
     """
     offsets_x, offsets_y = offsets
+    span = last_column - first_column
     for coordinates in band_columns:
         for group in range(model.GROUPS_PER_COLUMN):
             group_coordinates = coordinates[4 * group:4 * group + 4]
-            lowest = min(x for x, _ in group_coordinates) >> 6
-            earliest = min(lowest + model.GATHER_COLUMNS + 4, last_column)
+            lowest = min(relative_x(x, first_column) for x, _ in group_coordinates) >> 6
+            earliest = min(lowest + model.GATHER_COLUMNS + 4, span)
             for ink in range(model.INKS):
-                reach = max((x + offsets_x[ink]) >> 6 for x, _ in group_coordinates) + 1
-                if (reach - first_column) % (1 << 14) <= earliest - first_column:
+                reach = max(relative_x((x + offsets_x[ink]) & COORDINATE_MASK, first_column) >> 6
+                            for x, _ in group_coordinates) + 1
+                if reach <= earliest:
                     continue
 
                 def read_byte(column, row, ink=ink):
                     return model.source_byte(ink, column, row)
                 outcomes = {repr(model.gather_group(group_coordinates, offsets_x[ink], offsets_y[ink],
-                                                    first_column, seen_last, read_byte))
-                            for seen_last in range(earliest, last_column + 1)}
+                                                    first_column, first_column + seen_last, read_byte))
+                            for seen_last in range(earliest, span + 1)}
                 if len(outcomes) != 1:
                     raise ValueError("pixel depends on the columns written at issue")
 
 
-def columns_needed(band_columns, offsets_x):
-    return max((x + offset_x) >> 6 for coordinates in band_columns
-               for x, _ in coordinates for offset_x in offsets_x) + 1
+def columns_needed(band_columns, offsets_x, first_column=0):
+    """One past the furthest column that any ink reads, counted on from F."""
+    return first_column + max(relative_x((x + offset_x) & COORDINATE_MASK, first_column) >> 6
+                              for coordinates in band_columns
+                              for x, _ in coordinates for offset_x in offsets_x) + 1
 
 
 # ---------------------------------------------------------------
@@ -552,7 +584,7 @@ def straight_words(x0_columns, x_fraction=16):
     """Words of output columns whose x is constant down the column and y is r + 4.5."""
     columns = []
     for x0 in x0_columns:
-        x_word = model.pack_coefficient_word(x0 * 64 + x_fraction, 0, 0, 0)
+        x_word = model.pack_coefficient_word((x0 * 64 + x_fraction) & COORDINATE_MASK, 0, 0, 0)
         words = []
         for start in SEGMENT_STARTS:
             words.append(x_word)
@@ -561,14 +593,14 @@ def straight_words(x0_columns, x_fraction=16):
     return columns
 
 
-def sloped_words(x0_columns, slope=410):
-    """Words of output columns whose x rises slope / 4096 columns a row from X0 + 0.25."""
+def sloped_words(x0_columns, slope=410, x_fraction=16):
+    """Words of output columns whose x rises slope / 4096 columns a row from X0 + x_fraction / 64."""
     columns = []
     for x0 in x0_columns:
         words = []
         for start in SEGMENT_STARTS:
-            x_start = x0 * 64 + 16 + (start * slope * 64) // 4096
-            words.append(model.pack_coefficient_word(x_start % (1 << 20), slope, 0, 0))
+            x_start = x0 * 64 + x_fraction + (start * slope * 64) // 4096
+            words.append(model.pack_coefficient_word(x_start & COORDINATE_MASK, slope, 0, 0))
             words.append(model.pack_coefficient_word((start + 4) * 64 + 32, 1 << 12, 0, 0))
         columns.append(words)
     return columns
@@ -594,9 +626,35 @@ def long_band_case():
     # row, so groups of columns 2,045 to 2,047 straddle F + 8,192. The band
     # runs on to column 11,785, so that the next band's F has bits 9 to 11
     # and 13 set, and that band starts two columns before its F.
-    return [Band(ZERO_SETUP, lambda first: sloped_words([first + 4 * k for k in range(2944)]),
-                 source_columns=4 * 2943 + 14, encoded=True),
-            straight_band((-2, -1, 0, 1), 8, spread_clamps=True)]
+    bands = [Band(ZERO_SETUP, lambda first: sloped_words([first + 4 * k for k in range(2944)]),
+                  source_columns=4 * 2943 + 14, encoded=True),
+             straight_band((-2, -1, 0, 1), 8, spread_clamps=True)]
+
+    # Band 2 runs from column 11,794 to 16,384, the first column after the
+    # wrap of the count, so its L is 0. X0 rises one column at a time from
+    # 16,369 to L + 8, with x at row 0 in another place in each column, so
+    # that from X0 16,372 to 16,383 x crosses the wrap inside the column,
+    # each time in another group and between other pixels. Band 3 starts at
+    # count 1 with X0 at 16,383, before the wrap and two columns before F.
+    # The offsets carry x past the wrap for inks 1 and 3 and back over it
+    # for ink 2.
+    setup = setup_values((0, 80, -72, 256), (0, 0, 0, 0))
+    crossing_first = 11794
+
+    def crossing(first):
+        approach = list(range(first + 2, COLUMN_COUNT - 12, 4))
+        words = sloped_words(approach)
+        for n, x0 in enumerate(range(approach[-1] + 1, COLUMN_COUNT + 9)):
+            words.extend(sloped_words([x0], x_fraction=(16 + 23 * n) % 64))
+        return words
+
+    def after_wrap(first):
+        return sloped_words([first + step for step in (-2, -1, 0, 1, 3, 7, 11)])
+
+    bands.append(Band(setup, crossing, source_columns=COLUMN_COUNT + 1 - crossing_first,
+                      spread_clamps=True, encoded=True))
+    bands.append(Band(setup, after_wrap, source_columns=24, spread_clamps=True, encoded=True))
+    return bands
 
 
 def band_rate_case():
@@ -627,7 +685,7 @@ CASES = {
 }
 
 # The bench makes the swath of these cases from source_byte, since the
-# long band's would fill about 9 MB.
+# long band's would fill about 17 MB.
 GENERATED_SWATH = ("long_band", "band_rate", "band_lengths")
 
 
@@ -642,7 +700,6 @@ def build_streams(bands):
     setups = []
     band_starts = []
     first = 0
-    previous_x0 = None
     for band in bands:
         offsets = model.setup_offsets(band.setup)
         if band.encoded:
@@ -651,9 +708,9 @@ def build_streams(bands):
             words = [encode_column(x_functions, y_functions)
                      for x_functions, y_functions in band.build_columns(first)]
         coordinates = [model.warp_coordinates(column_words) for column_words in words]
-        count = band.source_columns or columns_needed(coordinates, offsets[0]) - first + 1 - band.trim
+        count = band.source_columns or columns_needed(coordinates, offsets[0], first) - first + 1 - band.trim
         last = first + count - 1
-        previous_x0 = check_limits(coordinates, first, last, offsets, previous_x0, band.spread_clamps)
+        check_limits(coordinates, first, last, offsets, None, band.spread_clamps)
         check_last_column_freedom(coordinates, first, last, offsets)
 
         band_starts.append((len(swath_beats), len(coefficient_words)))

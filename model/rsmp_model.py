@@ -16,6 +16,7 @@ BEATS_PER_COLUMN = BAND_ROWS // 8
 WINDOW_ROWS = 16
 
 COLUMN_BITS = 14
+COLUMN_MASK = (1 << COLUMN_BITS) - 1
 DISTANCE_BEFORE_FIRST = 512
 COORDINATE_BITS = 20
 STATE_BITS = 34
@@ -240,7 +241,7 @@ def source_rows(ys):
 
 def column_distance(column, first_column):
     """Distance of a column from F, read from -512 to 16383 - 512."""
-    d = (column - first_column) & ((1 << COLUMN_BITS) - 1)
+    d = (column - first_column) & COLUMN_MASK
     if d >= (1 << COLUMN_BITS) - DISTANCE_BEFORE_FIRST:
         d -= 1 << COLUMN_BITS
     return d
@@ -248,9 +249,8 @@ def column_distance(column, first_column):
 
 def source_columns(xs, first_column, last_column):
     """Columns k0 and k1 relative to the band's first column, and fx."""
-    column_mask = (1 << COLUMN_BITS) - 1
     d = column_distance(xs >> FRACTION_BITS, first_column)
-    e = (last_column - first_column) & column_mask
+    e = (last_column - first_column) & COLUMN_MASK
     return clamp(d, 0, e), clamp(d + 1, 0, e), xs & 63
 
 
@@ -280,8 +280,8 @@ def interpolate(a, b, c, d, fx, fy):
 def gather_group(coordinates, offset_x, offset_y, first_column, last_column, read_byte):
     """Pixels and clamp flags of one ink for one group of four rows.
 
-    read_byte(column, row) returns the source byte of this ink at an absolute
-    column count and a band row.
+    read_byte(column, row) returns the source byte of this ink at a column
+    count modulo 2^14 and a band row.
     """
     columns = []
     rows = []
@@ -299,8 +299,8 @@ def gather_group(coordinates, offset_x, offset_y, first_column, last_column, rea
     flags = []
     for (k0, k1), (r0, r1), (fx, fy) in zip(columns, rows, fractions):
         col0, col1, row0, row1, clamped = window_position(k0, k1, r0, r1, base_column, base_word)
-        column0 = (first_column + base_column + col0) & ((1 << COLUMN_BITS) - 1)
-        column1 = (first_column + base_column + col1) & ((1 << COLUMN_BITS) - 1)
+        column0 = (first_column + base_column + col0) & COLUMN_MASK
+        column1 = (first_column + base_column + col1) & COLUMN_MASK
         row0 += 8 * base_word
         row1 += 8 * base_word
         a = read_byte(column0, row0)
@@ -376,8 +376,11 @@ def run(swath_beats, coefficient_words, setups):
                 group_coordinates = coordinates[GROUP_ROWS * group:GROUP_ROWS * (group + 1)]
                 pixels = []
                 for ink in range(INKS):
-                    def read_byte(column, row, ink=ink):
-                        return columns[column][ink][row]
+                    # The gather names a column by its 14-bit count, so it is
+                    # found again among the band's own columns.
+                    def read_byte(column, row, ink=ink, first_column=first_column):
+                        index = first_column + ((column - first_column) & COLUMN_MASK)
+                        return columns[index][ink][row]
                     ink_pixels, flags = gather_group(group_coordinates, offsets_x[ink], offsets_y[ink],
                                                      first_column, last_column, read_byte)
                     pixels.append(ink_pixels)

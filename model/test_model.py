@@ -93,6 +93,26 @@ def test_column_distance_range():
     assert model.source_columns(((first - 513) % 16384) * 64, first, last) == (9000, 9000, 0)
 
 
+def test_run_reads_band_columns_after_the_wrap():
+    # Columns from 16,384 on hold bytes unlike those of 16,384 columns
+    # before, so a read of the wrong column shows
+    wrap = 1 << model.COLUMN_BITS
+    empty = [[0] * 128 for _ in range(4)]
+    marked = [[101] * 128 for _ in range(4)]
+    swath = []
+    for column in range(wrap + 6):
+        column_bytes = marked if column >= wrap else empty
+        for word in range(16):
+            last = word == 15 and column in (9999, wrap + 5)
+            swath.append((model.pack_swath_beat(column_bytes, word), last))
+    words = straight_column(2)
+    coefficients = [(word, index == len(words) - 1) for index, word in enumerate(words)] * 2
+    result = model.run(swath, coefficients, [[0] * 8] * 2)
+    assert result.band_columns == [(0, 9999), (10000, wrap + 5)]
+    assert result.beats[0].data & 0x3FF == 0
+    assert all(beat.data & 0x3FF == 4 * 101 for beat in result.beats[30:])
+
+
 def test_offset_wraps_below_column_zero():
     xs, ys = model.offset_coordinate(64, 5 * 64, -256, 0)
     assert xs == (1 << 20) - 192
@@ -315,6 +335,80 @@ def test_last_column_case_reads_column_l():
                 bottom = model.source_byte(ink, last_column, ry + 1)
                 expected = model.interpolate(top, top, bottom, bottom, x & 63, fy)
                 assert (result.beats[index].data >> (40 * ink + 10 * p)) & 0x3FF == expected
+
+
+# ---------------------------------------------------------------
+# Case limits
+# ---------------------------------------------------------------
+
+WRAP = 1 << model.COLUMN_BITS
+
+
+def sloped_coordinates(x0_columns):
+    return [model.warp_coordinates(words) for words in gen_cases.sloped_words(x0_columns)]
+
+
+def limits_error(x0_columns, first, last, previous_x0=None):
+    try:
+        gen_cases.check_limits(sloped_coordinates(x0_columns), first, last, ([0] * 4, [0] * 4),
+                               previous_x0, True)
+    except ValueError as error:
+        return str(error)
+    return None
+
+
+def test_limits_follow_a_band_across_the_wrap():
+    first = WRAP - 30
+    assert limits_error(range(first + 2, WRAP + 10), first, WRAP + 20) is None
+    assert gen_cases.check_limits(sloped_coordinates([WRAP - 1, WRAP]), first, WRAP + 20,
+                                  ([0] * 4, [0] * 4), WRAP - 2, True) == 0
+    assert gen_cases.columns_needed(sloped_coordinates([WRAP - 3]), [0, 128], first) == WRAP + 12
+
+
+def test_limits_reject_bad_x0():
+    first = WRAP - 30
+    assert limits_error([first - 3], first, first + 20) == "X0 of the band's first column leaves F - 2 to F + 12"
+    assert limits_error([first + 13], first, first + 30) == "X0 of the band's first column leaves F - 2 to F + 12"
+    assert limits_error([WRAP - 2, WRAP + 3], first, WRAP + 20, WRAP - 3) == "X0 decreases or rises by more than 4"
+    assert limits_error([WRAP + 1, WRAP - 1], first, WRAP + 20, WRAP) == "X0 decreases or rises by more than 4"
+    assert limits_error([WRAP + 497], first, WRAP, WRAP + 496) == "X0 lies more than 496 columns past L"
+
+
+def test_limits_reject_a_long_band():
+    assert limits_error([102], 100, 100 + 15360) == "band longer than 15,360 columns"
+    assert limits_error([102], 100, 100 + 15359) == "band's last column lies outside the window"
+
+
+def test_last_column_freedom_across_the_wrap():
+    # Ten columns of offset carry the pixels past c0 + G + 4, so they
+    # depend on how far the band was written when the group issued
+    coordinates = [[((WRAP - 1) * 64 + 32, 10 * 64)] * 120]
+    first = WRAP - 20
+    gen_cases.check_last_column_freedom(coordinates, first, WRAP + 20, ([0] * 4, [0] * 4))
+    try:
+        gen_cases.check_last_column_freedom(coordinates, first, WRAP + 20, ([640] * 4, [0] * 4))
+    except ValueError as error:
+        assert str(error) == "pixel depends on the columns written at issue"
+    else:
+        assert False, "no error for a pixel that reads past c0 + G + 4"
+
+
+def test_long_band_case_crosses_the_wrap():
+    bands = gen_cases.long_band_case()
+    first = bands[0].source_columns + bands[1].source_columns
+    assert first + bands[2].source_columns == WRAP + 1
+    words = bands[2].build_columns(first) + bands[3].build_columns(WRAP + 1)
+    columns = [model.warp_coordinates(column_words) for column_words in words]
+    x0s = [coordinates[0][0] >> 6 for coordinates in columns]
+    assert WRAP - 1 in x0s and 0 in x0s and x0s[-7] == WRAP - 1
+
+    # Some groups have pixels on both sides of the wrap
+    straddles = 0
+    for coordinates in columns:
+        for group in range(30):
+            xs = [x >> 6 for x, _ in coordinates[4 * group:4 * group + 4]]
+            straddles += WRAP - 1 in xs and 0 in xs
+    assert straddles >= 5
 
 
 def test_committed_cases_match_generator():

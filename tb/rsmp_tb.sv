@@ -12,7 +12,7 @@ module rsmp_tb;
   // ---------------------------------------------------------------
 
   localparam int SWATH_MAX = 8192;
-  localparam int COEF_MAX = 32768;
+  localparam int COEF_MAX = 40960;
   localparam int EXPECT_MAX = 131072;
   localparam int BAND_MAX = 16;
 
@@ -20,6 +20,8 @@ module rsmp_tb;
   localparam int BEATS_PER_COLUMN = 16;
   localparam int WORDS_PER_COLUMN = 8;
   localparam int WINDOW = 32;
+  localparam int COLUMN_COUNT = 16384;
+  localparam int DISTANCE_BEFORE_FIRST = 512;
 
   localparam logic [6:0] STATION = 7'h10;
   localparam logic [7:0] A_ID = 8'h00;
@@ -713,6 +715,7 @@ module rsmp_tb;
     int first_column;
     int last_column;
     int x0;
+    int distance;
     int low;
     if (!exp_check || (beat % BEATS_PER_COLUMN) != 2)
       return;
@@ -727,6 +730,13 @@ module rsmp_tb;
     first_column = band_swath0[band] / BEATS_PER_COLUMN;
     last_column = swath_end_of(band) / BEATS_PER_COLUMN - 1;
     x0 = int'(coef_mem[out_column * WORDS_PER_COLUMN][19:6]);
+
+    // X0 is a 14-bit count, so it is read as a distance from F, which
+    // keeps the bound right in a band that crosses the wrap
+    distance = (x0 - first_column) & (COLUMN_COUNT - 1);
+    if (distance >= COLUMN_COUNT - DISTANCE_BEFORE_FIRST)
+      distance -= COLUMN_COUNT;
+    x0 = first_column + distance;
     low = (x0 - 6 < last_column) ? x0 - 6 : last_column;
     if (low < first_column)
       low = first_column;
@@ -1540,7 +1550,7 @@ module rsmp_tb;
       wait_clk(10);
       last_column_phase();
 
-      // a band longer than half the column count
+      // bands longer than half the column count and across its wrap
       core_reset_pulse(core_reset_cycles);
       wait_clk(10);
       long_band_phase();
@@ -1566,8 +1576,9 @@ module rsmp_tb;
       join
     endtask
 
-    // One band of 8,216 source columns, whose X0 passes F + 8,192 at
-    // output column 2,048, then a short band. Every stream at full rate.
+    // A band of 11,786 source columns, whose X0 passes F + 8,192 at output
+    // column 2,048, a short band, a band across the wrap of the column
+    // count at 16,384 and a band just after it. Every stream at full rate.
     static task automatic long_band_phase();
       load_case("long_band");
       stream_case(plain_opts(), "long_band");
