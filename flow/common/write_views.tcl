@@ -230,7 +230,10 @@ foreach port [get_ports -quiet *] {
 }
 
 # Scaled SDF of one side: late takes early minimum and late maximum
-# delays, early takes the early minimum delay on both
+# delays, early takes the early minimum delay on both. Blanks are taken
+# out of the COND expressions, because with them the reader matches many
+# of the kit's conditions (sdf_cond) to no arc and leaves those arcs with
+# the plain IOPATH's delay, which is often the slowest condition's.
 proc write_derated_sdf {source target side} {
     global derates
     set input [open $source]
@@ -240,6 +243,10 @@ proc write_derated_sdf {source target side} {
     while {[gets $input line] >= 0} {
         if {$depth > 0 || [regexp {^\s*\(TIMINGCHECK} $line]} {
             incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+            continue
+        }
+        if {[regexp {^(\s*\(COND )(.*)$} $line -> head condition] && ![string match "*(IOPATH *" $line]} {
+            puts $output $head[string map {" " ""} $condition]
             continue
         }
         regexp {\(CELLTYPE "([^"]+)"\)} $line -> cell_type
@@ -274,13 +281,15 @@ proc write_derated_sdf {source target side} {
     close $output
 }
 
-# Every delay arc must take its scaled value, or the model keeps a
-# nominal one. The reader warns of the kit's conditional arcs whose
-# condition matches no arc of the Liberty (STA 191), though the arcs are
-# annotated, so the count below is the check.
-suppress_message STA 191
+# Every delay arc must take its own scaled value. An arc left out keeps
+# its nominal delay, and a conditional IOPATH that the reader cannot
+# match (STA 191) leaves its arc with the plain IOPATH's delay, which the
+# count below does not see.
 proc annotate {path} {
-    read_sdf $path
+    tee -variable messages [list read_sdf $path]
+    if {[regexp {STA-0191\] ([^\n]*)} $messages -> unmatched]} {
+        utl::error FLW 121 "[file tail $path] holds an IOPATH that matches no arc: $unmatched"
+    }
     sta::redirect_string_begin
     report_annotated_delay
     set report [sta::redirect_string_end]
