@@ -102,12 +102,18 @@ first time (commit fd29e7c). Their constraints read with the models in
 every mode and corner at both levels. The model check fails on 10 items,
 all hold arcs of ring_in_data[1] and ring_in_data[8] of rsmp_top, where
 the model's hold value lies 3.1 to 12.97 ps below the routed database's
-(worst ring_in_data[8] at the falling ring_clk edge at SS, model 172.65
-ps, full timing 185.62 ps)::
+(worst ring_in_data[8] with falling data, captured at the rising ring_clk
+edge, at SS, model 172.65 ps, full timing 185.62 ps)::
 
     FAIL  rsmp_top SS hold late ring_in_data[8] ring_clk fall: model 172.65 ps, full timing 185.62 ps, off by -12.97 ps
 
-The cause was not found in this run.
+The cause was not found in this run. It was found afterwards on R46's
+databases: the SDF reader matched many of the kit's conditional arcs to
+no Liberty arc, because write_sdf writes their conditions with blanks,
+so those arcs kept the slowest condition's delay. ring_in_data[8] passes
+an AO32x1 pin B1 whose fastest condition full timing takes. Commit
+945d62d writes the conditions without blanks, and views of R46 written
+with it pass the model check (rsmp_top worst -1.13 ps at SS).
 
 Decision
 ========

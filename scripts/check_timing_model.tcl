@@ -22,6 +22,10 @@
 # which is about 1 ps. 3 ps covers that and stays an order of magnitude
 # below the 28 ps setup uncertainty.
 #
+# An arc is named by its port, clock and the edge at the port: the data
+# edge of an input's setup or hold arc, the output's own edge otherwise.
+# Every clock edge that the block uses is its clock's rising edge.
+#
 # A model holds the clock-to-output delay at the port's own net load and
 # follows further load by its driver's table. Where a long wire lies
 # between the driver and the port, the wire's resistance adds delay for
