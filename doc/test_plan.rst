@@ -129,7 +129,8 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |               | after a core reset, bands whose X0 lies seven       |            |
 |                          |               | columns past their last column, with an output      |            |
 |                          |               | stall in each band, and after another a band of     |            |
-|                          |               | 11,786 source columns. Every beat (section 2.1)     |            |
+|                          |               | 11,786 source columns and bands across the wrap of  |            |
+|                          |               | the column count. Every beat (section 2.1)          |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=clamp              | clamp,        | Groups wider than the window, rows and columns at   | clamp      |
 |                          | scatter,      | the band edges, and groups whose rows span three    | rules,     |
@@ -233,13 +234,23 @@ groups still read column L. Every beat must equal the model, which reads
 the band's own column L, and the ingest window check holds LOW to
 max(F, min(X0 - 6, L)).
 
-The long_band case, also in the window run, holds one band of 11,786
+The long_band case, also in the window run, starts with one band of 11,786
 source columns (F = 0, L = 11,785) whose output column k has X0 = 4k and x
 rising 0.1 column a row, so X0 passes F + 8,192 at output column 2,048 and
 the groups of output columns 2,045 to 2,047 straddle that column. A band
 of eight columns follows, whose F (11,786) has bits 9 to 11 and 13 set and
-whose first columns lie before F. Every stream runs at full rate with
-half_ready held 1. Every beat of the 2,948 output columns must equal the
+whose first columns lie before F. Two bands then take the source column
+count through its wrap at 16,384. Band 2 spans columns 11,794 to 16,384, so
+its L is column 0 of the count, and its X0 rises four columns a column and
+then one a column from 16,369 to L + 8, with x rising 0.1 column a row and
+its fraction at row 0 moved from column to column. From X0 = 16,372 to
+16,383 x crosses the wrap inside the column, in eight columns inside one
+group (split 1 to 3, 2 to 2 and 3 to 1 pixels), and 7,183 reads are
+clamped at L after the wrap. Band 3 starts at count 1 with X0 at 16,383,
+two columns before F and before the wrap. Bands 2 and 3 carry x offsets of
+0, +80, -72 and +256 sixty-fourths of a column, which take x + OFFSET_X
+across 2^20 in both directions. Every stream runs at full rate with
+half_ready held 1. Every beat of the 4,123 output columns must equal the
 model, in which the distance of a column from F is read from -512 to
 15,871.
 
@@ -364,38 +375,39 @@ so those runs judge none and say so.
 4 Run times
 ===========
 
-The runs take the times below on the RTL in Verilator, after a build of about
-15 seconds with four jobs. The bench check of sign-off gives 1.0 seconds for
-all runs together.
+The runs take the times below on the RTL in Verilator, in the bench check of
+``signoff run --only lock,design,bench,coverage,mutants`` at commit 4a8ca70
+on a loaded machine. The window run holds most of the cycles, because the
+long_band case takes the column count through its wrap.
 
 +--------------------------+----------+------------+
 | Run                      | Time (s) | clk cycles |
 +==========================+==========+============+
-| +test=workload           | 0.017    | 2,411      |
+| +test=workload           | 0.023    | 2,411      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=1     | 0.034    | 4,860      |
+| +test=stalls +seed=1     | 0.057    | 4,850      |
 +--------------------------+----------+------------+
-| +test=stalls +seed=2     | 0.030    | 5,615      |
+| +test=stalls +seed=2     | 0.060    | 5,605      |
 +--------------------------+----------+------------+
-| +test=band_end           | 0.019    | 2,570      |
+| +test=band_end           | 0.630    | 30,460     |
 +--------------------------+----------+------------+
-| +test=seam               | 0.014    | 1,679      |
+| +test=seam               | 0.022    | 1,679      |
 +--------------------------+----------+------------+
-| +test=window             | 0.131    | 25,932     |
+| +test=window             | 2.956    | 298,275    |
 +--------------------------+----------+------------+
-| +test=clamp              | 0.050    | 8,381      |
+| +test=clamp              | 0.118    | 8,519      |
 +--------------------------+----------+------------+
-| +test=commit             | 0.055    | 15,391     |
+| +test=commit             | 0.151    | 15,338     |
 +--------------------------+----------+------------+
-| +test=ring               | 0.042    | 15,550     |
+| +test=ring               | 0.117    | 15,550     |
 +--------------------------+----------+------------+
-| +test=reset_core         | 0.167    | 30,294     |
+| +test=reset_core         | 0.333    | 29,743     |
 +--------------------------+----------+------------+
-| +test=reset_ring         | 0.114    | 32,814     |
+| +test=reset_ring         | 0.313    | 32,390     |
 +--------------------------+----------+------------+
-| +test=reset_both +seed=3 | 0.128    | 31,354     |
+| +test=reset_both +seed=3 | 0.340    | 31,354     |
 +--------------------------+----------+------------+
-| Total                    | 0.801    | 176,851    |
+| Total                    | 5.120    | 476,174    |
 +--------------------------+----------+------------+
 
 5 Checks not made
@@ -417,12 +429,11 @@ script covers are named.
   through the pixel data, which is unique per ink, column and row, and
   through the ingest window bound at the port.
 * Bands longer than the 11,786 source columns of the long_band case, up to
-  the longest that the distance range of the interface reference, section
-  3.5, allows. Each further column costs 16 cycles.
-* The wrap of the source column count at 16,384 columns, CLAMP_COUNT
-  saturating at 0xFFFF and BAND_COUNT wrapping. Each needs far more than the
-  run time allows. The branch that only the first reaches is given in
-  section 7.
+  the 15,360 that the interface reference, section 3.4, allows. Each
+  further column costs 16 cycles.
+* CLAMP_COUNT saturating at 0xFFFF and BAND_COUNT wrapping. The long_band
+  case leaves inks 1 and 2 about 2,430 clamps short of saturation, and the
+  branches that only saturation reaches are given in section 7.
 * Warps outside the limits of the interface reference, section 3.4, beyond
   the clamp case. The block must not hang there, and this is not exercised.
 * The value read from COMMIT, which the register map does not give.
@@ -525,14 +536,15 @@ either of those pixels fails the clamp run on CLAMP_COUNT.
 
 Sign-off measures line and branch coverage over all runs on the RTL at each
 level, with a bar of 90% for each. ``signoff run --only
-lock,design,bench,coverage`` gives the figures in the following table.
+lock,design,bench,coverage`` at commit 4a8ca70 gives the figures in the
+following table.
 
 +------------+----------------------+----------------------+
 | Level      | Lines                | Branches             |
 +============+======================+======================+
-| rsmp_plane | 120 of 120 (100%)    | 25 of 26 (96.2%)     |
+| rsmp_plane | 120 of 120 (100%)    | 26 of 26 (100%)      |
 +------------+----------------------+----------------------+
-| rsmp_top   | 628 of 632 (99.4%)   | 236 of 246 (95.9%)   |
+| rsmp_top   | 628 of 632 (99.4%)   | 237 of 246 (96.3%)   |
 +------------+----------------------+----------------------+
 
 The partition's configuration leaves out the two else arms of the
@@ -545,13 +557,15 @@ window's first word and is limited to row 15 of the window, which no other
 case reaches. A copy of the RTL that limits that row to 14 passes the clamp
 run without this segment and fails it at beats 46 to 48 with it.
 
-One branch of rsmp_gather_address is not reached at either level, the then
-arm of line 193, where before_first is 1. It is taken only in a band that
-spans the wrap of the source column count, with F before the wrap and the
-pixel's column after it, so that its count lies more than 512 below F. The
-interface reference allows such a band, so the branch is not excluded.
-Reaching the wrap takes 16,384 columns, which are 262,144 swath beats and
-about 250 us of simulated time. At the measured speeds of 80 to 150 us/s on
-the RTL and 13 to 35 us/s on the netlists, that is 2 to 3 s on the RTL and 7
-to 19 s in each of the eight gate simulations of the run, against 40 s for
-all runs together. Its swath file would also hold about 17 MB.
+The then arm of line 193 of rsmp_gather_address, where before_first is 1,
+is reached only in a band across the wrap of the source column count, by a
+pixel whose column count lies more than 512 below F. The long_band case,
+which crosses the wrap, reaches it.
+
+At the top, nine branches are not reached. Five are the else arms of the
+three memory models, whose clocks are gated by their enables as in the
+partition. Two are the saturation of CLAMP_COUNT in rsmp_setup (lines 153
+and 160), which needs 65,535 clamps of one ink. The others are line 183
+of rsmp_ingest, a band pushed into the band queue in the cycle in which
+one is popped, and the then arm of line 180 of rsmp_issue, a low mark that
+follows the complete columns of a closing band.
