@@ -317,7 +317,10 @@ annotated delays. The early model is written again from the early delays
 alone and keeps the late run's setup and hold arcs. Timing checks are not
 derated, as in the set-up. Beyond the load at which it is written, each
 clock-to-output table follows its driver's Liberty table scaled by that
-driver's factor.
+driver's factor. The scaled SDF gives each conditional arc's condition
+without blanks, because the installed reader matches a condition written
+with blanks to no Liberty arc and leaves that arc at the plain arc's
+delay, and the script stops when any condition stays unmatched.
 
 The models carry the derates, so a session must not derate the model's
 cell again. The hand-off constraints take the cell derate off it, and a

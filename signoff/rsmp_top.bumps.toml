@@ -7,289 +7,289 @@
 # ---------------------------------------------------------------
 
 # 40 bumps at a 40 um pitch, 16 um pads, feed points on M9
-#   VDD 12.408 23.370
-#   VSS 12.408 63.370
-#   VDD 12.408 103.370
-#   VSS 12.408 143.370
-#   VDD 12.408 183.370
-#   VSS 12.408 223.370
-#   VDD 12.408 263.370
-#   VSS 52.408 23.370
-#   VDD 52.408 63.370
-#   VSS 52.408 103.370
-#   VDD 52.408 143.370
-#   VSS 52.408 183.370
-#   VDD 52.408 223.370
-#   VSS 52.408 263.370
-#   VDD 92.408 23.370
-#   VSS 92.408 63.370
-#   VDD 92.408 103.370
-#   VSS 92.408 143.370
-#   VDD 92.408 183.370
-#   VSS 92.408 223.370
-#   VDD 92.408 263.370
-#   VSS 132.408 23.370
-#   VDD 132.408 63.370
-#   VSS 132.408 103.370
-#   VDD 132.408 143.370
-#   VSS 132.408 183.370
-#   VDD 132.408 223.370
-#   VSS 132.408 263.370
-#   VDD 172.408 23.370
-#   VSS 172.408 63.370
-#   VDD 172.408 103.370
-#   VSS 172.408 143.370
-#   VSS 212.408 23.370
-#   VDD 212.408 63.370
-#   VSS 212.408 103.370
-#   VDD 212.408 143.370
-#   VDD 252.408 23.370
-#   VSS 252.408 63.370
-#   VDD 252.408 103.370
-#   VSS 252.408 143.370
+#   VDD 13.056 23.370
+#   VSS 13.056 63.370
+#   VDD 13.056 103.370
+#   VSS 13.056 143.370
+#   VDD 13.056 183.370
+#   VSS 13.056 223.370
+#   VDD 13.056 263.370
+#   VSS 53.056 23.370
+#   VDD 53.056 63.370
+#   VSS 53.056 103.370
+#   VDD 53.056 143.370
+#   VSS 53.056 183.370
+#   VDD 53.056 223.370
+#   VSS 53.056 263.370
+#   VDD 93.056 23.370
+#   VSS 93.056 63.370
+#   VDD 93.056 103.370
+#   VSS 93.056 143.370
+#   VDD 93.056 183.370
+#   VSS 93.056 223.370
+#   VDD 93.056 263.370
+#   VSS 133.056 23.370
+#   VDD 133.056 63.370
+#   VSS 133.056 103.370
+#   VDD 133.056 143.370
+#   VSS 133.056 183.370
+#   VDD 133.056 223.370
+#   VSS 133.056 263.370
+#   VDD 173.056 23.370
+#   VSS 173.056 63.370
+#   VDD 173.056 103.370
+#   VSS 173.056 143.370
+#   VSS 213.056 23.370
+#   VDD 213.056 63.370
+#   VSS 213.056 103.370
+#   VDD 213.056 143.370
+#   VDD 253.056 23.370
+#   VSS 253.056 63.370
+#   VDD 253.056 103.370
+#   VSS 253.056 143.370
 
 [power]
 sources.VDD = [
-    ["M9", 19.908, 17.370],
-    ["M9", 19.908, 23.370],
-    ["M9", 19.908, 29.370],
-    ["M9", 9.908, 17.370],
-    ["M9", 9.908, 23.370],
-    ["M9", 9.908, 29.370],
-    ["M9", 19.908, 97.370],
-    ["M9", 19.908, 103.370],
-    ["M9", 19.908, 109.370],
-    ["M9", 9.908, 97.370],
-    ["M9", 9.908, 103.370],
-    ["M9", 9.908, 109.370],
-    ["M9", 19.908, 177.370],
-    ["M9", 19.908, 183.370],
-    ["M9", 19.908, 189.370],
-    ["M9", 9.908, 177.370],
-    ["M9", 9.908, 183.370],
-    ["M9", 9.908, 189.370],
-    ["M9", 19.908, 257.370],
-    ["M9", 19.908, 263.370],
-    ["M9", 19.908, 269.370],
-    ["M9", 9.908, 257.370],
-    ["M9", 9.908, 263.370],
-    ["M9", 9.908, 269.370],
-    ["M9", 59.908, 57.370],
-    ["M9", 59.908, 63.370],
-    ["M9", 59.908, 69.370],
-    ["M9", 49.908, 57.370],
-    ["M9", 49.908, 63.370],
-    ["M9", 49.908, 69.370],
-    ["M9", 59.908, 137.370],
-    ["M9", 59.908, 143.370],
-    ["M9", 59.908, 149.370],
-    ["M9", 49.908, 137.370],
-    ["M9", 49.908, 143.370],
-    ["M9", 49.908, 149.370],
-    ["M9", 59.908, 217.370],
-    ["M9", 59.908, 223.370],
-    ["M9", 59.908, 229.370],
-    ["M9", 49.908, 217.370],
-    ["M9", 49.908, 223.370],
-    ["M9", 49.908, 229.370],
-    ["M9", 99.908, 17.370],
-    ["M9", 99.908, 23.370],
-    ["M9", 99.908, 29.370],
-    ["M9", 89.908, 17.370],
-    ["M9", 89.908, 23.370],
-    ["M9", 89.908, 29.370],
-    ["M9", 99.908, 97.370],
-    ["M9", 99.908, 103.370],
-    ["M9", 99.908, 109.370],
-    ["M9", 89.908, 97.370],
-    ["M9", 89.908, 103.370],
-    ["M9", 89.908, 109.370],
-    ["M9", 99.908, 177.370],
-    ["M9", 99.908, 183.370],
-    ["M9", 99.908, 189.370],
-    ["M9", 89.908, 177.370],
-    ["M9", 89.908, 183.370],
-    ["M9", 89.908, 189.370],
-    ["M9", 99.908, 257.370],
-    ["M9", 99.908, 263.370],
-    ["M9", 99.908, 269.370],
-    ["M9", 89.908, 257.370],
-    ["M9", 89.908, 263.370],
-    ["M9", 89.908, 269.370],
-    ["M9", 139.908, 57.370],
-    ["M9", 139.908, 63.370],
-    ["M9", 139.908, 69.370],
-    ["M9", 129.908, 57.370],
-    ["M9", 129.908, 63.370],
-    ["M9", 129.908, 69.370],
-    ["M9", 139.908, 137.370],
-    ["M9", 139.908, 143.370],
-    ["M9", 139.908, 149.370],
-    ["M9", 129.908, 137.370],
-    ["M9", 129.908, 143.370],
-    ["M9", 129.908, 149.370],
-    ["M9", 139.908, 217.370],
-    ["M9", 139.908, 223.370],
-    ["M9", 139.908, 229.370],
-    ["M9", 129.908, 217.370],
-    ["M9", 129.908, 223.370],
-    ["M9", 129.908, 229.370],
-    ["M9", 179.908, 17.370],
-    ["M9", 179.908, 23.370],
-    ["M9", 179.908, 29.370],
-    ["M9", 169.908, 17.370],
-    ["M9", 169.908, 23.370],
-    ["M9", 169.908, 29.370],
-    ["M9", 179.908, 97.370],
-    ["M9", 179.908, 103.370],
-    ["M9", 179.908, 109.370],
-    ["M9", 169.908, 97.370],
-    ["M9", 169.908, 103.370],
-    ["M9", 169.908, 109.370],
-    ["M9", 219.908, 57.370],
-    ["M9", 219.908, 63.370],
-    ["M9", 219.908, 69.370],
-    ["M9", 209.908, 57.370],
-    ["M9", 209.908, 63.370],
-    ["M9", 209.908, 69.370],
-    ["M9", 219.908, 137.370],
-    ["M9", 219.908, 143.370],
-    ["M9", 219.908, 149.370],
-    ["M9", 209.908, 137.370],
-    ["M9", 209.908, 143.370],
-    ["M9", 209.908, 149.370],
-    ["M9", 259.908, 17.370],
-    ["M9", 259.908, 23.370],
-    ["M9", 259.908, 29.370],
-    ["M9", 249.908, 17.370],
-    ["M9", 249.908, 23.370],
-    ["M9", 249.908, 29.370],
-    ["M9", 259.908, 97.370],
-    ["M9", 259.908, 103.370],
-    ["M9", 259.908, 109.370],
-    ["M9", 249.908, 97.370],
-    ["M9", 249.908, 103.370],
-    ["M9", 249.908, 109.370],
+    ["M9", 20.556, 17.370],
+    ["M9", 20.556, 23.370],
+    ["M9", 20.556, 29.370],
+    ["M9", 10.556, 17.370],
+    ["M9", 10.556, 23.370],
+    ["M9", 10.556, 29.370],
+    ["M9", 20.556, 97.370],
+    ["M9", 20.556, 103.370],
+    ["M9", 20.556, 109.370],
+    ["M9", 10.556, 97.370],
+    ["M9", 10.556, 103.370],
+    ["M9", 10.556, 109.370],
+    ["M9", 20.556, 177.370],
+    ["M9", 20.556, 183.370],
+    ["M9", 20.556, 189.370],
+    ["M9", 10.556, 177.370],
+    ["M9", 10.556, 183.370],
+    ["M9", 10.556, 189.370],
+    ["M9", 20.556, 257.370],
+    ["M9", 20.556, 263.370],
+    ["M9", 20.556, 269.370],
+    ["M9", 10.556, 257.370],
+    ["M9", 10.556, 263.370],
+    ["M9", 10.556, 269.370],
+    ["M9", 60.556, 57.370],
+    ["M9", 60.556, 63.370],
+    ["M9", 60.556, 69.370],
+    ["M9", 50.556, 57.370],
+    ["M9", 50.556, 63.370],
+    ["M9", 50.556, 69.370],
+    ["M9", 60.556, 137.370],
+    ["M9", 60.556, 143.370],
+    ["M9", 60.556, 149.370],
+    ["M9", 50.556, 137.370],
+    ["M9", 50.556, 143.370],
+    ["M9", 50.556, 149.370],
+    ["M9", 60.556, 217.370],
+    ["M9", 60.556, 223.370],
+    ["M9", 60.556, 229.370],
+    ["M9", 50.556, 217.370],
+    ["M9", 50.556, 223.370],
+    ["M9", 50.556, 229.370],
+    ["M9", 100.556, 17.370],
+    ["M9", 100.556, 23.370],
+    ["M9", 100.556, 29.370],
+    ["M9", 90.556, 17.370],
+    ["M9", 90.556, 23.370],
+    ["M9", 90.556, 29.370],
+    ["M9", 100.556, 97.370],
+    ["M9", 100.556, 103.370],
+    ["M9", 100.556, 109.370],
+    ["M9", 90.556, 97.370],
+    ["M9", 90.556, 103.370],
+    ["M9", 90.556, 109.370],
+    ["M9", 100.556, 177.370],
+    ["M9", 100.556, 183.370],
+    ["M9", 100.556, 189.370],
+    ["M9", 90.556, 177.370],
+    ["M9", 90.556, 183.370],
+    ["M9", 90.556, 189.370],
+    ["M9", 100.556, 257.370],
+    ["M9", 100.556, 263.370],
+    ["M9", 100.556, 269.370],
+    ["M9", 90.556, 257.370],
+    ["M9", 90.556, 263.370],
+    ["M9", 90.556, 269.370],
+    ["M9", 140.556, 57.370],
+    ["M9", 140.556, 63.370],
+    ["M9", 140.556, 69.370],
+    ["M9", 130.556, 57.370],
+    ["M9", 130.556, 63.370],
+    ["M9", 130.556, 69.370],
+    ["M9", 140.556, 137.370],
+    ["M9", 140.556, 143.370],
+    ["M9", 140.556, 149.370],
+    ["M9", 130.556, 137.370],
+    ["M9", 130.556, 143.370],
+    ["M9", 130.556, 149.370],
+    ["M9", 140.556, 217.370],
+    ["M9", 140.556, 223.370],
+    ["M9", 140.556, 229.370],
+    ["M9", 130.556, 217.370],
+    ["M9", 130.556, 223.370],
+    ["M9", 130.556, 229.370],
+    ["M9", 180.556, 17.370],
+    ["M9", 180.556, 23.370],
+    ["M9", 180.556, 29.370],
+    ["M9", 170.556, 17.370],
+    ["M9", 170.556, 23.370],
+    ["M9", 170.556, 29.370],
+    ["M9", 180.556, 97.370],
+    ["M9", 180.556, 103.370],
+    ["M9", 180.556, 109.370],
+    ["M9", 170.556, 97.370],
+    ["M9", 170.556, 103.370],
+    ["M9", 170.556, 109.370],
+    ["M9", 220.556, 57.370],
+    ["M9", 220.556, 63.370],
+    ["M9", 220.556, 69.370],
+    ["M9", 210.556, 57.370],
+    ["M9", 210.556, 63.370],
+    ["M9", 210.556, 69.370],
+    ["M9", 220.556, 137.370],
+    ["M9", 220.556, 143.370],
+    ["M9", 220.556, 149.370],
+    ["M9", 210.556, 137.370],
+    ["M9", 210.556, 143.370],
+    ["M9", 210.556, 149.370],
+    ["M9", 260.556, 17.370],
+    ["M9", 260.556, 23.370],
+    ["M9", 260.556, 29.370],
+    ["M9", 250.556, 17.370],
+    ["M9", 250.556, 23.370],
+    ["M9", 250.556, 29.370],
+    ["M9", 260.556, 97.370],
+    ["M9", 260.556, 103.370],
+    ["M9", 260.556, 109.370],
+    ["M9", 250.556, 97.370],
+    ["M9", 250.556, 103.370],
+    ["M9", 250.556, 109.370],
 ]
 sources.VSS = [
-    ["M9", 14.908, 57.370],
-    ["M9", 14.908, 63.370],
-    ["M9", 14.908, 69.370],
-    ["M9", 4.908, 57.370],
-    ["M9", 4.908, 63.370],
-    ["M9", 4.908, 69.370],
-    ["M9", 14.908, 137.370],
-    ["M9", 14.908, 143.370],
-    ["M9", 14.908, 149.370],
-    ["M9", 4.908, 137.370],
-    ["M9", 4.908, 143.370],
-    ["M9", 4.908, 149.370],
-    ["M9", 14.908, 217.370],
-    ["M9", 14.908, 223.370],
-    ["M9", 14.908, 229.370],
-    ["M9", 4.908, 217.370],
-    ["M9", 4.908, 223.370],
-    ["M9", 4.908, 229.370],
-    ["M9", 54.908, 17.370],
-    ["M9", 54.908, 23.370],
-    ["M9", 54.908, 29.370],
-    ["M9", 44.908, 17.370],
-    ["M9", 44.908, 23.370],
-    ["M9", 44.908, 29.370],
-    ["M9", 54.908, 97.370],
-    ["M9", 54.908, 103.370],
-    ["M9", 54.908, 109.370],
-    ["M9", 44.908, 97.370],
-    ["M9", 44.908, 103.370],
-    ["M9", 44.908, 109.370],
-    ["M9", 54.908, 177.370],
-    ["M9", 54.908, 183.370],
-    ["M9", 54.908, 189.370],
-    ["M9", 44.908, 177.370],
-    ["M9", 44.908, 183.370],
-    ["M9", 44.908, 189.370],
-    ["M9", 54.908, 257.370],
-    ["M9", 54.908, 263.370],
-    ["M9", 54.908, 269.370],
-    ["M9", 44.908, 257.370],
-    ["M9", 44.908, 263.370],
-    ["M9", 44.908, 269.370],
-    ["M9", 94.908, 57.370],
-    ["M9", 94.908, 63.370],
-    ["M9", 94.908, 69.370],
-    ["M9", 84.908, 57.370],
-    ["M9", 84.908, 63.370],
-    ["M9", 84.908, 69.370],
-    ["M9", 94.908, 137.370],
-    ["M9", 94.908, 143.370],
-    ["M9", 94.908, 149.370],
-    ["M9", 84.908, 137.370],
-    ["M9", 84.908, 143.370],
-    ["M9", 84.908, 149.370],
-    ["M9", 94.908, 217.370],
-    ["M9", 94.908, 223.370],
-    ["M9", 94.908, 229.370],
-    ["M9", 84.908, 217.370],
-    ["M9", 84.908, 223.370],
-    ["M9", 84.908, 229.370],
-    ["M9", 134.908, 17.370],
-    ["M9", 134.908, 23.370],
-    ["M9", 134.908, 29.370],
-    ["M9", 124.908, 17.370],
-    ["M9", 124.908, 23.370],
-    ["M9", 124.908, 29.370],
-    ["M9", 134.908, 97.370],
-    ["M9", 134.908, 103.370],
-    ["M9", 134.908, 109.370],
-    ["M9", 124.908, 97.370],
-    ["M9", 124.908, 103.370],
-    ["M9", 124.908, 109.370],
-    ["M9", 134.908, 177.370],
-    ["M9", 134.908, 183.370],
-    ["M9", 134.908, 189.370],
-    ["M9", 124.908, 177.370],
-    ["M9", 124.908, 183.370],
-    ["M9", 124.908, 189.370],
-    ["M9", 134.908, 257.370],
-    ["M9", 134.908, 263.370],
-    ["M9", 134.908, 269.370],
-    ["M9", 124.908, 257.370],
-    ["M9", 124.908, 263.370],
-    ["M9", 124.908, 269.370],
-    ["M9", 174.908, 57.370],
-    ["M9", 174.908, 63.370],
-    ["M9", 174.908, 69.370],
-    ["M9", 164.908, 57.370],
-    ["M9", 164.908, 63.370],
-    ["M9", 164.908, 69.370],
-    ["M9", 174.908, 137.370],
-    ["M9", 174.908, 143.370],
-    ["M9", 174.908, 149.370],
-    ["M9", 164.908, 137.370],
-    ["M9", 164.908, 143.370],
-    ["M9", 164.908, 149.370],
-    ["M9", 214.908, 17.370],
-    ["M9", 214.908, 23.370],
-    ["M9", 214.908, 29.370],
-    ["M9", 204.908, 17.370],
-    ["M9", 204.908, 23.370],
-    ["M9", 204.908, 29.370],
-    ["M9", 214.908, 97.370],
-    ["M9", 214.908, 103.370],
-    ["M9", 214.908, 109.370],
-    ["M9", 204.908, 97.370],
-    ["M9", 204.908, 103.370],
-    ["M9", 204.908, 109.370],
-    ["M9", 254.908, 57.370],
-    ["M9", 254.908, 63.370],
-    ["M9", 254.908, 69.370],
-    ["M9", 244.908, 57.370],
-    ["M9", 244.908, 63.370],
-    ["M9", 244.908, 69.370],
-    ["M9", 254.908, 137.370],
-    ["M9", 254.908, 143.370],
-    ["M9", 254.908, 149.370],
-    ["M9", 244.908, 137.370],
-    ["M9", 244.908, 143.370],
-    ["M9", 244.908, 149.370],
+    ["M9", 15.556, 57.370],
+    ["M9", 15.556, 63.370],
+    ["M9", 15.556, 69.370],
+    ["M9", 5.556, 57.370],
+    ["M9", 5.556, 63.370],
+    ["M9", 5.556, 69.370],
+    ["M9", 15.556, 137.370],
+    ["M9", 15.556, 143.370],
+    ["M9", 15.556, 149.370],
+    ["M9", 5.556, 137.370],
+    ["M9", 5.556, 143.370],
+    ["M9", 5.556, 149.370],
+    ["M9", 15.556, 217.370],
+    ["M9", 15.556, 223.370],
+    ["M9", 15.556, 229.370],
+    ["M9", 5.556, 217.370],
+    ["M9", 5.556, 223.370],
+    ["M9", 5.556, 229.370],
+    ["M9", 55.556, 17.370],
+    ["M9", 55.556, 23.370],
+    ["M9", 55.556, 29.370],
+    ["M9", 45.556, 17.370],
+    ["M9", 45.556, 23.370],
+    ["M9", 45.556, 29.370],
+    ["M9", 55.556, 97.370],
+    ["M9", 55.556, 103.370],
+    ["M9", 55.556, 109.370],
+    ["M9", 45.556, 97.370],
+    ["M9", 45.556, 103.370],
+    ["M9", 45.556, 109.370],
+    ["M9", 55.556, 177.370],
+    ["M9", 55.556, 183.370],
+    ["M9", 55.556, 189.370],
+    ["M9", 45.556, 177.370],
+    ["M9", 45.556, 183.370],
+    ["M9", 45.556, 189.370],
+    ["M9", 55.556, 257.370],
+    ["M9", 55.556, 263.370],
+    ["M9", 55.556, 269.370],
+    ["M9", 45.556, 257.370],
+    ["M9", 45.556, 263.370],
+    ["M9", 45.556, 269.370],
+    ["M9", 95.556, 57.370],
+    ["M9", 95.556, 63.370],
+    ["M9", 95.556, 69.370],
+    ["M9", 85.556, 57.370],
+    ["M9", 85.556, 63.370],
+    ["M9", 85.556, 69.370],
+    ["M9", 95.556, 137.370],
+    ["M9", 95.556, 143.370],
+    ["M9", 95.556, 149.370],
+    ["M9", 85.556, 137.370],
+    ["M9", 85.556, 143.370],
+    ["M9", 85.556, 149.370],
+    ["M9", 95.556, 217.370],
+    ["M9", 95.556, 223.370],
+    ["M9", 95.556, 229.370],
+    ["M9", 85.556, 217.370],
+    ["M9", 85.556, 223.370],
+    ["M9", 85.556, 229.370],
+    ["M9", 135.556, 17.370],
+    ["M9", 135.556, 23.370],
+    ["M9", 135.556, 29.370],
+    ["M9", 125.556, 17.370],
+    ["M9", 125.556, 23.370],
+    ["M9", 125.556, 29.370],
+    ["M9", 135.556, 97.370],
+    ["M9", 135.556, 103.370],
+    ["M9", 135.556, 109.370],
+    ["M9", 125.556, 97.370],
+    ["M9", 125.556, 103.370],
+    ["M9", 125.556, 109.370],
+    ["M9", 135.556, 177.370],
+    ["M9", 135.556, 183.370],
+    ["M9", 135.556, 189.370],
+    ["M9", 125.556, 177.370],
+    ["M9", 125.556, 183.370],
+    ["M9", 125.556, 189.370],
+    ["M9", 135.556, 257.370],
+    ["M9", 135.556, 263.370],
+    ["M9", 135.556, 269.370],
+    ["M9", 125.556, 257.370],
+    ["M9", 125.556, 263.370],
+    ["M9", 125.556, 269.370],
+    ["M9", 175.556, 57.370],
+    ["M9", 175.556, 63.370],
+    ["M9", 175.556, 69.370],
+    ["M9", 165.556, 57.370],
+    ["M9", 165.556, 63.370],
+    ["M9", 165.556, 69.370],
+    ["M9", 175.556, 137.370],
+    ["M9", 175.556, 143.370],
+    ["M9", 175.556, 149.370],
+    ["M9", 165.556, 137.370],
+    ["M9", 165.556, 143.370],
+    ["M9", 165.556, 149.370],
+    ["M9", 215.556, 17.370],
+    ["M9", 215.556, 23.370],
+    ["M9", 215.556, 29.370],
+    ["M9", 205.556, 17.370],
+    ["M9", 205.556, 23.370],
+    ["M9", 205.556, 29.370],
+    ["M9", 215.556, 97.370],
+    ["M9", 215.556, 103.370],
+    ["M9", 215.556, 109.370],
+    ["M9", 205.556, 97.370],
+    ["M9", 205.556, 103.370],
+    ["M9", 205.556, 109.370],
+    ["M9", 255.556, 57.370],
+    ["M9", 255.556, 63.370],
+    ["M9", 255.556, 69.370],
+    ["M9", 245.556, 57.370],
+    ["M9", 245.556, 63.370],
+    ["M9", 245.556, 69.370],
+    ["M9", 255.556, 137.370],
+    ["M9", 255.556, 143.370],
+    ["M9", 255.556, 149.370],
+    ["M9", 245.556, 137.370],
+    ["M9", 245.556, 143.370],
+    ["M9", 245.556, 149.370],
 ]
