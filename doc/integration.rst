@@ -98,18 +98,18 @@ block's origin at its southwest corner.
 +----------------------------+----------------------------------------+
 | Item                       | Value                                  |
 +============================+========================================+
-| Bounding box               | 264.816 x 286.74                       |
+| Bounding box               | 266.112 x 286.74                       |
 +----------------------------+----------------------------------------+
-| Notch                      | x from 171.936 to 264.816 and y from   |
-|                            | 171.99 to 286.74, 92.88 x 114.75       |
+| Notch                      | x from 172.8 to 266.112 and y from     |
+|                            | 171.99 to 286.74, 93.312 x 114.75      |
 |                            | (35.1% of the width, 40.0% of the      |
 |                            | height)                                |
 +----------------------------+----------------------------------------+
-| Area inside the L          | 65,275 um2                             |
+| Area inside the L          | 65,597 um2                             |
 +----------------------------+----------------------------------------+
-| Outline corners            | (0, 0), (0, 286.74), (171.936,         |
-|                            | 286.74), (171.936, 171.99), (264.816,  |
-|                            | 171.99), (264.816, 0)                  |
+| Outline corners            | (0, 0), (0, 286.74), (172.8, 286.74),  |
+|                            | (172.8, 171.99), (266.112, 171.99),    |
+|                            | (266.112, 0)                           |
 +----------------------------+----------------------------------------+
 
 The block uses every metal layer over its L, M1 to M7 for signals and M8
@@ -142,17 +142,17 @@ Positions are pin centres in um along the edge.
 +-------------------+-------+-------+--------+---------+----------------------------------------+
 |                   | west  | M6    | 33     |         |                                        |
 +-------------------+-------+-------+--------+---------+----------------------------------------+
-| Halftone          | south | M5    | 1      | 163     | x from 2.412 to 84.012. half_valid,    |
+| Halftone          | south | M5    | 1      | 163     | x from 2.412 to 84.828. half_valid,    |
 |                   |       |       |        |         | half_first, half_last, half_data[0] to |
 |                   |       |       |        |         | [159] from west to east, half_ready    |
 |                   |       |       |        |         | last                                   |
 +-------------------+-------+-------+--------+---------+----------------------------------------+
-| Ring              | north | M5    | 17     | 17      | x from 3.228 to 73.932, ring_in_frame  |
+| Ring              | north | M5    | 17     | 17      | x from 3.228 to 74.7, ring_in_frame    |
 |                   |       |       |        |         | westmost                               |
 +-------------------+-------+-------+--------+---------+----------------------------------------+
 | Clocks and resets | north | M5    | 4      |         | Section 5                              |
 +-------------------+-------+-------+--------+---------+----------------------------------------+
-| Scan              | north | M5    | 17     | 16      | x from 92.988 to 167.724, scan_en      |
+| Scan              | north | M5    | 17     | 16      | x from 93.852 to 169.452, scan_en      |
 |                   |       |       |        |         | westmost                               |
 +-------------------+-------+-------+--------+---------+----------------------------------------+
 | Total             |       |       | 363    | 198     |                                        |
@@ -208,18 +208,18 @@ M5 at the north edge, with their centres at y = 286.644 um.
 +-------------+-----------+------------------------------------------------------------+
 | Pin         | x (um)    | Requirement                                                |
 +=============+===========+============================================================+
-| clk         | 86.028    | 943 ps in mode func, 10 ns in mode shift. The pin stands   |
+| clk         | 86.892    | 943 ps in mode func, 10 ns in mode shift. The pin stands   |
 |             |           | over the plain channel between u_plane0 and u_plane1, with |
 |             |           | the root buffer below it in the north strip                |
 +-------------+-----------+------------------------------------------------------------+
-| rst_n       | 85.02     | Active low, asynchronous at the pin, held for at least 80  |
+| rst_n       | 85.884    | Active low, asynchronous at the pin, held for at least 80  |
 |             |           | ns with clk and ring_clk running                           |
 +-------------+-----------+------------------------------------------------------------+
-| ring_clk    | 78.204    | 10 ns in both modes, asynchronous to clk. The pin ends the |
+| ring_clk    | 79.068    | 10 ns in both modes, asynchronous to clk. The pin ends the |
 |             |           | ring's pins, nearest the middle of the north strip, over   |
 |             |           | which the ring station's registers are spread              |
 +-------------+-----------+------------------------------------------------------------+
-| ring_rst_n  | 76.044    | Active low, asynchronous at the pin, held for at least 80  |
+| ring_rst_n  | 76.908    | Active low, asynchronous at the pin, held for at least 80  |
 |             |           | ns with clk and ring_clk running                           |
 +-------------+-----------+------------------------------------------------------------+
 
@@ -247,12 +247,12 @@ inside the L. That gives the 40 bumps below, 20 of each net.
 +----------------------------+--------------------------------------------------------+
 | Item                       | Value                                                  |
 +============================+========================================================+
-| Lattice                    | Columns at x = 12.408 + 40k um, rows at y = 23.37 +    |
-|                            | 40k um, VDD at (12.408, 23.37)                         |
+| Lattice                    | Columns at x = 13.056 + 40k um, rows at y = 23.37 +    |
+|                            | 40k um, VDD at (13.056, 23.37)                         |
 +----------------------------+--------------------------------------------------------+
-| Bumps                      | Seven rows in the four columns from x = 12.408 to      |
-|                            | 132.408, and four rows (y up to 143.37) in the three   |
-|                            | columns from 172.408 to 252.408                        |
+| Bumps                      | Seven rows in the four columns from x = 13.056 to      |
+|                            | 133.056, and four rows (y up to 143.37) in the three   |
+|                            | columns from 173.056 to 253.056                        |
 +----------------------------+--------------------------------------------------------+
 | Pad                        | 16 um square                                           |
 +----------------------------+--------------------------------------------------------+

@@ -559,8 +559,8 @@ The sizes in this section are estimates from about 0.13 um2 per cell, scan
 included. They are replaced after the first synthesis, and the outline then
 follows from the partition's 48% utilization. The floorplan sizes the
 partition for 48.8% at its start, so it grows with its cells. With the RTL
-of run R46 the partition is 78.624 x 120.96 um and the die 264.816 x 286.74
-um (75,933 um2), 333 um2 over the goal of 75,600 um2, which was derived
+of run R47 the partition is 79.056 x 120.96 um and the die 266.112 x 286.74
+um (76,305 um2), 705 um2 over the goal of 75,600 um2, which was derived
 from the frozen RTL's 78.192 um wide partition.
 
 The outline is an L. Its northeast corner is cut away by 35% of the width and

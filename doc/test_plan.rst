@@ -14,7 +14,7 @@ The self-checking testbench ``rsmp_tb`` (tb/rsmp_tb.sv) instantiates
 latency check of section 3.1, which sign-off never compiles. It is written from
 the Frigatebird-RSMP interface reference and the specification, not from the
 RTL. clk runs at the period given by ``+period_ns`` (0.943 ns by default),
-except for one phase of the reset_core run at 20 ns, and ring_clk at 10 ns,
+except for two phases of the reset_core run at 20 ns and 80 ns, and ring_clk at 10 ns,
 started at a phase that depends on ``+seed``. Since 10 ns is not a multiple
 of the clk period, the phase between the clocks drifts through every value
 during a run.
@@ -175,11 +175,11 @@ review findings are those of the Frigatebird-RSMP design review.
 |                          |               | 70 clk cycles). A swath beat offered through each   |            |
 |                          |               | reset is taken within 16 cycles of the release, and |            |
 |                          |               | the short case runs clean after each reset. With    |            |
-|                          |               | clk at 20 ns, a core reset of four cycles, shorter  |            |
-|                          |               | than the gather pipeline, in full-rate traffic. No  |            |
-|                          |               | beat leaves from the reset until new traffic is     |            |
-|                          |               | fed, and the short case then runs clean at the      |            |
-|                          |               | normal clk                                          |            |
+|                          |               | clk at 20 ns and at 80 ns, a core reset of four     |            |
+|                          |               | cycles and one of a single clk edge, shorter than   |            |
+|                          |               | the gather pipeline, in full-rate traffic. No beat  |            |
+|                          |               | leaves from the reset until new traffic is fed, and |            |
+|                          |               | the short case then runs clean at the normal clk    |            |
 +--------------------------+---------------+-----------------------------------------------------+------------+
 | +test=reset_ring         | workload,     | Ring reset in mid-traffic while the core goes on.   | resets,    |
 |                          | short         | Words in reset dropped, the first two after the     | DR-6       |
@@ -196,13 +196,16 @@ review findings are those of the Frigatebird-RSMP design review.
 +--------------------------+---------------+-----------------------------------------------------+------------+
 
 Every reset in the reset runs is held for exactly its minimum length of
-80 ns, which is 85 clk cycles at 0.943 ns, four at 20 ns and 8 ring_clk
-cycles, except the core reset that takes the two COMMITs. That one lasts
-about 0.36 us, for the ring writes and STATUS reads made inside it. The
-four-cycle resets are the only ones shorter than the gather pipeline, which
-the minimum of 80 ns allows only with clk slower than 8 ns. Only such a
-reset shows a partition that misses the reset, because a longer one drains
-the pipeline while the output merge is still in reset. The short case has a
+80 ns, which is 85 clk cycles at 0.943 ns, four at 20 ns, one edge at 80
+ns and 8 ring_clk cycles, except the core reset that takes the two
+COMMITs. That one lasts about 0.36 us, for the ring writes and STATUS
+reads made inside it. The resets at 20 ns and 80 ns are the only ones
+shorter than the gather pipeline, which the minimum of 80 ns allows only
+with clk slower than 8 ns. Only such a reset shows a partition that misses
+the reset, because a longer one drains the pipeline while the output merge
+is still in reset. The reset of a single edge shows a valid register of
+the pipeline that does not clear at that edge, which the four-cycle reset
+drains before the merge leaves reset. The short case has a
 non-zero setup, so after a core reset its coefficients (or, in reset_both,
 its swath) wait for the commit of that setup, and the other stream is
 offered from inside the reset.
@@ -496,18 +499,38 @@ to the control group.
 +--------+-------------------------------+---------------------------+--------------------------------------------+
 
 At the partition, ``signoff run signoff/rsmp_plane.toml --only
-design,bench,coverage,mutants`` catches 28 of its own 30 mutants and 18 of
-its 20. Survivor 30 lies in the column clamp and is given in the following
-table. Survivors 20 (a test_sum bit of the pairwise column difference of
-pixels 2 and 3 stuck at 0), 93 and 112 (u_address.rst_n stuck at 1 for
-the valid_read and valid_horizontal registers) have neither a test that
-catches them nor a reason here yet. The clamp case holds a group for each ink in which only pixel 0, and
-one in which only pixel 3, lies two columns before L, so the same mutant on
-either of those pixels fails the clamp run on CLAMP_COUNT.
+design,bench,coverage,mutants`` catches 28 of its own 30 mutants and all
+20 of its control group. Mutants 93 and 112 hold u_address.rst_n at 1 for
+the valid_read and valid_horizontal registers, and the reset_core run
+catches both with its reset of a single edge at 80 ns. The two survivors,
+20 in the pairwise column tests and 30 in the column clamp, are given in
+the following table. The clamp case holds a group for each ink in which
+only pixel 0, and one in which only pixel 3, lies two columns before L, so
+the same mutant as 30 on either of those pixels fails the clamp run on
+CLAMP_COUNT.
 
 +--------+---------------------------------+---------------------------+------------------------------------------+
 | Mutant | Place                           | Change                    | Why no run fails                         |
 +========+=================================+===========================+==========================================+
+| 20     | rtl/rsmp_gather_address.sv:329, | Bit 4 of test_sum for     | It changes only column_ahead[2][3][2],   |
+|        | u_address.g_first[2].           | k = 4 (~pair_sum) stuck   | and so column_reach[2][2], when pixel    |
+|        | g_second[3].g_pair.             | at 1                      | 2's column lies one past pixel 3's with  |
+|        | g_difference[4].test_sum        |                           | a fraction carry on pixel 3 alone, pixel |
+|        |                                 |                           | 3 is the window's base and another pixel |
+|        |                                 |                           | lies two or more columns before L. Pixel |
+|        |                                 |                           | 2 is then at most e - 1 columns from F,  |
+|        |                                 |                           | so column_step[2] is 1. The select reads |
+|        |                                 |                           | column_reach[p][2] only in an OR with    |
+|        |                                 |                           | reach[1] AND column_step, which is 1     |
+|        |                                 |                           | either way. A Yosys SAT proof            |
+|        |                                 |                           | of rsmp_gather_address and               |
+|        |                                 |                           | rsmp_gather_select against the mutant,   |
+|        |                                 |                           | with no limit on the inputs, finds no    |
+|        |                                 |                           | difference. The same proof finds one     |
+|        |                                 |                           | when it compares column_reach itself,    |
+|        |                                 |                           | and when the bit is stuck for k = 2.     |
+|        |                                 |                           | Equivalent                               |
++--------+---------------------------------+---------------------------+------------------------------------------+
 | 30     | rtl/rsmp_gather_address.sv:194, | span_reaches[2] &         | The mutant changes a port only where no  |
 |        | u_address.headroom[2][2]        | ~negative[2] stuck at 0,  | pixel lies before F, pixel 2 alone lies  |
 |        |                                 | so pixel 2 never counts   | two or more columns before L, and        |

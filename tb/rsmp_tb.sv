@@ -56,7 +56,10 @@ module rsmp_tb;
   // At 20 ns the minimum core reset of 80 ns lasts four cycles, fewer
   // than the gather pipeline holds, so each partition must clear its own
   // groups. Any group left behind reaches the port well within 32 cycles.
+  // At 80 ns it is sampled at a single clk edge, so every valid register
+  // of the pipeline must clear in that one cycle.
   localparam real SLOW_PERIOD_NS = 20.0;
+  localparam real SINGLE_EDGE_PERIOD_NS = 80.0;
   localparam int DRAIN_CYCLES = 32;
 
   // A band's output stall in the last_column case, and the rate that the
@@ -2159,11 +2162,11 @@ module rsmp_tb;
     // Minimum core reset in mid-traffic on a slow clk. Groups flow at full
     // rate into the reset, and none may reach the port after the release
     // until new traffic is fed. Then the short case runs at the normal clk.
-    static task automatic slow_clock_reset(input string what);
+    static task automatic slow_clock_reset(input string what, input real period);
       int beats_seen;
       int reset_cycles;
-      set_clk_period(SLOW_PERIOD_NS);
-      reset_cycles = int'($ceil(80.0 / SLOW_PERIOD_NS));
+      set_clk_period(period);
+      reset_cycles = int'($ceil(80.0 / period));
       core_reset_pulse(reset_cycles);
       wait_clk(10);
       load_case("workload");
@@ -2187,8 +2190,7 @@ module rsmp_tb;
         core_reset_pulse(reset_cycles);
         begin
           stop_streams();
-          while (core_edge != EDGE_RESET)
-            @(posedge clk);
+          wait_clk(CORE_ASSERT_LAG);
           stale_beats = 0;
           stale_watch = 1'b1;
         end
@@ -2199,10 +2201,10 @@ module rsmp_tb;
       stale_watch = 1'b0;
       if (stale_beats == 0)
         pass($sformatf("%s: %0d-cycle reset at %0.0f ns, no beat from the reset until new traffic",
-                       what, reset_cycles, SLOW_PERIOD_NS));
+                       what, reset_cycles, period));
       else
         fail($sformatf("%s: half_valid 1 in %0d cycles after a %0d-cycle reset at %0.0f ns, with no new traffic",
-                       what, stale_beats, reset_cycles, SLOW_PERIOD_NS));
+                       what, stale_beats, reset_cycles, period));
 
       load_case("short");
       stream_case(plain_opts(), $sformatf("%s: short case", what));
@@ -2253,7 +2255,8 @@ module rsmp_tb;
         note($sformatf("reset_core: short case needs a commit, so its coefficients wait for it"));
       finish_short_after_reset(1'b1, short_zero, !short_zero, "reset_core: short case after the reset");
 
-      slow_clock_reset("reset_core: slow clk");
+      slow_clock_reset("reset_core: slow clk", SLOW_PERIOD_NS);
+      slow_clock_reset("reset_core: single-edge reset", SINGLE_EDGE_PERIOD_NS);
 
       // core reset alone from a random start state
       random_start(host_rand(300, 2500));
