@@ -550,8 +550,9 @@ passes.
 =====================================
 
 A reading of the interface reference against the RTL, with concrete
-inputs run on the bench, found the three faults in the following table,
-and the hand-off views did not carry what exit criterion 3 asks for. Each
+inputs run on the bench, found faults P-1 to P-3 in the following table,
+the hand-off views did not carry what exit criterion 3 asks for (P-4), and
+the proof of a surviving mutant found P-5. Each
 fault is mended where it occurs, and each failing case is now a bench
 case that fails on the RTL before the mend.
 
@@ -584,4 +585,16 @@ case that fails on the RTL before the mend.
 |         | setup at SS, and the hand-off        |          | port budgets from the clock port |                        |
 |         | constraints named internal register  |          | plus the block's mean register   |                        |
 |         | pins, which a model does not have.   |          | arrival (integration notes 7).   |                        |
+|         | In run R46 ten hold arcs of the top  |          | The scaled SDF gives conditions  |                        |
+|         | lay up to 12.97 ps low, since the    |          | without blanks, and the views    |                        |
+|         | SDF reader matched no conditional    |          | script stops on an unmatched     |                        |
+|         | arc whose condition held blanks.     |          | one.                             |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
+| P-5     | A band of 11,786 columns whose       | Serious  | The gather biases the column     | window run, case       |
+|         | groups straddle F + 8,192, and bands |          | distance by 512 columns, so its  | long_band, which also  |
+|         | across the wrap of the column count. |          | wrap count steps only outside    | crosses the wrap of    |
+|         | The gather's offset sum still        |          | the distance range (3.5 of the   | the column count       |
+|         | carried a bias of 8,192 columns, so  |          | interface reference).            |                        |
+|         | it ordered such a group's pixels and |          |                                  |                        |
+|         | tested them against F wrongly.       |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+

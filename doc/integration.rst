@@ -403,8 +403,8 @@ table. It fails to load unless the session names a corner.
 ==================
 
 The tables of this section are replaced with every recorded run. Their
-figures are those of run R44, the clean rebuild at commit 07ad048 named
-in the README, from which the hand-off views of release 1.6 come. Every figure that passes
+figures are those of run R47, the clean rebuild at commit 859ee84 named
+in the README, from which the hand-off views of release 1.8 come. Every figure that passes
 through a memory is an estimate, since the memories have typical-only
 views.
 
@@ -417,16 +417,16 @@ range of arrival from the clock pin at every register of the flat design,
 +----------------------------------+--------------+--------------+--------------+--------+
 | Level                            | SS           | TT           | FF           | Run    |
 +==================================+==============+==============+==============+========+
-| rsmp_plane, clk, mean            | 238.3        | 170.7        | 138.8        | R44    |
+| rsmp_plane, clk, mean            | 234.9        | 168.5        | 137.1        | R47    |
 +----------------------------------+--------------+--------------+--------------+--------+
-| rsmp_top, clk, flat              | 464.1 to     | 326.3 to     | 259.7 to     | R44    |
-|                                  | 517.3        | 376.4        | 309.9        |        |
+| rsmp_top, clk, flat              | 457.6 to     | 326.7 to     | 263.9 to     | R47    |
+|                                  | 519.8        | 378.1        | 312.3        |        |
 +----------------------------------+--------------+--------------+--------------+--------+
-| rsmp_top, ring_clk, flat         | 299.2 to     | 206.4 to     | 161.3 to     | R44    |
-|                                  | 347.5        | 242.8        | 194.9        |        |
+| rsmp_top, ring_clk, flat         | 298.6 to     | 205.7 to     | 160.7 to     | R47    |
+|                                  | 345.1        | 241.5        | 193.5        |        |
 +----------------------------------+--------------+--------------+--------------+--------+
 
-The skew of the flat clk range is 53.2 ps at SS and that of ring_clk 48.3
+The skew of the flat clk range is 62.2 ps at SS and that of ring_clk 46.5
 ps, against the specification's 100 ps, and both ranges end below the 595
 ps limit. Since run R31 the top's trunk from the root to the hub runs on
 M7 again, as in run R29 (design review L-27); in run R30 the ECO round had
@@ -442,12 +442,12 @@ counts each partition copy with the partition's own run's power.
 | Level        | Power     | VDD drop   | VSS drop   | Limit      | Run                    |
 |              | (mW)      |            |            |            |                        |
 +==============+===========+============+============+============+========================+
-| rsmp_plane   | 14.02     | 0.348%     | 0.376%     | 0.6%       | R44, whole sign-off    |
+| rsmp_plane   | 14.04     | 0.444%     | 0.407%     | 0.6%       | R47, whole sign-off    |
 +--------------+-----------+------------+------------+------------+------------------------+
-| rsmp_top     | 81.91     | 1.30%      | 1.29%      | 1.4%       | R44, whole sign-off    |
+| rsmp_top     | 81.89     | 1.26%      | 1.35%      | 1.4%       | R47, whole sign-off    |
 +--------------+-----------+------------+------------+------------+------------------------+
 
-A cell in a partition sees both drops, 1.65% on VDD and 1.66% on VSS
+A cell in a partition sees both drops, 1.71% on VDD and 1.76% on VSS
 against 2%.
 
 10 Scan
@@ -497,13 +497,13 @@ The integrator must not do any of the following.
 12 Open items
 =============
 
-Both levels pass sign-off in the clean rebuild R44 at commit 07ad048,
-from whose databases the hand-off views of release 1.6 come, and seven of
-the project's eight own checks pass, clock slew and flat timing among
-them. The clock-trunk layers fail the project's own check: 39 stretches
-off M6 and M7 at the top, most near the hub, and 6 in the partition. Flat
-timing passes by 5.1 ps, on a path inside the partition. Paths into a
-partition read up to 18.4 ps better through its views than in flat
-timing, since the views carry no derate (design review L-40). What is open, with
-its figure and the run that gave it, is listed in the README's status
-section and in signoff/pending.
+The partition passes sign-off in the clean rebuild R47 at commit 859ee84,
+from whose databases the hand-off views of release 1.8 come. The top
+passes every sign-off check but the die-area goal, since its die is 76,305
+um2 against at most 75,600. Six of the project's eight own checks pass,
+flat timing (+21.8 ps, a path inside the partition) and the timing models
+among them. Clock slew fails on four loads of the top's issue clock, up to
+49.2 ps at SS against 45 ps, and the clock-trunk layers on 46 stretches
+off M6 and M7 at the top and 8 in the partition. What is open, with its
+figure and the run that gave it, is listed in the README's status section
+and in signoff/pending.

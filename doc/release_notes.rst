@@ -16,7 +16,37 @@ bilinearly interpolates four output pixels per ink per cycle in four copies
 of the hardened partition rsmp_plane, and returns one 160-bit beat per
 cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
-aging derate, in an L outline of 264.816 x 286.74 um with 38 SRAM macros.
+aging derate, in an L outline of 266.112 x 286.74 um with 38 SRAM macros.
+
+Release 1.8
+===========
+
+Release 1.8 is the commit that first holds this section. Its hand-off
+views come from run R47, ``make signoff`` from a clean checkout of commit
+859ee84 with an empty build folder, moved to de320ff during the top's
+routing, and ``make handoff-only RUN=R47`` at de320ff (record in runs/:
+"R47 clean rebuild of the mended RTL"). rsmp_plane ends SIGNOFF PASS
+(setup +21.8 ps at SS, hold +9.4 ps at FF). rsmp_top ends SIGNOFF OPEN
+(setup +25.6 ps at SS, hold +9.6 ps at FF, 81.89 mW), because its die is
+76,305 um2 against the goal of at most 75,600 um2. The clock slew script
+fails on four loads of the top's issue clock (up to 49.2 ps at SS against
+45 ps), and the trunk layer script on 46 stretches at the top and 8 in the
+partition. The block is not signed off.
+
+Changes from release 1.7:
+
+- The layout holds commit 1c0e9d2, so groups that straddle F + 8,192 and
+  bands across the wrap of the column count give the pixels of the
+  interface reference, section 3.5. The bench now takes the column count
+  through its wrap.
+- The derated models give every conditional arc of the kit its own delay,
+  and the top's models carry no port driver, as the partition's never
+  did. Both levels' models lie within 1.41 ps of full timing.
+- The partition is 0.432 um wider, and the die 1.296 um wider, than in
+  release 1.7. The bump lattice moves to x = 13.056 + 40k um.
+
+The section on release 1.7 below holds where this section does not say
+otherwise.
 
 Release 1.7
 ===========
@@ -48,8 +78,9 @@ longer than 8,192 columns, and of columns 8,192 to 15,871 from F in a band
 across the wrap of the column count. Such groups give wrong pixels in this
 release's layout. The timing-model check fails on ten hold arcs of
 ring_in_data[1] and ring_in_data[8] of rsmp_top, where the model's hold
-value lies up to 12.97 ps below the routed database's (SS, falling
-ring_clk edge).
+value lies up to 12.97 ps below the routed database's (SS, falling data
+captured at the rising ring_clk edge). The cause lies in the views script
+and is mended in release 1.8.
 
 The section on release 1.6 below holds where this section does not say
 otherwise.

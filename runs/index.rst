@@ -296,6 +296,10 @@ stage does not produce yet.
 |     |            | the mended RTL,     | top OPEN on   |        |      |        |          |     |        |
 |     |            | top at 10 threads   | the die goal  |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R47 | 859ee84    | make signoff from a | Plane PASS,   | +25.6  | 0    | +9.6   | 0        | 0   | 4968   |
+|     |            | clean checkout, all | top OPEN on   |        |      |        |          |     |        |
+|     |            | four mends          | the die goal  |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -332,3 +336,4 @@ The records below give the cause and the decision of each run.
    r43_clean_rebuild
    r44_clean_rebuild
    r46_mended_rtl
+   r47_clean_rebuild

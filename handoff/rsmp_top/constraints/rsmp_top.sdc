@@ -33,7 +33,11 @@ source [file join [file dirname [info script]] longlife.tcl]
 # Port drivers and loads
 # ---------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with ::rsmp_timing_views set,
+# because a driver on the clock port would be counted into every arc.
+if {![info exists ::rsmp_timing_views] || !$::rsmp_timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source [file join [file dirname [info script]] signoff_sdc.tcl]

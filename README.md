@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R46): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R47): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,63 +19,56 @@ records are in `runs/`.
 
 ## Status
 
-Run R46 lays out both levels from the RTL with three faults at the ports
-mended (design review P-1 to P-3; record in `runs/`: "R46 layout of the
-mended RTL"). Its stages ran from clean checkouts in an empty build
-folder, the partition at commit dfce97f and the top at 096c6cf, and
-sign-off, the hand-off and the own checks ran at commit 974a202 with the
-die-area row of `signoff/pending`. No RTL, constraint or stage script
-differs between those commits except the views script, which wrote the
-partition's views byte for byte as before. The steps of `make signoff` ran
-by hand, not as one command.
+Run R47 is `make signoff` from a clean checkout of commit 859ee84 with an
+empty build folder: both levels from the RTL with the four faults at the
+ports mended (design review P-1 to P-3 and P-5), sign-off of both levels, the
+hand-off views and the own checks, then `make handoff-only RUN=R47`
+(record in `runs/`: "R47 clean rebuild of the mended RTL"). During the
+top's routing the checkout moved to de320ff, whose changes reach no flow
+stage (bench, model and cases, bump list, views script, documents), so
+sign-off, the hand-off and the own checks ran at de320ff. The figures below
+are R47's.
 
-- rsmp_plane: `SIGNOFF PASS` (setup +22.5 ps at SS, hold +9.3 ps at FF).
-- rsmp_top: `SIGNOFF OPEN`, 28 checks passed (setup +27.6 ps at SS, hold
-  +8.3 ps at FF, 81.97 mW). The open check is the die-area goal: the die
-  is 264.816 x 286.74 um, 75,933 um2 against at most 75,600 um2, because
-  the mended gather added about 140 cells to the partition and the
-  floorplan keeps its starting utilization.
-- Own checks: five of the eight pass (scan shift, unknowns after reset, flat timing of both levels at +22.5 ps, the targets and the IR drop at the specified memory powers). Three fail and stand in `signoff/pending`: the clock-trunk layers (45 stretches on 32 nets at the top, 4 on 3 in the partition), clock slew (rsmp_top clk_split_91/A at 54.6 ps at SS, on a net that runs 78 um below the trunk layers) and the timing models (10 hold arcs of ring_in_data at the top up to 12.97 ps below the routed database).
+- rsmp_plane: `SIGNOFF PASS` (setup +21.8 ps at SS, hold +9.4 ps at FF).
+- rsmp_top: `SIGNOFF OPEN`, 28 checks passed (setup +25.6 ps at SS, hold
+  +9.6 ps at FF, 81.89 mW). The open check is the die-area goal: the die
+  is 266.112 x 286.74 um, 76,305 um2 against at most 75,600 um2, because
+  the mended RTL added cells to the partition and the floorplan keeps its
+  starting utilization.
+- Own checks: six of the eight pass (scan shift, unknowns after reset, flat timing of both levels at +21.8 ps, the targets, the timing models and the IR drop at the specified memory powers). Two fail and stand in `signoff/pending`: clock slew (four loads of the top's issue clock, up to 49.2 ps at SS, behind a driver that has no faster flavor) and the clock-trunk layers (46 stretches on 31 nets at the top, 8 on 7 in the partition).
 
-Commit 1c0e9d2, after R46, mends a fourth fault in the gather: groups that
-straddle F + 8,192 in a band longer than 8,192 columns, and columns 8,192
-to 15,871 from F in a band across the wrap of the column count, were
-ordered and clamped wrongly. R46's partition does not hold it, so the
-layout of the current RTL has not been built, and the block is not signed
-off.
+The block is not signed off. Release 1.8 is R47's: its hand-off views in
+`handoff/` come from R47's databases, with late and early timing models
+of each corner. Release 1.7 was run R46's.
 
-Release 1.7 is R46's: its hand-off views in `handoff/` come from R46's
-databases (`make handoff-only RUN=R46` in R46's folder), with late and
-early timing models of each corner. Release 1.6 was run R44's.
-
-The table below holds run R46's figures. CI rows come from the CI run of the newest commit. Timing is
+The table below holds run R47's figures. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +22.5 ps at SS (u_interpolate.horizontal_fraction_y_reg[14] into pixel_data_reg[29]), hold +9.3 ps at FF; rsmp_top: setup +27.6 ps at SS (u_issue.g_broadcast[0].valid_q_reg to scan_out[8]; +29.8 ps inside, u_warp.cand_coord_q_reg[7] into u_issue.column_mark_q_reg[2]), hold +13.5 ps at SS, +8.3 ps at FF; flat timing of both levels +22.5 ps at SS (the partition's own path), hold +8.3 ps at FF (all pass) | R46 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +21.8 ps at SS (u_select.data_base_bank_reg[0] into u_select.row_top_reg[3]), hold +9.4 ps at FF; rsmp_top: setup +25.6 ps at SS (u_issue.low_mark_q_reg[4] into the clock gate of u_ingest.u_skid entry 0), hold +18.3 ps at SS, +9.6 ps at FF; flat timing of both levels +21.8 ps at SS (the partition's own path), hold +9.4 ps at FF (all pass) | R47 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles); across band changes at full rate 4.238 Gpixel/s for ten bands of 33 output columns (9,900 beats in 9,909 cycles) and 4.239 to 4.241 for bands of 34, 100, 32 and 41 | bench workload, band_end |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,293 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R46, bench |
-| Die area (goal) | at most 75,600 um2 | 75,933 um2 (264.816 x 286.74 um); the partition, sized at its starting utilization, is 0.648 um wider than the outline that the goal was derived from (fails, in `signoff/pending`) | R46 |
-| Data transition at SS | 75 ps | rsmp_plane worst 67.1 ps, rsmp_top 67.9 ps (both pass) | R46 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R46 |
-| Clock transition | 45 ps | sign-off at TT: rsmp_plane 37.7 ps, rsmp_top 27.5 ps (pass); own check at every clock-tree pin, mode and corner: rsmp_plane worst 40.5 ps at valid_input_reg/CLK (passes), rsmp_top 54.6 ps at clk_split_91/A at SS, 51.7 at TT, 51.5 at FF, one pin over (fails) | R46 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 439.0 to 508.4 ps and skew 69.4 ps at SS, 50.7 ps at TT, 46.2 ps at FF; ring_clk insertion 299.2 to 346.6 ps and skew 47.4 ps at SS (passes) | R46 |
-| Port-register skew | 47 ps | both levels pass sign-off (top 19.7 ps at SS against 47.15 ps, partition 11.9 ps) | R46 |
-| SLVT share | at most 32% of cells | rsmp_plane 16.1%, rsmp_top 8.0% of the final cells | R46 |
-| Partition utilization | 48% at the start | 48.8% at the floorplan (cells 2682 um2, macros 1873 um2, core 9341 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R46 |
-| Plain channels | at most 12 um | 10.37 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R46 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.418% VDD, 0.310% VSS; rsmp_top 1.288% VDD, 1.318% VSS, with each partition at its own 14.08 mW (sign-off passes both); sum 1.71% VDD, 1.63% VSS (own check passes) | R46 |
-| Power, workload | none stated | rsmp_plane 14.08 mW; rsmp_top 81.97 mW with its four partitions | R46 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 4 stretches on 3 nets, longest 2.61 um on M4 (coord_clk); rsmp_top 45 stretches on 32 nets, most of them 1 to 3 um round the hub, the longest clk_split_89_net with 78 um in 60 segments on M2 to M5 (fails; R44: 6 on 5 and 39 on 30) | R46 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R46 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R46 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, rsmp_top 27 of 30, 18 of 20 in control at each level; the survivors are named in the test plan, three of the partition's without a test or reason yet | R46 sign-off, bench |
-| Coverage | 90% of lines and branches | rsmp_plane 100% lines, 96.2% branches; rsmp_top 99.4%, 95.9% (in CI) | bench |
-| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF; the hand-off constraints read with them in OpenSTA in every mode and corner (pass); the model check against the routed databases fails on 10 hold arcs of rsmp_top's ring_in_data[1] and [8], the model up to 12.97 ps below (SS, falling ring_clk edge) | R46 hand-off |
+| Partition size | about 22,000 cells | 23,427 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R47, bench |
+| Die area (goal) | at most 75,600 um2 | 76,305 um2 (266.112 x 286.74 um); the partition, sized at its starting utilization, is 0.864 um wider than the outline that the goal was derived from (fails, in `signoff/pending`) | R47 |
+| Data transition at SS | 75 ps | rsmp_plane worst 66.4 ps, rsmp_top 74.99 ps at crossing_repeater_236/A (both pass) | R47 |
+| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R47 |
+| Clock transition | 45 ps | sign-off at TT: rsmp_plane 36.3 ps, rsmp_top 32.5 ps (pass); own check at every clock-tree pin, mode and corner: rsmp_plane passes, rsmp_top 49.2 ps at clkbuf_3_0_0_u_issue.issue_clk/A at SS, 45.9 at TT, 45.7 at FF, and three more loads of that net over at SS (fails) | R47 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 457.6 to 519.8 ps and skew 62.2 ps at SS, 51.4 ps at TT, 48.4 ps at FF; ring_clk insertion 298.6 to 345.1 ps and skew 46.5 ps at SS (passes) | R47 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 34.7 ps at SS against 47.15 ps, partition 17.7 ps) | R47 |
+| SLVT share | at most 32% of cells | rsmp_plane 15.9%, rsmp_top 8.2% of the final cells | R47 |
+| Partition utilization | 48% at the start | 48.6% at the floorplan (cells 2689 um2, macros 1873 um2, core 9392 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R47 |
+| Plain channels | at most 12 um | 10.37 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R47 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.444% VDD, 0.407% VSS; rsmp_top 1.26% VDD, 1.35% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.71% VDD, 1.76% VSS (own check passes) | R47 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.89 mW with its four partitions | R47 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 8 stretches on 7 nets, longest 3.87 um on M4 (clknet_0_read_clk); rsmp_top 46 stretches on 31 nets, most of them 1 to 3 um round the hubs, the longest clk_repeat_24_net with 34.86 um on M4 and 15.64 um on M5 (fails) | R47 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R47 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R47 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, 20 of 20 in control; rsmp_top 27 of 30, 18 of 20 in control; every survivor is explained in the test plan | R47 sign-off |
+| Coverage | 90% of lines and branches | rsmp_plane 100% lines, 100% branches; rsmp_top 99.4%, 96.3% | R47 sign-off, CI |
+| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF; the hand-off constraints read with them in OpenSTA in every mode and corner, and every arc lies within 1.41 ps of the routed databases (rsmp_top ring_out_data[15] at SS) (both pass) | R47 hand-off |
 
 What is closed:
 
@@ -88,39 +81,37 @@ What is closed:
   dfce97f, 79c4afd, 4cf1c42 and 1c0e9d2). The self-checking testbench of
   twelve runs, written from the specification, passes at both levels with
   mutants and coverage, and its cases for the four faults fail on the RTL
-  before each mend.
-- rsmp_plane, signed off in run R46 (as in R39 to R44): setup +22.5 ps,
-  hold +9.3 ps, IR drop 0.42% at 14.08 mW, DRC and LVS clean, starting at
-  48.8%.
-- rsmp_top in run R46: every sign-off check but the die-area goal, that is
+  before each mend. One case takes the column count through its wrap at
+  16,384.
+- rsmp_plane, signed off in run R47 (as in R39 to R46): setup +21.8 ps,
+  hold +9.4 ps, IR drop 0.44% at 14.04 mW, DRC and LVS clean, starting at
+  48.6%.
+- rsmp_top in run R47: every sign-off check but the die-area goal, that is
   setup, hold and mode shift at every corner, routing, clocks,
   port-register skew, IR drop, DRC and LVS. The routing stage routes the
   clock trunk nets first and alone, and the ECO ends by taking the cells of
   the worst setup paths under 25 ps to a faster flavor.
-- The own checks of scan shift, unknowns after reset, flat timing of both levels with skew and insertion across the hierarchy, the utilization, channel, SLVT and IR-sum targets, and the IR drop at the specified memory powers (R46).
+- The own checks of scan shift, unknowns after reset, flat timing of both levels with skew and insertion across the hierarchy, the utilization, channel, SLVT and IR-sum targets, the timing models against their databases, and the IR drop at the specified memory powers (R47).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest,
   the read of the hand-off constraints with the models and the
-  timing-model check; release 1.7 from R46.
+  timing-model check; release 1.8 from R47.
 
 What is open (each miss stands in `signoff/pending` with its figures; the
 project's own checks under a key without a colon):
 
-- A layout of the current RTL. R46's partition predates commit 1c0e9d2.
-- The die-area goal: 75,933 um2 against 75,600 um2 in R46. Meeting it with
+- The die-area goal: 76,305 um2 against 75,600 um2 in R47. Meeting it with
   the partition's 48% starting utilization needs one of the two locked
   limits to change.
-- The clock-trunk layers: 45 stretches on 32 nets at the top and 4 on 3
-  nets in the partition in R46. The trunk nets route first and alone, but
+- Clock slew: four loads of the top's issue clock net, up to 49.2 ps at SS
+  against 45 ps. Their driver is the largest buffer in its fastest flavor,
+  and the ECO does not split clock nets.
+- The clock-trunk layers: 46 stretches on 31 nets at the top and 8 on 7
+  nets in the partition in R47. The trunk nets route first and alone, but
   among the clock cells that stand side by side near the hubs the trunk
   wires that come down to neighbouring pins, the supply straps and the
   keep-outs round neighbouring trunk pins leave lanes open on M2 to M5,
   which the router takes (design review L-35), and detailed routing of
   the other nets routes a few long tree nets again below the trunk layers.
-- Clock slew: one pin of the top's tree, clk_split_91/A, at 54.6 ps at SS
-  against 45 ps, because its net runs 78 um below the trunk layers.
-- The timing-model check: 10 hold arcs of rsmp_top's ring_in_data[1] and
-  ring_in_data[8] lie up to 12.97 ps below the routed database's in the
-  models of R46. The cause is not known.
 - The trunk repair routes against the pass alone's blockages, since the
   router reads blockages once a session (design review L-39).
 
@@ -200,10 +191,10 @@ The RTL (`rtl/`) and the memory models (`models/`) were frozen at commit
 its reasons: a reset register for each unit of the core, the status
 counters split into bytes, and every memory clock gated by its enable.
 Commits dfce97f, 79c4afd, 4cf1c42 and 1c0e9d2 changed it for the faults
-at the ports of design review P-1 to P-3 (the low mark at the band's last
-column, distances from F over the whole count, and the column-by-column
-hand-over of a coefficient half), each with a bench case that fails
-before it. A further RTL change needs a reason from a report, a review
+at the ports of design review P-1 to P-3 and P-5 (the low mark at the band's last
+column, distances from F over the whole count, the column-by-column
+hand-over of a coefficient half, and the order and clamp of groups far
+from F), each with a bench case that fails before it. A further RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
 ## Repository
