@@ -7,9 +7,12 @@
 nearest the mean clock arrival, which a timing model does not have. The
 hand-off copy refers each budget to the clock port instead and adds the
 block's mean register arrival of that clock and corner, as the latency
-views give it. It is read with the derated models of each corner in
-OpenSTA, through a wrapper netlist that instantiates the model, and any
-error or object not found fails."""
+views give it. The clock ports get no driving cell, because the mean
+arrival is taken without one and the chip times its own clock drivers.
+It is read with the derated models of each corner in OpenSTA, through a
+wrapper netlist that instantiates the model. Any error or object not
+found fails, and so does a port with negative slack that signoff/pending
+does not list as LEVEL/PORT in its handoff_budgets row."""
 
 import argparse
 import os
@@ -28,6 +31,9 @@ DRIVER_LIBRARY = "asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
 BUDGET = re.compile(r"^(\s*set_(input|output)_delay \{\*\}\$(\w+)(?: -\w+)*? -(?:max|min) )(.*)$")
 CLOCK_WORDS = re.compile(r"^\s*set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 PROBLEM = re.compile(r"\bError\b|not found")
+DRIVERS = re.compile(r"^(\s*set_driving_cell .*)\[all_inputs\](\s*)$")
+ENDPOINT = re.compile(r"^(\S+) \((?:input|output)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)", re.M)
+PENDING_KEY = "handoff_budgets"
 
 
 def fail(message):
@@ -60,13 +66,31 @@ def split_value(text):
     return word[0], (" " + word[1]) if len(word) > 1 else ""
 
 
+def listed_misses(pending):
+    """LEVEL/PORT names in the pending list's hand-off budget row."""
+    if not pending.exists():
+        fail(f"missing {pending}")
+    listed = set()
+    for line in pending.read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2 and words[0] == PENDING_KEY:
+            listed |= set(re.findall(r"\b(rsmp_\w+/\w+(?:\[\d+\])?)", words[1]))
+    return listed
+
+
 def rewrite_budgets(source, arrivals):
     """The level's SDC with each budget shifted from the mean register
-    arrival to the clock port: later at inputs, earlier at outputs."""
+    arrival to the clock port: later at inputs, earlier at outputs, and
+    with the clock ports undriven."""
     clock_of = {}
     lines = []
     changed = 0
+    drivers = 0
     for number, line in enumerate(source.read_text().splitlines(), 1):
+        driven = DRIVERS.match(line)
+        if driven:
+            line = f"{driven.group(1)}[all_inputs -no_clocks]{driven.group(2)}"
+            drivers += 1
         words = CLOCK_WORDS.match(line)
         if words:
             clock_of[words.group(1)] = words.group(2)
@@ -91,6 +115,8 @@ def rewrite_budgets(source, arrivals):
         lines.append(line)
     if not changed:
         fail(f"{source} holds no port budget")
+    if drivers != 1:
+        fail(f"{source}: expected one set_driving_cell on [all_inputs], found {drivers}")
     return "\n".join(lines) + "\n", changed
 
 
@@ -180,7 +206,7 @@ def wrapper(level, ports):
     return "\n".join(lines) + "\n"
 
 
-def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta):
+def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta, listed):
     """Read the models and the constraints of every mode and corner in
     OpenSTA. Returns the number of sessions that failed."""
     failed = 0
@@ -206,6 +232,8 @@ def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta):
                 "check_setup -verbose -no_input_delay -unconstrained_endpoints -multiple_clock -no_clock",
                 "report_checks -path_delay max -format end -group_path_count 1",
                 "report_checks -path_delay min -format end -group_path_count 1",
+                "report_checks -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -format end",
+                "report_checks -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -format end",
                 "report_worst_slack -max -digits 2",
                 "report_worst_slack -min -digits 2",
                 "",
@@ -220,12 +248,22 @@ def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta):
             slacks = re.findall(r"^worst slack (max|min) (-?[0-9.]+)", output, re.M)
             figures = ", ".join(f"worst {'setup' if side == 'max' else 'hold'} slack {value} ps"
                                 for side, value in slacks)
+            misses = sorted(set(ENDPOINT.findall(output)))
+            unlisted = [(port, slack) for port, slack in misses if f"{level}/{port}" not in listed]
+            negative = [value for side, value in slacks if float(value) < 0]
             if result.returncode != 0 or problems or len(slacks) < 2:
                 print(f"FAIL  {label}: exit status {result.returncode}")
                 for line in problems[:20] or output.splitlines()[-20:]:
                     print(f"      {line}")
                 failed += 1
+            elif unlisted or (negative and not misses):
+                print(f"FAIL  {label}: {figures}; negative slack not listed in signoff/pending "
+                      f"({PENDING_KEY}): " + (", ".join(f"{port} {slack} ps" for port, slack in unlisted)
+                                              or "no endpoint read"))
+                failed += 1
             else:
+                if misses:
+                    figures += "; listed misses " + ", ".join(f"{port} {slack} ps" for port, slack in misses)
                 print(f"read  {label}: models and constraints read, {figures}")
                 notes = [line for line in output.splitlines() if line.startswith("Warning: There")]
                 for line in notes:
@@ -243,6 +281,8 @@ def main():
     parser.add_argument("--kit-lib-dir", help="ASAP7 NLDM folder for the port driver "
                         "(default: FLOW_HOME/platforms/asap7/lib/NLDM)")
     parser.add_argument("--sta", default="sta", help="OpenSTA binary")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="pending list whose handoff_budgets row names the listed misses")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -278,11 +318,13 @@ def main():
         fail(f"missing {late_model}")
     wrapper_file.write_text(wrapper(level, model_ports(late_model)))
 
-    failed = read_check(level, view_dir, out_dir, wrapper_file, kit_dir, arguments.sta)
+    listed = listed_misses(Path(arguments.pending))
+    failed = read_check(level, view_dir, out_dir, wrapper_file, kit_dir, arguments.sta, listed)
     if failed:
         print(f"CHECK FAIL: hand-off constraints of {level}, {failed} of {len(MODES) * len(CORNERS)} sessions failed")
         sys.exit(1)
-    print(f"CHECK PASS: hand-off constraints of {level} read with its models in every mode and corner")
+    print(f"CHECK PASS: hand-off constraints of {level} read with its models in every mode and corner, "
+          "every port within its budget or listed")
 
 
 if __name__ == "__main__":

@@ -81,4 +81,5 @@ min = 3.6
 
 [[goal]]
 figure = "die_area_um2"              # bounding box of the L outline that 48% partition
-max = 75600                          # utilization gives: 263.52 x 286.74 um, at RTL freeze
+max = 76340                          # utilization gives: 266.112 x 286.74 um, with the RTL
+                                     # of the port-level mends (commit 1c0e9d2)
