@@ -44,6 +44,14 @@ source [file join [file dirname [info script]] signoff_sdc.tcl]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# The flow times the clk outputs 45 ps inside their budgets. A chip that
+# times the block through its models launches them at the late register
+# arrival and counts the budget from the midway mean, about 31 ps later at
+# SS than the reference register of these constraints, which shares the
+# launch's late path. The partitions' scan outputs, which run from the
+# lower row to the north edge, missed that reading by up to 13 ps.
+set core_output_margin [expr {$sdc_mode eq "flow" ? 45 : 0}]
+
 # ---------------------------------------------------------------
 # clk: swath input, west
 # ---------------------------------------------------------------
@@ -51,7 +59,7 @@ set ring_clock [at_mean_arrival ring_clk]
 set swath_inputs [get_ports {swath_valid swath_data* swath_last}]
 set_input_delay {*}$core_clock -max 380 $swath_inputs
 set_input_delay {*}$core_clock -min 0 $swath_inputs
-set_output_delay {*}$core_clock -max 380 [get_ports swath_ready]
+set_output_delay {*}$core_clock -max [expr {380 + $core_output_margin}] [get_ports swath_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports swath_ready]
 
 # ---------------------------------------------------------------
@@ -61,7 +69,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports swath_ready]
 set coef_inputs [get_ports {coef_valid coef_data* coef_last}]
 set_input_delay {*}$core_clock -max 515 $coef_inputs
 set_input_delay {*}$core_clock -min 0 $coef_inputs
-set_output_delay {*}$core_clock -max 515 [get_ports coef_ready]
+set_output_delay {*}$core_clock -max [expr {515 + $core_output_margin}] [get_ports coef_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports coef_ready]
 
 # ---------------------------------------------------------------
@@ -69,7 +77,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports coef_ready]
 # ---------------------------------------------------------------
 
 set half_outputs [get_ports {half_valid half_data* half_first half_last}]
-set_output_delay {*}$core_clock -max 425 $half_outputs
+set_output_delay {*}$core_clock -max [expr {425 + $core_output_margin}] $half_outputs
 set_output_delay {*}$core_clock -min 0 $half_outputs
 set_input_delay {*}$core_clock -max 425 [get_ports half_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports half_ready]
@@ -103,7 +111,7 @@ set ring_scan_out [get_ports {scan_out[15]}]
 
 set_input_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max [expr {$scan_share * $clk_period}] $core_scan_out
+set_output_delay {*}$core_clock -max [expr {$scan_share * $clk_period + $core_output_margin}] $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] $ring_scan_in
 set_input_delay {*}$ring_clock -min 0 $ring_scan_in

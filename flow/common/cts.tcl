@@ -594,12 +594,27 @@ proc net_reach {net} {
     return $reach
 }
 
+proc buffer_loads {net} {
+    set count 0
+    foreach iterm [load_iterms $net] {
+        if {[[$iterm getInst] findITerm A] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc slew_target {net} {
     global clock_slew_target_ps clock_slew_long_um clock_slew_long_ps
+    global clock_slew_fanout clock_slew_fanout_ps
+    set target $clock_slew_target_ps
     if {$clock_slew_long_um > 0 && [net_reach $net] > [ord::microns_to_dbu $clock_slew_long_um]} {
-        return [expr {min($clock_slew_target_ps, $clock_slew_long_ps)}]
+        set target [expr {min($target, $clock_slew_long_ps)}]
     }
-    return $clock_slew_target_ps
+    if {$clock_slew_fanout > 0 && [buffer_loads $net] > $clock_slew_fanout} {
+        set target [expr {min($target, $clock_slew_fanout_ps)}]
+    }
+    return $target
 }
 
 proc worst_load_slew {net} {

@@ -65,6 +65,11 @@ set clock_slew_target_ps 38.0
 # lower target below (0 for none)
 set clock_slew_long_um   0
 set clock_slew_long_ps   38.0
+
+# Clock nets that drive more than this many clock buffers aim at the
+# target below (0 for none)
+set clock_slew_fanout    0
+set clock_slew_fanout_ps 38.0
 set clock_upsize_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                           BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_cells     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L

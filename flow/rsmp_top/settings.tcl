@@ -193,6 +193,15 @@ set clock_slew_target_ps 30.0
 set clock_slew_long_um   40.0
 set clock_slew_long_ps   26.0
 set clock_chain_far_fraction 0.3
+
+# The root net of a gated subtree drives the tree builder's buffers over
+# its whole unit, each with a via stack down from the trunk layers. The
+# issue unit's root net, eight BUFx12 within 25 um of a BUFx16f, was
+# estimated at 28.4 ps and routed at 49.2 ps at SS (run R47). A net with
+# more than four buffer loads aims at 22 ps, so that such a net is split
+# into halves, each with a copy of its driver.
+set clock_slew_fanout    4
+set clock_slew_fanout_ps 22.0
 set clock_chain_far_split    1
 
 # The top's branch buffers and their delay chains piled up at the hub,
