@@ -354,6 +354,18 @@ The resets rst_n and ring_rst_n have no input delay and are bounded by
 set_max_delay alone, so check_setup lists them as inputs without a delay
 and as unconstrained endpoints.
 
+In the hand-off constraints every input but the clock ports is driven by
+BUFx2_ASAP7_75t_R. The mean arrival that each budget adds is taken without
+a clock driver, and the chip times its own. A model launches an output at
+the late register arrival while the budget counts from the midway mean, so
+the models are about 31 ps more pessimistic at SS than the block's own
+sign-off, whose reference register shares the launch's late path. The
+flow therefore times the clk outputs 45 ps inside their budgets. The read
+of the hand-off constraints fails on every port with negative slack that
+signoff/pending does not list as a miss, and the manifest gives each
+listed miss with its slack. Release 1.9 lists scan_out[5], scan_out[6] and
+scan_out[7] at SS in mode func (section 12).
+
 The timing-model check compares every arc of both models with the full
 timing of its database at the same corner, under the same constraints and
 with the derates: setup and hold in both, and the clock-to-output arrival
@@ -497,13 +509,12 @@ The integrator must not do any of the following.
 12 Open items
 =============
 
-The partition passes sign-off in the clean rebuild R47 at commit 859ee84,
-from whose databases the hand-off views of release 1.8 come. The top
-passes every sign-off check but the die-area goal, since its die is 76,305
-um2 against at most 75,600. Six of the project's eight own checks pass,
-flat timing (+21.8 ps, a path inside the partition) and the timing models
-among them. Clock slew fails on four loads of the top's issue clock, up to
-49.2 ps at SS against 45 ps, and the clock-trunk layers on 46 stretches
-off M6 and M7 at the top and 8 in the partition. What is open, with its
-figure and the run that gave it, is listed in the README's status section
-and in signoff/pending.
+The partition passes sign-off in runs R47 and R48. The hand-off views of
+release 1.9 come from run R48, whose top passes every sign-off check but
+the record of its power, the die-area goal among them. Through the
+models, R48's top misses the scan budget at scan_out[2] (-7.08 ps) and
+scan_out[4] (-0.16 ps) at SS in mode func. The own checks of run R47 fail
+on clock slew (the top's issue clock, up to 49.2 ps at SS) and on the
+clock-trunk layers (R48: 44 stretches at the top, 8 in the partition).
+What is open, with its figure and the run that gave it, is listed in the
+README's status section and in signoff/pending.

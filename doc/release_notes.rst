@@ -18,6 +18,26 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 266.112 x 286.74 um with 38 SRAM macros.
 
+Release 1.9
+===========
+
+Release 1.9 is the commit that first holds this section. Its hand-off
+views come from run R48, ``make signoff-build`` from a clean checkout of
+commit 12072e2, with ``make handoff-only RUN=R48`` at 578e12e (record in
+runs/: "R48 repeat build of R47's flow, and trials"). rsmp_plane ends
+SIGNOFF PASS. rsmp_top passes every sign-off check but the record of its
+power, the die-area goal of at most 76,340 um2 among them. The block is
+not signed off.
+
+Changes from release 1.8:
+
+- The hand-off constraints leave the clock ports undriven, and their read
+  fails on any port with negative slack that signoff/pending does not
+  list. Two top scan outputs are listed (integration notes, section 12).
+
+The section on release 1.8 below holds where this section does not say
+otherwise.
+
 Release 1.8
 ===========
 

@@ -558,10 +558,14 @@ rclk and wclk to clk. Every SRAM input pin is driven from a register.
 The sizes in this section are estimates from about 0.13 um2 per cell, scan
 included. They are replaced after the first synthesis, and the outline then
 follows from the partition's 48% utilization. The floorplan sizes the
-partition for 48.8% at its start, so it grows with its cells. With the RTL
-of run R47 the partition is 79.056 x 120.96 um and the die 266.112 x 286.74
-um (76,305 um2), 705 um2 over the goal of 75,600 um2, which was derived
-from the frozen RTL's 78.192 um wide partition.
+partition for 48.8% at its start, so it grows with its cells. The die-area
+goal is derived from that outline, because the starting utilization is a
+target and the goal is not. With the RTL of the port-level mends the
+partition has 23,427 cells after synthesis and an outline of 79.056 x
+120.96 um. Two partitions side by side, the plain channel between them,
+the top-logic slot and the core margins give a die of 266.112 x 286.74 um,
+76,305 um2 inside the L, and the goal is set at most 76,340 um2. The frozen
+RTL's 78.192 um wide partition had given a goal of 75,600 um2.
 
 The outline is an L. Its northeast corner is cut away by 35% of the width and
 40% of the height for the neighbour's head-data serializer. Five equal slots

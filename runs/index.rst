@@ -300,6 +300,10 @@ stage does not produce yet.
 |     |            | clean checkout, all | top OPEN on   |        |      |        |          |     |        |
 |     |            | four mends          | the die goal  |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R48 | 12072e2    | make signoff-build  | Plane PASS,   | +35.9  | 0    | +8.9   | 0        | 0   | 4968   |
+|     |            | from a clean        | top FAIL on   |        |      |        |          |     |        |
+|     |            | checkout, repeat    | record only   |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -337,3 +341,4 @@ The records below give the cause and the decision of each run.
    r44_clean_rebuild
    r46_mended_rtl
    r47_clean_rebuild
+   r48_repeat_build

@@ -35,7 +35,7 @@ source [file join [file dirname [info script]] longlife.tcl]
 # The block's timing views are written with ::rsmp_timing_views set,
 # because a driver on the clock port would be counted into every arc.
 if {![info exists ::rsmp_timing_views] || !$::rsmp_timing_views} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 set_load 4 [all_outputs]
 

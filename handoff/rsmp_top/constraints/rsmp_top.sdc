@@ -36,13 +36,21 @@ source [file join [file dirname [info script]] longlife.tcl]
 # The block's timing views are written with ::rsmp_timing_views set,
 # because a driver on the clock port would be counted into every arc.
 if {![info exists ::rsmp_timing_views] || !$::rsmp_timing_views} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 set_load 4 [all_outputs]
 
 source [file join [file dirname [info script]] signoff_sdc.tcl]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+
+# The flow times the clk outputs 45 ps inside their budgets. A chip that
+# times the block through its models launches them at the late register
+# arrival and counts the budget from the midway mean, about 31 ps later at
+# SS than the reference register of these constraints, which shares the
+# launch's late path. The partitions' scan outputs, which run from the
+# lower row to the north edge, missed that reading by up to 13 ps.
+set core_output_margin [expr {$sdc_mode eq "flow" ? 45 : 0}]
 
 # ---------------------------------------------------------------
 # clk: swath input, west
@@ -51,7 +59,7 @@ set ring_clock [at_mean_arrival ring_clk]
 set swath_inputs [get_ports {swath_valid swath_data* swath_last}]
 set_input_delay {*}$core_clock -max [expr {380 + [mean_arrival clk]}] $swath_inputs
 set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $swath_inputs
-set_output_delay {*}$core_clock -max [expr {380 - [mean_arrival clk]}] [get_ports swath_ready]
+set_output_delay {*}$core_clock -max [expr {(380 + $core_output_margin) - [mean_arrival clk]}] [get_ports swath_ready]
 set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports swath_ready]
 
 # ---------------------------------------------------------------
@@ -61,7 +69,7 @@ set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports 
 set coef_inputs [get_ports {coef_valid coef_data* coef_last}]
 set_input_delay {*}$core_clock -max [expr {515 + [mean_arrival clk]}] $coef_inputs
 set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $coef_inputs
-set_output_delay {*}$core_clock -max [expr {515 - [mean_arrival clk]}] [get_ports coef_ready]
+set_output_delay {*}$core_clock -max [expr {(515 + $core_output_margin) - [mean_arrival clk]}] [get_ports coef_ready]
 set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports coef_ready]
 
 # ---------------------------------------------------------------
@@ -69,7 +77,7 @@ set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] [get_ports 
 # ---------------------------------------------------------------
 
 set half_outputs [get_ports {half_valid half_data* half_first half_last}]
-set_output_delay {*}$core_clock -max [expr {425 - [mean_arrival clk]}] $half_outputs
+set_output_delay {*}$core_clock -max [expr {(425 + $core_output_margin) - [mean_arrival clk]}] $half_outputs
 set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] $half_outputs
 set_input_delay {*}$core_clock -max [expr {425 + [mean_arrival clk]}] [get_ports half_ready]
 set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] [get_ports half_ready]
@@ -103,7 +111,7 @@ set ring_scan_out [get_ports {scan_out[15]}]
 
 set_input_delay {*}$core_clock -max [expr {($scan_share * $clk_period) + [mean_arrival clk]}] $core_scan_in
 set_input_delay {*}$core_clock -min [expr {0 + [mean_arrival clk]}] $core_scan_in
-set_output_delay {*}$core_clock -max [expr {($scan_share * $clk_period) - [mean_arrival clk]}] $core_scan_out
+set_output_delay {*}$core_clock -max [expr {($scan_share * $clk_period + $core_output_margin) - [mean_arrival clk]}] $core_scan_out
 set_output_delay {*}$core_clock -min [expr {0 - [mean_arrival clk]}] $core_scan_out
 set_input_delay {*}$ring_clock -max [expr {($scan_share * $ring_period) + [mean_arrival ring_clk]}] $ring_scan_in
 set_input_delay {*}$ring_clock -min [expr {0 + [mean_arrival ring_clk]}] $ring_scan_in
