@@ -74,7 +74,8 @@ derated by 10%, so every slack through a macro is an estimate.
 | Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R47 |
 | Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, 20 of 20 in control; rsmp_top 27 of 30, 18 of 20 in control; every survivor is explained in the test plan | R47 sign-off |
 | Coverage | 90% of lines and branches | rsmp_plane 100% lines, 100% branches; rsmp_top 99.4%, 96.3% | R47 sign-off, CI |
-| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF; the hand-off constraints read with them in OpenSTA in every mode and corner, and every arc lies within 1.41 ps of the routed databases (rsmp_top ring_out_data[15] at SS) (both pass) | R47 hand-off |
+| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF, every arc within 1.40 ps of the routed databases (rsmp_top ring_out_data[15] at SS) (passes) | R48 hand-off at 578e12e |
+| Port budgets through the models | every port within its budget | the hand-off constraints read with the models in every mode and corner: rsmp_plane passes; rsmp_top misses at scan_out[2] -7.08 ps and scan_out[4] -0.16 ps at SS in mode func (listed in `signoff/pending`, fails) | R48 hand-off at 578e12e |
 
 What is closed:
 
