@@ -32,7 +32,11 @@ BUDGET = re.compile(r"^(\s*set_(input|output)_delay \{\*\}\$(\w+)(?: -\w+)*? -(?
 CLOCK_WORDS = re.compile(r"^\s*set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 PROBLEM = re.compile(r"\bError\b|not found")
 DRIVERS = re.compile(r"^(\s*set_driving_cell .*)\[all_inputs\](\s*)$")
-ENDPOINT = re.compile(r"^(\S+) \((?:input|output)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)", re.M)
+# An endpoint of report_checks -format end with negative slack: a port of
+# the wrapper at an output, "PORT (output)", or the model's pin at an
+# input, "u_LEVEL/PORT (LEVEL)", where the model holds the check
+ENDPOINT = re.compile(r"^(\S+) \((\w+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$", re.M)
+VIOLATED = re.compile(r"^.*\(VIOLATED\).*$", re.M)
 PENDING_KEY = "handoff_budgets"
 
 
@@ -206,6 +210,26 @@ def wrapper(level, ports):
     return "\n".join(lines) + "\n"
 
 
+def endpoint_misses(output, level):
+    """Ports with negative slack, setup and hold, by port name, and the
+    lines with negative slack that name no port of the level."""
+    misses = set()
+    unparsed = []
+    for line in VIOLATED.findall(output):
+        match = ENDPOINT.match(line)
+        if not match:
+            unparsed.append(line)
+            continue
+        name, owner, slack = match.groups()
+        if owner in ("input", "output"):
+            misses.add((name, slack))
+        elif owner == level and name.startswith(f"u_{level}/"):
+            misses.add((name[len(f"u_{level}/"):], slack))
+        else:
+            unparsed.append(line)
+    return sorted(misses), unparsed
+
+
 def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta, listed):
     """Read the models and the constraints of every mode and corner in
     OpenSTA. Returns the number of sessions that failed."""
@@ -248,10 +272,15 @@ def read_check(level, view_dir, constraints, wrapper_file, kit_dir, sta, listed)
             slacks = re.findall(r"^worst slack (max|min) (-?[0-9.]+)", output, re.M)
             figures = ", ".join(f"worst {'setup' if side == 'max' else 'hold'} slack {value} ps"
                                 for side, value in slacks)
-            misses = sorted(set(ENDPOINT.findall(output)))
+            misses, unparsed = endpoint_misses(output, level)
             unlisted = [(port, slack) for port, slack in misses if f"{level}/{port}" not in listed]
             negative = [value for side, value in slacks if float(value) < 0]
-            if result.returncode != 0 or problems or len(slacks) < 2:
+            if unparsed:
+                print(f"FAIL  {label}: {figures}; endpoints with negative slack not read as a port:")
+                for line in unparsed[:20]:
+                    print(f"      {line}")
+                failed += 1
+            elif result.returncode != 0 or problems or len(slacks) < 2:
                 print(f"FAIL  {label}: exit status {result.returncode}")
                 for line in problems[:20] or output.splitlines()[-20:]:
                     print(f"      {line}")
