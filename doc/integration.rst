@@ -363,8 +363,8 @@ sign-off, whose reference register shares the launch's late path. The
 flow therefore times the clk outputs 45 ps inside their budgets. The read
 of the hand-off constraints fails on every port with negative slack that
 signoff/pending does not list as a miss, and the manifest gives each
-listed miss with its slack. Release 1.9 lists scan_out[5], scan_out[6] and
-scan_out[7] at SS in mode func (section 12).
+listed miss with its slack. The misses that the current release lists are
+given in section 12.
 
 The timing-model check compares every arc of both models with the full
 timing of its database at the same corner, under the same constraints and
