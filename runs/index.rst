@@ -342,3 +342,4 @@ The records below give the cause and the decision of each run.
    r46_mended_rtl
    r47_clean_rebuild
    r48_repeat_build
+   r49_clean_rebuild

@@ -42,10 +42,22 @@ Figures below name their run.
   models are listed in `signoff/pending` (scan_out[2] -7.08 ps,
   scan_out[4] -0.16 ps at SS in mode func).
 
+Run R49 is `make signoff-build` from a clean checkout of 71576e2, with
+sign-off (`--record`), the own checks and `make handoff-only RUN=R49` at
+the same commit (record in `runs/`). It is the newest layout: the
+partition signs off as before; the top passes 27 checks (setup +27.0 ps,
+hold +10.3 ps, 82.07 mW, die-area goal) and fails sign-off's routing check
+with 136 spacing markers on M6 and M7 beside clock nets with a
+non-default rule, which the router did not flag. Its own clock slew check
+passes everywhere (top 40.8 ps at SS), its hand-off read passes with no
+listed miss (worst +0.16 ps), and seven of the eight own checks pass; the
+trunk layers fail (top 44 stretches on 28 nets, partition 8 on 7).
+`runs/signoff.csv` holds R49's figures.
+
 The block is not signed off. Release 1.9 is R48's: its hand-off views in
-`handoff/` come from R48's databases. The clock tree setting that splits
-the issue clock's root net and the flow's output margin (commit 5e77ec6)
-have not yet been through a routed layout.
+`handoff/` come from R48's databases, and R49's are not released because
+its top fails routing. The rows below that name R47 or R48 describe the
+released layout.
 
 The table below holds run R47's figures unless a row names R48. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
@@ -110,7 +122,8 @@ project's own checks under a key without a colon):
   budget at scan_out[2] (-7.08 ps) and scan_out[4] (-0.16 ps) at SS in mode
   func, while sign-off passes them. The flow now times the clk outputs 45
   ps inside their budgets, which no routed layout has yet used.
-- The record of the top's power (see the status above).
+- The routing markers of R49's top (see the status above), which keep
+  R49 from release.
 - Clock slew: four loads of the top's issue clock net, up to 49.2 ps at SS
   against 45 ps in R47. The tree now splits a clock net of more than four
   buffers (commit 5e77ec6); a trial from the clock tree stage split this
