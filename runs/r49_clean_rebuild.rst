@@ -80,6 +80,6 @@ taken: the count moves by chance, not by a cause.
 What was not run
 ================
 
-- An ECO of the top's routing markers.
+- An ECO of the top's routing markers, which stand in signoff/pending.
 - R49's views are not copied into handoff/: the release stays 1.9 (R48),
   because R49's top fails sign-off's routing check.

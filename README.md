@@ -120,16 +120,20 @@ project's own checks under a key without a colon):
 
 - The hand-off budgets: through the models, R48's top misses the scan
   budget at scan_out[2] (-7.08 ps) and scan_out[4] (-0.16 ps) at SS in mode
-  func, while sign-off passes them. The flow now times the clk outputs 45
-  ps inside their budgets, which no routed layout has yet used.
-- The routing markers of R49's top (see the status above), which keep
-  R49 from release.
-- Clock slew: four loads of the top's issue clock net, up to 49.2 ps at SS
-  against 45 ps in R47. The tree now splits a clock net of more than four
-  buffers (commit 5e77ec6); a trial from the clock tree stage split this
-  net but was stopped before its routed slew was measured.
-- The clock-trunk layers: 46 stretches on 31 nets at the top and 8 on 7
-  nets in the partition in R47. The trunk nets route first and alone, but
+  func, while sign-off passes them. R49, whose flow times the clk outputs
+  45 ps inside their budgets, meets every budget through its models
+  (worst +0.16 ps), but is not released.
+- Sign-off's routing check on R49's top: 58 spacing markers on M6 and 78
+  on M7 beside clock nets with a non-default rule, which the router did
+  not flag (listed in `signoff/pending`); they keep R49 from release.
+- Clock slew of the released layout: the own check failed on R47 at four
+  loads of the top's issue clock net (up to 49.2 ps at SS). The layout
+  that the committed flow builds (R49) passes it at every pin, mode and
+  corner (top 40.8 ps at SS), so `signoff/pending` has no row for it.
+- The clock-trunk layers: 44 stretches on 28 nets at the top and 8 on 7
+  nets in the partition in R49 (R47: 46 on 31 and 8 on 7); the longest,
+  clk_repeat_44_net (34.86 um on M4), has its pins under M6 supply straps,
+  where the trunk guides leave its via stack no room. The trunk nets route first and alone, but
   among the clock cells that stand side by side near the hubs the trunk
   wires that come down to neighbouring pins, the supply straps and the
   keep-outs round neighbouring trunk pins leave lanes open on M2 to M5,
