@@ -75,10 +75,11 @@ CTS_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/cts.t
 ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route.tcl \
                     $(FLOW_DIR)/common/trunk_layers.tcl $(FLOW_DIR)/common/detail_route.tcl \
                     $(FLOW_DIR)/common/route_clean.tcl $(FLOW_DIR)/common/settings_route.tcl \
-                    $(FLOW_DIR)/common/settings_cts.tcl \
+                    $(FLOW_DIR)/common/wide_nets.tcl $(FLOW_DIR)/common/settings_cts.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \
                     $(BUILD_DIR)/4_cts.odb
 ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
+                    $(FLOW_DIR)/common/wide_nets.tcl \
                     $(FLOW_DIR)/common/trunk_layers.tcl $(FLOW_DIR)/common/route_clean.tcl \
                     $(FLOW_DIR)/common/settings_eco.tcl $(FLOW_DIR)/common/settings_route.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl \

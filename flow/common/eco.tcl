@@ -8,6 +8,7 @@ source $flow_dir/common/settings_route.tcl
 source $flow_dir/common/settings_cts.tcl
 source $flow_dir/common/settings_final.tcl
 source $flow_dir/common/settings_eco.tcl
+source $flow_dir/common/wide_nets.tcl
 source $flow_dir/$level/settings.tcl
 if {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
@@ -445,120 +446,6 @@ proc repair_extracted_slew {pin_names} {
         }
     }
     utl::info FLW 89 "pins over the transition limit on extraction: $buffered nets buffered, $sized drivers sized up, $flavored drivers to a faster flavor"
-}
-
-# ---------------------------------------------------------------
-# Wide nets held as blockages while the rounds route
-# ---------------------------------------------------------------
-
-# The kit asks 0.072 um beside a wire wider than 0.032 um on M6 and M7.
-# The routing stage keeps it through the wide rule's spacing (0.072 um
-# since run R30; at 0.032 um run R29's sign-off found 25 markers beside
-# the trunk). The rounds of run R30 also put a strip of blockage along
-# each side of every wide wire, from 0.032 to 0.072 um off its edge. A
-# strip is itself a shape within 0.072 um of a wide wire, and it stands
-# within the minimum spacing of a neighbour at a legal 0.072 to 0.103 um:
-# at the first pass on R30's routed database, which has no shape of
-# another net within 0.072 um of a wide wire, the router counted 496
-# markers, 284 of them strips against clock wires. It cleared them only
-# by moving the clock nets, and rerouted the trunk and the wide nets at
-# the minimum width on M3 and M5 (82 clock nets moved).
-#
-# While the rounds route, each net with a non-default rule and a wide
-# wire is held instead: its wire and its pins are taken off the net and
-# every shape of the wire, wires and vias on each layer, becomes a
-# blockage of the shape's own width, which the router keeps the kit's
-# spacing from, as it does from the supply straps. The router then sees
-# neither net nor wire to route. Afterwards the blockages go and the pins
-# and the wire are put back as they were. (Marked special instead, with
-# its pins on, the net stopped the router at its first pass, DRT-0053.)
-# On R30's routed database the router finished clean at its second pass
-# with the ten wide nets held, and moved one other clock net.
-proc hold_wide_nets {} {
-    global block
-    set held {}
-    set shape_count 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL" || [$net isSpecial] ||
-            [llength [$net getBTerms]]} {
-            continue
-        }
-        set boxes {}
-        set wide 0
-        set walk [odb::dbWirePathItr]
-        $walk begin $wire
-        set path [odb::dbWirePath]
-        set piece [odb::dbWirePathShape]
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $piece]} {
-                set shape [$piece cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set frame [$via getBBox]
-                    set dx [expr {[$shape xMin] - [$frame xMin]}]
-                    set dy [expr {[$shape yMin] - [$frame yMin]}]
-                    foreach box [$via getBoxes] {
-                        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] \
-                            [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-                    }
-                    continue
-                }
-                set layer [$shape getTechLayer]
-                lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                if {min([$shape getDX], [$shape getDY]) > [$layer getWidth]} {
-                    set wide 1
-                }
-            }
-        }
-        if {!$wide} {
-            continue
-        }
-        set obstructions {}
-        foreach box [lsort -unique $boxes] {
-            lassign $box layer x0 y0 x1 y1
-            lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-        }
-        incr shape_count [llength $obstructions]
-        # The clock tree's dont_touch marks are lifted while the pins are
-        # off and put back with them
-        set iterms [$net getITerms]
-        set touched {}
-        foreach object [concat [list $net] [lmap iterm $iterms {$iterm getInst}]] {
-            if {[$object isDoNotTouch]} {
-                $object setDoNotTouch 0
-                lappend touched $object
-            }
-        }
-        $wire detach
-        foreach iterm $iterms {
-            $iterm disconnect
-        }
-        lappend held [list $net $wire $iterms $obstructions $touched]
-    }
-    utl::info FLW 92 "[llength $held] nets with wide wires held as $shape_count blockages while routing"
-    return $held
-}
-
-proc release_wide_nets {held} {
-    foreach item $held {
-        lassign $item net wire iterms obstructions
-        foreach obstruction $obstructions {
-            odb::dbObstruction_destroy $obstruction
-        }
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        $wire attach $net
-    }
-    foreach item $held {
-        foreach object [lindex $item 4] {
-            $object setDoNotTouch 1
-        }
-    }
 }
 
 # ---------------------------------------------------------------

@@ -36,3 +36,7 @@ set trunk_repair_rounds       1
 set trunk_repair_end_iteration 8
 set trunk_repair_keep_out_um  0.3
 set trunk_repair_margin_um    0.1
+
+# Rounds of the nets left within the kit's spacing of a wide wire after
+# the router's session, each unrouted and routed again (route_clean.tcl)
+set wide_clean_rounds 2
