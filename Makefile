@@ -78,6 +78,7 @@ ROUTE_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/route
                     $(FLOW_DIR)/common/wide_nets.tcl $(FLOW_DIR)/common/settings_cts.tcl \
                     $(FLOW_DIR)/common/clock_nets.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) \
                     $(BUILD_DIR)/4_cts.odb
+PIN_CLEAN        := $(wildcard $(FLOW_DIR)/$(LEVEL)/pin_clean.tcl)
 ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.tcl \
                     $(FLOW_DIR)/common/wide_nets.tcl \
                     $(FLOW_DIR)/common/trunk_layers.tcl $(FLOW_DIR)/common/route_clean.tcl \
@@ -85,7 +86,7 @@ ECO_INPUTS       := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/eco.t
                     $(FLOW_DIR)/common/clock_nets.tcl \
                     $(FLOW_DIR)/common/settings_cts.tcl $(FLOW_DIR)/common/settings_final.tcl \
                     $(wildcard $(FLOW_DIR)/$(LEVEL)/route.tcl) $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.tcl) \
-                    $(BUILD_DIR)/5_route.odb
+                    $(PIN_CLEAN) $(BUILD_DIR)/5_route.odb
 FINAL_INPUTS     := $(OPENROAD_INPUTS) $(TIMING_INPUTS) $(FLOW_DIR)/common/final.tcl \
                     $(FLOW_DIR)/common/settings_final.tcl $(FLOW_DIR)/common/stream_gds.py \
                     $(FLOW_DIR)/common/render_layout.py $(BLOCK_GDS) $(BUILD_DIR)/5_eco.odb
@@ -202,10 +203,12 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,5_route_clean,CLEAN_STAGE=5_route $(OPENROAD_RUN) $(FLOW_DIR)/common/route_clean.tcl)
 
 # Repair of the routed database, routed again where it changed, then the
-# nets left in markers
+# nets left in markers, and at a level that has the script, the wire ends
+# left in markers beside a macro's unused pins
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_eco,$(OPENROAD_RUN) $(FLOW_DIR)/common/eco.tcl)
 	$(call run_stage,5_eco_clean,CLEAN_STAGE=5_eco $(OPENROAD_RUN) $(FLOW_DIR)/common/route_clean.tcl)
+	$(if $(PIN_CLEAN),$(call run_stage,5_pin_clean,$(OPENROAD_RUN) $(PIN_CLEAN)))
 
 # The final stage also writes the GDS, DEF, netlist and parasitics
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
