@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-40 from runs R14 to R43) showed the faults in the
+records, L-14 to L-41 from runs R14 to R49) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -533,6 +533,17 @@ levels is the first that sign-off judges with them.
 |         | gap grew from 8.5 ps (R37) to 18.4   |          |                                  |                        |
 |         | ps.                                  |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-41    | Run R49's top failed sign-off's      | Serious  | Route clean finds every other    | Trial R49c, run R51's  |
+|         | routing check with 58 spacing        |          | net's shape within the kit's     | routing check          |
+|         | markers on M6 and 78 on M7 beside    |          | spacing table of a wide clock    |                        |
+|         | clock wires of 0.096 um (a           |          | wire, unroutes those nets and    |                        |
+|         | non-default rule), while the router  |          | routes them again with the wide  |                        |
+|         | ended with none. The ECO's rounds    |          | wires held as blockages, for up  |                        |
+|         | hold those wires as blockages and    |          | to two rounds (commit 46dc825).  |                        |
+|         | flagged their neighbours; the final  |          | R49c: 68 pairs, 0 after, and     |                        |
+|         | clean-up, without them held, routed  |          | sign-off's routing check passes. |                        |
+|         | the neighbours again at 0.064 um.    |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
@@ -544,7 +555,8 @@ L-34 and L-37 are fixed by the clean rebuild R39, which passes the clock
 slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
 margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow, judged
 by trial R43a and closed by the clean rebuild R44, in which flat timing
-passes.
+passes. L-41 is fixed in the flow, judged by trial R49c and run in full by
+the clean rebuild R51.
 
 4 Cases at the ports after the layout
 =====================================

@@ -178,7 +178,9 @@ sessions: global routing and repair with the clock trunk nets routed
 alone on their layers (`flow/common/route.tcl`, `trunk_layers.tcl`),
 every other net with the trunk nets' wires in place (`detail_route.tcl`),
 and the nets that the router's last markers name, routed again
-(`route_clean.tcl`, which also follows the `eco` stage). The `eco` stage repairs the routed
+(`route_clean.tcl`, which also follows the `eco` stage) together with
+every net that comes within the kit's spacing table of a wide clock wire,
+routed again with the wide wires held (`wide_nets.tcl`). The `eco` stage repairs the routed
 database in time-boxed rounds and routes it again; the top runs up to two
 rounds, design repair in the first and repair by rule of the extracted
 transition misses (a driver at its largest size to a faster flavor) and
