@@ -143,7 +143,7 @@ run --early run in CI as well.
 ===============
 
 The first layout passes of both levels (runs R8 to R10 in the project's run
-records, L-14 to L-41 from runs R14 to R49) showed the faults in the
+records, L-14 to L-42 from runs R14 to R51) showed the faults in the
 following table. A section number again
 refers to the specification, and a fix without one is in the flow scripts.
 The fixes of L-1 to L-8 came after those runs, so the next full run of both
@@ -544,6 +544,16 @@ levels is the first that sign-off judges with them.
 |         | clean-up, without them held, routed  |          | sign-off's routing check passes. |                        |
 |         | the neighbours again at 0.064 um.    |          |                                  |                        |
 +---------+--------------------------------------+----------+----------------------------------+------------------------+
+| L-42    | Run R51's top, before its pin        | Serious  | A stage after the clean-up       | Trial R51a, run R51's  |
+|         | clean-up, failed sign-off's routing  |          | blocks M4 in front of each       | routing check          |
+|         | check on two M4 end-of-line          |          | unused pin that a marker names,  |                        |
+|         | keep-outs: a stub of                 |          | by the keep-out's 0.048 um       |                        |
+|         | u_merge.u_credit1.read_data[39]      |          | reach, routes the marker's net   |                        |
+|         | ended 0.024 um from the memory's     |          | again and removes the blockage   |                        |
+|         | unused pins rdata_out[40] and [41].  |          | (commit c1cfee5).                |                        |
+|         | The clean-up routed the net again    |          |                                  |                        |
+|         | twice the same way.                  |          |                                  |                        |
++---------+--------------------------------------+----------+----------------------------------+------------------------+
 
 L-13 and L-24 to L-28 are closed by runs R31 and R32: the top passes
 sign-off, and the clock slew script passes at both levels. L-29 is closed
@@ -556,7 +566,8 @@ slew and target scripts. L-35 (and L-30 with it) is open; L-38 is a
 margin that R39 passes. L-39 has no fix. L-40 is fixed in the flow, judged
 by trial R43a and closed by the clean rebuild R44, in which flat timing
 passes. L-41 is fixed in the flow, judged by trial R49c and run in full by
-the clean rebuild R51.
+the clean rebuild R51; L-42 is fixed by a stage of the top's flow, judged
+by trial R51a and run by R51's second pass.
 
 4 Cases at the ports after the layout
 =====================================

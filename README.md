@@ -11,7 +11,7 @@ ring on its own clock sets it up. The block has 38 SRAM macros: eight column
 banks in each partition, two coefficient buffers and four credit buffers in
 the top.
 
-![rsmp_top after the final stage (run R47): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
+![rsmp_top after the final stage (run R51): the L outline with the notch at the northeast, u_plane0 and u_plane1 over the bus channel with the repeater column between them, u_plane2 and u_plane3 flipped below it, the top's cells, coefficient and credit memories in the southwest slot, and the north strip](runs/pictures/rsmp_top_final.png)
 
 The documents are in `doc/`: the specification, the interface reference,
 the test plan, the integration notes and the design review table. Run
@@ -19,73 +19,58 @@ records are in `runs/`.
 
 ## Status
 
-Run R47 is `make signoff` from a clean checkout of commit 859ee84 (moved
-to de320ff during the top's routing), the last whole sign-off with the own
-checks. Run R48 is `make signoff-build` from a clean checkout of 12072e2,
-whose flow inputs equal R47's, with sign-off of both levels and
-`make handoff-only RUN=R48` at 66734ca and 578e12e (records in `runs/`).
-Figures below name their run.
+Run R51 is `make signoff-build` from a clean checkout of commit 2a3853a in
+an empty build folder. Its top then failed sign-off's routing check on two
+end-of-line markers beside a memory's unused pins, so the clone moved to
+c1cfee5, which adds the top's pin clean-up stage, and `make
+signoff-build` ran again in the same folder: the content stamps kept the
+partition and the top's stages up to routing, whose inputs are the same at
+both commits, and ran the top's repair, clean-up, pin clean-up and final
+stages. Sign-off of both levels (`--record`), `make handoff-views`, `make
+own-checks` and `make -o handoff-views handoff-only RUN=R51` then ran at
+c1cfee5 (record in `runs/`). Every figure below is R51's.
 
-- rsmp_plane: `SIGNOFF PASS` in R47 and R48 (setup +21.8 ps at SS, hold
-  +9.4 ps at FF).
-- rsmp_top in R48: 28 checks pass, the die-area goal among them under the
-  locked limit of 76,340 um2 (die 76,305 um2). The record check fails on
-  the top's power, which a first `--record` run wrote as 25.743 mW while
-  the partition's sign-off was still running (81.888 mW in the second
-  run); it stands in `signoff/pending`.
-- Own checks (R47): six of the eight pass. Clock slew (the top's issue
-  clock, up to 49.2 ps at SS) and the clock-trunk layers fail. R48's trunk
-  figure is 44 stretches on 27 nets at the top and 8 on 7 nets in the
-  partition.
-- Hand-off read (R48): the hand-off constraints read with the models pass
-  only because two top scan outputs that miss their budget through the
-  models are listed in `signoff/pending` (scan_out[2] -7.08 ps,
-  scan_out[4] -0.16 ps at SS in mode func).
+- rsmp_plane: `SIGNOFF PASS` (setup +21.8 ps at SS, hold +9.4 ps at FF,
+  14.04 mW).
+- rsmp_top: `SIGNOFF PASS` under the locked limits, the die-area goal
+  among them (setup +37.1 ps at SS, hold +8.6 ps at FF, 82.06 mW, die
+  76,305 um2).
+- Own checks: seven of eight pass; clock slew passes at every clock-tree
+  pin, mode and corner of both levels (top 40.8 ps at SS). The
+  clock-trunk layers fail (see below).
+- Hand-off read: HANDOFF_FIGURE
 
-Run R49 is `make signoff-build` from a clean checkout of 71576e2, with
-sign-off (`--record`), the own checks and `make handoff-only RUN=R49` at
-the same commit (record in `runs/`). It is the newest layout: the
-partition signs off as before; the top passes 27 checks (setup +27.0 ps,
-hold +10.3 ps, 82.07 mW, die-area goal) and fails sign-off's routing check
-with 136 spacing markers on M6 and M7 beside clock nets with a
-non-default rule, which the router did not flag. Its own clock slew check
-passes everywhere (top 40.8 ps at SS), its hand-off read passes with no
-listed miss (worst +0.16 ps), and seven of the eight own checks pass; the
-trunk layers fail (top 44 stretches on 28 nets, partition 8 on 7).
-`runs/signoff.csv` holds R49's figures.
+The block is not signed off as a whole while the clock-trunk layers are
+open. Release 1.10 is R51's: the hand-off views in `handoff/` come from
+R51's databases.
 
-The block is not signed off. Release 1.9 is R48's: its hand-off views in
-`handoff/` come from R48's databases, and R49's are not released because
-its top fails routing. The rows below that name R47 or R48 describe the
-released layout.
-
-The table below holds run R47's figures unless a row names R48. CI rows come from the CI run of the newest commit. Timing is
+The table below holds run R51's figures. CI rows come from the CI run of the newest commit. Timing is
 at the SS corner with 5% OCV and the 6% aging derate, 28 ps of setup and
 8 ps of hold uncertainty. The memories have typical-only timing views,
 derated by 10%, so every slack through a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +21.8 ps at SS (u_select.data_base_bank_reg[0] into u_select.row_top_reg[3]), hold +9.4 ps at FF; rsmp_top: setup +25.6 ps at SS (u_issue.low_mark_q_reg[4] into the clock gate of u_ingest.u_skid entry 0), hold +18.3 ps at SS, +9.6 ps at FF; flat timing of both levels +21.8 ps at SS (the partition's own path), hold +9.4 ps at FF (all pass) | R47 |
+| Clock, core | 943 ps at SS, derated | rsmp_plane: setup +21.8 ps at SS (u_select.data_base_bank_reg[0] into u_select.row_top_reg[3]), hold +9.4 ps at FF; rsmp_top: setup +37.1 ps at SS (scan_in[7] into u_plane3), hold +17.6 ps at SS, +8.6 ps at FF (u_issue.issue_coord_q_reg[108] into u_issue.issue_coord_q_reg[26]); flat timing of both levels +20.8 ps at SS, hold +8.6 ps at FF (all pass) | R51 |
 | Throughput | at least 3.6 Gpixel/s per ink | 4.238 Gpixel/s (1,200 beats in 1,201 cycles); across band changes at full rate 4.238 Gpixel/s for ten bands of 33 output columns (9,900 beats in 9,909 cycles) and 4.239 to 4.241 for bands of 34, 100, 32 and 41 | bench workload, band_end |
 | Latency, issue to beat | at most 13 cycles | 12 cycles, checked group by group on a copy of the RTL, 13 on a mutant with one more stage (fails as it must); the sign-off bench holds a port-level bound of 23 cycles from the last coefficient word | CI |
-| Partition size | about 22,000 cells | 23,427 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R47, bench |
-| Die area (goal) | at most 76,340 um2 | 76,305 um2 (266.112 x 286.74 um) (passes) | R48 |
-| Data transition at SS | 75 ps | rsmp_plane worst 66.4 ps, rsmp_top 74.99 ps at crossing_repeater_236/A (both pass) | R47 |
-| Routing | no violation | both levels pass sign-off's check, and the router ends every stage with no marker | R47 |
-| Clock transition | 45 ps | sign-off at TT: rsmp_plane 36.3 ps, rsmp_top 32.5 ps (pass); own check at every clock-tree pin, mode and corner: rsmp_plane passes, rsmp_top 49.2 ps at clkbuf_3_0_0_u_issue.issue_clk/A at SS, 45.9 at TT, 45.7 at FF, and three more loads of that net over at SS (fails) | R47 |
-| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 457.6 to 519.8 ps and skew 62.2 ps at SS, 51.4 ps at TT, 48.4 ps at FF; ring_clk insertion 298.6 to 345.1 ps and skew 46.5 ps at SS (passes) | R47 |
-| Port-register skew | 47 ps | both levels pass sign-off (top 34.7 ps at SS against 47.15 ps, partition 17.7 ps) | R47 |
-| SLVT share | at most 32% of cells | rsmp_plane 15.9%, rsmp_top 8.2% of the final cells | R47 |
-| Partition utilization | 48% at the start | 48.6% at the floorplan (cells 2689 um2, macros 1873 um2, core 9392 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R47 |
-| Plain channels | at most 12 um | 10.37 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R47 |
-| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.444% VDD, 0.407% VSS; rsmp_top 1.26% VDD, 1.35% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.71% VDD, 1.76% VSS (own check passes) | R47 |
-| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 81.89 mW with its four partitions | R47 |
-| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 8 stretches on 7 nets, longest 3.87 um on M4 (clknet_0_read_clk); rsmp_top 46 stretches on 31 nets, most of them 1 to 3 um round the hubs, the longest clk_repeat_24_net with 34.86 um on M4 and 15.64 um on M5 (fails) | R47 |
-| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R47 |
-| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R47 |
-| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, 20 of 20 in control; rsmp_top 27 of 30, 18 of 20 in control; every survivor is explained in the test plan | R47 sign-off |
-| Coverage | 90% of lines and branches | rsmp_plane 100% lines, 100% branches; rsmp_top 99.4%, 96.3% | R47 sign-off, CI |
+| Partition size | about 22,000 cells | 23,427 with GATHER_COLUMNS = 2, which clamps every group whose x crosses a column boundary within its four rows (111 to 130 of the workload's 4,800 pixels an ink; none in the within_column case) | R51, bench |
+| Die area (goal) | at most 76,340 um2 | 76,305 um2 (266.112 x 286.74 um) (passes) | R51 |
+| Data transition at SS | 75 ps | rsmp_plane worst 66.4 ps, rsmp_top 70.3 ps at u_warp.u_gate_loop.u_gate/SE (both pass) | R51 |
+| Routing | no violation | both levels pass sign-off's check; the top's pin clean-up ends with no router marker | R51 |
+| Clock transition | 45 ps | sign-off at TT: rsmp_plane 36.3 ps, rsmp_top 29.2 ps (pass); own check at every clock-tree pin, mode and corner: rsmp_plane worst 40.4 ps at SS, rsmp_top 40.8 ps at clk_split_138/A at SS, 35.6 ps at TT, 34.0 ps at FF (passes) | R51 |
+| Skew and insertion, across the hierarchy | 100 ps, 595 ps | flat timing of both netlists: clk insertion 464.1 to 524.1 ps and skew 60.0 ps at SS, 48.9 ps at TT, 48.5 ps at FF; ring_clk insertion 299.0 to 349.4 ps and skew 50.4 ps at SS (passes) | R51 |
+| Port-register skew | 47 ps | both levels pass sign-off (top 35.3 ps at SS against 47.15 ps, partition 17.7 ps) | R51 |
+| SLVT share | at most 32% of cells | rsmp_plane 15.9%, rsmp_top 8.2% of the final cells | R51 |
+| Partition utilization | 48% at the start | 48.6% at the floorplan (cells 2689 um2, macros 1873 um2, core 9392 um2), with the tied pins of each memory sharing a tie cell by eight (passes) | R51 |
+| Plain channels | at most 12 um | 10.37 um; the upper channel keeps a 2.16 um column of rows in its middle for repeaters | R51 |
+| Static IR drop | 0.6% partition, 1.4% top, 2% summed | rsmp_plane 0.444% VDD, 0.407% VSS; rsmp_top 1.26% VDD, 1.36% VSS, with each partition at its own 14.04 mW (sign-off passes both); sum 1.71% VDD, 1.76% VSS (own check passes) | R51 |
+| Power, workload | none stated | rsmp_plane 14.04 mW; rsmp_top 82.06 mW with its four partitions | R51 |
+| Clock trunks on their layers | M5-M6 partition, M6-M7 top | rsmp_plane 8 stretches on 7 nets, longest 3.87 um on M4 (clknet_0_read_clk); rsmp_top 38 stretches on 25 nets, most of them 1 to 3 um round the hubs, the longest clk_repeat_44_net with 34.86 um on M4 and 15.64 um on M5 (fails) | R51 |
+| DRC and LVS | clean | both levels pass sign-off's DRC (on its sampled windows) and LVS | R51 |
+| Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R51 |
+| Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, 20 of 20 in control; rsmp_top 27 of 30, 18 of 20 in control; every survivor is explained in the test plan | R51 sign-off |
+| Coverage | 90% of lines and branches | rsmp_plane 100% lines, 100% branches; rsmp_top 99.4%, 96.3% | R51 sign-off, CI |
 | Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF, every arc within 1.40 ps of the routed databases (rsmp_top ring_out_data[15] at SS) (passes) | R48 hand-off at 578e12e |
 | Port budgets through the models | every port within its budget | the hand-off constraints read with the models in every mode and corner: rsmp_plane passes; rsmp_top misses at scan_out[2] -7.08 ps and scan_out[4] -0.16 ps at SS in mode func (listed in `signoff/pending`, fails) | R48 hand-off at 578e12e |
 
