@@ -415,8 +415,8 @@ table. It fails to load unless the session names a corner.
 ==================
 
 The tables of this section are replaced with every recorded run. Their
-figures are those of run R47, the clean rebuild at commit 859ee84 named
-in the README, from which the hand-off views of release 1.8 come. Every figure that passes
+figures are those of run R51, the clean rebuild named in the README, from
+which the hand-off views of release 1.10 come. Every figure that passes
 through a memory is an estimate, since the memories have typical-only
 views.
 
@@ -429,16 +429,16 @@ range of arrival from the clock pin at every register of the flat design,
 +----------------------------------+--------------+--------------+--------------+--------+
 | Level                            | SS           | TT           | FF           | Run    |
 +==================================+==============+==============+==============+========+
-| rsmp_plane, clk, mean            | 234.9        | 168.5        | 137.1        | R47    |
+| rsmp_plane, clk, mean            | 234.9        | 168.5        | 137.1        | R51    |
 +----------------------------------+--------------+--------------+--------------+--------+
-| rsmp_top, clk, flat              | 457.6 to     | 326.7 to     | 263.9 to     | R47    |
-|                                  | 519.8        | 378.1        | 312.3        |        |
+| rsmp_top, clk, flat              | 464.1 to     | 330.0 to     | 264.5 to     | R51    |
+|                                  | 524.1        | 378.9        | 313.0        |        |
 +----------------------------------+--------------+--------------+--------------+--------+
-| rsmp_top, ring_clk, flat         | 298.6 to     | 205.7 to     | 160.7 to     | R47    |
-|                                  | 345.1        | 241.5        | 193.5        |        |
+| rsmp_top, ring_clk, flat         | 299.0 to     | 206.1 to     | 161.0 to     | R51    |
+|                                  | 349.4        | 244.5        | 194.4        |        |
 +----------------------------------+--------------+--------------+--------------+--------+
 
-The skew of the flat clk range is 62.2 ps at SS and that of ring_clk 46.5
+The skew of the flat clk range is 60.0 ps at SS and that of ring_clk 50.4
 ps, against the specification's 100 ps, and both ranges end below the 595
 ps limit. Since run R31 the top's trunk from the root to the hub runs on
 M7 again, as in run R29 (design review L-27); in run R30 the ECO round had
@@ -454,9 +454,9 @@ counts each partition copy with the partition's own run's power.
 | Level        | Power     | VDD drop   | VSS drop   | Limit      | Run                    |
 |              | (mW)      |            |            |            |                        |
 +==============+===========+============+============+============+========================+
-| rsmp_plane   | 14.04     | 0.444%     | 0.407%     | 0.6%       | R47, whole sign-off    |
+| rsmp_plane   | 14.04     | 0.444%     | 0.407%     | 0.6%       | R51, whole sign-off    |
 +--------------+-----------+------------+------------+------------+------------------------+
-| rsmp_top     | 81.89     | 1.26%      | 1.35%      | 1.4%       | R47, whole sign-off    |
+| rsmp_top     | 82.06     | 1.26%      | 1.36%      | 1.4%       | R51, whole sign-off    |
 +--------------+-----------+------------+------------+------------+------------------------+
 
 A cell in a partition sees both drops, 1.71% on VDD and 1.76% on VSS
@@ -509,12 +509,12 @@ The integrator must not do any of the following.
 12 Open items
 =============
 
-The partition passes sign-off in runs R47 and R48. The hand-off views of
-release 1.9 come from run R48, whose top passes every sign-off check but
-the record of its power, the die-area goal among them. Through the
-models, R48's top misses the scan budget at scan_out[2] (-7.08 ps) and
-scan_out[4] (-0.16 ps) at SS in mode func. The own checks of run R47 fail
-on clock slew (the top's issue clock, up to 49.2 ps at SS) and on the
-clock-trunk layers (R48: 44 stretches at the top, 8 in the partition).
-What is open, with its figure and the run that gave it, is listed in the
-README's status section and in signoff/pending.
+Both levels pass sign-off in run R51, from which the hand-off views of
+release 1.10 come. Through the models, the top misses the scan budget at
+scan_out[5] (-5.08 ps) and scan_out[8] (-5.05 ps) at SS in mode func;
+sign-off, whose reference register shares the launch's late clock path,
+passes them. The own trunk layer check fails: 38 stretches of clock trunk
+wire off their layers on 25 nets at the top, the longest 34.86 um on M4,
+and 8 on 7 nets in the partition. What is open, with its figure and the
+run that gave it, is listed in the README's status section and in
+signoff/pending.

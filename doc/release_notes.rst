@@ -18,6 +18,34 @@ cycle to the halftoner. A register ring on its own clock sets it up. It is
 built on ASAP7 for 1.06 GHz (943 ps) at the SS corner with the ten-year
 aging derate, in an L outline of 266.112 x 286.74 um with 38 SRAM macros.
 
+Release 1.10
+============
+
+Release 1.10 is the commit that first holds this section. Its hand-off
+views come from run R51, ``make signoff-build`` from a clean checkout of
+commit 2a3853a, moved to c1cfee5 for the top's repair and final stages,
+with sign-off, the own checks and ``make handoff-only RUN=R51`` at d5ad816
+(record in runs/: "R51 clean rebuild with the wide-wire clean-up, and
+R50"). Both levels end SIGNOFF PASS: rsmp_plane setup +21.8 ps at SS,
+hold +9.4 ps at FF, 14.04 mW; rsmp_top setup +37.1 ps at SS, hold +8.6 ps
+at FF, 82.06 mW, die 76,305 um2 under the goal of at most 76,340 um2. The
+clock slew script passes at every clock-tree pin, mode and corner of both
+levels. The trunk layer script fails (38 stretches at the top, 8 in the
+partition), and through the models two top scan outputs miss their budget
+(integration notes, section 12).
+
+Changes from release 1.9:
+
+- The clean-up stages route again every net within the kit's spacing
+  table of a wide clock wire, with the wide wires held (design review
+  L-41).
+- The top's pin clean-up routes again a wire end left in a marker beside
+  a memory's unused pins (design review L-42).
+- The issue clock's tree meets 45 ps at every pin (R48's layout did not).
+
+The section on release 1.9 below holds where this section does not say
+otherwise.
+
 Release 1.9
 ===========
 

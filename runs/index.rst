@@ -304,6 +304,18 @@ stage does not produce yet.
 |     |            | from a clean        | top FAIL on   |        |      |        |          |     |        |
 |     |            | checkout, repeat    | record only   |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R49 | 71576e2    | make signoff-build  | Plane PASS,   | +27.0  | 0    | +10.3  | 0        | 0   | --     |
+|     |            | from a clean        | top FAIL on   |        |      |        |          |     |        |
+|     |            | checkout            | M6/M7 spacing |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R50 | 46dc825    | make signoff-build, | Plane PASS;   | --     | --   | --     | --       | --  | --     |
+|     |            | wide-wire clean-up  | cut in routing|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R51 | 2a3853a,   | make signoff-build  | Both levels,  | +37.1  | 0    | +8.6   | 0        | 0   | 4983   |
+|     | c1cfee5    | from a clean        | sign-off PASS |        |      |        |          |     |        |
+|     |            | checkout, pin       |               |        |      |        |          |     |        |
+|     |            | clean-up            |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 
 The records below give the cause and the decision of each run.
 
@@ -343,3 +355,4 @@ The records below give the cause and the decision of each run.
    r47_clean_rebuild
    r48_repeat_build
    r49_clean_rebuild
+   r51_clean_rebuild

@@ -110,3 +110,45 @@ The clone then moved to c1cfee5 and ``make signoff-build`` ran again in
 the same build folder. The content stamps left the partition and the
 top's stages up to 5_route as they were (their inputs are the same files
 at both commits) and ran 5_eco, 5_eco_clean, 5_pin_clean and 6_final.
+
+Results
+=======
+
+The second pass ran 5_eco (two rounds, 137 cells added, 52 to a faster
+flavor, as in the first pass), 5_eco_clean (2 markers left), 5_pin_clean
+(2 markers against unused pins, 1 net routed again, 0 markers after) and
+6_final. Then, at c1cfee5 and d5ad816 (whose flow inputs are the same):
+
+::
+
+    SIGNOFF PASS rsmp_plane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rsmp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top: setup +37.1 ps at SS (scan_in[7] into u_plane3), hold +8.6 ps at
+FF, 82.06 mW, IR drop 1.26% VDD and 1.36% VSS, die 76,305 um2 (the goal
+passes). runs/signoff.csv holds R51's figures of both levels.
+
+Own checks (``make own-checks``): seven of eight pass. Clock slew passes
+at every clock-tree pin, mode and corner (top worst 40.8 ps at
+clk_split_138/A at SS, partition 40.4 ps). Flat timing passes (+20.8 ps
+at SS, hold +8.6 ps at FF, clk skew 60.0 ps at SS). The trunk layer check
+fails: at the top 38 stretches on 25 nets, the longest clk_repeat_44_net
+with 34.86 um on M4 and 15.64 um on M5; in the partition 8 stretches on 7
+nets, the longest 3.87 um on M4 (clknet_0_read_clk).
+
+Hand-off (``make -o handoff-views handoff-only RUN=R51``): the first read
+failed the top's func SS session on scan_out[5] (-5.08 ps) and
+scan_out[8] (-5.05 ps) through the models, which signoff/pending did not
+yet list; with the row renewed (d5ad816) it passes as listed. The
+partition's read passes, and the timing models lie within 3 ps of their
+databases. The top's abstract was written again by its view session
+before the second read, since the first read had already cut it to the
+L outline.
+
+What was not run
+================
+
+- A change of the trunk routing: the trunk layer item stays open.
+- The wire-walk loops that ``duplicates`` names in trunk_layers.tcl,
+  wide_nets.tcl and pin_clean.tcl were not merged into one procedure,
+  since that changes the routing stages' inputs.

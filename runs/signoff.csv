@@ -15,16 +15,16 @@ rsmp_plane,timed_endpoints,8152
 rsmp_plane,wire_length_um,160469
 rsmp_top,bench_cycles,1201
 rsmp_top,bench_gpixel_per_s,4.238
-rsmp_top,cell_area_um2,4982.88
+rsmp_top,cell_area_um2,4982.93
 rsmp_top,core_area_um2,73935.3
 rsmp_top,die_area_um2,76305
 rsmp_top,excepted_endpoints,640
 rsmp_top,exceptions,8
-rsmp_top,hold_slack_ns,0.010339
+rsmp_top,hold_slack_ns,0.008571
 rsmp_top,max_delays_ns,0.943
 rsmp_top,period_ns,0.943
-rsmp_top,power_mw,82.0675
-rsmp_top,setup_slack_ns,0.027
+rsmp_top,power_mw,82.0644
+rsmp_top,setup_slack_ns,0.037145
 rsmp_top,synth_cells,19093
 rsmp_top,timed_endpoints,22602
-rsmp_top,wire_length_um,359212
+rsmp_top,wire_length_um,359249

@@ -38,7 +38,11 @@ c1cfee5 (record in `runs/`). Every figure below is R51's.
 - Own checks: seven of eight pass; clock slew passes at every clock-tree
   pin, mode and corner of both levels (top 40.8 ps at SS). The
   clock-trunk layers fail (see below).
-- Hand-off read: HANDOFF_FIGURE
+- Hand-off read: every port of the partition within its budget; the top's
+  read through the models misses the scan budget at scan_out[5]
+  (-5.08 ps) and scan_out[8] (-5.05 ps) at SS in mode func, listed in
+  `signoff/pending`; every other port of every mode and corner meets its
+  budget. Timing models within 3 ps of their databases.
 
 The block is not signed off as a whole while the clock-trunk layers are
 open. Release 1.10 is R51's: the hand-off views in `handoff/` come from
@@ -71,15 +75,16 @@ derated by 10%, so every slack through a macro is an estimate.
 | Scan shift, unknowns after reset | every chain shifts; no control output unknown | scan shift passes through every chain of both final netlists; the unknowns check simulates the top's RTL in Icarus through both resets, with ring register traffic and no swath, coefficient or output traffic, and passes (own checks) | R51 |
 | Mutants | 26 of 30, 14 of 20 in control | rsmp_plane 28 of 30, 20 of 20 in control; rsmp_top 27 of 30, 18 of 20 in control; every survivor is explained in the test plan | R51 sign-off |
 | Coverage | 90% of lines and branches | rsmp_plane 100% lines, 100% branches; rsmp_top 99.4%, 96.3% | R51 sign-off, CI |
-| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF, every arc within 1.40 ps of the routed databases (rsmp_top ring_out_data[15] at SS) (passes) | R48 hand-off at 578e12e |
-| Port budgets through the models | every port within its budget | the hand-off constraints read with the models in every mode and corner: rsmp_plane passes; rsmp_top misses at scan_out[2] -7.08 ps and scan_out[4] -0.16 ps at SS in mode func (listed in `signoff/pending`, fails) | R48 hand-off at 578e12e |
+| Timing models | derated, late and early | a late and an early model of each level at SS, TT and FF, every arc within 3 ps of the routed databases (passes) | R51 hand-off |
+| Port budgets through the models | every port within its budget | the hand-off constraints read with the models in every mode and corner: rsmp_plane passes; rsmp_top misses at scan_out[5] -5.08 ps and scan_out[8] -5.05 ps at SS in mode func (listed in `signoff/pending`, fails) | R51 hand-off |
 
 What is closed:
 
-- The specification with the insertion budget and the GATHER_COLUMNS clamp
-  counts, the interface reference, the design review table with the
-  findings of the layout passes and of the ports, the integration notes,
-  and a bit-exact Python reference model with its generated cases.
+- The specification with the insertion budget, the die-area goal and its
+  derivation (section 6.1) and the GATHER_COLUMNS clamp counts, the
+  interface reference, the design review table with the findings of the
+  layout passes and of the ports, the integration notes, and a bit-exact
+  Python reference model with its generated cases.
 - The RTL at full size (38 macros), changed after its freeze for runs R8
   and R9 (commit 2f6cda0) and for the four faults at the ports (commits
   dfce97f, 79c4afd, 4cf1c42 and 1c0e9d2). The self-checking testbench of
@@ -87,45 +92,46 @@ What is closed:
   mutants and coverage, and its cases for the four faults fail on the RTL
   before each mend. One case takes the column count through its wrap at
   16,384.
-- rsmp_plane, signed off in run R47 (as in R39 to R46): setup +21.8 ps,
-  hold +9.4 ps, IR drop 0.44% at 14.04 mW, DRC and LVS clean, starting at
-  48.6%.
-- rsmp_top in run R47: every sign-off check but the die-area goal, that is
-  setup, hold and mode shift at every corner, routing, clocks,
-  port-register skew, IR drop, DRC and LVS. The routing stage routes the
-  clock trunk nets first and alone, and the ECO ends by taking the cells of
-  the worst setup paths under 25 ps to a faster flavor.
-- The own checks of scan shift, unknowns after reset, flat timing of both levels with skew and insertion across the hierarchy, the utilization, channel, SLVT and IR-sum targets, the timing models against their databases, and the IR drop at the specified memory powers (R47).
+- rsmp_plane and rsmp_top, each `SIGNOFF PASS` in run R51 under the
+  locked limits: setup, hold and mode shift at every corner, routing,
+  clocks, port-register skew, IR drop, DRC, LVS and the die-area goal.
+  The routing stage routes the clock trunk nets first and alone; the
+  clean-up stages route again the nets beside wide clock wires with those
+  wires held, and the top's pin clean-up the wire ends beside a memory's
+  unused pins; the ECO ends by taking the cells of the worst setup paths
+  under 25 ps to a faster flavor.
+- The own checks of clock slew, scan shift, unknowns after reset, flat
+  timing of both levels with skew and insertion across the hierarchy, the
+  utilization, channel, SLVT and IR-sum targets, the timing models against
+  their databases, and the IR drop at the specified memory powers (R51).
 - `make signoff`, `make own-checks`, and `make handoff` with its manifest,
   the read of the hand-off constraints with the models and the
-  timing-model check; release 1.8 from R47.
+  timing-model check; release 1.10 from R51.
 
 What is open (each miss stands in `signoff/pending` with its figures; the
 project's own checks under a key without a colon):
 
-- The hand-off budgets: through the models, R48's top misses the scan
-  budget at scan_out[2] (-7.08 ps) and scan_out[4] (-0.16 ps) at SS in mode
-  func, while sign-off passes them. R49, whose flow times the clk outputs
-  45 ps inside their budgets, meets every budget through its models
-  (worst +0.16 ps), but is not released.
-- Sign-off's routing check on R49's top: 58 spacing markers on M6 and 78
-  on M7 beside clock nets with a non-default rule, which the router did
-  not flag (listed in `signoff/pending`); they keep R49 from release.
-- Clock slew of the released layout: the own check failed on R47 at four
-  loads of the top's issue clock net (up to 49.2 ps at SS). The layout
-  that the committed flow builds (R49) passes it at every pin, mode and
-  corner (top 40.8 ps at SS), so `signoff/pending` has no row for it.
-- The clock-trunk layers: 44 stretches on 28 nets at the top and 8 on 7
-  nets in the partition in R49 (R47: 46 on 31 and 8 on 7); the longest,
-  clk_repeat_44_net (34.86 um on M4), has its pins under M6 supply straps,
-  where the trunk guides leave its via stack no room. The trunk nets route first and alone, but
-  among the clock cells that stand side by side near the hubs the trunk
-  wires that come down to neighbouring pins, the supply straps and the
-  keep-outs round neighbouring trunk pins leave lanes open on M2 to M5,
-  which the router takes (design review L-35), and detailed routing of
-  the other nets routes a few long tree nets again below the trunk layers.
+- The clock-trunk layers: 38 stretches on 25 nets at the top and 8 on 7
+  nets in the partition (R51). The count at the top is within the 39 on
+  30 of run R44, but the longest, clk_repeat_44_net (34.86 um on M4 and
+  15.64 um on M5), is longer than R44's 14.43 um, and the partition's
+  count is above R44's 6 on 5. clk_repeat_44_net has its pins under M6
+  supply straps, where the trunk guides leave its via stack no room. Among
+  the clock cells that stand side by side near the hubs the trunk wires
+  that come down to neighbouring pins, the supply straps and the keep-outs
+  round neighbouring trunk pins leave lanes open on M2 to M5, which the
+  router takes (design review L-35), and detailed routing of the other
+  nets routes a few long tree nets again below the trunk layers.
+- The hand-off budgets: through the models, R51's top misses the scan
+  budget at scan_out[5] (-5.08 ps) and scan_out[8] (-5.05 ps) at SS in
+  mode func, while sign-off, whose reference register shares the launch's
+  late clock path, passes them.
 - The trunk repair routes against the pass alone's blockages, since the
   router reads blockages once a session (design review L-39).
+- The loop that walks a net's wire shapes is written out in
+  `trunk_layers.tcl`, `wide_nets.tcl` and `flow/rsmp_top/pin_clean.tcl`
+  rather than shared; a shared procedure would change the routing stages'
+  inputs, and is left for the next full rebuild.
 
 ## Building and testing
 
