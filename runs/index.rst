@@ -308,8 +308,20 @@ stage does not produce yet.
 |     |            | from a clean        | top FAIL on   |        |      |        |          |     |        |
 |     |            | checkout            | M6/M7 spacing |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R49c| 46dc825    | rsmp_top, wide-wire | Routing check | --     | --   | --     | 0        | 0   | --     |
+|     |            | clean-up on R49's   | PASS; 0 pairs |        |      |        |          |     |        |
+|     |            | repaired database   |               |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 | R50 | 46dc825    | make signoff-build, | Plane PASS;   | --     | --   | --     | --       | --  | --     |
 |     |            | wide-wire clean-up  | cut in routing|        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R50a| 46dc825,   | rsmp_plane, trunks  | Routing, not  | --     | --   | --     | 0        | 325 | --     |
+|     | changed    | held while the      | taken (225 in |        |      |        |          |     |        |
+|     |            | others route        | the flow)     |        |      |        |          |     |        |
++-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
+| R51a| c1cfee5    | rsmp_top, pin       | Routing check | --     | --   | --     | 0        | 0   | --     |
+|     |            | clean-up on R51's   | PASS          |        |      |        |          |     |        |
+|     |            | repaired database   |               |        |      |        |          |     |        |
 +-----+------------+---------------------+---------------+--------+------+--------+----------+-----+--------+
 | R51 | 2a3853a,   | make signoff-build  | Both levels,  | +37.1  | 0    | +8.6   | 0        | 0   | 4983   |
 |     | c1cfee5    | from a clean        | sign-off PASS |        |      |        |          |     |        |
